@@ -6,7 +6,7 @@
 # whenever the hash moves or an earlier stage was redone.
 
 FLOW_HOME  ?= /opt/orfs/flow
-NUM_CORES  ?= 4
+NUM_CORES  ?= 8
 PYTHON     ?= /usr/bin/python3
 WORK       ?= build/flow
 WORK_ABS   := $(abspath $(WORK))
@@ -32,13 +32,17 @@ RTL := $(if $(WMP_RTL_FILES),$(WMP_RTL_FILES),$(shell $(PYTHON) -c 'import json;
 # Stage inputs
 # ---------------------------------------------------------------------
 
-SYNTH_INPUTS     := $(RTL) design.json flow/config.mk constraints/func.sdc
-FLOORPLAN_INPUTS := flow/config.mk flow/wmp_util.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+SYNTH_INPUTS     := $(RTL) design.json flow/config.mk flow/synth.mk constraints/func.sdc
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/wmp_util.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                     flow/pins.tcl flow/macros.tcl flow/pdn.tcl doc/interface.rst
-PLACE_INPUTS     := flow/config.mk flow/global_connect.tcl
+PLACE_INPUTS     := flow/place.mk flow/global_connect.tcl
+CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_cts.tcl \
+                    flow/post_cts.tcl constraints/func.sdc
+ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl flow/pre_drt.tcl
+FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl
 SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 
-.PHONY: FORCE synth floorplan place ci-flow early check-floorplan report clean
+.PHONY: FORCE synth floorplan place cts grt route final gds views signoff ci-flow early check-floorplan report clean
 
 # A stamp is rewritten only when its hash differs, so make sees a change
 # of content and not of time.
@@ -50,6 +54,9 @@ $(STAMPS)/%.sha: FORCE
 INPUTS_synth     = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
+INPUTS_cts       = $(CTS_INPUTS)
+INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_final     = $(FINAL_INPUTS)
 
 # ---------------------------------------------------------------------
 # Stages
@@ -58,22 +65,72 @@ INPUTS_place     = $(PLACE_INPUTS)
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # A stage that is redone first removes its own outputs and all later ones.
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
-	rm -f $(RESULTS)/[123]_* $(RESULTS)/clock_period.txt
+	rm -f $(RESULTS)/[1-6]_* $(RESULTS)/clock_period.txt
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
-	rm -f $(RESULTS)/[23]_*
+	rm -f $(RESULTS)/[2-6]_*
 	$(ORFS) do-floorplan
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
-	rm -f $(RESULTS)/3_*
+	rm -f $(RESULTS)/[3-6]_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	rm -f $(RESULTS)/[4-6]_*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	rm -f $(RESULTS)/[4-6]_*
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_[23]* $(RESULTS)/5_route* $(RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# ---------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------
+
+# Each Liberty view is written in a session with its corner alone, since
+# with both loaded the fast view takes the slow clock-to-output delays.
+VIEWS := build/views
+
+views: $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/wmp_slow.lib $(RESULTS)/wmp_fast.lib $(RESULTS)/wmp.lef $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(VIEWS)/wmp.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/wmp.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/wmp.spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+
+# ---------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------
+
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/wmp.toml
 
 # ---------------------------------------------------------------------
 # Checks
@@ -101,3 +158,9 @@ report: $(RESULTS)/3_place.odb
 
 clean:
 	rm -rf $(WORK_ABS)
+
+# ---------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------
+
+-include mk/*.mk

@@ -160,7 +160,9 @@ corner sub-blocks, ix4 then changes by at most
 (73727 x 56 + 8191 x 32) / 65536 + 1 = 68 and iy4 by at most
 (8191 x 56 + 73727 x 32) / 65536 + 1 = 44, so the job needs at most
 83 columns and 59 rows. With 6 sub-block rows it could need 68 rows,
-more than a set holds.
+more than a set holds. The bound is safe rather than tight, because
+warpValid fails with all four parameters at their clamps. The largest
+valid window is 81 columns by 58 rows, which case s3_window reaches.
 
 5 Filter pipeline and latency
 =============================
@@ -364,20 +366,47 @@ with a second stage below the SRAM row.
 9 Power, clock tree and test
 ============================
 
+9.1 Power
+---------
+
 Standard-cell rails are on M1 and M2. The mesh is on M8 and M9, joined to
 the rails and to the SRAM power pins on M4 by via stacks. Signals use M1
 to M7. Static IR drop is within 2% of the supply on each rail, with each
-SRAM counted at 2 mW, fed from bump sites on a 50 um grid for each rail,
-offset 25 um between VDD and VSS.
+SRAM counted at 2 mW, at the power of the workload's steady state.
 
-The ``clk`` tree is built from the south centre. The SRAM clock pins are
-taken off the macro tree and balanced with the flip-flops. Clock wires
-are estimated on M5.
+The block is fed from the chip's bumps. The VDD bumps stand on a 50 um
+grid whose origin is the die's lower-left corner, and the VSS bumps on
+the same grid moved by 25 um in x and in y. Each bump has a 16 um pad
+that feeds every M9 strap of its rail lying under it. The feed points
+are derived from the floorplan database by scripts/bump_sources.py.
+
+9.2 Clock tree
+--------------
+
+The ``clk`` tree is built from the south centre, where the pin lies,
+with BUFx12 buffers, and clock wires are estimated on M5 while it is
+built. The SRAM clock pins are taken off the net before the tree is
+built, so that the tree builder does not give them a macro tree of their
+own, and each is then joined to the leaf net whose driver lies nearest
+it, so that the SRAMs are clocked with the flip-flops. ``ring_clk`` gets
+a tree of its own from its pin. Clock nets are routed on M4 to M7.
+
+9.3 Scan
+--------
 
 All functional flip-flops except synchronizers and reset synchronizers
-are scan flip-flops (SDFH, inverting), swapped and stitched by a script
-on the database. Chain 0 holds the ``ring_clk`` flip-flops and chains 1
-to 15 the ``clk`` flip-flops. SLVT cells are at most 35% of all cells.
+are scan flip-flops (SDFH, inverting), swapped in on the floorplan and
+stitched after detailed placement by flow/scan_stitch.tcl. Chain 0
+holds the ``ring_clk`` flip-flops. The ``clk`` flip-flops are split by
+height into 15 bands of equal count, chains 1 to 15 from south to north,
+matching the scan pins on the west and east edges. Within a chain the
+order runs west to east through 6 um columns, down one column and up the
+next. Each chain holds one clock, so no lockup latch is needed, and no
+chain contains a synchronizer. Every stage inverts, so a chain of odd
+length inverts from ``scan_in`` to ``scan_out``. The chain lengths and
+polarities are written to scan_chains.tsv beside the database.
+
+SLVT cells are at most 35% of all cells.
 
 10 Verification
 ===============
@@ -395,7 +424,7 @@ Run              Covers
 ================ =================================================================
 test=basic       luma and 4:2:0 chroma jobs, random gaps and output stalls
 test=compound    compound-precision output mixed with final output
-test=review      review cases R2, R3 (miss, then resend), R4, R6 and S1, and
+test=review      review cases R2, R3 (miss, then resend), R4, R6, S1 and S3, and
                  directed Div_Lut, position and needed-window cases
 test=invalid     det equal to 0, warpValid equal to 0, reasons 4 and 5
 test=backpressure ``pred_ready`` low at each beat of a sub-block, stalls of 1 to

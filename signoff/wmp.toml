@@ -1,6 +1,6 @@
 # Minotaur-WMP sign-off configuration, from the implementation
 
-include = "signoff/wmp.limits.toml"
+include = ["signoff/wmp.limits.toml", "signoff/wmp_bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -55,6 +55,14 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# Power: the workload's steady state, between two filter slots that it
+# prints
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
 
 # SRAMs
 

@@ -1,0 +1,26 @@
+# =====================================================================
+# floorplan.mk  ORFS settings of the floorplan stage
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(WMP_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(WMP_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS      = $(WMP_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(WMP_ROOT)/flow/macros.tcl
+export PDN_TCL             = $(WMP_ROOT)/flow/pdn.tcl
+
+export WMP_UTILIZATION  = 0.54
+export WMP_ASPECT       = 1.5
+export WMP_CHANNEL_UM   = 8.0
+export WMP_INTERFACE    = $(WMP_ROOT)/doc/interface.rst
+export WMP_PIN_LAYER_H  = M4
+export WMP_PIN_LAYER_V  = M5
+
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

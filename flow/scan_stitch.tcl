@@ -1,0 +1,173 @@
+# =====================================================================
+# scan_stitch.tcl  scan chains stitched by placed location
+# =====================================================================
+
+source $::env(WMP_ROOT)/flow/wmp_util.tcl
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------
+# Scan flip-flops by clock
+# ---------------------------------------------------------------------
+
+# Clock gates pass their clock on from GCLK, so the walk goes through
+# them. Synchronizers are plain flip-flops and never reached as SDFH.
+proc ::wmp::clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[::wmp::is_scan $master]} {
+        lappend sinks $inst
+      } elseif {[string match ICG* $master]} {
+        set out [[$inst findITerm GCLK] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      }
+    }
+  }
+  return $sinks
+}
+
+set by_clock [dict create]
+foreach clock {ring_clk clk} {
+  dict set by_clock $clock [::wmp::clock_sinks [[$block findBTerm $clock] getNet]]
+}
+
+set total 0
+foreach inst [$block getInsts] {
+  if {[::wmp::is_scan [[$inst getMaster] getName]]} { incr total }
+}
+set found [expr {[llength [dict get $by_clock ring_clk]] + [llength [dict get $by_clock clk]]}]
+if {$found != $total} {
+  error "$total scan flip-flops, but only $found are reached from clk and ring_clk"
+}
+
+# ---------------------------------------------------------------------
+# Order
+# ---------------------------------------------------------------------
+
+proc ::wmp::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A chain runs west to east through columns of the given width, down
+# one column and up the next, so that each link is short.
+proc ::wmp::snake {insts column} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [::wmp::centre $inst] x y
+    set index [expr {$x / $column}]
+    set key [expr {$index % 2 ? -$y : $y}]
+    lappend keyed [list $index $key $inst]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+set column [expr {round(6.0 * $unit)}]
+set chains [dict create]
+dict set chains 0 [::wmp::snake [dict get $by_clock ring_clk] $column]
+
+# The clk flip-flops fill chains 1 to 15 as bands of equal count, south to
+# north, matching the order of the scan pins on the west and east edges.
+set keyed {}
+foreach inst [dict get $by_clock clk] {
+  lappend keyed [list [lindex [::wmp::centre $inst] 1] $inst]
+}
+set keyed [lsort -integer -index 0 $keyed]
+set count [llength $keyed]
+for {set chain 1} {$chain < 16} {incr chain} {
+  set first [expr {($chain - 1) * $count / 15}]
+  set last  [expr {$chain * $count / 15 - 1}]
+  set band {}
+  foreach entry [lrange $keyed $first $last] { lappend band [lindex $entry 1] }
+  dict set chains $chain [::wmp::snake $band $column]
+}
+
+# ---------------------------------------------------------------------
+# Stitch
+# ---------------------------------------------------------------------
+
+# scan_out is tied low in the RTL, so each output leaves its tie net for
+# the last flip-flop's QN. Ties left without loads are removed.
+set ties {}
+set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $report "chain\tclock\tlength\tinverting"
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+
+dict for {chain insts} $chains {
+  set in_term  [$block findBTerm "scan_in\[$chain\]"]
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    error "scan_in\[$chain\] or scan_out\[$chain\] missing"
+  }
+
+  set net [$in_term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_term connect $net
+  }
+  foreach inst $insts {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} { error "[$inst getName] SI already connected" }
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[::wmp::plain_name $inst]_scan_qn"]
+      [$inst findITerm QN] connect $net
+    }
+    puts $listing "$chain [::wmp::plain_name $inst]"
+  }
+
+  set old [$out_term getNet]
+  if {$old ne "NULL"} {
+    $out_term disconnect
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} { lappend ties $inst }
+    }
+  }
+  $out_term connect $net
+
+  set clock [expr {$chain == 0 ? "ring_clk" : "clk"}]
+  puts $report "$chain\t$clock\t[llength $insts]\t[expr {[llength $insts] % 2}]"
+}
+close $report
+close $listing
+
+set removed 0
+foreach inst [lsort -unique $ties] {
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] == 0} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
+  }
+  if {!$used} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+
+set lengths {}
+dict for {chain insts} $chains { lappend lengths [llength $insts] }
+puts "WMP scan: [dict size $chains] chains of $lengths flip-flops, $removed tie cells removed"
