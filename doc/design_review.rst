@@ -122,9 +122,11 @@ The findings of both reviews are listed below.
      - A job holds at most 8 x 5 sub-blocks, which fits the set under
        every valid warp (block specification, section 4). A larger
        rectangle returns a status beat (reason 5).
-     - case ``invalid`` (reason 5); the bound is derived in the block
-       specification. A full 8 x 5 job at the parameter clamps is not
-       yet among the cases.
+     - case ``invalid`` (reason 5); case ``s3_window`` in
+       ``test=review``, whose 8 x 5 jobs at the parameter clamps need
+       81 columns and 58 rows, the most that a valid warp reaches
+       within the bound of 83 and 59 derived in the block
+       specification
    * - S4
      - A reset synchronizer that asserts asynchronously into
        synchronously reset control registers lets some registers clear

@@ -902,6 +902,104 @@ def case_stale():
     return case
 
 
+# full rectangles at the parameter clamps
+WIDEST_SPREAD = (66, 43)
+
+
+def clamped_block(rng, tag, compound, signs, position):
+    # warpParams[2], [4] and [5] sit at their clamps. warpParams[3] is 4703,
+    # the largest that keeps warpValid once alpha is 8192, because with alpha
+    # and beta both at their clamps the shear test fails and nothing is read.
+    mi_row, mi_col = position
+    target = [73727, signs[0] * 4703, signs[1] * 8191, 73727]
+    mid = wm.block_centre(mi_row, mi_col, 16, 16)
+    for _ in range(100000):
+        neighbors = scan_neighbors(rng, mi_row, mi_col, 16, 16, skip=0, split=100)[:8]
+        if len(neighbors) < 4:
+            continue
+        warp = (rng.between(8300, 10000), signs[0] * rng.between(4600, 4800),
+                signs[1] * rng.between(8300, 10000), rng.between(8300, 10000))
+        noise = [(rng.between(-1, 1), rng.between(-1, 1)) for _ in neighbors]
+        spec = BlockSpec(tag, 0, compound, 4, 4, mi_row, mi_col, 0, 0,
+                         pairs_for([centre_of(n) for n in neighbors], mid, (0, 0), warp, noise))
+        if not pairs_legal(spec):
+            continue
+        block = spec.fit()
+        if block.reason == 0 and block.estimate.params[2:] == target:
+            return spec
+    raise RuntimeError("no clamped warp found")
+
+
+def widest_motion(spec, row8, rows, base):
+    # The MV sets the fractions of the corner positions in steps of 1/8
+    # sample, and only some fractions give the largest spread of their floors.
+    pairs = list(spec.pairs)
+    for mv_row in range(base[0], base[0] + 8):
+        for mv_col in range(base[1], base[1] + 8):
+            spec.mv_row = mv_row
+            spec.mv_col = mv_col
+            spec.pairs = [(cy, cx, r + mv_row, c + mv_col) for cy, cx, r, c in pairs]
+            block = spec.fit()
+            min_x, min_y, max_x, max_y = wm.corner_bounds(spec.job(1, row8, 0, rows, 8),
+                                                          block.estimate.params)
+            if (max_x - min_x, max_y - min_y) == WIDEST_SPREAD:
+                return block
+    raise RuntimeError("no MV gives the widest spread")
+
+
+def check_widest(job, params):
+    # The most that a valid warp reaches, just inside the bound of 83
+    # columns and 59 rows in the block specification, section 4.
+    need = wm.needed_window(job, params)
+    min_x, _, max_x, _ = wm.corner_bounds(job, params)
+    columns = max_x - min_x + wm.FOOTPRINT
+    assert (columns, need[2] + 1, need[3] + 1) == (81, 58, 7), (columns, need)
+    return need, columns
+
+
+def case_s3_window():
+    case = Case("s3_window", 113, "8 x 5 jobs at the parameter clamps, largest window")
+    rng = case.rng
+
+    # window one row short, then the reported window as a continuation
+    spec = clamped_block(rng, 10, 0, (1, -1), (64, 96))
+    block = widest_motion(spec, 0, 5, (-40, 24))
+    params = block.estimate.params
+    first = spec.job(1, 0, 0, 5, 8)
+    need, columns = check_widest(first, params)
+    first.win_x, first.win_y, first.win_rows_m1, first.win_beats_m1 = need
+    first.win_rows_m1 -= 1
+    assert not wm.window_hit(first, params)
+    case.add(first, wm.REASON_MISS, params)
+
+    again = spec.job(0, 0, 0, 5, 8)
+    again.win_x, again.win_y, again.win_rows_m1, again.win_beats_m1 = need
+    case.add(again, wm.REASON_NONE, params)
+    case.add(random_margin(rng, spec.job(0, 5, 0, 3, 8), params), wm.REASON_NONE, params)
+    case.notes.append("final output, MV (%d, %d), warpParams %s, %s"
+                      % (spec.mv_row, spec.mv_col, describe(params), describe_shear(block.shear)))
+    case.notes.append("rows 0 to 4: ix4 spread %d, iy4 spread %d, %d columns and %d rows needed, "
+                      "reported after a miss by one row as x %d, y %d, %d rows, %d beats"
+                      % (WIDEST_SPREAD + (columns, need[2] + 1, need[0], need[1], need[2] + 1,
+                                          need[3] + 1)))
+
+    # compound, lower rectangle, window exactly as high as needed
+    spec = clamped_block(rng, 11, 1, (-1, 1), (40, 128))
+    block = widest_motion(spec, 3, 5, (30, -20))
+    params = block.estimate.params
+    job = spec.job(1, 3, 0, 5, 8)
+    need, columns = check_widest(job, params)
+    place_window(rng, job, params)
+    assert job.win_rows_m1 == need[2] and job.win_beats_m1 == need[3]
+    case.add(job, wm.REASON_NONE, params)
+    case.notes.append("compound output, MV (%d, %d), warpParams %s, %s"
+                      % (spec.mv_row, spec.mv_col, describe(params), describe_shear(block.shear)))
+    case.notes.append("rows 3 to 7: ix4 spread %d, iy4 spread %d, %d columns and %d rows needed, "
+                      "window %d rows, %d beats"
+                      % (WIDEST_SPREAD + (columns, need[2] + 1, need[2] + 1, need[3] + 1)))
+    return case
+
+
 # sustained stream
 def case_workload():
     case = Case("workload", 97, "120 small luma jobs with tight windows")
@@ -990,7 +1088,8 @@ def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     ranges = wm.Ranges()
     cases = [case_basic(), case_compound(), case_r2_divlut(), case_r3_miss(), case_r4_extreme(),
-             case_r6_allfail(), case_invalid(), case_stale(), case_workload(), case_ring_jobs()]
+             case_r6_allfail(), case_invalid(), case_stale(), case_s3_window(),
+             case_workload(), case_ring_jobs()]
     total = 0
     for case in cases:
         case.build(ranges)

@@ -180,6 +180,7 @@ module wmp_tb;
   logic [63:0] reported_miss;
   int          slot_count;
   int unsigned slot_cycle [SLOT_DEPTH];
+  realtime     slot_time  [SLOT_DEPTH];
   int unsigned job_first_cycle  [JOB_DEPTH];
   int unsigned job_second_cycle [JOB_DEPTH];
 
@@ -817,6 +818,7 @@ module wmp_tb;
         if (!wanted[65]) begin
           if (subblock_beat == 0 && slot_count < SLOT_DEPTH) begin
             slot_cycle[slot_count] = cycle + 1;
+            slot_time[slot_count]  = $realtime;
             slot_count++;
           end
           subblock_beat = (subblock_beat + 1) % 16;
@@ -825,6 +827,7 @@ module wmp_tb;
         end
         else if (slot_count < SLOT_DEPTH) begin
           slot_cycle[slot_count] = cycle + 1;
+          slot_time[slot_count]  = $realtime;
           slot_count++;
         end
         if (wanted[64])
@@ -1184,8 +1187,8 @@ module wmp_tb;
   endtask
 
   task automatic test_review();
-    string names [5];
-    names = '{"r2_divlut", "r3_miss", "r4_extreme", "r6_allfail", "stale"};
+    string names [6];
+    names = '{"r2_divlut", "r3_miss", "r4_extreme", "r6_allfail", "stale", "s3_window"};
     set_gaps(25, 15, 5, 40);
     set_ready(READY_RANDOM, 75, 10);
     foreach (names[i]) begin
@@ -1326,6 +1329,8 @@ module wmp_tb;
     end
     $display("slot gaps: %0d above %0d cycles, longest %0d", slow, SLOT_LIMIT, longest);
     $display("FIGURE subblock_cycles %0d", figure);
+    $display("FIGURE steady_start_ns %0d", longint'(slot_time[first]));
+    $display("FIGURE steady_end_ns %0d", longint'(slot_time[last]));
     $display("%0d filter slots in %0d cycles over the middle half of the workload", last - first, span);
     if (figure > SLOT_LIMIT)
       fail($sformatf("%0d cycles per sub-block, limit %0d", figure, SLOT_LIMIT));

@@ -1,0 +1,185 @@
+# =====================================================================
+# check_metrics.py  fanout, SLVT share and utilization of a database
+# =====================================================================
+# Run as: openroad -threads 1 -python -exit scripts/check_metrics.py
+#         --check fanout|slvt|utilization [--limit L] DATABASE.odb
+# Exits 1 when the figure is over its limit or cannot be measured.
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+CELL = re.compile(r"^([A-Za-z0-9_]+?)(x\d\w*)?_ASAP7_75t_(L|R|SL)$")
+FLIP_FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+INFERRED = re.compile(r"\$_(S?DFF\w*?)_([PN01]*)_")
+
+FANOUT_LIMIT = 24
+SLVT_LIMIT = 0.35
+PLANNED_UTILIZATION = 0.54
+
+
+def fail(text):
+    print(f"check_metrics: FAIL, {text}")
+    sys.exit(1)
+
+
+# ---------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------
+
+def standard_cells(block):
+    """Instances of the kit's standard cells, with family and threshold."""
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        match = CELL.match(master.getName())
+        if not match:
+            fail(f"cell {master.getName()} of {inst.getName()} is not an ASAP7 standard cell")
+        cells.append((inst, match.group(1), match.group(3)))
+    return cells
+
+
+def area(master, unit):
+    return master.getWidth() * master.getHeight() / unit
+
+
+# ---------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------
+
+def reset_kind(name):
+    """Reset of a register as synthesis named it, a hint for the reader."""
+    match = INFERRED.search(name)
+    if not match:
+        return "unnamed"
+    kind, flags = match.groups()
+    if kind.startswith("SDFF"):
+        return "sync clear"
+    if kind in ("DFF", "DFFE") and len(flags) <= 2:
+        return "no reset"
+    return "async reset"
+
+
+# Datapath registers are those without a reset, which the database does
+# not record, so every flip-flop is judged. A scan SI pin and an output
+# port count as loads.
+def check_fanout(block, limit):
+    limit = FANOUT_LIMIT if limit is None else int(limit)
+    worst = []
+    flops = 0
+    for inst, family, _ in standard_cells(block):
+        if not FLIP_FLOP.match(family):
+            continue
+        flops += 1
+        for iterm in inst.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            net = iterm.getNet()
+            if net is None:
+                continue
+            loads = sum(1 for other in net.getITerms() if other.isInputSignal())
+            loads += sum(1 for port in net.getBTerms() if port.getIoType() == "OUTPUT")
+            worst.append((loads, inst.getName(), iterm.getMTerm().getName(), net.getName()))
+    if flops == 0:
+        fail("no flip-flop in the database")
+    worst.sort(key=lambda entry: (-entry[0], entry[1]))
+    over = [entry for entry in worst if entry[0] > limit]
+    print(f"check_metrics: fanout  {flops} flip-flops, largest fanout {worst[0][0]}, limit {limit}")
+    for loads, name, pin, net in (over if over else worst[:5]):
+        print(f"check_metrics: fanout  {loads:4d}  {reset_kind(name):12s} {name}/{pin}  net {net}")
+    if over:
+        fail(f"{len(over)} flip-flop outputs drive more than {limit} loads")
+    print("check_metrics: fanout PASS")
+
+
+# Same count as the placement report of the flow: standard cells by
+# number, taps excluded, and here filler and decap cells as well.
+def check_slvt(block, limit):
+    limit = SLVT_LIMIT if limit is None else float(limit)
+    unit = block.getDbUnitsPerMicron() ** 2
+    counted = 0
+    slvt = 0
+    counted_area = 0.0
+    slvt_area = 0.0
+    for inst, family, vt in standard_cells(block):
+        if PHYSICAL.match(family):
+            continue
+        size = area(inst.getMaster(), unit)
+        counted += 1
+        counted_area += size
+        if vt == "SL":
+            slvt += 1
+            slvt_area += size
+    if counted == 0:
+        fail("no standard cell in the database")
+    share = slvt / counted
+    print(f"check_metrics: slvt  share by count {100 * share:.1f}% ({slvt} of {counted} standard cells,"
+          f" macros and tap, filler and decap cells excluded), limit {100 * limit:.1f}%")
+    print(f"check_metrics: slvt  share by area {100 * slvt_area / counted_area:.1f}%"
+          f" ({slvt_area:.1f} of {counted_area:.1f} um2), for information")
+    if share > limit:
+        fail(f"SLVT share {100 * share:.1f}% over {100 * limit:.1f}%")
+    print("check_metrics: slvt PASS")
+
+
+# The specification sizes the core for 0.54 but sets no limit, so the
+# figure is only compared with the plan unless a limit is given.
+def check_utilization(block, limit):
+    unit = block.getDbUnitsPerMicron() ** 2
+    cells = 0.0
+    physical = 0.0
+    macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            macros += area(master, unit)
+        elif PHYSICAL.match(master.getName()):
+            physical += area(master, unit)
+        else:
+            cells += area(master, unit)
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / unit
+    if core_area <= 0 or cells <= 0:
+        fail("no core area or no standard cell in the database")
+    figure = (cells + macros) / core_area
+    print(f"check_metrics: utilization  (standard cells {cells:.1f} + macros {macros:.1f} um2)"
+          f" / core {core_area:.1f} um2 = {figure:.3f}")
+    print(f"check_metrics: utilization  tap, filler and decap cells excluded ({physical:.1f} um2)")
+    if limit is None:
+        print(f"check_metrics: utilization  no limit in the specification; planning figure"
+              f" {PLANNED_UTILIZATION:.2f}, {'above' if figure > PLANNED_UTILIZATION else 'within'} it"
+              " (information only)")
+        print("check_metrics: utilization PASS (information only)")
+        return
+    if figure > float(limit):
+        fail(f"utilization {figure:.3f} over {float(limit):.3f}")
+    print("check_metrics: utilization PASS")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", required=True, choices=["fanout", "slvt", "utilization"])
+    parser.add_argument("--limit", help="replaces the limit of the check")
+    parser.add_argument("database")
+    arguments = parser.parse_args(sys.argv[1:])
+
+    if not os.path.isfile(arguments.database):
+        fail(f"no database {arguments.database}")
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, arguments.database) is None or db.getChip() is None:
+        fail(f"cannot read {arguments.database}")
+    block = db.getChip().getBlock()
+    print(f"check_metrics: {arguments.check} of {arguments.database}")
+
+    {"fanout": check_fanout, "slvt": check_slvt,
+     "utilization": check_utilization}[arguments.check](block, arguments.limit)
+
+
+main()
