@@ -1,5 +1,5 @@
 # =====================================================================
-# post_cts.tcl  SRAM clocks on the register tree, then repair
+# post_cts.tcl  SRAM clocks, scan chains, then repair
 # =====================================================================
 
 source $::env(WMP_ROOT)/flow/wmp_util.tcl
@@ -10,53 +10,69 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ---------------------------------------------------------------------
 
-# Each SRAM joins the leaf net, below its own clock net, whose driver
-# lies nearest its clock pin, so that it is clocked with the flip-flops.
-proc ::wmp::leaf_nets {net} {
+# Each SRAM gets a clock buffer of its own, driven from the net that
+# feeds the leaf buffer nearest its clock pin. It is then clocked at the
+# depth of the flip-flops, and its 25 fF pin and wire load no leaf net.
+proc ::wmp::leaf_drivers {net} {
   set leaves {}
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
-    set registers 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} continue
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[::wmp::is_register $master]} {
-        incr registers
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
-        }
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} continue
+      set registers 0
+      foreach sink [$out getITerms] {
+        if {[::wmp::is_register [[[$sink getInst] getMaster] getName]]} { incr registers }
       }
+      if {$registers} { lappend leaves $inst }
+      lappend pending $out
     }
-    if {$registers} { lappend leaves $net }
   }
   return $leaves
 }
 
-proc ::wmp::driver_box {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getBBox] }
-  }
-  return ""
-}
-
+set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
 foreach entry $::wmp::sram_clocks {
   lassign $entry name root
   set inst [$block findInst $name]
   set pin  [[$inst findITerm clk] getBBox]
   set best ""
-  foreach net [::wmp::leaf_nets [$block findNet $root]] {
-    set box [::wmp::driver_box $net]
-    if {$box eq ""} continue
+  foreach leaf [::wmp::leaf_drivers [$block findNet $root]] {
+    set box [$leaf getBBox]
     set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
   }
-  if {$best eq ""} { error "no leaf of $root for $name" }
-  [$inst findITerm clk] connect [lindex $best 1]
-  puts "WMP clock: $name on [[lindex $best 1] getName]"
+  if {$best eq ""} { error "no leaf buffer below $root for $name" }
+  set leaf [lindex $best 1]
+
+  set driver [odb::dbInst_create $block $buffer "sram_clkbuf_$index"]
+  set net    [odb::dbNet_create $block "sram_clk_$index"]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect [[$leaf findITerm A] getNet]
+  [$driver findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+
+  # Start beside the clock pin, below the SRAM row; detailed placement
+  # legalizes it.
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {[[$inst getBBox] yMin] - 2 * [$buffer getHeight]}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  puts "WMP clock: $name on sram_clkbuf_$index, beside [$leaf getName]"
+  incr index
 }
+global_connect
+
+# ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+
+source $::env(WMP_ROOT)/flow/scan_stitch.tcl
 
 # ---------------------------------------------------------------------
 # Constraints against the built tree

@@ -1,9 +1,8 @@
 # =====================================================================
-# pre_cts.tcl  scan chains, SRAM clock pins and clock wire model
+# pre_cts.tcl  SRAM clock pins and clock wire model
 # =====================================================================
 
 source $::env(WMP_ROOT)/flow/wmp_util.tcl
-source $::env(WMP_ROOT)/flow/scan_stitch.tcl
 
 set block [ord::get_db_block]
 

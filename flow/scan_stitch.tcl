@@ -11,8 +11,9 @@ set unit  [$block getDbUnitsPerMicron]
 # Scan flip-flops by clock
 # ---------------------------------------------------------------------
 
-# Clock gates pass their clock on from GCLK, so the walk goes through
-# them. Synchronizers are plain flip-flops and never reached as SDFH.
+# The walk passes clock buffers and inverters of the tree, and clock
+# gates from CLK to GCLK. Synchronizers are plain flip-flops and never
+# reached as SDFH.
 proc ::wmp::clock_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -22,14 +23,19 @@ proc ::wmp::clock_sinks {net} {
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[::wmp::is_scan $master]} {
+      set pin    [[$iterm getMTerm] getName]
+      if {[::wmp::is_scan $master] && $pin eq "CLK"} {
         lappend sinks $inst
-      } elseif {[string match ICG* $master]} {
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
         set out [[$inst findITerm GCLK] getNet]
         if {$out ne "NULL"} { lappend pending $out }
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+        }
       }
     }
   }
@@ -59,26 +65,55 @@ proc ::wmp::centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A chain runs west to east through columns of the given width, down
-# one column and up the next, so that each link is short.
-proc ::wmp::snake {insts column} {
+# Items given as {x y payload} run west to east through columns of the
+# given width, up one column and down the next.
+proc ::wmp::snake {items column} {
   set keyed {}
-  foreach inst $insts {
-    lassign [::wmp::centre $inst] x y
-    set index [expr {$x / $column}]
+  foreach item $items {
+    lassign $item x y payload
+    set index [expr {int($x / $column)}]
     set key [expr {$index % 2 ? -$y : $y}]
-    lappend keyed [list $index $key $inst]
+    lappend keyed [list $index $key $payload]
   }
   set order {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend order [lindex $entry 2]
   }
   return $order
 }
 
-set column [expr {round(6.0 * $unit)}]
+# The tree is built, so a chain takes the flip-flops of one leaf net in
+# turn. Neighbours in a chain then share a clock buffer, and the scan
+# path from one to the next needs no hold buffer.
+proc ::wmp::chain_order {insts unit} {
+  set leaves [dict create]
+  foreach inst $insts {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    set items {}
+    foreach inst $members {
+      lassign [::wmp::centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend items [list $x $y $inst]
+    }
+    set count [llength $members]
+    lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+      [::wmp::snake $items [expr {3.0 * $unit}]]]
+  }
+  set order {}
+  foreach group [::wmp::snake $groups [expr {20.0 * $unit}]] {
+    lappend order {*}$group
+  }
+  return $order
+}
+
 set chains [dict create]
-dict set chains 0 [::wmp::snake [dict get $by_clock ring_clk] $column]
+dict set chains 0 [::wmp::chain_order [dict get $by_clock ring_clk] $unit]
 
 # The clk flip-flops fill chains 1 to 15 as bands of equal count, south to
 # north, matching the order of the scan pins on the west and east edges.
@@ -93,7 +128,7 @@ for {set chain 1} {$chain < 16} {incr chain} {
   set last  [expr {$chain * $count / 15 - 1}]
   set band {}
   foreach entry [lrange $keyed $first $last] { lappend band [lindex $entry 1] }
-  dict set chains $chain [::wmp::snake $band $column]
+  dict set chains $chain [::wmp::chain_order $band $unit]
 }
 
 # ---------------------------------------------------------------------
