@@ -231,6 +231,8 @@ A predicted job returns its sub-blocks in raster order within the job
 rectangle. A sub-block is 8 rows of 2 beats, and each beat holds four
 samples of one row, the leftmost in bits 15:0. ``pred_last`` is high on
 the last beat of the job, and ``pred_invalid`` is low on every beat.
+``pred_data``, ``pred_last`` and ``pred_invalid`` are defined only while
+``pred_valid`` is high.
 
 Final output (compound = 0) holds Clip1(Round2(s, 11)), a 10-bit value
 zero-extended to 16 bits. Compound output (compound = 1) holds
@@ -401,6 +403,13 @@ cycles of the ring reset ending, and keeps its last copy until then.
 Both resets may be asserted together or overlap in any order. Each
 domain then behaves as in its own section, and the block is idle with
 CONTROL at its reset value once both have ended.
+
+After power-up the ring holds no defined CONTROL until its first reset
+has ended, and the core may take that undefined value through the
+handshake. A system that releases ``rst_n`` before ``ring_rst_n`` has
+been asserted must therefore keep ``cmd_valid`` low until 12
+``ring_clk`` cycles after the ring reset ends. Asserting both resets
+together at power-up avoids this.
 
 7 South pin order
 =================
