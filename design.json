@@ -4,6 +4,7 @@
     "rtl/wmp_sync.sv",
     "rtl/wmp_reset_sync.sv",
     "rtl/wmp_clock_gate.sv",
+    "rtl/wmp_copy_reg.sv",
     "rtl/wmp_sram.sv",
     "rtl/wmp_pipe_multiplier.sv",
     "rtl/wmp_div_lut.sv",

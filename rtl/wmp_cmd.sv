@@ -70,7 +70,6 @@ module wmp_cmd (
 
   assign push       = cmd_valid & cmd_ready;
   assign head_valid = count != 2'd0;
-  assign head       = buffer[read_ptr];
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
@@ -93,6 +92,23 @@ module wmp_cmd (
       end
       count <= count_next;
     end
+  end
+
+  // Each byte of head has its own copy of read_ptr
+  for (genvar part = 0; part < 8; part++) begin : g_head_part
+    logic read_select;
+
+    wmp_copy_reg #(
+      .RESET (1'b1)
+    ) u_read_ptr (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (pop),
+      .d      (~read_ptr),
+      .q      (read_select)
+    );
+
+    assign head[8*part +: 8] = buffer[read_select][8*part +: 8];
   end
 
   // =====================================================================
@@ -336,14 +352,16 @@ module wmp_cmd (
   // Job queue
   // =====================================================================
 
-  localparam int JOB_WIDTH = 90;
+  localparam int JOB_WIDTH  = 90;
+  localparam int PART_WIDTH = 10;
+  localparam int PARTS      = JOB_WIDTH / PART_WIDTH;
 
-  logic [JOB_WIDTH-1:0] job_entry [2];
   logic [JOB_WIDTH-1:0] job_in;
   logic [JOB_WIDTH-1:0] job_out;
   logic                 queue_write_ptr;
   logic                 queue_read_ptr;
   logic [1:0]           queue_count;
+  logic                 queue_pop;
 
   assign queue_space = queue_count != 2'd2;
   assign job_valid   = queue_count != 2'd0;
@@ -351,11 +369,7 @@ module wmp_cmd (
   assign job_in = {reason, tag, job_slot_next, compound, sub_x, sub_y, mi_row, mi_col,
                    col8, row8, cols_m1, rows_m1, win_x, win_y, win_rows_m1, win_beats_m1};
 
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      job_entry[queue_write_ptr] <= job_in;
-    end
-  end
+  assign queue_pop = job_pop & job_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -366,14 +380,47 @@ module wmp_cmd (
       if (dispatch) begin
         queue_write_ptr <= ~queue_write_ptr;
       end
-      if (job_pop && job_valid) begin
+      if (queue_pop) begin
         queue_read_ptr <= ~queue_read_ptr;
       end
-      queue_count <= queue_count + {1'b0, dispatch} - {1'b0, job_pop & job_valid};
+      queue_count <= queue_count + {1'b0, dispatch} - {1'b0, queue_pop};
     end
   end
 
-  assign job_out = job_entry[queue_read_ptr];
+  // Each part of an entry has its own copies of both pointers
+  for (genvar part = 0; part < PARTS; part++) begin : g_queue_part
+    logic                       write_select;
+    logic                       read_select;
+    logic [1:0][PART_WIDTH-1:0] entry;
+
+    wmp_copy_reg #(
+      .RESET (1'b1)
+    ) u_queue_write_ptr (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (dispatch),
+      .d      (~queue_write_ptr),
+      .q      (write_select)
+    );
+
+    wmp_copy_reg #(
+      .RESET (1'b1)
+    ) u_queue_read_ptr (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (queue_pop),
+      .d      (~queue_read_ptr),
+      .q      (read_select)
+    );
+
+    always_ff @(posedge clk) begin
+      if (dispatch) begin
+        entry[write_select] <= job_in[PART_WIDTH*part +: PART_WIDTH];
+      end
+    end
+
+    assign job_out[PART_WIDTH*part +: PART_WIDTH] = entry[read_select];
+  end
 
   assign {job_reason, job_tag, job_slot, job_compound, job_sub_x, job_sub_y, job_mi_row,
           job_mi_col, job_col8, job_row8, job_cols_m1, job_rows_m1, job_win_x, job_win_y,

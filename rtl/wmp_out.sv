@@ -42,6 +42,10 @@ module wmp_out #(
   localparam int PTR_BITS    = 5;
   localparam int ENTRY_BITS  = 66;
   localparam int ST_DEPTH    = 4;
+  localparam int ST_PARTS    = 16;
+  localparam int ST_WIDTH    = 64 / ST_PARTS;
+  localparam int READ_PARTS  = 3;
+  localparam int READ_WIDTH  = ENTRY_BITS / READ_PARTS;
 
   // ===================================================================
   // Slot position
@@ -101,6 +105,7 @@ module wmp_out #(
   logic [1:0]   st_read_ptr;
   logic [2:0]   st_count;
   logic         st_pop;
+  logic [63:0]  st_head;
 
   assign st_pop = px_valid && px_first && px_status;
 
@@ -126,6 +131,24 @@ module wmp_out #(
     end
   end
 
+  // Each part of the head word has its own copy of the read pointer
+  for (genvar part = 0; part < ST_PARTS; part++) begin : g_st_part
+    logic [1:0] read_select;
+
+    wmp_copy_reg #(
+      .WIDTH (2),
+      .RESET (1'b1)
+    ) u_st_read_ptr (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (st_pop),
+      .d      (st_read_ptr + 1'b1),
+      .q      (read_select)
+    );
+
+    assign st_head[ST_WIDTH*part +: ST_WIDTH] = st_entry[read_select][ST_WIDTH*part +: ST_WIDTH];
+  end
+
   // ===================================================================
   // FIFO write
   // ===================================================================
@@ -138,7 +161,7 @@ module wmp_out #(
 
   always_comb begin
     if (px_status) begin
-      write_entry = {1'b1, 1'b1, st_entry[st_read_ptr]};
+      write_entry = {1'b1, 1'b1, st_head};
     end else begin
       write_entry = {1'b0, px_job_last && slot_end, packed_beat};
     end
@@ -211,9 +234,29 @@ module wmp_out #(
     end
   end
 
+  // Each part of the read multiplexer has its own copy of read_ptr
+  logic [ENTRY_BITS-1:0] read_entry;
+
+  for (genvar part = 0; part < READ_PARTS; part++) begin : g_read_part
+    logic [PTR_BITS-1:0] read_select;
+
+    wmp_copy_reg #(
+      .WIDTH (PTR_BITS),
+      .RESET (1'b1)
+    ) u_read_ptr (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (fifo_read),
+      .d      (read_ptr + 1'b1),
+      .q      (read_select)
+    );
+
+    assign read_entry[READ_WIDTH*part +: READ_WIDTH] = fifo_entry[read_select][READ_WIDTH*part +: READ_WIDTH];
+  end
+
   always_ff @(posedge clk) begin
     if (fifo_read) begin
-      {pred_invalid, pred_last, pred_data} <= fifo_entry[read_ptr];
+      {pred_invalid, pred_last, pred_data} <= read_entry;
     end
   end
 

@@ -31,7 +31,12 @@ module wmp_phase #(
   logic signed [15:0] column_copy;
   logic signed [15:0] row_copy;
 
+  logic signed [15:0] column_start_copy;
+  logic signed [15:0] column_row_copy;
+
   logic signed [19:0] column_wide;
+  logic signed [19:0] column_start_wide;
+  logic signed [19:0] column_row_wide;
   logic signed [19:0] row_wide;
 
   logic signed [19:0] start_column_part;
@@ -59,16 +64,40 @@ module wmp_phase #(
     end
   end
 
-  assign column_wide = 20'(column_copy);
-  assign row_wide    = 20'(row_copy);
+  // The start value and the row step take further copies of the column
+  // term
+  wmp_copy_reg #(
+    .WIDTH (16)
+  ) u_column_start_copy (
+    .clk    (clk),
+    .rst_n  (1'b1),
+    .enable (load),
+    .d      (column_term),
+    .q      (column_start_copy)
+  );
+
+  wmp_copy_reg #(
+    .WIDTH (16)
+  ) u_column_row_copy (
+    .clk    (clk),
+    .rst_n  (1'b1),
+    .enable (load),
+    .d      (column_term),
+    .q      (column_row_copy)
+  );
+
+  assign column_wide       = 20'(column_copy);
+  assign column_start_wide = 20'(column_start_copy);
+  assign column_row_wide   = 20'(column_row_copy);
+  assign row_wide          = 20'(row_copy);
 
   // Start value and steps, held from prepare until the next prepare
   always_ff @(posedge clk) begin
     if (prepare) begin
-      start_column_part <= 20'(position_copy) + BIAS + LANE_FACTOR * column_wide;
+      start_column_part <= 20'(position_copy) + BIAS + LANE_FACTOR * column_start_wide;
       start_row_part    <= ROW_FACTOR * row_wide;
       column_step_part  <= STRIDE_FACTOR * column_wide;
-      row_step_part     <= row_wide + ROW_WRAP_FACTOR * column_wide;
+      row_step_part     <= row_wide + ROW_WRAP_FACTOR * column_row_wide;
     end
   end
 

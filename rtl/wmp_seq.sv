@@ -91,8 +91,6 @@ module wmp_seq #(
   logic [3:0]  tag;
   logic        slot;
   logic        compound;
-  logic        sub_x;
-  logic        sub_y;
   logic [2:0]  cols_m1;
   logic [2:0]  rows_m1;
   logic [15:0] win_x;
@@ -117,8 +115,6 @@ module wmp_seq #(
       tag          <= job_tag;
       slot         <= job_slot;
       compound     <= job_compound;
-      sub_x        <= job_sub_x;
-      sub_y        <= job_sub_y;
       cols_m1      <= job_cols_m1;
       rows_m1      <= job_rows_m1;
       win_x        <= job_win_x;
@@ -132,6 +128,62 @@ module wmp_seq #(
 
   assign job_pop = (state == ST_IDLE) & job_valid;
 
+  // =====================================================================
+  // Copies of slot, sub_x and sub_y
+  // =====================================================================
+
+  // The slot and the subsampling of the job each select whole terms.
+  // Every term takes its own copies, one for each part of its bits, all
+  // loaded with the job.
+  localparam int SLOT_COPIES = 19;
+  localparam int SUB_COPIES  = 16;
+
+  logic [SLOT_COPIES-1:0] slot_copy;
+  logic [SUB_COPIES-1:0]  sub_x;
+  logic [SUB_COPIES-1:0]  sub_y;
+
+  for (genvar copy = 0; copy < SLOT_COPIES; copy++) begin : g_slot_copy
+    wmp_copy_reg u_slot (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (job_pop),
+      .d      (job_slot),
+      .q      (slot_copy[copy])
+    );
+  end
+
+  for (genvar copy = 0; copy < SUB_COPIES; copy++) begin : g_sub_copy
+    wmp_copy_reg u_sub_x (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (job_pop),
+      .d      (job_sub_x),
+      .q      (sub_x[copy])
+    );
+
+    wmp_copy_reg u_sub_y (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (job_pop),
+      .d      (job_sub_y),
+      .q      (sub_y[copy])
+    );
+  end
+
+  // Bit i of a term of width bits is taken from one when its copy of the
+  // select, select[i * parts / width], is set.
+  function automatic logic [31:0] pick(input logic [31:0] one,
+                                       input logic [31:0] zero,
+                                       input logic [2:0]  select,
+                                       input int          parts,
+                                       input int          width);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = select[(i < width) ? i * parts / width : parts - 1] ? one[i] : zero[i];
+    end
+    return result;
+  endfunction
+
   // parameters of the job's slot
   logic signed [23:0] wp0;
   logic signed [23:0] wp1;
@@ -140,12 +192,12 @@ module wmp_seq #(
   logic signed [13:0] wp4;
   logic [16:0]        wp5;
 
-  assign wp0 = slot_wp0[slot];
-  assign wp1 = slot_wp1[slot];
-  assign wp2 = slot_wp2[slot];
-  assign wp3 = slot_wp3[slot];
-  assign wp4 = slot_wp4[slot];
-  assign wp5 = slot_wp5[slot];
+  assign wp0 = 24'(pick(32'(slot_wp0[1]), 32'(slot_wp0[0]), slot_copy[2:0], 3, 24));
+  assign wp1 = 24'(pick(32'(slot_wp1[1]), 32'(slot_wp1[0]), slot_copy[5:3], 3, 24));
+  assign wp2 = 17'(pick(32'(slot_wp2[1]), 32'(slot_wp2[0]), 3'(slot_copy[7:6]), 2, 17));
+  assign wp3 = 14'(pick(32'(slot_wp3[1]), 32'(slot_wp3[0]), 3'(slot_copy[9:8]), 2, 14));
+  assign wp4 = 14'(pick(32'(slot_wp4[1]), 32'(slot_wp4[0]), 3'(slot_copy[11:10]), 2, 14));
+  assign wp5 = 17'(pick(32'(slot_wp5[1]), 32'(slot_wp5[0]), slot_copy[14:12], 3, 17));
 
   // =====================================================================
   // Positions of the first sub-block
@@ -197,10 +249,10 @@ module wmp_seq #(
 
   // steps of one sub-block, 8 << sub samples of the source position
   always_comb begin
-    step_col_x = sub_x ? 32'({1'b0, wp2, 4'd0}) : 32'({1'b0, wp2, 3'd0});
-    step_col_y = sub_x ? 32'(signed'({wp4, 4'd0})) : 32'(signed'({wp4, 3'd0}));
-    step_row_x = sub_y ? 32'(signed'({wp3, 4'd0})) : 32'(signed'({wp3, 3'd0}));
-    step_row_y = sub_y ? 32'({1'b0, wp5, 4'd0}) : 32'({1'b0, wp5, 3'd0});
+    step_col_x = pick(32'({1'b0, wp2, 4'd0}), 32'({1'b0, wp2, 3'd0}), sub_x[2:0], 3, 21);
+    step_col_y = pick(32'(signed'({wp4, 4'd0})), 32'(signed'({wp4, 3'd0})), 3'(sub_x[4:3]), 2, 18);
+    step_row_x = pick(32'(signed'({wp3, 4'd0})), 32'(signed'({wp3, 3'd0})), 3'(sub_y[1:0]), 2, 18);
+    step_row_y = pick(32'({1'b0, wp5, 4'd0}), 32'({1'b0, wp5, 3'd0}), sub_y[4:2], 3, 21);
   end
 
   // spans across the job rectangle, cols_m1 or rows_m1 steps
@@ -211,10 +263,10 @@ module wmp_seq #(
 
   function automatic logic signed [24:0] span(input logic signed [20:0] value,
                                               input logic [2:0] count,
-                                              input logic sub);
+                                              input logic [1:0] sub);
     logic signed [24:0] wide;
     wide = 25'(times(value, count));
-    return sub ? wide <<< 4 : wide <<< 3;
+    return 25'(pick(32'(wide <<< 4), 32'(wide <<< 3), 3'(sub), 2, 25));
   endfunction
 
   logic signed [24:0] span_col_x;
@@ -224,10 +276,10 @@ module wmp_seq #(
 
   always_ff @(posedge clk) begin
     if (calc && calc_step == 4'd0) begin
-      span_col_x <= span({4'd0, wp2}, cols_m1, sub_x);
-      span_col_y <= span(21'(wp4), cols_m1, sub_x);
-      span_row_x <= span(21'(wp3), rows_m1, sub_y);
-      span_row_y <= span({4'd0, wp5}, rows_m1, sub_y);
+      span_col_x <= span({4'd0, wp2}, cols_m1, sub_x[6:5]);
+      span_col_y <= span(21'(wp4), cols_m1, sub_x[8:7]);
+      span_row_x <= span(21'(wp3), rows_m1, sub_y[6:5]);
+      span_row_y <= span({4'd0, wp5}, rows_m1, sub_y[8:7]);
     end
   end
 
@@ -312,8 +364,8 @@ module wmp_seq #(
 
   always_ff @(posedge clk) begin
     if (calc && calc_step == 4'd6) begin
-      ix_low  <= sub_x ? 16'(low_x >>> 17) : 16'(low_x >>> 16);
-      ix_high <= sub_x ? 16'(high_x >>> 17) : 16'(high_x >>> 16);
+      ix_low  <= 16'(pick(32'(low_x >>> 17), 32'(low_x >>> 16), 3'(sub_x[10:9]), 2, 16));
+      ix_high <= 16'(pick(32'(high_x >>> 17), 32'(high_x >>> 16), 3'(sub_x[12:11]), 2, 16));
     end
     if (calc && calc_step == 4'd7) begin
       rel_x_low  <= 19'(ix_low) - 19'sd7 - 19'(signed'(win_x));
@@ -321,8 +373,8 @@ module wmp_seq #(
       span_x     <= ix_high - ix_low;
     end
     if (calc && calc_step == 4'd8) begin
-      iy_low  <= sub_y ? 16'(low_y >>> 17) : 16'(low_y >>> 16);
-      iy_high <= sub_y ? 16'(high_y >>> 17) : 16'(high_y >>> 16);
+      iy_low  <= 16'(pick(32'(low_y >>> 17), 32'(low_y >>> 16), 3'(sub_y[10:9]), 2, 16));
+      iy_high <= 16'(pick(32'(high_y >>> 17), 32'(high_y >>> 16), 3'(sub_y[12:11]), 2, 16));
       hit_x         <= !rel_x_low[18] && rel_x_high <= 19'(window_width_m1);
       need_beats_m1 <= beats_m1(span_x);
     end
@@ -348,8 +400,8 @@ module wmp_seq #(
   logic [15:0]        next_sx4;
   logic [15:0]        next_sy4;
 
-  assign x4 = sub_x ? (cur_x >>> 1) : cur_x;
-  assign y4 = sub_y ? (cur_y >>> 1) : cur_y;
+  assign x4 = pick(cur_x >>> 1, cur_x, sub_x[15:13], 3, 23);
+  assign y4 = pick(cur_y >>> 1, cur_y, sub_y[15:13], 3, 22);
 
   always_ff @(posedge clk) begin
     next_sx4 <= x4[15:0];
@@ -514,10 +566,10 @@ module wmp_seq #(
       sb_y        <= fire_status ? 6'd0 : next_y;
       sb_sx4      <= next_sx4;
       sb_sy4      <= next_sy4;
-      sb_alpha    <= {slot_alpha[slot], 6'd0};
-      sb_beta     <= {slot_beta[slot], 6'd0};
-      sb_gamma    <= {slot_gamma[slot], 6'd0};
-      sb_delta    <= {slot_delta[slot], 6'd0};
+      sb_alpha    <= {slot_alpha[slot_copy[15]], 6'd0};
+      sb_beta     <= {slot_beta[slot_copy[16]], 6'd0};
+      sb_gamma    <= {slot_gamma[slot_copy[17]], 6'd0};
+      sb_delta    <= {slot_delta[slot_copy[18]], 6'd0};
       sb_compound <= compound;
       st_word     <= status_word;
       release_slot <= slot;

@@ -237,14 +237,62 @@ module wmp_setup (
 
   assign mv_distance = {1'b0, p1_abs_dx} + {1'b0, p1_abs_dy};
 
+  // Copies of the stage 1 operands, one register for each product operand
+  logic [3:0][8:0] p1_px_copy;
+  logic [3:0][8:0] p1_py_copy;
+  logic [8:0]      p1_dx_copy;
+  logic [8:0]      p1_dy_copy;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_operand_copy
+    wmp_copy_reg #(
+      .WIDTH (9)
+    ) u_px (
+      .clk    (datapath_clk),
+      .rst_n  (rst_n),
+      .enable (1'b1),
+      .d      (offset_x[8:0]),
+      .q      (p1_px_copy[copy])
+    );
+
+    wmp_copy_reg #(
+      .WIDTH (9)
+    ) u_py (
+      .clk    (datapath_clk),
+      .rst_n  (rst_n),
+      .enable (1'b1),
+      .d      (offset_y[8:0]),
+      .q      (p1_py_copy[copy])
+    );
+  end
+
+  wmp_copy_reg #(
+    .WIDTH (9)
+  ) u_dx (
+    .clk    (datapath_clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      (diff_col[8:0]),
+    .q      (p1_dx_copy)
+  );
+
+  wmp_copy_reg #(
+    .WIDTH (9)
+  ) u_dy (
+    .clk    (datapath_clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      (diff_row[8:0]),
+    .q      (p1_dy_copy)
+  );
+
   always_ff @(posedge datapath_clk) begin
-    p2_xx    <= halves(p1_px, p1_px);
-    p2_xy    <= halves(p1_px, p1_py);
-    p2_yy    <= halves(p1_py, p1_py);
-    p2_x_dx  <= halves(p1_px, p1_dx);
-    p2_y_dx  <= halves(p1_py, p1_dx);
-    p2_x_dy  <= halves(p1_px, p1_dy);
-    p2_y_dy  <= halves(p1_py, p1_dy);
+    p2_xx    <= halves(p1_px, p1_px_copy[0]);
+    p2_xy    <= halves(p1_px_copy[1], p1_py_copy[0]);
+    p2_yy    <= halves(p1_py, p1_py_copy[1]);
+    p2_x_dx  <= halves(p1_px_copy[2], p1_dx);
+    p2_y_dx  <= halves(p1_py_copy[2], p1_dx_copy);
+    p2_x_dy  <= halves(p1_px_copy[3], p1_dy);
+    p2_y_dy  <= halves(p1_py_copy[3], p1_dy_copy);
     p2_px    <= p1_px;
     p2_py    <= p1_py;
     p2_dx    <= p1_dx;
@@ -327,56 +375,102 @@ module wmp_setup (
   logic               first_count;
   logic               any_pass;
   logic               take;
+  logic signed [11:0] sum_dx_next;
+  logic signed [11:0] sum_dy_next;
 
   assign take = p3_valid & p3_use & p3_pass & p3_small;
 
+  // Each group of sums has its own copy of p3_valid: 0 to 6 the product
+  // sums, 7 sum_px and sum_py, 8 sum_dx and sum_dy.
+  logic [8:0] sum_valid;
+
+  for (genvar copy = 0; copy < 9; copy++) begin : g_valid_copy
+    wmp_copy_reg #(
+      .RESET (1'b1)
+    ) u_p3_valid (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (1'b1),
+      .d      (p2_valid),
+      .q      (sum_valid[copy])
+    );
+  end
+
+  // Next value of one sum: cleared by a block start, increased by a taken
+  // pair, reloaded from the first pair at the end if no pair passed
+  function automatic logic [20:0] next_sum(input logic [20:0] sum,
+                                           input logic [20:0] pair,
+                                           input logic [20:0] first,
+                                           input logic        valid);
+    logic [20:0] result;
+    result = sum;
+    if (blk_start) begin
+      result = '0;
+    end else if (valid) begin
+      if (p3_use && p3_pass && p3_small) begin
+        result = sum + pair;
+      end
+    end else if (acc_finish && !any_pass) begin
+      result = first_count ? first : '0;
+    end
+    return result;
+  endfunction
+
+  // sum_dx and sum_dy are also next values, since their signs have copies
+  assign sum_dx_next = 12'(next_sum(21'(sum_dx), 21'(p3_dx), 21'(first_dx), sum_valid[8]));
+  assign sum_dy_next = 12'(next_sum(21'(sum_dy), 21'(p3_dy), 21'(first_dy), sum_valid[8]));
+
+  always_ff @(posedge datapath_clk) begin
+    sum_xx   <= next_sum(sum_xx, 21'(p3_xx), 21'(first_xx), sum_valid[0]);
+    sum_xy   <= next_sum(sum_xy, 21'(p3_xy), 21'(first_xy), sum_valid[1]);
+    sum_yy   <= next_sum(sum_yy, 21'(p3_yy), 21'(first_yy), sum_valid[2]);
+    sum_x_dx <= next_sum(sum_x_dx, 21'(p3_x_dx), 21'(first_x_dx), sum_valid[3]);
+    sum_y_dx <= next_sum(sum_y_dx, 21'(p3_y_dx), 21'(first_y_dx), sum_valid[4]);
+    sum_x_dy <= next_sum(sum_x_dy, 21'(p3_x_dy), 21'(first_x_dy), sum_valid[5]);
+    sum_y_dy <= next_sum(sum_y_dy, 21'(p3_y_dy), 21'(first_y_dy), sum_valid[6]);
+    sum_px   <= 12'(next_sum(21'(sum_px), 21'(p3_px), 21'(first_px), sum_valid[7]));
+    sum_py   <= 12'(next_sum(21'(sum_py), 21'(p3_py), 21'(first_py), sum_valid[7]));
+    sum_dx   <= sum_dx_next;
+    sum_dy   <= sum_dy_next;
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (blk_start) begin
-      sum_xx    <= '0;
-      sum_xy    <= '0;
-      sum_yy    <= '0;
-      sum_x_dx  <= '0;
-      sum_y_dx  <= '0;
-      sum_x_dy  <= '0;
-      sum_y_dy  <= '0;
-      sum_px    <= '0;
-      sum_py    <= '0;
-      sum_dx    <= '0;
-      sum_dy    <= '0;
       sum_count <= '0;
       any_pass  <= 1'b0;
     end else if (p3_valid) begin
       if (take) begin
-        sum_xx    <= sum_xx + 21'(p3_xx);
-        sum_xy    <= sum_xy + 21'(p3_xy);
-        sum_yy    <= sum_yy + 21'(p3_yy);
-        sum_x_dx  <= sum_x_dx + 21'(p3_x_dx);
-        sum_y_dx  <= sum_y_dx + 21'(p3_y_dx);
-        sum_x_dy  <= sum_x_dy + 21'(p3_x_dy);
-        sum_y_dy  <= sum_y_dy + 21'(p3_y_dy);
-        sum_px    <= sum_px + 12'(p3_px);
-        sum_py    <= sum_py + 12'(p3_py);
-        sum_dx    <= sum_dx + 12'(p3_dx);
-        sum_dy    <= sum_dy + 12'(p3_dy);
         sum_count <= sum_count + 4'd1;
       end
       if (p3_use && p3_pass) begin
         any_pass <= 1'b1;
       end
     end else if (acc_finish && !any_pass) begin
-      sum_xx    <= first_count ? 21'(first_xx) : '0;
-      sum_xy    <= first_count ? 21'(first_xy) : '0;
-      sum_yy    <= first_count ? 21'(first_yy) : '0;
-      sum_x_dx  <= first_count ? 21'(first_x_dx) : '0;
-      sum_y_dx  <= first_count ? 21'(first_y_dx) : '0;
-      sum_x_dy  <= first_count ? 21'(first_x_dy) : '0;
-      sum_y_dy  <= first_count ? 21'(first_y_dy) : '0;
-      sum_px    <= first_count ? 12'(first_px) : '0;
-      sum_py    <= first_count ? 12'(first_py) : '0;
-      sum_dx    <= first_count ? 12'(first_dx) : '0;
-      sum_dy    <= first_count ? 12'(first_dy) : '0;
       sum_count <= {3'd0, first_count};
     end
+  end
+
+  // Sign copies, three for each B sum, each extending a third of its
+  // upper bits
+  logic [5:0] dx_sign;
+  logic [5:0] dy_sign;
+
+  for (genvar copy = 0; copy < 6; copy++) begin : g_sign_copy
+    wmp_copy_reg u_dx_sign (
+      .clk    (datapath_clk),
+      .rst_n  (rst_n),
+      .enable (1'b1),
+      .d      (sum_dx_next[11]),
+      .q      (dx_sign[copy])
+    );
+
+    wmp_copy_reg u_dy_sign (
+      .clk    (datapath_clk),
+      .rst_n  (rst_n),
+      .enable (1'b1),
+      .d      (sum_dy_next[11]),
+      .q      (dy_sign[copy])
+    );
   end
 
   // The first pair is kept even if it fails the threshold, but it still
@@ -453,8 +547,8 @@ module wmp_setup (
   logic signed [24:0] yy16;
   logic signed [24:0] px8;
   logic signed [24:0] py8;
-  logic signed [24:0] dx1;
-  logic signed [24:0] dy1;
+  logic signed [24:0] dx1 [2];
+  logic signed [24:0] dy1 [2];
   logic signed [24:0] count4;
 
   assign xx16   = 25'(sum_xx) <<< 4;
@@ -462,8 +556,10 @@ module wmp_setup (
   assign yy16   = 25'(sum_yy) <<< 4;
   assign px8    = 25'(sum_px) <<< 3;
   assign py8    = 25'(sum_py) <<< 3;
-  assign dx1    = 25'(sum_dx);
-  assign dy1    = 25'(sum_dy);
+  assign dx1[0] = {{4{dx_sign[2]}}, {5{dx_sign[1]}}, {5{dx_sign[0]}}, sum_dx[10:0]};
+  assign dx1[1] = {{4{dx_sign[5]}}, {5{dx_sign[4]}}, {5{dx_sign[3]}}, sum_dx[10:0]};
+  assign dy1[0] = {{4{dy_sign[2]}}, {5{dy_sign[1]}}, {5{dy_sign[0]}}, sum_dy[10:0]};
+  assign dy1[1] = {{4{dy_sign[5]}}, {5{dy_sign[4]}}, {5{dy_sign[3]}}, sum_dy[10:0]};
   assign count4 = {19'd0, sum_count, 2'd0};
 
   // The B sums reuse the A sums, for example Bx[1] = A[0][1] + 2 py ddx + ddx,
@@ -480,13 +576,27 @@ module wmp_setup (
       slot   <= ctx_slot;
     end
     if (at[1]) begin
-      bx0 <= a00 + (25'(sum_x_dx) <<< 1) + dx1;
-      bx1 <= a01 + (25'(sum_y_dx) <<< 1) + dx1;
-      by0 <= a01 + (25'(sum_x_dy) <<< 1) + dy1;
-      by1 <= a11 + (25'(sum_y_dy) <<< 1) + dy1;
+      bx0 <= a00 + (25'(sum_x_dx) <<< 1) + dx1[0];
+      bx1 <= a01 + (25'(sum_y_dx) <<< 1) + dx1[1];
+      by0 <= a01 + (25'(sum_x_dy) <<< 1) + dy1[0];
+      by1 <= a11 + (25'(sum_y_dy) <<< 1) + dy1[1];
     end
   end
 
+
+  // Copies of slot: 0 to 4 select wp2 to wp5, 5 to 14 steer the slot
+  // writes up to step 40, and slot itself the status and the marks.
+  logic [14:0] slot_copy;
+
+  for (genvar copy = 0; copy < 15; copy++) begin : g_slot_copy
+    wmp_copy_reg u_slot (
+      .clk    (datapath_clk),
+      .rst_n  (rst_n),
+      .enable (load),
+      .d      (ctx_slot),
+      .q      (slot_copy[copy])
+    );
+  end
 
   // parameters of the slot being solved
   logic [16:0]        wp2;
@@ -496,10 +606,10 @@ module wmp_setup (
   logic signed [17:0] wp2_less_one;
   logic signed [17:0] wp5_less_one;
 
-  assign wp2          = slot_wp2[slot];
-  assign wp3          = slot_wp3[slot];
-  assign wp4          = slot_wp4[slot];
-  assign wp5          = slot_wp5[slot];
+  assign wp2          = slot_wp2[slot_copy[0]];
+  assign wp3          = slot_wp3[slot_copy[1]];
+  assign wp4          = slot_wp4[slot_copy[2]];
+  assign wp5          = {slot_wp5[slot_copy[4]][16:8], slot_wp5[slot_copy[3]][7:0]};
   // warpParams[2] and [5] lie in 57345 to 73727, so less 65536 is a sign
   // extension of the low 16 bits
   assign wp2_less_one = {~wp2[16], ~wp2[16], wp2[15:0]};
@@ -869,30 +979,32 @@ module wmp_setup (
 
   always_ff @(posedge datapath_clk) begin
     if (at[19]) begin
-      slot_wp2[slot] <= diag;
+      slot_wp2[slot_copy[5]] <= diag;
     end
     if (at[23]) begin
-      slot_wp3[slot] <= nondiag;
+      slot_wp3[slot_copy[6]] <= nondiag;
     end
     if (at[25]) begin
-      slot_alpha[slot] <= neg_a ? -mag_a : mag_a;
-      slot_beta[slot]  <= neg_b ? -mag_b : mag_b;
+      slot_alpha[slot_copy[7]] <= neg_a ? -mag_a : mag_a;
+      slot_beta[slot_copy[7]]  <= neg_b ? -mag_b : mag_b;
     end
     if (at[27]) begin
-      slot_wp4[slot] <= nondiag;
+      slot_wp4[slot_copy[8]] <= nondiag;
     end
     if (at[31]) begin
-      slot_wp5[slot] <= diag;
-      slot_wp0[slot] <= trans_clamped;
+      slot_wp5[slot_copy[8]]         <= diag;
+      slot_wp0[slot_copy[9]][11:0]   <= trans_clamped[11:0];
+      slot_wp0[slot_copy[10]][23:12] <= trans_clamped[23:12];
     end
     if (at[37]) begin
-      slot_gamma[slot] <= neg_g ? -mag_g : mag_g;
+      slot_gamma[slot_copy[11]] <= neg_g ? -mag_g : mag_g;
     end
     if (at[38]) begin
-      slot_wp1[slot] <= trans_clamped;
+      slot_wp1[slot_copy[12]][11:0]  <= trans_clamped[11:0];
+      slot_wp1[slot_copy[13]][23:12] <= trans_clamped[23:12];
     end
     if (at[40]) begin
-      slot_delta[slot] <= neg_d ? -mag_d : mag_d;
+      slot_delta[slot_copy[14]] <= neg_d ? -mag_d : mag_d;
     end
     if (at[41]) begin
       if (det_zero) begin
