@@ -28,7 +28,8 @@ sections and the job protocol of the interface specification.
 The sizing parameter ``H_LANES`` sets the number of horizontal filter
 lanes, 2 or 4, with ``H_LANES / 2`` vertical lanes. It is 2, the
 setting nearest the planned 50,000 cells: the first synthesis (run R01)
-gave 83,609 cells with two lanes and about 100,000 with four. At 2 lanes
+gave 83,609 cells with two lanes and about 100,000 with four, and the
+register copies of section 5.2 added about 1,950. At 2 lanes
 a sub-block takes 64 cycles and the filter delivers one sample a cycle.
 
 2 Units
@@ -55,6 +56,7 @@ wmp_vlane      8-tap vertical filter, Round2 by InterRound1, Clip1          7,00
 wmp_out        beat packing, 32-entry output FIFO, status queue, pred port  4,500
 wmp_ring       ring node, CONTROL, status handshakes, counts                1,000
 wmp_sram       wrapper of one fakeram_256x64                                --
+wmp_copy_reg   register copy kept apart from its twins                      --
 wmp_clock_gate wrapper of the integrated clock gate                         --
 wmp_sync       two-flop synchronizer                                        --
 wmp_reset_sync reset synchronizer with two synchronous stages               --
@@ -215,7 +217,17 @@ between 0 and 192 because 4 |alpha| + 7 |beta| is below 65536. The
 vertical pass uses sy4, gamma and delta in the same way with R - 7
 replaced by r - 4. Each lane holds its own registered copy of the
 sub-block's terms, so that no datapath register drives more than 24
-loads, and synthesis keeps the copies apart.
+loads.
+
+Every register whose value fans out that widely is built the same way.
+Each copy is a ``wmp_copy_reg`` instance loaded with the same value in
+the same cycle as the original and feeding a share of its loads, so
+that hierarchical synthesis keeps the copies apart (Yosys merges equal
+flip-flops within one module). The copied registers are the setup and
+sequencer slot indices and sub-block coordinates, the alignment
+selects, the sign bits of the setup sums, and the read pointers of the
+command queue and the output status queue. A register's loads are
+counted through the inverters and buffers that follow it.
 
 5.3 Number ranges
 -----------------

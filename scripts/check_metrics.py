@@ -15,6 +15,7 @@ import odb
 CELL = re.compile(r"^([A-Za-z0-9_]+?)(x\d\w*)?_ASAP7_75t_(L|R|SL)$")
 FLIP_FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REPEATER = re.compile(r"^(BUF|INV)")
 
 INFERRED = re.compile(r"\$_(S?DFF\w*?)_([PN01]*)_")
 
@@ -67,35 +68,88 @@ def reset_kind(name):
     return "async reset"
 
 
+def direct_loads(net):
+    loads = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+    return loads + sum(1 for port in net.getBTerms() if port.getIoType() == "OUTPUT")
+
+
+def logical_loads(net, repeaters):
+    loads = 0
+    pending = [net]
+    seen = {net.getId()}
+    while pending:
+        net = pending.pop()
+        loads += sum(1 for port in net.getBTerms() if port.getIoType() == "OUTPUT")
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getId() not in repeaters:
+                loads += 1
+                continue
+            for output in inst.getITerms():
+                onward = output.getNet() if output.isOutputSignal() else None
+                if onward is not None and onward.getId() not in seen:
+                    seen.add(onward.getId())
+                    pending.append(onward)
+    return loads
+
+
+# Scan swapping and repair leave many cells in the top module of the
+# database although their names keep the RTL path, so the module is
+# found from the name.
+def module_names(block):
+    names = {mod_inst.getHierarchicalName(): mod_inst.getMaster().getName().split("$")[0]
+             for mod_inst in block.getModInsts()}
+    names[""] = block.getTopModule().getName() if block.getTopModule() else block.getName()
+    return names
+
+
+def module_of(name, modules):
+    path = name
+    while path:
+        path = path.rpartition("/")[0]
+        if path in modules:
+            return modules[path]
+    return modules[""]
+
+
 # Datapath registers are those without a reset, which the database does
-# not record, so every flip-flop is judged. A scan SI pin and an output
-# port count as loads.
+# not record, so every flip-flop is judged. Loads are counted through
+# buffers and inverters, because the scan flip-flops only have QN and
+# synthesis and repair put inverters and buffer trees behind them. A
+# scan SI pin and an output port count as loads.
 def check_fanout(block, limit):
     limit = FANOUT_LIMIT if limit is None else int(limit)
-    worst = []
-    flops = 0
-    for inst, family, _ in standard_cells(block):
+    cells = standard_cells(block)
+    repeaters = {inst.getId() for inst, _, _ in cells if REPEATER.match(inst.getMaster().getName())}
+
+    outputs = []
+    for inst, family, _ in cells:
         if not FLIP_FLOP.match(family):
             continue
-        flops += 1
         for iterm in inst.getITerms():
-            if not iterm.isOutputSignal():
-                continue
-            net = iterm.getNet()
-            if net is None:
-                continue
-            loads = sum(1 for other in net.getITerms() if other.isInputSignal())
-            loads += sum(1 for port in net.getBTerms() if port.getIoType() == "OUTPUT")
-            worst.append((loads, inst.getName(), iterm.getMTerm().getName(), net.getName()))
-    if flops == 0:
-        fail("no flip-flop in the database")
-    worst.sort(key=lambda entry: (-entry[0], entry[1]))
-    over = [entry for entry in worst if entry[0] > limit]
-    print(f"check_metrics: fanout  {flops} flip-flops, largest fanout {worst[0][0]}, limit {limit}")
-    for loads, name, pin, net in (over if over else worst[:5]):
-        print(f"check_metrics: fanout  {loads:4d}  {reset_kind(name):12s} {name}/{pin}  net {net}")
+            net = iterm.getNet() if iterm.isOutputSignal() else None
+            if net is not None:
+                outputs.append((logical_loads(net, repeaters), direct_loads(net), inst,
+                                iterm.getMTerm().getName()))
+    flops = sum(1 for _, family, _ in cells if FLIP_FLOP.match(family))
+    if flops == 0 or not outputs:
+        fail("no connected flip-flop in the database")
+
+    modules = module_names(block)
+    outputs.sort(key=lambda entry: (-entry[0], entry[2].getName()))
+    over = [entry for entry in outputs if entry[0] > limit]
+    print(f"check_metrics: fanout  {flops} flip-flops, {len(repeaters)} buffers and inverters walked through")
+    print(f"check_metrics: fanout  largest logical fanout {outputs[0][0]}, {len(over)} over the limit {limit}")
+    print(f"check_metrics: fanout  largest direct fanout {max(entry[1] for entry in outputs)}"
+          " (information only)")
+    print(f"check_metrics: fanout  {'logical':>7s} {'direct':>6s}  {'module':20s} {'reset':12s} register")
+    for logical, direct, inst, pin in (over if over else outputs[:5]):
+        print(f"check_metrics: fanout  {logical:7d} {direct:6d}  {module_of(inst.getName(), modules):20s}"
+              f" {reset_kind(inst.getName()):12s} {inst.getName()}/{pin}")
     if over:
-        fail(f"{len(over)} flip-flop outputs drive more than {limit} loads")
+        fail(f"{len(over)} of {len(outputs)} flip-flop outputs drive more than {limit} logical loads")
     print("check_metrics: fanout PASS")
 
 
