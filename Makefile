@@ -38,7 +38,8 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/wmp_util.tcl flow/floorplan.tcl flow/
 PLACE_INPUTS     := flow/place.mk flow/global_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_cts.tcl \
                     flow/post_cts.tcl constraints/func.sdc
-ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl flow/pre_drt.tcl
+ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl
+DRT_INPUTS       := flow/pre_drt.tcl
 FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl
 SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 
@@ -56,6 +57,7 @@ INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_drt       = $(DRT_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 
 # ---------------------------------------------------------------------
@@ -96,7 +98,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	rm -f $(RESULTS)/5_[23]* $(RESULTS)/5_route* $(RESULTS)/6_*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
