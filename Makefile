@@ -39,7 +39,7 @@ PLACE_INPUTS     := flow/place.mk flow/global_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_cts.tcl \
                     flow/post_cts.tcl constraints/func.sdc
 ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl
-DRT_INPUTS       := flow/pre_drt.tcl
+DRT_INPUTS       := flow/pre_drt.tcl flow/eco_route.tcl
 FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl
 SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 
@@ -100,7 +100,11 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	rm -f $(RESULTS)/5_[23]* $(RESULTS)/5_route* $(RESULTS)/6_*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco
+	@grep -q "^WMP eco: " $(LOGS)/5_2_eco.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco.log \
+	  || { echo "route: the ECO of the router markers failed, see $(LOGS)/5_2_eco.log"; exit 1; }
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	rm -f $(RESULTS)/6_*
