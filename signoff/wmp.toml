@@ -64,6 +64,13 @@ workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
 
+# Unread inputs
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_data[122]", "fill_data[123]", "fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]"]
+reason = "bits 127:122 of a fill beat are reserved (interface, section 3.1)"
+
 # SRAMs
 
 [[macro]]
