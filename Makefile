@@ -39,7 +39,7 @@ PLACE_INPUTS     := flow/place.mk flow/global_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_cts.tcl \
                     flow/post_cts.tcl constraints/func.sdc
 ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl
-DRT_INPUTS       := flow/pre_drt.tcl flow/eco_route.tcl flow/eco_fix.tcl constraints/func.sdc
+DRT_INPUTS       := flow/pre_drt.tcl flow/eco_route.tcl
 FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl
 SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 
@@ -104,9 +104,6 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@grep -q "^WMP eco: " $(LOGS)/5_2_eco.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco.log \
 	  || { echo "route: the ECO of the router markers failed, see $(LOGS)/5_2_eco.log"; exit 1; }
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_fix
-	@grep -q "^WMP eco: .* wires removed" $(LOGS)/5_2_fix.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_fix.log \
-	  || { echo "route: the ECO of port buffers and hold failed, see $(LOGS)/5_2_fix.log"; exit 1; }
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha

@@ -408,13 +408,15 @@ a tree of its own from its pin. Clock nets are routed on M4 to M7.
 
 All functional flip-flops except synchronizers and reset synchronizers
 are scan flip-flops (SDFH, inverting), swapped in on the floorplan and
-stitched after detailed placement by flow/scan_stitch.tcl. Chain 0
-holds the ``ring_clk`` flip-flops. The ``clk`` flip-flops are split by
-height into 15 bands of equal count, chains 1 to 15 from south to north,
+stitched after the clock tree by flow/scan_stitch.tcl. Chain 0 holds
+the ``ring_clk`` flip-flops. The ``clk`` flip-flops are split by height
+into 15 bands of equal count, chains 1 to 15 from south to north,
 matching the scan pins on the west and east edges. Within a chain the
-order runs west to east through 6 um columns, down one column and up the
-next. Each chain holds one clock, so no lockup latch is needed, and no
-chain contains a synchronizer. Every stage inverts, so a chain of odd
+flip-flops of one leaf net follow each other, so that a shift link
+rarely crosses between clock buffers and needs no hold buffer, and the
+leaves are visited west to east in 20 um columns. Each chain holds one
+clock, so no lockup latch is needed, and no chain contains a
+synchronizer. Every stage inverts, so a chain of odd
 length inverts from ``scan_in`` to ``scan_out``. The chain lengths and
 polarities are written to scan_chains.tsv beside the database.
 

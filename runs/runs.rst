@@ -18,12 +18,23 @@ Run   Commit   Stage reached      WNS (ps)  TNS    Hold     Overflow DRC   Area 
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 R01   8320c24  synthesis          --        --     --       --       --    11,227
 R02   8320c24  detailed placement +32.1     0      -12.2    n/r      n/r   11,906
+R03a  8320c24  clock tree         +1.7      0      -39.6    n/r      n/r   n/m
+R03b  8320c24  clock tree         +1.0      0      -1.3     n/r      n/r   n/m
+R04   73391a8  detailed placement +26.0     0      n/m      n/r      n/r   n/m
+R05a  73391a8  GDS, sign-off      +8.9      0      -4.9     0        0     12,608
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
-n/r marks a stage that the run did not reach. R02 used the flow and
-scripts of commit 42b1641 on the RTL of commit 8320c24.
+n/r marks a stage that the run did not reach and n/m a figure that was
+not measured. R02 used the flow and scripts of commit 42b1641 on the RTL
+of commit 8320c24, R03a and R03b the flows of commits 3eef179 and
+7745ed8, and R05 the flow of commit 0016d33. From R03 on, clocks are
+propagated, and R05a's figures are the sign-off command's, with
+extracted parasitics.
 
 Records:
 
 - R01, first synthesis and lane count (``r01_trial_synthesis.rst``)
 - R02, trial placement on the designed floorplan (``r02_trial_place.rst``)
+- R03, first clock trees, SRAM clocks and scan order (``r03_clock_tree.rst``)
+- R04, register copies for the fanout rule (``r04_register_copies.rst``)
+- R05, first full pass to GDS and sign-off (``r05_first_full_pass.rst``)

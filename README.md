@@ -11,40 +11,42 @@ and Decoding Process Specification, sections 7.10.4 and 7.11.3.5 to
 7.11.3.8, bit for bit. Configuration and status use a daisy-chained
 register ring on its own 100 MHz clock.
 
-![placed layout](runs/img/placed.png)
+![routed layout](runs/img/routed.png)
 
 ## Status
 
-Figures below come from commit 42b1641 (flow) on the RTL of commit
-8320c24: run R02 for the layout, and the CI run of 65b6442 for the bench,
-coverage and mutants. `runs/runs.rst` lists the runs.
+The block has been taken through the whole flow to GDS once (run R05)
+and the full sign-off run has been made on it. It is not signed off:
+the verdict is SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+The RTL is not frozen, because the fanout rule still calls for RTL
+changes, and the outline stays provisional until it is.
 
-The design is not signed off, and the RTL is not frozen. The RTL,
-reference model and testbench are complete at full size with two
-horizontal lanes (`H_LANES` = 2), and the flow reaches detailed placement
-on the designed floorplan with scan flip-flops and clock gates in. Scan
-stitching, the clock tree, routing, GDS, the full sign-off run and the
-project's own netlist checks (filter and setup latency, fanout, four-state
-reset simulation, scan shift) are not done yet.
-
-The targets and the measured results are listed below.
+Figures below come from the RTL of commit 73391a8 built with the flow of
+commit 0016d33 (run R05a, `signoff run signoff/wmp.toml`), unless the
+source column says otherwise. `runs/runs.rst` lists the runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C (`func`) | setup WNS >= 0 at 1.0 GHz | +32.1 ps, TNS 0, placed, ideal clocks | R02 |
-| Hold at SS and FF | >= 0 | -12.2 ps at FF before the clock tree, no hold repair yet | R02, open |
-| Throughput | <= 64 cycles a sub-block | 64 (`bench_subblock_cycles`) | CI bench, `test=workload` |
-| Filter latency | <= 48 cycles, same for every sub-block | 46 by the schedule; not yet measured on a routed netlist | open |
-| Setup latency | <= 96 cycles | 64 to 65 cycles from the last pair to the first read (unit bench); 108 cycles from the last pair to the first output beat at the ports | unit bench, CI bench |
-| Datapath register fanout | <= 24 loads | not measured yet | open |
-| Outline | 3:2, long edge south, 54% start | core 223.776 x 149.040 um (1.501), 53.3% at floorplan, 52.5% placed | R02 (provisional) |
-| Pins | wide buses south in the specified order, ring west to east | 266 south, 36 west, 33 east pins in order | R02, `make check-floorplan` |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | R02 |
-| SLVT share | <= 35% of cells | 25.9% | R02 |
-| Static IR drop | <= 2% per rail, SRAMs at 2 mW | not run | open |
-| Standard cells | about 50,000 (ceiling 100,000) | 80,401 placed, 83,609 at synthesis | R01, R02 |
-| Coverage | 90% of lines and branches | 95.7% lines, 92.7% branches | CI coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | CI mutants |
+| Core clock, `func`, SS | setup slack >= 0 at 1.0 GHz | +8.9 ps | R05a sign-off |
+| Hold, every mode and corner | >= 0 | -4.9 ps at FF on 2 SRAM write-data pins | R05a, open |
+| Throughput | <= 64 cycles a sub-block | 64 (`bench_subblock_cycles`) | R05a bench |
+| Filter latency | <= 48 cycles, the same for every sub-block | 46 on every sub-block of the routed netlist | R05a, `make latency` |
+| Setup latency | <= 96 cycles | at most 66 on the routed netlist | R05a, `make latency` |
+| Register fanout | <= 24 loads | 305 registers over 24 loads counted through inverters and buffers, largest 706 | R05a, `make metrics`, open |
+| Static IR drop | <= 2% a rail, SRAMs at 2 mW | 10.3% VDD, 9.7% VSS at 63.1 mW | R05a, open |
+| DRC | no class beyond a stock block's | 2,398 markers in the supply via arrays (V8 spacing, M8 length and spacing) | R05a, open |
+| Routing and LVS | no open or short | one VDD to VSS short on M8 | R05a, open |
+| Clock-pin slew at TT | <= 60 ps | 67.5 ps on 6 `ring_clk` pins | R05a, open |
+| Port skew | <= 30 ps | 26 ps | R05a |
+| Routing layers | signals M1 to M7, power M8 and M9 | as required; 47 um of signal wire on M7 | R05a |
+| SLVT share | <= 35% of cells | 27.7% | R05a, `make metrics` |
+| Standard cells | about 50,000 (ceiling 100,000) | 85,561 after synthesis, 86,481 placed | R05a |
+| Outline | 3:2, long edge south, 54% start | core 223.776 x 149.040 um, 54.6% of it in cells and SRAMs | R05a (provisional) |
+| Power | (figure) | 63.1 mW at TT over the workload's steady state | R05a |
+| Coverage | 90% of lines and branches | 97.9% lines, 96.3% branches | R05a |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 85% in control | R05a |
+| Scan | every chain shifts | 16 chains, 13,377 flip-flops, zeros, ones and alternating bits | R05a, `make netsim-scan` |
+| Reset | no control output unknown after reset | 1,430 checks pass in a four-state simulation | R05a, `make netsim-reset` |
 
 ## Layout of the repository
 
@@ -55,8 +57,10 @@ The targets and the measured results are listed below.
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | cases generated by `model/make_cases.py` |
 | `tests/unit/` | unit benches of the filter, setup, sequencer, output and ring |
+| `tests/latency/`, `tests/netlist/` | latency bench and the gate-level reset and scan shift benches |
+| `mk/` | make targets of the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration and the floorplan, macro, pin, grid and scan scripts |
+| `flow/` | ORFS settings by stage, and the floorplan, macro, pin, grid, scan, clock tree and route scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits, pending items |
 | `doc/` | specification, interface, design review |
@@ -75,19 +79,49 @@ signed off.
     signoff run signoff/wmp.toml --only lock,design,bench,mutants,coverage
 
 `.ci/run` runs this command, the flow through global placement with its
-checks, the early constraint run on the placed database, and the floorplan
-check. `make place` builds the placed database; build output goes to
-`build/`.
+checks, the early constraint run on the placed database, the floorplan
+check, the unit benches with their bad-input run, the self test of the
+gate-level benches and the latency bench on the RTL.
+
+## Building
+
+| Command | Result |
+|---|---|
+| `make gds` | the whole flow to `build/flow/results/asap7/wmp/base/6_final.gds` |
+| `make signoff` | the full sign-off run on that layout |
+| `make views` | GDS, abstract LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/views/` |
+| `make latency`, `make metrics` | filter and setup latency on the routed netlist; fanout, SLVT share and utilization |
+| `make netsim-reset`, `make netsim-scan` | four-state reset simulation and scan shift through every chain |
+| `make unit` | unit benches |
+
+Each check target has a `-bad` twin that feeds it a bad input and passes
+only if the check fails. A stage is redone when the content of its
+inputs changes. Build output goes to `build/`.
 
 ## Open items
 
+Each item below also stands in `signoff/pending` where it is a miss.
+
+- Supply grid: the static drop is 10.3% against 2%, the M8 to M9 via
+  arrays break the V8 spacing rule, and one rail stack shorts VDD to VSS
+  on M8. All three need a new grid in `flow/pdn.tcl` (wider or denser M8
+  and M9 straps, a wider cut pitch, and the M8 mesh in the core grid) and
+  a new full run.
+- Fanout: 305 registers drive more than 24 loads counted through
+  inverters and buffers. The output FIFO needs a one-hot read select, and
+  the phase accumulators and setup multiplier operands need copies.
+- The `rtl` check leaves 1,061 registers unmatched or different,
+  although the final netlist is proved equal to the synthesized one
+  (`equiv` passes). Most are the transpose buffer's entries and the
+  setup operand copies; the cause is not yet found.
+- Hold at FF (-4.9 ps at two SRAM write-data pins), the clock-pin slew
+  of six `ring_clk` flip-flops by the west pins (67.5 ps at TT) and the
+  unbuffered `scan_out` ports miss. An ECO of them on the routed
+  database made the router route the whole block again, so it was
+  dropped; the fixes belong in the stitch, clock-tree and repair steps of
+  the next full run.
 - The three surviving control mutants (`wmp_seq` calc_step in the wait
   state, the lost reset of `wmp_cmd` use_count, `wmp_filter` front_half
   held at 1) change no output under any input. The reasons are given in
-  the verification section of the block specification. The prover of the
-  mutation check leaves them undecided, so they stay listed as survivors.
-- The unit benches under `tests/unit/` run outside `make`; they have no
-  Makefile target yet.
+  the verification section of the block specification.
 - The outline is provisional until RTL freeze.
-- A full 8 x 5 job at the warp parameter clamps is not yet among the
-  cases.
