@@ -54,6 +54,20 @@ proc summary {label values} {
     [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
+# Late and early arrivals of one sink, filed under its group.
+proc file_sink {pin group} {
+  upvar groups groups
+  foreach min_max {max min} {
+    set value [sink_arrival $pin $min_max]
+    if {$value eq ""} {
+      incr ::missing
+      puts "no $min_max arrival at [get_full_name $pin]"
+      continue
+    }
+    dict lappend groups "$group $min_max" $value
+  }
+}
+
 set missing 0
 puts "Clock sinks at the $corner corner, $parasitics; times in ps"
 puts [format "%-22s %6s %8s %8s %8s %8s" "sinks" "count" "min" "mean" "max" "skew"]
@@ -61,29 +75,12 @@ foreach clock {clk ring_clk} {
   set groups [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
-    set group [expr {[string match *u_ram* $name] ? "SRAM" : "flip-flops"}]
-    foreach min_max {max min} {
-      set value [sink_arrival $pin $min_max]
-      if {$value eq ""} {
-        incr missing
-        puts "no $min_max arrival at [get_full_name $pin]"
-        continue
-      }
-      dict lappend groups "$group $min_max" $value
-    }
+    file_sink $pin [expr {[string match *u_ram* $name] ? "SRAM" : "flip-flops"}]
   }
   # The SRAMs count as registers only if their Liberty says so.
   if {$clock eq "clk" && ![dict exists $groups "SRAM max"]} {
     foreach pin [get_pins -hierarchical */u_ram/clk] {
-      foreach min_max {max min} {
-        set value [sink_arrival $pin $min_max]
-        if {$value eq ""} {
-          incr missing
-          puts "no $min_max arrival at [get_full_name $pin]"
-          continue
-        }
-        dict lappend groups "SRAM $min_max" $value
-      }
+      file_sink $pin SRAM
     }
   }
   foreach key [lsort [dict keys $groups]] {
