@@ -23,9 +23,15 @@ SRAM = "fakeram_256x64"
 # ---------------------------------------------------------------------
 
 def settings(path):
-    """The plain 'export NAME = VALUE' lines of the ORFS configuration."""
+    """The plain 'export NAME = VALUE' lines of the ORFS configuration,
+    with those of the stage files that it includes."""
     found = {}
+    folder = os.path.dirname(path)
     for line in open(path):
+        included = re.match(r"\s*include\s+\$\(WMP_ROOT\)/flow/(\S+)\s*$", line)
+        if included:
+            found.update(settings(os.path.join(folder, included.group(1))))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             found[match.group(1)] = match.group(2)
