@@ -61,7 +61,10 @@ and M7 at 0.01%, so the core has routing to spare.
 =================
 
 The verdict was SIGNOFF FAIL with 19 checks passed. The failed checks
-are listed below with the figures that the run gave.
+are listed below with the figures that the run gave. The run with
+``--record`` followed with the reserved fill bits listed as unread
+inputs, so ``structure`` passed too (20 checks). Its check lines are in
+``r05_signoff_excerpt.txt``.
 
 ============ ==========================================================
 Check        Result

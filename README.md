@@ -17,7 +17,10 @@ register ring on its own 100 MHz clock.
 
 The block has been taken through the whole flow to GDS once (run R05)
 and the full sign-off run has been made on it. It is not signed off:
-the verdict is SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+the recorded run ended SIGNOFF FAIL with 20 checks passed, `slack`,
+`clocks` and `electrical` failed, and `rtl`, `routing`, `ir`, `drc` and
+`lvs` open. Every miss now stands in `signoff/pending`, and
+`runs/r05_signoff_excerpt.txt` holds the run's check lines.
 The RTL is not frozen, because the fanout rule still calls for RTL
 changes, and the outline stays provisional until it is.
 
