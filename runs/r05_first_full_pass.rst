@@ -118,6 +118,11 @@ each supply on M8 and M9, fed at bumps 50 um apart: the worst cell sees
 wider or denser. Each of these needs a new floorplan, so they stay open
 for the next full run.
 
+``make views`` then wrote the hand-off views of this layout in about two
+minutes: the GDS, the abstract LEF, ``wmp_slow.lib`` and ``wmp_fast.lib``
+(each from a session with its corner alone), the netlist, the SPEF and
+both SDC files.
+
 5 Own checks on the routed netlist
 ==================================
 
