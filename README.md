@@ -26,7 +26,9 @@ changes, and the outline stays provisional until it is.
 
 Figures below come from the RTL of commit 73391a8 built with the flow of
 commit 0016d33 (run R05a, `signoff run signoff/wmp.toml`), unless the
-source column says otherwise. `runs/runs.rst` lists the runs.
+source column says otherwise. Later commits change only the checks, the
+records and the marker ECO, which found nothing to do in R05, so `make
+gds` at the head builds the same layout. `runs/runs.rst` lists the runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
