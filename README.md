@@ -117,8 +117,10 @@ Each item below also stands in `signoff/pending` where it is a miss.
   the phase accumulators and setup multiplier operands need copies.
 - The `rtl` check leaves 1,061 registers unmatched or different,
   although the final netlist is proved equal to the synthesized one
-  (`equiv` passes). Most are the transpose buffer's entries and the
-  setup operand copies; the cause is not yet found.
+  (`equiv` passes). 960 are transpose entries, which the RTL writes as
+  `g_half[h].held` and reads through the alias `entry`, after which
+  synthesis names them; the setup operand copies and ten carry-save
+  bits a lane are not yet explained.
 - Hold at FF (-4.9 ps at two SRAM write-data pins), the clock-pin slew
   of six `ring_clk` flip-flops by the west pins (67.5 ps at TT) and the
   unbuffered `scan_out` ports miss. An ECO of them on the routed
