@@ -106,3 +106,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_subblock_cycles"  # steady-state cycles per 8x8 sub-block, workload run
 max = 64
+
+# Outline, frozen at RTL freeze: die 236.736 x 157.680 um (core 230.256 x
+# 153.360 um at 54% of the scan-inserted cell and SRAM area)
+
+[[goal]]
+figure = "die_area_um2"
+min = 37328
+max = 37329
