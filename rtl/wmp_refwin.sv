@@ -147,10 +147,11 @@ module wmp_refwin #(
   logic [2:0]  setup_copy;
   logic [6:0]  slot_x;
   logic [6:0]  slot_x_field;
+  logic [6:0]  slot_x_high;
   logic [5:0]  slot_y;
   logic        slot_set;
   logic        slot_last;
-  logic [4:0]  column_word;
+  logic [1:0][4:0] column_word;
   logic [3:0][2:0] column_offset;
   logic        read_active;
   logic [1:0]  read_phase;
@@ -160,7 +161,16 @@ module wmp_refwin #(
   logic        release_pending;
   logic        status_release;
 
-  assign column_word = 5'(slot_x / 7'd6);
+  // x / 6 as (x * 43) >> 8, exact for every 7-bit x. The divider that
+  // synthesis builds for / 6 put up to 27 loads on one bit.
+  function automatic logic [4:0] sixth(input logic [6:0] value);
+    logic [12:0] product;
+    product = 13'(value) * 13'd43;
+    return product[12:8];
+  endfunction
+
+  assign column_word[0] = sixth(slot_x);
+  assign column_word[1] = sixth(slot_x_high);
 
   always_ff @(posedge clk) begin
     if (start && !status) begin
@@ -182,6 +192,19 @@ module wmp_refwin #(
     .q      (slot_x_field)
   );
 
+  // Banks 2 and 3 take their own copy of the slot column, because one
+  // divider for all four banks gave slot_x[4] 24 loads and its scan link
+  // made 25 (fanout check of run R07)
+  wmp_copy_reg #(
+    .WIDTH (7)
+  ) u_slot_x_high (
+    .clk    (clk),
+    .rst_n  (1'b1),
+    .enable (start && !status),
+    .d      (x),
+    .q      (slot_x_high)
+  );
+
   // read_setup copies for the rotate and field, and for two pairs of
   // banks, loaded with its next value including the reset
   assign read_setup_next = group_reset_n[1] & start & ~status;
@@ -201,7 +224,7 @@ module wmp_refwin #(
   // Bank k reads word column c0 + ((k - c0) mod 4)
   always_ff @(posedge clk) begin
     if (setup_copy[0]) begin
-      read_rotate <= column_word[1:0];
+      read_rotate <= column_word[0][1:0];
       read_field  <= 3'(slot_x_field % 7'd6);
     end
   end
@@ -209,7 +232,8 @@ module wmp_refwin #(
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++)
       if (setup_copy[1 + bank / 2])
-        column_offset[bank] <= {1'b0, column_word[3:2]} + {2'd0, (2'(bank) < column_word[1:0])};
+        column_offset[bank] <= {1'b0, column_word[bank / 2][3:2]}
+                             + {2'd0, (2'(bank) < column_word[bank / 2][1:0])};
   end
 
   // Row sequence, one row every ROW_CYCLES cycles
@@ -320,6 +344,6 @@ module wmp_refwin #(
   end
 
   logic unused_bits;
-  assign unused_bits = ^{fill_data[127:122], column_word[4]};
+  assign unused_bits = ^{fill_data[127:122], column_word[0][4], column_word[1][4]};
 
 endmodule

@@ -382,11 +382,13 @@ module wmp_seq #(
     end
   end
 
-  // Signs of the cross spans, one copy for each eighth of a corner term
-  logic [15:0] col_y_negative;
-  logic [15:0] row_x_negative;
+  // Signs of the cross spans, one copy for each four bits of a corner
+  // term and for each two of its sign extension, where every bit of the
+  // adder reads the sign
+  logic [19:0] col_y_negative;
+  logic [19:0] row_x_negative;
 
-  for (genvar copy = 0; copy < 16; copy++) begin : g_sign_copy
+  for (genvar copy = 0; copy < 20; copy++) begin : g_sign_copy
     wmp_copy_reg u_col_y_sign (
       .clk    (clk),
       .rst_n  (1'b1),
@@ -404,25 +406,30 @@ module wmp_seq #(
     );
   end
 
+  // Sign copy that gates bit i of a corner term
+  function automatic int sign_copy(input int i);
+    return (i < 24) ? i / 4 : 6 + (i - 24) / 2;
+  endfunction
+
   // A cross span, sign-extended, where it is negative or where it is not
   function automatic logic [31:0] when_negative(input logic [23:0] value,
-                                                input logic [7:0]  negative);
+                                                input logic [9:0]  negative);
     logic [31:0] wide;
     logic [31:0] result;
     wide = {8'hff, value};
     for (int i = 0; i < 32; i++) begin
-      result[i] = negative[i / 4] & wide[i];
+      result[i] = negative[sign_copy(i)] & wide[i];
     end
     return result;
   endfunction
 
   function automatic logic [31:0] when_positive(input logic [23:0] value,
-                                                input logic [7:0]  negative);
+                                                input logic [9:0]  negative);
     logic [31:0] wide;
     logic [31:0] result;
     wide = {8'h00, value};
     for (int i = 0; i < 32; i++) begin
-      result[i] = ~negative[i / 4] & wide[i];
+      result[i] = ~negative[sign_copy(i)] & wide[i];
     end
     return result;
   endfunction
@@ -528,10 +535,10 @@ module wmp_seq #(
   logic [15:0]        span_x;
   logic [15:0]        span_y;
 
-  assign low_x  = window_x[0] + when_negative(span_row_x, row_x_negative[7:0]);
-  assign high_x = window_x[1] + 32'(span_col_x) + when_positive(span_row_x, row_x_negative[15:8]);
-  assign low_y  = window_y[0] + when_negative(span_col_y, col_y_negative[7:0]);
-  assign high_y = window_y[1] + 32'(span_row_y) + when_positive(span_col_y, col_y_negative[15:8]);
+  assign low_x  = window_x[0] + when_negative(span_row_x, row_x_negative[9:0]);
+  assign high_x = window_x[1] + 32'(span_col_x) + when_positive(span_row_x, row_x_negative[19:10]);
+  assign low_y  = window_y[0] + when_negative(span_col_y, col_y_negative[9:0]);
+  assign high_y = window_y[1] + 32'(span_row_y) + when_positive(span_col_y, col_y_negative[19:10]);
 
   assign window_width_m1 = 7'd12 * {4'd0, win_beats_m1} + 7'd11;
 
