@@ -12,6 +12,9 @@
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Register arrays become flip-flops before synthesis renames them.
+export SYNTH_CANONICALIZE_TCL = $(WMP_ROOT)/flow/synth_canonicalize.tcl
+
 # The stock adder map (FAx1, HAxp5) is slower than ABC's own adders.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
