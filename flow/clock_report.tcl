@@ -65,10 +65,12 @@ proc file_sink {pin group} {
       continue
     }
     dict lappend groups "$group $min_max" $value
+    if {$min_max eq "max"} { lappend ::late_sinks [list $value [get_full_name $pin]] }
   }
 }
 
 set missing 0
+set late_sinks {}
 puts "Clock sinks at the $corner corner, $parasitics; times in ps"
 puts [format "%-22s %6s %8s %8s %8s %8s" "sinks" "count" "min" "mean" "max" "skew"]
 foreach clock {clk ring_clk} {
@@ -88,6 +90,11 @@ foreach clock {clk ring_clk} {
     set label "$clock $group [expr {$min_max eq {max} ? {late} : {early}}]"
     puts [summary $label [dict get $groups $key]]
   }
+  set sorted [lsort -real -index 0 $::late_sinks]
+  foreach entry [concat [lrange $sorted 0 2] [lrange $sorted end-2 end]] {
+    puts [format "  %s late arrival %8.1f  %s" $clock {*}$entry]
+  }
+  set ::late_sinks {}
 }
 
 if {$missing} {

@@ -68,78 +68,99 @@ foreach entry $::wmp::sram_clocks {
 }
 
 # ---------------------------------------------------------------------
-# ring_clk leaves
+# Registers off the leaf buffers
 # ---------------------------------------------------------------------
 
-# The few ring_clk registers are spread thinly, and the tree builder
-# leaves some leaf buffers up to 80 um from their registers, which
-# breaks the clock slew limit at the far pins. Registers more than
-# 30 um from their leaf buffer get a buffer of their own, one for each
-# group within 30 um in x, placed at the group's centre.
+# The tree builder hangs a few registers on trunk nets, next to the
+# buffers that those nets drive, and leaves some ring_clk leaf buffers up
+# to 80 um from their registers. Such pins see the trunk's slew (84 ps
+# at TT in run R07, where the SRAM clock buffers also load the trunk)
+# and arrive 20 to 40 ps before the leaves, which sets the low end of the
+# skew. Every register on a net that also drives a clock buffer, and
+# every register more than 30 um from its leaf buffer, therefore gets a
+# buffer of its own, one for each group within 30 um in x, placed at the
+# group's centre.
 set reach [expr {30 * [$block getDbUnitsPerMicron]}]
-set far_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set pending [list [[$block findBTerm ring_clk] getNet]]
-set leaf_nets {}
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {[::wmp::is_register [[$inst getMaster] getName]]} {
-      if {[lsearch -exact $leaf_nets $net] < 0} { lappend leaf_nets $net }
-    } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} { lappend pending $out }
-    }
-  }
-}
+set sink_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-set added 0
-foreach net $leaf_nets {
-  set driver ""
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq ""} continue
-  lassign [$driver getLocation] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![::wmp::is_register [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $x $y $iterm] }
+foreach clock {clk ring_clk} {
+  set pending [list [[$block findBTerm $clock] getNet]]
+  set clock_nets {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      set output ""
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+      } elseif {[regexp {^ICG} [$master getName]]} {
+        set output [[$iterm getInst] findITerm GCLK]
+      }
+      if {$output ne "" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
   }
 
-  set groups {}
-  foreach entry [lsort -integer -index 0 $far] {
-    if {[llength $groups] && [lindex $entry 0] - [lindex $groups end 0 0] <= $reach} {
-      lset groups end [concat [lindex $groups end] [list $entry]]
-    } else {
-      lappend groups [list $entry]
+  set added 0
+  foreach net $clock_nets {
+    set driver ""
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        # The tree's dummy loads are inverters with no output net.
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set trunk 1 }
+        }
+      }
     }
-  }
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach entry $group {
-      incr sum_x [lindex $entry 0]
-      incr sum_y [lindex $entry 1]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] driver_x driver_y
+
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![::wmp::is_register [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      if {$trunk || abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend moved [list $x $y $iterm]
+      }
     }
-    set buffer [odb::dbInst_create $block $far_buffer "ring_clkbuf_$added"]
-    set branch [odb::dbNet_create $block "ring_clk_far_$added"]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    foreach entry $group {
-      set iterm [lindex $entry 2]
-      $iterm disconnect
-      $iterm connect $branch
+
+    set groups {}
+    foreach entry [lsort -integer -index 0 $moved] {
+      if {[llength $groups] && [lindex $entry 0] - [lindex $groups end 0 0] <= $reach} {
+        lset groups end [concat [lindex $groups end] [list $entry]]
+      } else {
+        lappend groups [list $entry]
+      }
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    puts "WMP clock: [llength $group] ring_clk registers of [$net getName] on ring_clkbuf_$added"
-    incr added
+
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 0]
+        incr sum_y [lindex $entry 1]
+      }
+      set buffer [odb::dbInst_create $block $sink_buffer "${clock}_sinkbuf_$added"]
+      set branch [odb::dbNet_create $block "${clock}_sink_$added"]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      foreach entry $group {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      puts "WMP clock: [llength $group] $clock registers of [$net getName] on ${clock}_sinkbuf_$added"
+      incr added
+    }
   }
 }
 global_connect
