@@ -13,6 +13,7 @@ export MACRO_PLACEMENT_TCL = $(WMP_ROOT)/flow/macros.tcl
 export PDN_TCL             = $(WMP_ROOT)/flow/pdn.tcl
 
 export WMP_UTILIZATION  = 0.54
+export WMP_CORE_SIZE    = 230.256 153.360
 export WMP_ASPECT       = 1.5
 export WMP_CHANNEL_UM   = 8.0
 export WMP_INTERFACE    = $(WMP_ROOT)/doc/interface.rst

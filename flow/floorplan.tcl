@@ -52,6 +52,12 @@ set col_step  0.432
 set height    [expr {$row_step * round(sqrt($core_area / $aspect) / $row_step)}]
 set width     [expr {$col_step * round($height * $aspect / $col_step)}]
 
+# From RTL freeze on, the outline is the frozen one, whatever the area.
+if {[info exists ::env(WMP_CORE_SIZE)] && $::env(WMP_CORE_SIZE) ne ""} {
+  puts "WMP floorplan: core derived    [format "%.3f x %.3f um" $width $height]"
+  lassign $::env(WMP_CORE_SIZE) width height
+}
+
 # Margins keep the same 3:2 ratio for the die.
 set margin_y  $row_step
 set margin_x  [expr {1.5 * $row_step}]
@@ -67,5 +73,6 @@ puts "WMP floorplan: scan increase   [format %10.1f $scan_area] um2"
 puts "WMP floorplan: macros          [format %10.1f $macro_area] um2"
 puts "WMP floorplan: core target     [format %10.1f $core_area] um2 at [expr {100 * $utilization}]%"
 puts "WMP floorplan: core            [format "%.3f x %.3f um" $width $height], [format %.1f [expr {$width * $height}]] um2"
+puts "WMP floorplan: utilization     [format %.1f [expr {100 * ($cell_area + $scan_area + $macro_area) / ($width * $height)}]]% at the start"
 puts "WMP floorplan: die             [format "%.3f x %.3f um" $die_w $die_h]"
 puts "WMP floorplan: synchronizers   [llength $syncs] instances kept without scan"
