@@ -12,6 +12,7 @@ WORK       ?= build/flow
 WORK_ABS   := $(abspath $(WORK))
 RESULTS    := $(WORK_ABS)/results/asap7/wmp/base
 LOGS       := $(WORK_ABS)/logs/asap7/wmp/base
+REPORTS    := $(WORK_ABS)/reports/asap7/wmp/base
 STAMPS     := $(WORK_ABS)/stamps
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so
@@ -20,6 +21,10 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 # A stand-in top (never committed) may replace the RTL: WMP_RTL_FILES=...
 WMP_RTL_FILES ?=
+
+# The hold ECO's settings reach ORFS from here, so that changing them
+# redoes no earlier stage.
+include flow/eco.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_ABS) \
@@ -32,7 +37,7 @@ RTL := $(if $(WMP_RTL_FILES),$(WMP_RTL_FILES),$(shell $(PYTHON) -c 'import json;
 # Stage inputs
 # ---------------------------------------------------------------------
 
-SYNTH_INPUTS     := $(RTL) design.json flow/config.mk flow/synth.mk constraints/func.sdc
+SYNTH_INPUTS     := $(RTL) design.json flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/wmp_util.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                     flow/pins.tcl flow/macros.tcl flow/pdn.tcl doc/interface.rst
 PLACE_INPUTS     := flow/place.mk flow/global_connect.tcl
@@ -40,10 +45,11 @@ CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_
                     flow/post_cts.tcl constraints/func.sdc
 ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl
 DRT_INPUTS       := flow/pre_drt.tcl flow/eco_route.tcl
+ECO_INPUTS       := flow/eco.mk flow/check_route.tcl flow/eco_hold.tcl constraints/func.sdc
 FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl
 SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 
-.PHONY: FORCE synth floorplan place cts grt route final gds views bumps signoff ci-flow early check-floorplan report clean
+.PHONY: FORCE synth floorplan place cts grt drt route final gds views bumps signoff ci-flow early check-floorplan report clean
 
 # A stamp is rewritten only when its hash differs, so make sees a change
 # of content and not of time.
@@ -58,6 +64,7 @@ INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_drt       = $(DRT_INPUTS)
+INPUTS_eco       = $(ECO_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 
 # ---------------------------------------------------------------------
@@ -69,6 +76,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
+drt: $(RESULTS)/5_2_drt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
@@ -98,12 +106,25 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
+# The routed database before the hold ECO is kept as 5_2_drt.odb, so
+# that a change of the ECO alone does not route again.
+$(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	rm -f $(RESULTS)/5_[23]* $(RESULTS)/5_route* $(RESULTS)/6_*
 	$(ORFS) do-5_2_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@grep -q "^WMP eco: " $(LOGS)/5_2_eco.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco.log \
 	  || { echo "route: the ECO of the router markers failed, see $(LOGS)/5_2_eco.log"; exit 1; }
+	cp $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco_hold* $(REPORTS)/5_2_check_drc.rpt $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	cp $(RESULTS)/5_2_drt.odb $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl RUN_LOG_NAME_STEM=5_2_check_route
+	@grep -q "^WMP check route: " $(LOGS)/5_2_check_route.log \
+	  || { echo "route: the router check failed, see $(LOGS)/5_2_check_route.log"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold
+	@grep -q "^WMP eco hold: " $(LOGS)/5_2_eco_hold.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco_hold.log \
+	  || { echo "route: the hold ECO failed, see $(LOGS)/5_2_eco_hold.log"; exit 1; }
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
@@ -121,6 +142,26 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # with both loaded the fast view takes the slow clock-to-output delays.
 VIEWS := build/views
 
+# Each mode's SDC is read as sign-off reads it and written out again,
+# so that the port delays name their reference pins and need no helper.
+define write_view_sdc
+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=6_views_$(1) \
+  WMP_VIEW_MODE=$(1) WMP_VIEW_SDC=$(abspath $(VIEWS))/wmp_$(1).sdc
+@grep -q "^WMP write_sdc: " $(LOGS)/6_views_$(1).log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/6_views_$(1).log \
+  || { echo "views: the $(1) SDC was not written, see $(LOGS)/6_views_$(1).log"; exit 1; }
+endef
+
+# $(call standalone_sdc,FOLDER): fails if an SDC in FOLDER reads another
+# file or names a path outside the folder, or if none can be read.
+SDC_OUTSIDE := (^|[[;[:space:]])(source|read_sdc|include)([[:space:]]|$$)|(^|[[:space:]{"])(/|~|\.\./)|/\.\./
+
+standalone_sdc = status=0; grep -EnH '$(SDC_OUTSIDE)' $(1)/*.sdc || status=$$?; \
+  case $$status in \
+    1) echo "views: every SDC in $(1) stands alone" ;; \
+    0) echo "views: an SDC in $(1) reads a file or names one outside the folder"; exit 1 ;; \
+    *) echo "views: the SDCs in $(1) cannot be read"; exit 1 ;; \
+  esac
+
 # The timing models come from a copy of the final database whose SDC has
 # no set_driving_cell: write_timing_model would count the input driver
 # into every arc, and the top would then read hold 25 ps too good.
@@ -135,7 +176,9 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(VIEWS)/wmp.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/wmp.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/wmp.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	$(call write_view_sdc,func)
+	$(call write_view_sdc,shift)
+	@$(call standalone_sdc,$(VIEWS))
 
 # ---------------------------------------------------------------------
 # Sign-off
@@ -150,7 +193,7 @@ bumps: $(RESULTS)/2_floorplan.odb
 # layout. Every step runs, and the target fails at the end if any did.
 OWN_CHECKS := latency metrics netsim-reset netsim-scan
 
-signoff: $(RESULTS)/6_final.gds bumps
+signoff: views bumps
 	@failed=""; \
 	signoff run signoff/wmp.toml || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \

@@ -101,3 +101,17 @@ reason = "the four-phase handshake requests and acknowledges, and the core's res
 scheme = "qualified"
 from   = ["u_ring/*_held*"]
 reason = "CONTROL and the status words are held stable while their request is high, and are captured only once the synchronized request arrives"
+
+# Hand-off views
+
+[[rebuilt]]
+committed = "views/wmp.lef"
+built     = "build/views/wmp.lef"
+
+[[rebuilt]]
+committed = "views/wmp_slow.lib"
+built     = "build/views/wmp_slow.lib"
+
+[[rebuilt]]
+committed = "views/wmp_fast.lib"
+built     = "build/views/wmp_fast.lib"
