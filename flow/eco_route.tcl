@@ -26,7 +26,6 @@ while {[gets $file line] >= 0} {
   if {[string match "violation type:*" $line]} { incr markers }
   if {![regexp {^\s*srcs:} $line]} continue
   foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-    set name [string map {\\ ""} $name]
     if {$name in {VDD VSS}} continue
     lappend names $name
   }
@@ -43,7 +42,10 @@ if {[llength $names]} {
   global_route -start_incremental
   set destroyed 0
   foreach name $names {
+    # The report escapes brackets as the database names them, and
+    # plain names have nothing to escape.
     set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
     if {$net eq "NULL"} {
       error "marker net $name not found"
     }

@@ -1,0 +1,196 @@
+# =====================================================================
+# eco_hold.tcl  metal-neutral ECO of the routed database
+# =====================================================================
+# Runs under 'make run' of ORFS after detailed routing and the router
+# check, and rewrites 5_2_route.odb. Hold repair in the flow sees global
+# route estimates and the mean clock arrival of the placed tree, and R07
+# lost 11 ps of its 10 ps margin from there to sign-off. Here both come
+# from the extracted routing, as at sign-off. A second detailed route of
+# the whole block rerouted every net (about 1,000,000 markers in its
+# first pass), so this stage changes no wire: hold is mended by moving
+# cells on the path to a slower threshold voltage, whose layouts differ
+# from the faster ones only in the implant layers.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(WMP_ROOT)/flow/layer_rc.tcl
+namespace eval ::wmp {}
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set margin $::env(WMP_ECO_HOLD_MARGIN)
+set spef   $::env(RESULTS_DIR)/5_2_eco_hold.spef
+
+# ---------------------------------------------------------------------
+# Corner spacing
+# ---------------------------------------------------------------------
+
+# The router closes an M3 corner between the diagonal VIA23 enclosures
+# of two nets (18 nm across, under 20 nm apart) by lengthening the
+# lower enclosure by 9 nm. Where it left that patch out in R07, it also
+# left the marker out of its report. The router check of the previous
+# step finds such corners, and the lower enclosure gets the patch here.
+proc ::wmp::via23_at {net x y} {
+  set iterator [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set shape    [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set via   [odb::dbWirePathShape_shape_get $shape]
+      set point [odb::dbWirePathShape_point_get $shape]
+      if {[$via isVia] && [$via getTechVia] ne "NULL" && [[$via getTechVia] getName] eq "VIA23"
+          && [$point getX] == $x && [$point getY] == $y} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set report $::env(REPORTS_DIR)/5_2_check_drc.rpt
+if {![file exists $report]} {
+  error "no router check report $report"
+}
+set m3      [$tech findLayer M3]
+set file    [open $report r]
+set type    ""
+set names   {}
+set corners 0
+set patches 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^violation type: (.*)$} $line -> type]} continue
+  if {[regexp {^\s*srcs:} $line]} {
+    set names [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] { set name }]
+    continue
+  }
+  if {$type ne "Corner Spacing"
+      || ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer M3} $line -> x0 y0 x1 y1]} {
+    continue
+  }
+  incr corners
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * 1000)} }] x0 y0 x1 y1
+  if {$x1 - $x0 != 18} continue
+  set y [expr {$y0 - 14}]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    foreach x [list [expr {$x0 - 9}] [expr {$x1 + 9}]] {
+      if {![::wmp::via23_at $net $x $y]} continue
+      set encoder [odb::dbWireEncoder]
+      $encoder append [$net getWire]
+      $encoder newPath $m3 ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect -9 14 9 [expr {$y1 - $y + 1}]
+      $encoder end
+      puts "WMP eco hold: M3 corner patch on [$net getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+      incr patches
+    }
+  }
+}
+close $file
+puts "WMP eco hold: $corners M3 corner spacing markers of the router check, $patches patched"
+
+# ---------------------------------------------------------------------
+# Extraction and constraints
+# ---------------------------------------------------------------------
+
+# The SDC is read after the parasitics, so that the port budgets count
+# from the mean clock arrival of the extracted tree.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(WMP_ROOT)/constraints/func.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+
+# ---------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------
+
+proc ::wmp::eco_report {label} {
+  puts [format "WMP eco hold: %-6s hold WNS %7.1f ps, setup WNS %7.1f ps" \
+    $label [worst_slack -min] [worst_slack -max]]
+
+  # Input ports nearest to their hold limit
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    set slack [get_property $port slack_min]
+    if {$slack eq "INF" || $slack eq ""} continue
+    lappend ports [list [get_full_name $port] $slack]
+  }
+  foreach entry [lrange [lsort -real -index 1 $ports] 0 4] {
+    puts [format "WMP eco hold: %-6s input %-20s hold slack %7.1f ps" $label {*}$entry]
+  }
+}
+
+::wmp::eco_report before
+set setup_before [worst_slack -max]
+
+# ---------------------------------------------------------------------
+# Hold by threshold voltage
+# ---------------------------------------------------------------------
+
+proc ::wmp::slower {master} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]}  { return ${base}_ASAP7_75t_R }
+  return ""
+}
+
+# A swap stands if it raises the endpoint's hold slack and leaves every
+# path through the cell at least 1 ps above the setup WNS of the block.
+# The paths are read into names first, since an edit frees the path
+# objects of the last search.
+set swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set cells {}
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {[lsearch -exact $cells $name] >= 0} continue
+      if {[regexp {^(DFF|SDF|ASYNC|ICG|DHL|DLL)} [get_property $cell ref_name]]} continue
+      set cells [linsert $cells 0 $name]
+    }
+    lappend paths [list [get_full_name [get_property $end endpoint]] $cells]
+  }
+  if {![llength $paths]} break
+
+  set changed 0
+  foreach entry $paths {
+    lassign $entry endpoint cells
+    set endpoint [get_pins $endpoint]
+    foreach name $cells {
+      set slack [get_property $endpoint slack_min]
+      if {$slack >= $margin} break
+      set cell   [get_cells $name]
+      set master [get_property $cell ref_name]
+      set target [::wmp::slower $master]
+      if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} continue
+      replace_cell $cell [lindex [get_lib_cells */$target] 0]
+      set setup [get_property [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] slack_max]
+      if {[get_property $endpoint slack_min] > $slack && $setup >= $setup_before + 1} {
+        incr swaps
+        incr changed
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+  puts "WMP eco hold: round $round, [llength $paths] endpoints under $margin ps, $changed swaps"
+  if {!$changed} break
+}
+puts "WMP eco hold: $swaps cells moved to a slower threshold voltage"
+
+::wmp::eco_report after
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
