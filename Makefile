@@ -39,7 +39,7 @@ RTL := $(if $(WMP_RTL_FILES),$(WMP_RTL_FILES),$(shell $(PYTHON) -c 'import json;
 
 SYNTH_INPUTS     := $(RTL) design.json flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/wmp_util.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                    flow/pins.tcl flow/macros.tcl flow/pdn.tcl doc/interface.rst
+                    flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/place.mk flow/global_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_cts.tcl \
                     flow/post_cts.tcl constraints/func.sdc
@@ -49,17 +49,22 @@ ECO_INPUTS       := flow/eco.mk flow/check_route.tcl flow/eco_hold.tcl constrain
 FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl
 SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 
+# The floorplan reads only the pin order section of the interface
+# specification, so the rest of the document can change freely.
+PIN_ORDER        = awk '/^7 South pin order$$/ {on = 1; print; next} on && /^[0-9]+ [A-Z]/ {exit} on' doc/interface.rst
+
 .PHONY: FORCE synth floorplan place cts grt drt route final gds views bumps signoff ci-flow early check-floorplan report clean
 
 # A stamp is rewritten only when its hash differs, so make sees a change
 # of content and not of time.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo '$(SETTINGS)'; cat $(INPUTS_$*); } | sha256sum > $@.new
+	@{ echo '$(SETTINGS)'; cat $(INPUTS_$*); $(or $(EXTRA_$*),true); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $* inputs changed"; fi
 
 INPUTS_synth     = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+EXTRA_floorplan  = $(PIN_ORDER)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)

@@ -65,7 +65,7 @@ proc file_sink {pin group} {
       continue
     }
     dict lappend groups "$group $min_max" $value
-    if {$min_max eq "max"} { lappend ::late_sinks [list $value [get_full_name $pin]] }
+    if {$min_max eq "max" && $group eq "flip-flops"} { lappend ::late_sinks [list $value [get_full_name $pin]] }
   }
 }
 
