@@ -132,16 +132,16 @@ window miss always succeeds.
 The third header beat describes the reference window that the fill stream
 delivers for this job.
 
-============ ========== ======================================================
-Bits         Field      Meaning
-============ ========== ======================================================
-15:0         win_x      plane column of window sample (0, 0), signed
-31:16        win_y      plane row of window sample (0, 0), signed
-37:32        win_rows_m1  window rows, less one (0 to 63)
+============ ============= ======================================================
+Bits         Field         Meaning
+============ ============= ======================================================
+15:0         win_x         plane column of window sample (0, 0), signed
+31:16        win_y         plane row of window sample (0, 0), signed
+37:32        win_rows_m1   window rows, less one (0 to 63)
 39:38        (reserved)
-42:40        win_beats_m1 fill beats per window row, less one (0 to 7)
+42:40        win_beats_m1  fill beats per window row, less one (0 to 7)
 63:43        (reserved)
-============ ========== ======================================================
+============ ============= ======================================================
 
 2.5 Pair beat
 -------------
@@ -247,21 +247,21 @@ A job that is not predicted returns exactly one status beat, with
 ``pred_invalid`` and ``pred_last`` both high. It leaves the block in job
 order, after every beat of earlier jobs.
 
-============ ========== ======================================================
-Bits         Field      Meaning
-============ ========== ======================================================
-3:0          reason     1: det equal to 0; 2: warpValid equal to 0; 3: window miss;
-                        4: stale continuation; 5: rectangle too large
+============ ============= ======================================================
+Bits         Field         Meaning
+============ ============= ======================================================
+3:0          reason        1: det equal to 0; 2: warpValid equal to 0; 3: window miss;
+                           4: stale continuation; 5: rectangle too large
 7:4          (zero)
-11:8         tag        the job's block tag
+11:8         tag           the job's block tag
 15:12        (zero)
-31:16        need_x     window miss only: plane column of the window needed, signed
-47:32        need_y     window miss only: plane row of the window needed, signed
+31:16        need_x        window miss only: plane column of the window needed, signed
+47:32        need_y        window miss only: plane row of the window needed, signed
 53:48        need_rows_m1  window miss only: rows needed, less one
 55:54        (zero)
 58:56        need_beats_m1 window miss only: beats per row needed, less one
 63:59        (zero)
-============ ========== ======================================================
+============ ============= ======================================================
 
 Fields marked "window miss only" are zero for other reasons. The reasons
 are:
@@ -428,3 +428,163 @@ The west edge holds ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
 ``scan_in[0]`` to ``scan_in[15]``, south to north. The east edge holds
 ``ring_out_valid``, ``ring_out_data[0]`` to ``ring_out_data[15]`` and
 ``scan_out[0]`` to ``scan_out[15]``, south to north.
+
+8 Concurrent requests
+=====================
+
+Two requests can meet on one resource of the block in the same clock
+cycle in the places listed in this section. Each table gives the outcome,
+or the reason why the two cannot meet. Its last column names the runs
+that check the outcome, which are the top-level testbench runs of the
+Minotaur-WMP block specification (section 10.1) and the unit testbench
+runs (unit filter, unit out, unit ring, unit seq).
+
+8.1 Ports
+---------
+
+The cases at the ports are listed below.
+
+========================== ========================================================== =====================
+Case                       Outcome                                                    Checked by
+========================== ========================================================== =====================
+Command beat, not ready    No transfer. The sender holds the beat, and ``cmd_ready``  test=basic,
+                           does not depend on ``cmd_valid``.                          test=late_fill
+Fill beat, not ready       No transfer. The sender holds the beat, and ``fill_ready`` test=late_fill,
+                           does not depend on ``fill_valid``.                         unit filter
+Output beat, not ready     No transfer. The beat on ``pred_data``, ``pred_last`` and  test=backpressure,
+                           ``pred_invalid`` holds, and the filter keeps running       unit out
+                           (section 8.4).
+Header as accept falls     A header beat offered while a write of accept = 0 is on    test=ring,
+                           its way to the core may be taken, and its job then runs    test=reset_ring_first
+                           to the end. Headers are held once the write has taken
+                           effect (section 5.2).
+Fill beat for a read set   The fill stream writes only a set that no job holds. While test=ring,
+                           its target set is still being read, ``fill_ready`` stays   unit filter
+                           low until the set is released.
+Status job, output queued  The status beat leaves after every beat of earlier jobs.   test=invalid
+                           Its slot starts once the job's window is complete and one
+                           credit is free, and releases the set at once.
+Job abort                  The block has no job abort. Only a core reset ends a job   test=reset_core
+                           early, and it discards every job in the block.
+Transfer at a core reset   Discarded if it falls before the third ``clk`` edge after  test=reset_core,
+                           ``rst_n`` falls (section 6.1).                             test=reset_core_first
+========================== ========================================================== =====================
+
+8.2 Reference sets and banks
+----------------------------
+
+Fill writes, filter reads and the set state meet as given below. A set
+is written until its ``win_end`` beat, read only once it is full, and not
+written again until it is released.
+
+========================== ========================================================== =====================
+Case                       Outcome                                                    Checked by
+========================== ========================================================== =====================
+Fill and read, two sets    Both proceed. The sets are separate SRAMs with their own   test=workload,
+                           enables and address registers.                             unit filter
+Fill and read, one set     Cannot occur, because of the set state above. Were they    unit filter
+                           to meet, the bank address register would take the write
+                           address.
+Release and ``win_end``    They always concern different sets, and both take effect.  unit filter
+                           ``fill_ready`` then follows the set of the next window.
+Release, then fill         ``fill_ready`` rises at the edge after the release. The    unit filter
+                           first write into the released set reaches the SRAMs three
+                           edges after they capture the set's last read address.
+Set switch                 The fill stream moves to the other set after each          test=basic,
+                           ``win_end`` beat, and the filter after the last slot of    test=late_fill
+                           each job, both from set 0 after a core reset. The two
+                           switches are independent and can fall in one cycle.
+Status slot during reads   The reads of the earlier sub-block continue. A status slot unit filter
+                           makes no reads.
+========================== ========================================================== =====================
+
+8.3 Command buffer and job queue
+--------------------------------
+
+The command path holds a two-beat input buffer, a two-job queue to the
+sequencer and two parameter slots. Their boundaries are given below.
+
+========================== ========================================================== =====================
+Case                       Outcome                                                    Checked by
+========================== ========================================================== =====================
+Buffer push and pop        Both take place and the occupancy is unchanged, so the     test=workload
+                           port takes one beat a cycle.
+Push into empty buffer     The beat is decoded in the next cycle. There is no bypass. test=workload
+Full buffer                ``cmd_ready`` is low exactly while the buffer holds two    test=late_fill
+                           beats. A pop frees a place for the next cycle, not for
+                           the cycle of the pop.
+Queue push and pop         Both take place. A full queue refuses a push even when a   test=late_fill
+                           job leaves in the same cycle, and the push follows in the
+                           next cycle. A job pushed into an empty queue reaches the
+                           sequencer in the next cycle.
+Claim and release of slot  A new-block job waits until no queued or active job uses   test=basic,
+                           the slot it claims and setup is free. A release in the     test=workload
+                           same cycle is seen in the next cycle. A continuation job
+                           queued in the cycle its slot is released keeps the slot
+                           in use.
+========================== ========================================================== =====================
+
+8.4 Output FIFO and status queue
+--------------------------------
+
+The output path holds a 32-entry FIFO ahead of the ``pred_*`` registers
+and a four-entry status queue. Their cases are given below.
+
+========================== ========================================================== =====================
+Case                       Outcome                                                    Checked by
+========================== ========================================================== =====================
+FIFO write and read        Both take place.                                           test=workload,
+                                                                                      unit out
+Write into empty FIFO      The beat reaches the port at the next edge. There is no    unit out
+                           bypass.
+``pred_ready`` low         The port holds its beat and the FIFO keeps taking the      test=backpressure,
+                           beats of started slots. It never overflows, because a      unit out, unit seq
+                           sub-block starts only with 16 credits and a status slot
+                           with one, and the 32 credits match the 32 entries.
+Credit return and start    Both apply to the count. The start is decided on the       unit seq
+                           count before the return, so a credit serves a start from
+                           the second cycle after its transfer.
+Status push and pop        Both take place. A word is pushed at the start of its      unit out
+                           slot and leaves about 40 cycles later, and slots start at
+                           least 64 cycles apart, so the queue holds at most one
+                           word.
+Status and sample beats    Written into the FIFO in slot order. Two slots never write test=invalid,
+                           in the same cycle.                                         unit out
+========================== ========================================================== =====================
+
+8.5 Register ring
+-----------------
+
+The ring node serves one word a ``ring_clk`` cycle, so two packets never
+meet at the node. Packets meet the two handshakes, the counts and the
+ring reset as given below.
+
+========================== ========================================================== =====================
+Case                       Outcome                                                    Checked by
+========================== ========================================================== =====================
+CONTROL write, then read   The read returns the written value, also before the value  test=ring,
+                           has reached the core.                                      unit ring
+CONTROL write, STATUS read Served in ring order. STATUS shows the effect of the write test=ring
+                           only once the write has reached the core and a later
+                           status transfer has ended.
+Read during status copy    The read returns the copies from before the update. All    unit ring
+                           STATUS and count copies are taken in one ``clk`` cycle,
+                           but two reads can return values of different transfers.
+Second CONTROL write       The ring register takes the new value at once. The
+                           transfer in flight carries the value loaded when it
+                           began, and the next one the latest value, so an accept
+                           value overwritten before its transfer began never reaches
+                           the core. Clears written meanwhile reach the core as one
+                           clear.
+Clear and count event      The clear wins, and the event is not counted.              unit ring
+Ring reset inside a packet The packet is dropped, and no register is written or read. test=reset_ring,
+                                                                                      unit ring
+Data word after ring reset A data word whose header was sent before the reset is
+                           taken as a header, so the sender must send the whole
+                           packet again.
+Ring reset in a transfer   The core keeps its last CONTROL copy until the reset value test=reset_both,
+                           arrives (section 6.2). A clear in flight reaches the core  unit ring
+                           once or not at all.
+Read during core reset     STATUS and the counts read 0. ID and CONTROL read as       test=ring,
+                           usual.                                                     unit ring
+========================== ========================================================== =====================

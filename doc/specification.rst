@@ -127,9 +127,10 @@ the job.
 
 ``wmp_seq`` holds a credit count, 32 after reset. A sub-block slot needs
 16 credits to start and a status slot needs one, and the start takes
-them. ``wmp_out`` returns one credit with ``beat_taken`` at each transfer
-on the ``pred_*`` port. The FIFO therefore never overflows, and
-``pred_ready`` reaches only the FIFO.
+them. ``wmp_out`` returns one credit with ``beat_taken`` in the cycle
+after each transfer on the ``pred_*`` port, so a returned credit can
+serve a start from the second cycle after its transfer. The FIFO
+therefore never overflows, and ``pred_ready`` reaches only the FIFO.
 
 3.5 Ring to core
 ----------------
@@ -138,7 +139,9 @@ on the ``pred_*`` port. The FIFO therefore never overflows, and
 ``clk`` domain. It takes ``core_busy`` and ``set_full[1:0]`` from the
 core, and counts the beats that ``wmp_out`` reports with
 ``ev_job_done``, ``ev_miss``, ``ev_invalid`` and ``ev_reject``, each a
-one-cycle pulse at the transfer of the corresponding last beat.
+one-cycle pulse in the cycle after the transfer of the corresponding last
+beat. A clear that meets a pulse in the same cycle wins, and the event
+is not counted.
 
 4 Reference window
 ==================
