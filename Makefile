@@ -37,7 +37,7 @@ RTL := $(if $(WMP_RTL_FILES),$(WMP_RTL_FILES),$(shell $(PYTHON) -c 'import json;
 # Stage inputs
 # ---------------------------------------------------------------------
 
-SYNTH_INPUTS     := $(RTL) design.json flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl constraints/func.sdc
+SYNTH_INPUTS     := $(RTL) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/wmp_util.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                     flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/place.mk flow/global_connect.tcl
@@ -49,8 +49,9 @@ ECO_INPUTS       := flow/eco.mk flow/check_route.tcl flow/eco_hold.tcl constrain
 FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl
 SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 
-# The floorplan reads only the pin order section of the interface
-# specification, so the rest of the document can change freely.
+# Synthesis reads only the source list of design.json, and the floorplan
+# only the pin order section of the interface specification, so the
+# benches and the rest of the document can change freely.
 PIN_ORDER        = awk '/^7 South pin order$$/ {on = 1; print; next} on && /^[0-9]+ [A-Z]/ {exit} on' doc/interface.rst
 
 .PHONY: FORCE synth floorplan place cts grt drt route final gds views bumps signoff ci-flow early check-floorplan report clean
@@ -65,6 +66,7 @@ $(STAMPS)/%.sha: FORCE
 INPUTS_synth     = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 EXTRA_floorplan  = $(PIN_ORDER)
+EXTRA_synth      = echo '$(RTL)'
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)

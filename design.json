@@ -68,7 +68,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=ring",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core_first,reset_ring_first,reset_sweep,clamps"
     ]
   },
   "spec": "doc/specification.rst",

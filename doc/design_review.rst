@@ -126,7 +126,10 @@ The findings of both reviews are listed below.
        ``test=review``, whose 8 x 5 jobs at the parameter clamps need
        81 columns and 58 rows, the most that a valid warp reaches
        within the bound of 83 and 59 derived in the block
-       specification
+       specification; case ``clamps`` (four 8 x 5 jobs at the lower and
+       upper diagonal clamps, both translation clamps and off-diagonal
+       terms at the clamp) in the run of four tests of the block
+       specification, section 10.1
    * - S4
      - A reset synchronizer that asserts asynchronously into
        synchronously reset control registers lets some registers clear
@@ -136,8 +139,12 @@ The findings of both reviews are listed below.
      - ``wmp_reset_sync`` adds two stages without asynchronous clear, so
        the control logic sees assertion and release on clock edges. The
        minimum reset length of 4 cycles includes them.
-     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``;
-       the reset path is timed as a synchronous path
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``,
+       and ``reset_core_first``, ``reset_ring_first`` and
+       ``reset_sweep`` in the run of four tests (each reset alone with
+       an access at the first edge after it, both resets at minimum
+       length in each cycle of a CONTROL and a status transfer); the
+       reset path is timed as a synchronous path
 
 The review of the plan also checked without fault the bank interleave
 for every start column, the transpose ping-pong at two and four lanes,

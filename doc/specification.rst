@@ -217,7 +217,7 @@ ready at edge 1.
 
 For row R (0 to 14) and column j (0 to 7) of the horizontal pass, the
 phase is offs = Round2(sx4 + alpha (j - 4) + beta (R - 7), 10) + 64,
-between 0 and 192 because 4 |alpha| + 7 |beta| is below 65536. The
+between 0 and 192 because 4 \|alpha\| + 7 \|beta\| is below 65536. The
 vertical pass uses sy4, gamma and delta in the same way with R - 7
 replaced by r - 4. Each lane holds its own registered copy of the
 sub-block's terms, so that no datapath register drives more than 24
@@ -345,7 +345,8 @@ the slot of the most recent new-block job if its tag matches.
 -----------------
 
 With the candidate centre within 255 luma samples of the block centre,
-|sx| and |sy| are at most 2040 and |dx - sx|, |dy - sy| below 256. Each
+the magnitudes of sx and sy are at most 2040, and those of dx - sx and
+dy - sy below 256. Each
 ls_product is then below 2^21, and each sum of up to eight is a signed
 25-bit value. det and the four products A B are signed 50-bit values.
 The product by divFactor needs 50 + 17 bits, because divFactor is shifted
@@ -557,27 +558,34 @@ the interface specification, and checks every output beat against the
 reference model's expected beats in tests/cases. Its runs are listed
 below.
 
-================ =================================================================
-Run              Covers
-================ =================================================================
-test=basic       luma and 4:2:0 chroma jobs, random gaps and output stalls
-test=compound    compound-precision output mixed with final output
-test=review      review cases R2, R3 (miss, then resend), R4, R6, S1 and S3,
-                 directed Div_Lut, position and needed-window cases, det of
-                 every bit length and pairs up to 255 samples from the centre
-test=invalid     det equal to 0, warpValid equal to 0, reasons 4 and 5
-test=backpressure ``pred_ready`` low at each beat of a sub-block, stalls of 1 to
-                 100 cycles, then random
-test=late_fill   commands far ahead of their windows, fill with long pauses
-test=reset_core  core reset alone at the minimum length in mid-traffic, an
-                 access in the first cycle after it
-test=reset_ring  ring reset alone in mid-packet and mid-traffic
-test=reset_both  both resets together and overlapping, from random states and
-                 at each phase of a CONTROL transfer
-test=ring        ring protocol, registers, accept, clear and counts
-test=workload    full-rate stream, ``subblock_cycles`` and the setup latency at
-                 the ports, activity for power
-================ =================================================================
+=================== =================================================================
+Run                 Covers
+=================== =================================================================
+test=basic          luma and 4:2:0 chroma jobs, random gaps and output stalls
+test=compound       compound-precision output mixed with final output
+test=review         review cases R2, R3 (miss, then resend), R4, R6, S1 and S3,
+                    directed Div_Lut, position and needed-window cases, det of
+                    every bit length and pairs up to 255 samples from the centre
+test=invalid        det equal to 0, warpValid equal to 0, reasons 4 and 5
+test=backpressure   ``pred_ready`` low at each beat of a sub-block, stalls of 1 to
+                    100 cycles, then random
+test=late_fill      commands far ahead of their windows, fill with long pauses
+test=reset_core     core reset alone at the minimum length in mid-traffic, an
+                    access in the first cycle after it
+test=reset_ring     ring reset alone in mid-packet and mid-traffic
+test=reset_both     both resets together and overlapping, from random states and
+                    at each phase of a CONTROL transfer
+test=ring           ring protocol, registers, accept, clear and counts
+test=workload       full-rate stream, ``subblock_cycles`` and the setup latency at
+                    the ports, activity for power
+four tests          one run, ``test=reset_core_first,reset_ring_first,reset_sweep,``
+                    ``clamps``, each test after both resets: each reset
+                    alone in mid-traffic with an access at the first edge after
+                    it (``reset_core_first``, ``reset_ring_first``), both resets
+                    at their minimum lengths in each cycle of a CONTROL and a
+                    status transfer (``reset_sweep``), and four 8 x 5 jobs at the
+                    parameter clamps (``clamps``)
+=================== =================================================================
 
 10.2 Mutants
 ------------

@@ -1090,6 +1090,97 @@ def case_s3_window():
     return case
 
 
+# full rectangles at the clamps, far plane positions
+def ring_centres(rng, mid, half, count):
+    # above, left and above-right of the block, as the scan order finds them
+    centres = []
+    for _ in range(count):
+        side = rng.below(3)
+        far = -(half + rng.between(2, 16))
+        near = rng.between(-half, half)
+        if side == 0:
+            centres.append((mid[0] + far, mid[1] + near))
+        elif side == 1:
+            centres.append((mid[0] + near, mid[1] + far))
+        else:
+            centres.append((mid[0] + far, mid[1] + half + rng.between(1, 16)))
+    return centres
+
+
+def clamp_search(rng, tag, sub, compound, log2, position, mv, ranges, accept, tries=200000):
+    # ranges: (low, high) of warpParams[2] to [5] less identity, drawn past the clamps
+    mi_row, mi_col = position
+    half = 2 << log2
+    for _ in range(tries):
+        spec = BlockSpec(tag, sub, compound, log2, log2, mi_row, mi_col, mv[0], mv[1])
+        mid = spec.mid
+        centres = ring_centres(rng, mid, half, rng.between(5, 8))
+        warp = tuple(rng.between(low, high) for low, high in ranges)
+        noise = [(rng.between(-1, 1), rng.between(-1, 1)) for _ in centres]
+        spec.pairs = pairs_for(centres, mid, mv, warp, noise)
+        if not pairs_legal(spec):
+            continue
+        block = spec.fit()
+        if block.reason == 0 and accept(block):
+            return spec, block
+    raise RuntimeError("no warp found at the clamps")
+
+
+def case_clamps():
+    case = Case("clamps", 127, "8 x 5 jobs at the parameter and translation clamps, far positions")
+    rng = case.rng
+
+    # The far jobs read rows and columns past 16384, so the planes are
+    # large enough that no window sample comes from an extended edge.
+    case.luma = Plane(32768, 32768, 127 * 7 + 1)
+    case.chroma = Plane(16384, 16384, 127 * 7 + 2)
+    top = wm.WARPEDMODEL_TRANS_CLAMP - 1
+    bottom = -wm.WARPEDMODEL_TRANS_CLAMP
+    past = (8300, 10000)
+    below = (-10000, -8300)
+    layouts = [
+        # diagonals at the lower clamp, beta and gamma the largest that stay valid
+        ("final, diagonals at the lower clamp", 1, 0, 0, 4, (4080, 4080), (37, -52),
+         (below, (-4800, -4600), (7400, 7900), below), 3,
+         lambda b: b.estimate.params[2] == b.estimate.params[5] == 57345
+         and (b.shear.alpha, b.shear.beta, b.shear.gamma) == (-8192, -4672, 8768)
+         and b.estimate.params[:2] == [top, top]),
+        # diagonals and off-diagonal warpParams[4] at the upper clamp
+        ("compound, diagonals at the upper clamp", 2, 0, 1, 4, (4080, 4080), (-41, 29),
+         (past, (4600, 4800), past, past), 3,
+         lambda b: b.estimate.params[2:] == [73727, 4703, 8191, 73727]
+         and b.estimate.params[:2] == [bottom, bottom]),
+        # both off-diagonals at the upper clamp, alpha the largest beside them
+        ("final 4:2:0 chroma, off-diagonals at the upper clamp", 3, 1, 0, 5, (32, 32),
+         (-900, -1100), ((1900, 2050), past, past, past), 0,
+         lambda b: b.estimate.params[3:] == [8191, 8191, 73727] and b.shear.alpha == 1984),
+        # off-diagonals at opposite clamps, warpParams[5] at the lower clamp
+        ("compound, off-diagonals at opposite clamps", 4, 0, 1, 4, (0, 4080), (60, 35),
+         ((-2050, -1900), below, past, below), 0,
+         lambda b: b.estimate.params[3:] == [-8191, 8191, 57345]
+         and (b.shear.alpha, b.shear.delta) == (-1984, -7168)
+         and b.estimate.params[0] == top),
+    ]
+    for what, tag, sub, compound, log2, position, mv, ranges, row8, accept in layouts:
+        spec, block = clamp_search(rng, tag, sub, compound, log2, position, mv, ranges, accept)
+        params = block.estimate.params
+        shear = block.shear
+
+        # within one rounding step of the warpValid limit
+        assert 4 * abs(shear.alpha) + 7 * abs(shear.beta) >= 65536 - 7 * 64 or \
+            4 * abs(shear.gamma) + 4 * abs(shear.delta) >= 65536 - 4 * 64, what
+        job = spec.job(1, row8, 0, 5, 8)
+        place_window(rng, job, params)
+        case.add(job, wm.REASON_NONE, params)
+        need = wm.needed_window(job, params)
+        case.notes.append("%s, MiRow %d, MiCol %d, MV (%d, %d), warpParams %s, %s, window x %d, y %d, "
+                          "%d rows, %d beats"
+                          % (what, spec.mi_row, spec.mi_col, spec.mv_row, spec.mv_col,
+                             describe(params), describe_shear(shear), job.win_x, job.win_y,
+                             need[2] + 1, need[3] + 1))
+    return case
+
+
 # sustained stream
 def case_workload():
     case = Case("workload", 97, "120 small luma jobs with tight windows")
@@ -1179,7 +1270,7 @@ def main():
     ranges = wm.Ranges()
     cases = [case_basic(), case_compound(), case_r2_divlut(), case_r3_miss(), case_r4_extreme(),
              case_r6_allfail(), case_solver(), case_invalid(), case_stale(), case_s3_window(),
-             case_workload(), case_ring_jobs()]
+             case_clamps(), case_workload(), case_ring_jobs()]
     total = 0
     for case in cases:
         case.build(ranges)

@@ -110,6 +110,8 @@ module wmp_tb;
   // Run state
   // =====================================================================
 
+  string       test_list;
+  string       tests [$];
   string       test_name;
   string       case_name;
   bit          failed;
@@ -149,6 +151,7 @@ module wmp_tb;
   int          cmd_wait;
   bit          cmd_accept;
   int          headers_taken;
+  realtime     header_time;
   realtime     header_block_from;
   realtime     header_block_until;
   int unsigned job_command_cycle [JOB_DEPTH];
@@ -695,6 +698,7 @@ module wmp_tb;
       progress_cycle = cycle;
       if (cmd_kind[cmd_next] == HEADER0) begin
         headers_taken++;
+        header_time = edge_time;
         if (edge_time > header_block_from && edge_time < header_block_until)
           fail($sformatf("header of job %0d accepted while CONTROL accept is 0", job));
       end
@@ -1138,6 +1142,11 @@ module wmp_tb;
   // CONTROL accept = 0 holds back every job header after the write settles
   task automatic block_headers(string what);
     ring_write(ADDR_CONTROL, 16'h0000);
+    expect_headers_held(what);
+  endtask
+
+  // Job headers held once the CONTROL write marked on the ring has settled
+  task automatic expect_headers_held(string what);
     header_block_until = NEVER;
     header_block_from  = ring_mark_time + HANDSHAKE_LIMIT * RING_PERIOD + 2.0 * clk_period;
     $display("%0.3f ns: %s, job headers held from %0.3f ns", $realtime, what, header_block_from);
@@ -1756,9 +1765,386 @@ module wmp_tb;
     run_loaded_case(RUN_LIMIT);
   endtask
 
+  // Resets followed by an access in their first cycle
+  function automatic bit new_block_job(int job);
+    return cmd_beat[job_cmd_first[job]][0];
+  endfunction
+
+  // Copies job to the end of the case, with a stale status beat (reason 4)
+  // in place of its output when stale is set
+  task automatic append_job(int job, bit stale);
+    for (int i = job_cmd_first[job]; i < job_cmd_end[job]; i++) begin
+      cmd_beat[cmd_total] = cmd_beat[i];
+      cmd_total++;
+    end
+    for (int i = job_fill_first[job]; i < job_fill_end[job]; i++) begin
+      fill_beat[fill_total] = fill_beat[i];
+      fill_total++;
+    end
+    if (stale) begin
+      expect_beat[expect_total] = {2'b00, 1'b1, 1'b1, 52'h0, cmd_beat[job_cmd_first[job]][11:8], 4'h0, 4'd4};
+      expect_total++;
+    end
+    else begin
+      for (int i = job_expect_first[job]; i < job_expect_end[job]; i++) begin
+        expect_beat[expect_total] = expect_beat[i];
+        expect_total++;
+      end
+    end
+  endtask
+
+  task automatic start_jobs(int first, int last);
+    start_streams(first);
+    cmd_limit    = job_cmd_end[last];
+    fill_limit   = job_fill_end[last];
+    expect_limit = job_expect_end[last];
+  endtask
+
+  // Reset points: 0 anywhere, 1 between two pair beats, 2 inside a job's
+  // output, 3 inside a window
+  function automatic bit at_reset_point(int point);
+    int job;
+    case (point)
+      1: return cmd_next > 0 && cmd_next < cmd_limit && cmd_kind[cmd_next] == PAIR
+                && cmd_kind[cmd_next - 1] == PAIR;
+      2: return pred_valid === 1'b1 && expect_next > job_expect_first[jobs_done];
+      3: begin
+        if (!fill_valid || fill_next >= fill_limit)
+          return 1'b0;
+        job = fill_job[fill_next];
+        return fill_next > job_fill_first[job] && fill_next + 1 < job_fill_end[job];
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  task automatic wait_reset_point(int point, string what);
+    int unsigned start;
+    start = cycle;
+    while (!at_reset_point(point)) begin
+      @(posedge clk);
+      if (cycle - start > 100000 || streams_done())
+        fail($sformatf("%s: reset point %0d never reached", what, point));
+    end
+  endtask
+
+  // The core is idle after a core reset, with accept at its reset value
+  task automatic expect_first_header(int taken, int limit, string what);
+    int unsigned start;
+    start = cycle;
+    while (headers_taken == taken) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("%s: first job header not accepted within %0d clk cycles", what, limit));
+    end
+    $display("%s: first job header taken at clk edge %0d after the core reset ends", what,
+             int'($ceil((header_time - core_release_time) / clk_period)));
+  endtask
+
+  // Core reset alone at its minimum length in mid-traffic. The release
+  // falls early in a clk cycle, so the streams present the next jobs to
+  // the first rising edge after it.
+  task automatic test_reset_core_first();
+    int          traffic_last;
+    int          first_limit;
+    int          block_job;
+    int          stale_job;
+    int          smallest;
+    int          first;
+    int          point;
+    int          kind;
+    int          jobs;
+    int          misses;
+    int          invalids;
+    int          rejects;
+    int unsigned start;
+    logic [3:0]  tag;
+    string       what;
+
+    // Within one ring_clk period of the fifth edge, which no CONTROL
+    // handshake can match, so the core must use the reset value of accept
+    first_limit = 5 + int'(RING_PERIOD / clk_period);
+
+    load_case("basic");
+    traffic_last = job_total - 1;
+
+    // Smallest block sent as a new-block job and one continuation
+    block_job = -1;
+    stale_job = -1;
+    smallest  = EXPECT_DEPTH;
+    for (int j = 0; j < job_total; j++) begin
+      if (!new_block_job(j) && stale_job < 0)
+        stale_job = j;
+      if (j + 1 < job_total && new_block_job(j) && !new_block_job(j + 1)
+          && job_expect_end[j + 1] - job_expect_first[j] < smallest) begin
+        smallest  = job_expect_end[j + 1] - job_expect_first[j];
+        block_job = j;
+      end
+    end
+    if (block_job < 0 || stale_job < 0)
+      fail("basic holds no block with a continuation job");
+
+    // Jobs after the reset: a continuation, then a whole block
+    append_job(stale_job, 1'b1);
+    append_job(block_job, 1'b0);
+    append_job(block_job + 1, 1'b0);
+    index_case();
+
+    // Kinds: 0 continuation first, 1 new-block job first, 2 window alone
+    // first, 3 commands alone first
+    for (int i = 0; i < 8; i++) begin
+      point = i % 4;
+      kind  = (i + i / 4) % 4;
+      first = (kind == 0) ? traffic_last + 1 : traffic_last + 2;
+      what  = $sformatf("core reset %0d (point %0d, kind %0d)", i, point, kind);
+      set_gaps(25, 20, 5, 30);
+      set_ready(READY_RANDOM, 80, 10);
+      start_jobs(0, traffic_last);
+      clock_cycles(random_range(100, 1500));
+      wait_reset_point(point, what);
+      core_reset(RESET_MIN);
+
+      // The continuation names tag 0, or the last block taken before the reset
+      if (kind == 0) begin
+        tag = 4'h0;
+        for (int j = 0; i >= 4 && j < headers_taken && j <= traffic_last; j++)
+          if (new_block_job(j))
+            tag = cmd_beat[job_cmd_first[j]][11:8];
+        cmd_beat[job_cmd_first[first]][11:8]       = tag;
+        expect_beat[job_expect_first[first]][11:8] = tag;
+        $display("%s: continuation with tag %0d sent first", what, tag);
+      end
+      start_jobs(first, job_total - 1);
+      case (kind)
+        2: begin
+          cmd_limit  = job_cmd_first[first];
+          fill_limit = job_fill_end[first];
+          start      = cycle;
+          while (fill_next < fill_limit) begin
+            @(posedge clk);
+            if (cycle - start > 100000)
+              fail({what, ": first window not taken"});
+          end
+          ring_cycles(SETTLE_RING);
+          expect_register(ADDR_STATUS, 16'h0005, {what, ", STATUS with the first window after the reset"});
+          cmd_limit  = cmd_total;
+          fill_limit = fill_total;
+        end
+        3: begin
+          fill_limit   = job_fill_first[first];
+          expect_limit = expect_next;
+          expect_first_header(first, first_limit, what);
+          clock_cycles(200);
+          fill_limit   = fill_total;
+          expect_limit = expect_total;
+        end
+        default: expect_first_header(first, first_limit, what);
+      endcase
+
+      wait_streams_done(RUN_LIMIT, what);
+      quiet_check(50);
+      ring_cycles(SETTLE_RING);
+      case_counts(first, job_total - 1, jobs, misses, invalids, rejects);
+      expect_counts(jobs, misses, invalids, rejects, {what, ", counts of the jobs after it"});
+      expect_register(ADDR_STATUS, 16'h0001, {what, ", STATUS idle"});
+    end
+  endtask
+
+  // Ring reset alone at its minimum length in mid-traffic. Words that
+  // reach the ring up to the fourth ring_clk edge after the release are
+  // lost, and the packet whose header arrives at the fifth edge is served.
+  task automatic test_reset_ring_first();
+    int          traffic_last;
+    int          lost_edge;
+    int          state;
+    int          completed;
+    logic [17:0] entry;
+    logic [15:0] wanted;
+    string       what;
+
+    // Short jobs, so that a held header is reached soon
+    load_case("workload");
+    traffic_last = (job_total < 40) ? job_total - 1 : 39;
+    set_gaps(25, 20, 5, 30);
+    set_ready(READY_RANDOM, 80, 10);
+    completed = 0;
+    start_jobs(0, traffic_last);
+
+    // States: 0 read in flight, 1 accept 0 written before, 2 CONTROL
+    // write in flight
+    for (int i = 0; i < 12; i++) begin
+      lost_edge = 1 + i % 4;
+      state     = i / 4;
+      what      = $sformatf("ring reset %0d (state %0d, lost word at edge %0d)", i, state, lost_edge);
+      if (streams_done() || (state != 0 && traffic_last + 1 - headers_taken < 4)) begin
+        wait_streams_done(RUN_LIMIT, what);
+        completed += jobs_done;
+        start_jobs(0, traffic_last);
+      end
+      clock_cycles(random_range(100, 600));
+
+      wait_ring_idle();
+      case (state)
+        0: ring_post(1'b0, ADDR_ID, 7'd0, 16'h0000, random_range(0, 3));
+        1: block_headers({what, ", accept 0 before the reset"});
+        default: ring_post(1'b1, ADDR_CONTROL, 7'd0, 16'h0001, random_range(0, 3));
+      endcase
+      if (state != 1)
+        ring_cycles(random_range(0, 3));
+      ring_reset(RESET_MIN);
+
+      // The release lies before the next falling edge, which drives the word for edge 1
+      ring_send_in_reset = 1'b1;
+      ring_captured.delete();
+      for (int e = 1; e <= 4; e++) begin
+        if (e == lost_edge)
+          entry = {2'b01, 1'b1, 7'd0, ADDR_CONTROL};
+        else if (e == lost_edge + 1)
+          entry = {2'b01, 16'h0000};
+        else
+          entry = 18'h0;
+        ring_queue.push_back(entry);
+      end
+      case (state)
+        0: ring_post(1'b0, ADDR_CONTROL, 7'd0, 16'h5a5a, 0);
+        1: ring_post(1'b0, ADDR_ID, 7'd0, 16'h0000, 0);
+        default: ring_post(1'b1, ADDR_CONTROL, 7'd0, 16'h0000, 0);
+      endcase
+
+      // Accept 0 held by the core until the reset value arrives
+      if (state == 1) begin
+        header_block_until = ring_release_time;
+        header_block_from  = NEVER;
+        expect_resume(ring_release_time, {what, ", accept after the reset"});
+      end
+
+      wait_ring_idle();
+      ring_send_in_reset = 1'b0;
+      if (state == 2) begin
+        expect_headers_held({what, ", accept 0 written at the first ring edge"});
+        unblock_headers({what, ", accept 1 again"});
+      end
+      else begin
+        wanted = (state == 0) ? CONTROL_RESET : ID_VALUE;
+        if (ring_captured.size() != 1 || ring_captured[0] !== wanted)
+          fail($sformatf("%s: read at the fifth ring edge returned %0d words, first %04h, expected %04h",
+                         what, ring_captured.size(),
+                         ring_captured.size() > 0 ? ring_captured[0] : 16'hxxxx, wanted));
+      end
+      expect_register(ADDR_CONTROL, CONTROL_RESET, {what, ", CONTROL"});
+    end
+
+    wait_streams_done(RUN_LIMIT, "case workload across the ring resets");
+    quiet_check(100);
+    ring_cycles(SETTLE_RING);
+    expect_counts(completed + jobs_done, 0, 0, 0, "counts kept by the core across the ring resets");
+    expect_register(ADDR_STATUS, 16'h0001, "STATUS at the end");
+  endtask
+
+  // Both resets swept over a ring transfer
+  localparam int SWEEP_FIRST = -1;
+  localparam int SWEEP_LAST  = HANDSHAKE_LIMIT + 2;
+
+  // Both resets at their minimum lengths, the ring reset falling in each
+  // ring_clk cycle from the header of a CONTROL write, or of a status read
+  // sent as a job completes, to the end of its handshake. The core reset
+  // falls from 3 clk cycles before to 7 after it. Job 0 of the case then
+  // runs alone, sent as soon as CONTROL must have reached the core.
+  task automatic test_reset_sweep();
+    string       names [2];
+    realtime     sent;
+    realtime     ring_fall;
+    realtime     core_offset;
+    realtime     settled;
+    int          done;
+    int unsigned start;
+    logic [7:0]  address;
+    string       what;
+
+    names = '{"basic", "workload"};
+    foreach (names[transfer]) begin
+      load_case(names[transfer]);
+      if (!new_block_job(0) || (job_total > 1 && !new_block_job(1)))
+        fail({case_name, ": job 0 is not a block of its own"});
+      for (int k = SWEEP_FIRST; k <= SWEEP_LAST; k++) begin
+        what = $sformatf("both resets %0d ring cycles after the header of a %s", k,
+                         transfer == 0 ? "CONTROL write" : "status read");
+        set_gaps(25, 20, 5, 30);
+        set_ready(READY_RANDOM, 80, 10);
+        start_streams(0);
+        clock_cycles(random_range(50, 800));
+        wait_ring_idle();
+
+        if (transfer == 0) begin
+          ring_queue.push_back({2'b11, 1'b1, 7'd0, ADDR_CONTROL});
+          ring_queue.push_back({2'b01, (k % 2 == 0) ? 16'h0000 : 16'h0002});
+        end
+        else begin
+          done  = jobs_done;
+          start = cycle;
+          while (jobs_done == done) begin
+            @(posedge clk);
+            if (cycle - start > 100000)
+              fail({what, ": no job completed"});
+          end
+          address = (k % 2 == 0) ? ADDR_STATUS : ADDR_JOBS;
+          ring_queue.push_back({2'b11, 1'b0, 7'd0, address});
+          ring_queue.push_back({2'b01, 16'($urandom)});
+        end
+        sent = $realtime;
+        wait (ring_mark_time > sent);
+
+        // ring_mark_time is the edge that samples the header
+        ring_fall   = ring_mark_time + RING_PERIOD * (k + ((k < 0) ? 0.6 : 0.1) + 0.3 * ($urandom % 100) / 100.0);
+        core_offset = ((((k - SWEEP_FIRST) * 7) % 11) - 3) * clk_period;
+        both_resets(ring_fall, core_offset);
+        wait_live();
+        quiet_check(20);
+        settled = ring_release_time + HANDSHAKE_LIMIT * RING_PERIOD;
+        if (core_release_time > settled)
+          settled = core_release_time;
+        wait_until(settled + 2.0 * clk_period);
+        start_jobs(0, 0);
+        expect_first_header(0, RESUME_LIMIT, what);
+        wait_streams_done(100000, {what, ", job after the resets"});
+        quiet_check(50);
+        expect_register(ADDR_CONTROL, CONTROL_RESET, {what, ", CONTROL"});
+        ring_cycles(SETTLE_RING);
+        expect_register(ADDR_STATUS, 16'h0001, {what, ", STATUS"});
+        expect_register(ADDR_JOBS, 16'h0001, {what, ", JOBS after one job"});
+      end
+    end
+  endtask
+
   // =====================================================================
   // Main sequence
   // =====================================================================
+
+  // One run may name several tests with commas between them
+  function automatic void split_tests(string list, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Both resets together between the tests of one run
+  task automatic fresh_start();
+    stop_streams();
+    header_block_from  = NEVER;
+    header_block_until = NEVER;
+    ring_send_in_reset = 1'b0;
+    set_gaps(0, 0, 0, 1);
+    set_ready(READY_HIGH, 100, 1);
+    @(posedge ring_clk);
+    both_resets($realtime + RING_PERIOD * 0.3, 0.0);
+    wait_live();
+    clock_cycles(2);
+  endtask
 
   task automatic initialize();
     rst_n              = 1'b1;
@@ -1792,6 +2178,7 @@ module wmp_tb;
     cmd_wait           = 0;
     cmd_accept         = 1'b0;
     headers_taken      = 0;
+    header_time        = 0.0;
     header_block_from  = NEVER;
     header_block_until = NEVER;
     fill_enable        = 1'b0;
@@ -1838,8 +2225,9 @@ module wmp_tb;
 
   initial begin
     initialize();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "basic";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "basic";
+    test_name = test_list;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.0;
     if (clk_period <= 0.0)
@@ -1898,21 +2286,31 @@ module wmp_tb;
     wait_live();
     clock_cycles(2);
 
-    $display("test %s, clk period %0.3f ns, ring_clk period %0.1f ns", test_name, clk_period, RING_PERIOD);
-    case (test_name)
-      "basic":        test_single("basic", 30, 20);
-      "compound":     test_single("compound", 30, 20);
-      "invalid":      test_single("invalid", 30, 20);
-      "review":       test_review();
-      "backpressure": test_backpressure();
-      "late_fill":    test_late_fill();
-      "reset_core":   test_reset_core();
-      "reset_ring":   test_reset_ring();
-      "reset_both":   test_reset_both();
-      "ring":         test_ring();
-      "workload":     test_workload();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    split_tests(test_list, tests);
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      if (t > 0)
+        fresh_start();
+      $display("test %s, clk period %0.3f ns, ring_clk period %0.1f ns", test_name, clk_period, RING_PERIOD);
+      case (test_name)
+        "basic":            test_single("basic", 30, 20);
+        "compound":         test_single("compound", 30, 20);
+        "invalid":          test_single("invalid", 30, 20);
+        "review":           test_review();
+        "backpressure":     test_backpressure();
+        "late_fill":        test_late_fill();
+        "reset_core":       test_reset_core();
+        "reset_ring":       test_reset_ring();
+        "reset_both":       test_reset_both();
+        "ring":             test_ring();
+        "workload":         test_workload();
+        "reset_core_first": test_reset_core_first();
+        "reset_ring_first": test_reset_ring_first();
+        "reset_sweep":      test_reset_sweep();
+        "clamps":           test_single("clamps", 30, 20);
+        default:            fail({"unknown test ", test_name});
+      endcase
+    end
 
     if (!failed)
       $display("BENCH PASS");
