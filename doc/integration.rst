@@ -1,0 +1,520 @@
+.. =====================================================================
+.. integration.rst  Minotaur-WMP integration datasheet
+.. =====================================================================
+
+==================================
+Minotaur-WMP integration datasheet
+==================================
+
+1 Design
+========
+
+Minotaur-WMP (``wmp``) is the AV1 local warped-motion predictor of one
+decoder core, delivered as a flat ASAP7 hard macro. It has a core clock
+``clk``, a register ring on its own clock ``ring_clk``, three
+valid/ready streams on the south edge, and scan chains. The ports,
+beat layouts and registers are given in the Minotaur-WMP interface
+specification. This datasheet gives what the chip needs to place, feed,
+route around and time the block.
+
+Every measured figure names the run that produced it. The current
+figures are from run R07, the full pass of the frozen RTL. That run
+ends SIGNOFF OPEN, and the open items that touch integration are named
+where they apply. The tables of pins, supply pins, feed points,
+obstructions, clock insertion, scan chains and port timing are generated
+from the views by ``scripts/view_tables.py``, as described in
+section 10.
+
+2 Views
+=======
+
+``make views`` writes the hand-off views into ``build/views`` from the
+final database of the flow. They are listed below.
+
+.. table:: Hand-off views
+
+   ============  ==================  ===================  ==============
+   View          File                Corner               Mode
+   ============  ==================  ===================  ==============
+   Layout        ``wmp.gds``         --                   --
+   Abstract      ``wmp.lef``         --                   --
+   Netlist       ``wmp.v``           --                   func and shift
+   Parasitics    ``wmp.spef``        SS and FF            --
+   Constraints   ``wmp_func.sdc``    SS and FF            func
+   Constraints   ``wmp_shift.sdc``   SS and FF            shift
+   Timing model  ``wmp_slow.lib``    SS                   func and shift
+   Timing model  ``wmp_fast.lib``    FF                   func and shift
+   ============  ==================  ===================  ==============
+
+The layout, netlist and parasitics are copies of the final database's.
+The netlist holds the clock trees, the stitched scan chains and the
+hold buffers. The parasitics are extracted once and serve both corners.
+
+The abstract is written with every occupied layer bloated to the
+outline, so it carries the pins and one obstruction per layer (section
+5).
+
+Each constraint file is written by the timer from the mode's
+constraints on the final database. Each port budget then names one
+register of the block as its reference pin, so the files need no helper
+script. They time the block from its netlist and parasitics, and are
+not meant to be read into the chip's own constraints.
+
+Each timing model is written by ``write_timing_model`` in a session that
+loads its corner alone, because with both corners loaded the fast model
+takes the slow clock-to-output delays. The session reads a copy of the
+final database whose constraints carry no ``set_driving_cell``, since
+the model would otherwise count the block's assumed input driver into
+every arc. It uses the flow's functional constraints with ``scan_en``
+left free, so one model holds the paths of both modes. The arcs contain
+no on-chip variation derate and no clock uncertainty. The chip's timer
+adds its own (section 8.2). The models' ``area`` attribute is not the
+outline, which is taken from the abstract.
+
+3 Outline and pins
+==================
+
+3.1 Outline
+-----------
+
+The abstract gives the outline below.
+
+.. table:: Outline in the abstract (R07)
+
+   =============  =======
+   Figure         Value
+   =============  =======
+   Die width um   236.736
+   Die height um  157.68
+   =============  =======
+
+The core is 230.256 x 153.360 um and starts at (3.240, 2.160) um in die
+coordinates (R07). The outline is frozen with the RTL.
+
+3.2 Pin edges and layers
+------------------------
+
+Signal pins lie on three edges, as the table below shows. The north
+edge holds the SRAM row and no pins. Each pin is a rectangle on its
+layer's track that reaches inward from the die edge.
+
+.. table:: Signal pins by edge (R07)
+
+   =====  ====  =====  ========  ========  ========  =======
+   Edge   Pins  Layer  Width um  Depth um  First um  Last um
+   =====  ====  =====  ========  ========  ========  =======
+   south  266   M5     0.024     0.4       5.244     231.468
+   west   36    M4     0.024     0.4       4.188     109.5
+   east   33    M4     0.024     0.4       4.188     109.5
+   =====  ====  =====  ========  ========  ========  =======
+
+3.3 South edge
+--------------
+
+The south edge carries the three streams and ``clk`` and ``rst_n``, west
+to east in the order of the interface specification, section 7, with
+each bus in ascending bit order. The pins are spread evenly over the M5
+tracks of the edge, so neighbouring pins of a bus stand either 17 or 18
+tracks apart. The pitch column gives the mean and the two steps. The
+positions are pin centres in die coordinates.
+
+.. table:: South edge, west to east, pin centres in x (R07)
+
+   ===============  =============================  =====  ==========  =========  ======================
+   Group            Pins                           Count  First x um  Last x um  Pitch um
+   ===============  =============================  =====  ==========  =========  ======================
+   command          ``cmd_valid``                  1      5.244       5.244      --
+   command          ``cmd_ready``                  1      6.108       6.108      --
+   command          ``cmd_data[0]`` to ``[63]``    64     6.972       60.732     0.853 (0.816 or 0.864)
+   clock and reset  ``clk``                        1      61.596      61.596     --
+   clock and reset  ``rst_n``                      1      62.46       62.46      --
+   fill             ``fill_valid``                 1      63.276      63.276     --
+   fill             ``fill_ready``                 1      64.14       64.14      --
+   fill             ``fill_data[0]`` to ``[127]``  128    65.004      173.436    0.854 (0.816 or 0.864)
+   output           ``pred_ready``                 1      174.252     174.252    --
+   output           ``pred_valid``                 1      175.116     175.116    --
+   output           ``pred_last``                  1      175.98      175.98     --
+   output           ``pred_invalid``               1      176.844     176.844    --
+   output           ``pred_data[0]`` to ``[63]``   64     177.708     231.468    0.853 (0.816 or 0.864)
+   ===============  =============================  =====  ==========  =========  ======================
+
+3.4 West and east edges
+-----------------------
+
+The register ring and the scan ports leave the west and east edges,
+south to north, below the SRAM row. Their positions are given in the
+two tables below.
+
+.. table:: West edge, south to north, pin centres in y (R07)
+
+   ====================  ===============================  =====  ==========  =========  ======================
+   Group                 Pins                             Count  First y um  Last y um  Pitch um
+   ====================  ===============================  =====  ==========  =========  ======================
+   ring clock and reset  ``ring_clk``                     1      4.188       4.188      --
+   ring clock and reset  ``ring_rst_n``                   1      7.212       7.212      --
+   ring                  ``ring_in_valid``                1      10.188      10.188     --
+   ring                  ``ring_in_data[0]`` to ``[15]``  16     13.212      58.332     3.008 (2.976 or 3.024)
+   scan                  ``scan_en``                      1      61.356      61.356     --
+   scan                  ``scan_in[0]`` to ``[15]``       16     64.38       109.5      3.008 (2.976 or 3.024)
+   ====================  ===============================  =====  ==========  =========  ======================
+
+.. table:: East edge, south to north, pin centres in y (R07)
+
+   =====  ================================  =====  ==========  =========  ======================
+   Group  Pins                              Count  First y um  Last y um  Pitch um
+   =====  ================================  =====  ==========  =========  ======================
+   ring   ``ring_out_valid``                1      4.188       4.188      --
+   ring   ``ring_out_data[0]`` to ``[15]``  16     7.5         56.844     3.290 (3.264 or 3.312)
+   scan   ``scan_out[0]`` to ``[15]``       16     60.156      109.5      3.290 (3.264 or 3.312)
+   =====  ================================  =====  ==========  =========  ======================
+
+4 Supply
+========
+
+4.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are pins on the M9 straps of the block's grid, listed
+below. Each strap is one pin shape.
+
+.. table:: Supply pins, vertical straps (R07)
+
+   ===  ======  =====  ======  ========  ==========  =========  ========  ================
+   Pin  Use     Layer  Straps  Width um  First x um  Last x um  Pitch um  y span um
+   ===  ======  =====  ======  ========  ==========  =========  ========  ================
+   VDD  power   M9     23      2         5           225        10        2.151 to 156
+   VSS  ground  M9     23      2         10          230        10        2.151 to 155.529
+   ===  ======  =====  ======  ========  ==========  =========  ========  ================
+
+4.2 Bump sites
+--------------
+
+The drop analysis feeds the block from the chip's bumps. The VDD bumps
+stand on a 50 um grid whose origin is the die's lower-left corner, and
+the VSS bumps on the same grid moved by 25 um in x and in y. Each bump
+has a 16 um pad that feeds the M9 straps of its own net lying under it,
+by points 1.6 um apart along each strap. The feed points that the
+analysis used are summarized below, by strap column and by the rows of
+pads.
+
+.. table:: Supply feed points of the drop analysis (R07)
+
+   ===  =====  ======  ====  ======================================================  ===========================================================
+   Net  Layer  Points  Pads  Strap x um                                              Feed y um
+   ===  =====  ======  ====  ======================================================  ===========================================================
+   VDD  M9     279     20    5, 45 to 55, 95 to 105, 145 to 155, 195 to 205          3.475 to 6.675, 42.8 to 57.2, 92.8 to 107.2, 143.4 to 154.6
+   VSS  M9     300     15    20 to 30, 70 to 80, 120 to 130, 170 to 180, 220 to 230  17.8 to 32.2, 67.8 to 82.2, 117.8 to 132.2
+   ===  =====  ======  ====  ======================================================  ===========================================================
+
+``make bumps`` writes these feed points from the floorplan database by
+the rule above (``scripts/bump_sources.py``). A chip whose bump map
+differs must change that rule and repeat the drop analysis.
+
+4.3 Drop and power
+------------------
+
+The static drop was analysed at TT (0.70 V) with the instance power of
+the workload's steady state, taken from the top-level testbench's
+``test=workload`` run, and with each SRAM counted at 2 mW. The results
+are given below.
+
+.. table:: Static drop and power (R07)
+
+   ===========================  ===============  ======
+   Figure                       Value            Limit
+   ===========================  ===============  ======
+   Power, workload, TT          65.9 mW          --
+   Worst static drop, VDD       0.74% (5.1 mV)   2%
+   Worst static drop, VSS       0.72% (5.0 mV)   2%
+   ===========================  ===============  ======
+
+5 Routing over the block
+========================
+
+The abstract obstructs every routing layer over the whole outline, as
+shown below. The chip must route no signal over the block and should
+keep its own routing clear of the whole outline, because the
+obstruction stops just short of the north die edge.
+
+.. table:: Obstructions in the abstract (R07)
+
+   ==============================================  =====  =======  ============================
+   Layers                                          Boxes  Share %  Extent um
+   ==============================================  =====  =======  ============================
+   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.8     (0, 0) to (236.736, 157.379)
+   ==============================================  =====  =======  ============================
+
+The block uses the layers below. Signal routing stays on M1 to M7
+(316 um of signal wire on M7 and none above in R07), and the M8 and M9
+straps carry only the supply.
+
+.. table:: Layer use of the block
+
+   ======  ================================================================
+   Layer   Use
+   ======  ================================================================
+   M1      cell pins and rails
+   M2      cell rails, signals
+   M3      signals
+   M4      signals, clock nets, west and east pins, SRAM pins
+   M5      signals, clock nets, south pins, supply straps
+   M6, M7  signals, clock nets, supply straps
+   M8      horizontal supply straps
+   M9      vertical supply straps, ``VDD`` and ``VSS`` pins
+   ======  ================================================================
+
+The M8 and M9 straps follow the rule below, in die coordinates, which
+covers 40% of each layer (R07). The gaps between the straps hold no metal of the
+block, but the abstract does not release them, so routing across the
+block on M8 or M9 needs a new abstract and a check against the straps.
+
+.. table:: M8 and M9 supply straps
+
+   =====  ==========  ========  ===========================  ===========================
+   Layer  Direction   Width um  VDD centres um               VSS centres um
+   =====  ==========  ========  ===========================  ===========================
+   M8     horizontal  2.0       y = 5 + 10k, 5 to 155        y = 10 + 10k, 10 to 150
+   M9     vertical    2.0       x = 5 + 10k (section 4.1)    x = 10 + 10k (section 4.1)
+   =====  ==========  ========  ===========================  ===========================
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous to each other in both modes. Their
+periods are given below. The block's constraints carry 30 ps of setup
+and 8 ps of hold uncertainty on both clocks.
+
+.. table:: Clocks
+
+   ============  =======  ==========  ==============
+   Clock         func     shift       Pin
+   ============  =======  ==========  ==============
+   ``clk``       1.0 GHz  100 MHz     south edge
+   ``ring_clk``  100 MHz  100 MHz     west edge
+   ============  =======  ==========  ==============
+
+The timing models give the insertion delay from each clock pin to the
+registers as below. The register mean and the two reference columns
+are measured in the models' conditions by
+``scripts/clock_reference.tcl`` (section 8.2).
+
+.. table:: Clock insertion, ps from the clock pin (R07)
+
+   ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
+   Corner  V     C    Clock     Pin fF  Earliest  Latest  Register mean  func reference  shift reference
+   ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
+   SS      0.63  100  clk       17.6    250.5     394.9   314.8          315.6           306.7
+   SS      0.63  100  ring_clk  12.7    111.1     188.8   126.6          124.2           124.2
+   FF      0.77  0    clk       18.0    158.1     255.3   200.3          200.2           194.3
+   FF      0.77  0    ring_clk  12.9    74.4      121.0   84.8           85.3            85.3
+   ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
+
+6.2 Resets
+----------
+
+Each reset is active low and asserted asynchronously. Its release is
+synchronized to its own clock, followed by two more register stages,
+so the logic sees both edges on clock edges. The minimum assertion
+lengths are given below.
+
+.. table:: Resets
+
+   ==============  ============  ============================================
+   Reset           Domain        Minimum assertion
+   ==============  ============  ============================================
+   ``rst_n``       ``clk``       4 ``clk`` cycles, with ``clk`` running
+   ``ring_rst_n``  ``ring_clk``  4 ``ring_clk`` cycles, with ``ring_clk`` running
+   ==============  ============  ============================================
+
+After power-up, both resets should be asserted together. The ring holds
+no defined CONTROL value until its first reset has ended, and the core
+may copy that value. If ``rst_n`` is released before ``ring_rst_n`` has
+been asserted, ``cmd_valid`` must stay low until 12 ``ring_clk`` cycles
+after the ring reset ends. Either reset may otherwise be asserted alone
+at any time, with the effects given in the interface specification,
+section 6.
+
+The block bounds the path from each reset pin to its synchronizer
+(500 ps for ``rst_n``, 5,000 ps for ``ring_rst_n``) and has no hold check
+on it. The reset arcs of the timing models come from these bounds. The
+chip should time both resets as asynchronous inputs and need not align
+their edges with a clock.
+
+7 Scan
+======
+
+``scan_en`` selects the mode. It is 0 in functional mode and 1 in shift
+mode, and it is a static input in both. In shift mode every flip-flop
+shifts and every clock gate is held open by its test enable. Chain
+``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are given
+below.
+
+.. table:: Scan chains (R07)
+
+   =========================  ========  ==========  =========
+   Chains                     Clock     Flip-flops  Inverting
+   =========================  ========  ==========  =========
+   0                          ring_clk  151         yes
+   1, 2, 4, 6, 8, 10, 12, 14  clk       1025        yes
+   3, 5, 7, 9, 11, 13, 15     clk       1026        no
+   all 16                               15533
+   =========================  ========  ==========  =========
+
+Chain 0 holds the ``ring_clk`` flip-flops. The ``clk`` flip-flops fill
+chains 1 to 15 in bands of equal count from south to north, matching
+the order of the scan pins. Each chain holds one clock, so it needs no
+lockup latch, and no chain contains a synchronizer. Every stage
+inverts, so a chain of odd length inverts from ``scan_in`` to
+``scan_out``. Each ``scan_out`` is driven by a buffer of its own.
+
+Only shift is constrained. ``scan_en`` has no port budget, and its arcs
+in the models (section 8.1) give the time it must be stable before a
+clock edge. A capture cycle is timed by the functional mode.
+
+8 Interface timing
+==================
+
+8.1 Model arcs
+--------------
+
+The models' arcs are measured from the rising edge at the clock pin.
+The worst constraint of each input group is given below, at both
+corners.
+
+.. table:: Input constraints, worst of each group, ps from the clock pin (R07)
+
+   ===================  ====  ========  ========  ========  =======  =======  ================
+   Group                Pins  Clock     Setup SS  Setup FF  Hold SS  Hold FF  Worst FF hold
+   ===================  ====  ========  ========  ========  =======  =======  ================
+   command in           65    clk       68.6      22.7      213.5    158.1    cmd_data[7]
+   fill in              129   clk       24.8      0.5       264.2    170.0    fill_data[11]
+   output in            1     clk       80.9      52.4      245.6    158.0
+   ring in              17    ring_clk  77.6      24.5      78.4     54.4     ring_in_data[12]
+   scan chain 0 in      1     ring_clk  27.8      -17.9     9.7      38.3
+   scan chains 1-15 in  15    clk       -145.0    -118.7    223.4    159.0    scan_in[15]
+   scan enable          1     clk       2914.1    1830.6    282.1    181.9
+   scan enable          1     ring_clk  2149.7    1322.6    105.0    63.4
+   core reset           1     clk       -322.2    -206.7    --       --
+   ring reset           1     ring_clk  -170.8    -112.1    --       --
+   ===================  ====  ========  ========  ========  =======  =======  ================
+
+The clock-to-output delays of each output group are given below at the
+load that the block's constraints assume for it. The models' tables
+cover other loads.
+
+.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R07)
+
+   ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
+   Group                 Pins  Clock     Load fF  Latest SS  Earliest SS  Latest FF  Earliest FF  Earliest pin
+   ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
+   command out           1     clk       4        466.3      462.4        283.7      283.6
+   fill out              1     clk       10       508.0      503.0        318.7      317.3
+   output out            67    clk       4        535.9      439.2        306.3      262.6        pred_valid
+   ring out              17    ring_clk  4        359.2      284.7        199.8      167.8        ring_out_data[9]
+   scan chain 0 out      1     ring_clk  10       247.3      245.1        154.5      153.4
+   scan chains 1-15 out  15    clk       10       480.2      429.5        285.0      256.4        scan_out[6]
+   ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
+
+8.2 Margins against the port budgets
+------------------------------------
+
+Each port budget of the block's constraints is an external delay from
+the clock arrival at one register of the block, which its constraint
+file names. The budgets assume that the chip's tree brings the clock to
+the chip's own registers at the same time as to that register. The
+arrival of that register in the models' conditions (no input drivers,
+no derates) is given in the clock insertion table of section 6.1.
+
+The margins below set the models' worst arcs against the budgets of
+each mode, with the clock uncertainty of the constraints. The setup
+margin is the clock period less the uncertainty, the maximum budget,
+the reference arrival and the setup constraint (or, at an output, the
+clock-to-output delay less the reference arrival). The hold margin is
+the reference arrival plus the minimum budget, less the hold constraint
+and the uncertainty (or, at an output, the clock-to-output delay less
+the reference arrival, the minimum budget and the uncertainty).
+
+.. table:: Margins of the models against the SDC budgets, ps (R07)
+
+   ====================  =====  ========  ======  =========  ============  ===========
+   Group                 Mode   Clock     Period  Budget     Setup margin  Hold margin
+   ====================  =====  ========  ======  =========  ============  ===========
+   command in            func   clk       1000    0 to 400   185.8 (SS)    34.1 (FF)
+   command in            shift  clk       10000   0 to 400   9194.7 (SS)   28.2 (FF)
+   command out           func   clk       1000    0 to 400   419.3 (SS)    75.4 (FF)
+   command out           shift  clk       10000   0 to 400   9410.4 (SS)   81.3 (FF)
+   fill in               func   clk       1000    0 to 500   129.6 (SS)    22.2 (FF)
+   fill in               shift  clk       10000   0 to 500   9138.5 (SS)   16.3 (FF)
+   fill out              func   clk       1000    0 to 500   277.6 (SS)    109.1 (FF)
+   fill out              shift  clk       10000   0 to 500   9268.7 (SS)   115.0 (FF)
+   output in             func   clk       1000    0 to 400   173.5 (SS)    34.2 (FF)
+   output in             shift  clk       10000   0 to 400   9182.4 (SS)   28.3 (FF)
+   output out            func   clk       1000    0 to 400   349.7 (SS)    54.4 (FF)
+   output out            shift  clk       10000   0 to 400   9340.8 (SS)   60.3 (FF)
+   ring in               func   ring_clk  10000   0 to 5000  4768.2 (SS)   22.9 (FF)
+   ring in               shift  ring_clk  10000   0 to 5000  4768.2 (SS)   22.9 (FF)
+   ring out              func   ring_clk  10000   0 to 5000  4735.0 (SS)   74.5 (FF)
+   ring out              shift  ring_clk  10000   0 to 5000  4735.0 (SS)   74.5 (FF)
+   scan chain 0 in       func   ring_clk  10000   0 to 2000  7818.0 (SS)   39.0 (FF)
+   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7818.0 (SS)   39.0 (FF)
+   scan chain 0 out      func   ring_clk  10000   0 to 2000  7846.9 (SS)   60.1 (FF)
+   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7846.9 (SS)   60.1 (FF)
+   scan chains 1-15 in   func   clk       1000    0 to 400   399.4 (SS)    33.2 (FF)
+   scan chains 1-15 in   shift  clk       10000   0 to 2000  7808.3 (SS)   27.3 (FF)
+   scan chains 1-15 out  func   clk       1000    0 to 400   405.4 (SS)    48.2 (FF)
+   scan chains 1-15 out  shift  clk       10000   0 to 2000  7796.5 (SS)   54.1 (FF)
+   ====================  =====  ========  ======  =========  ============  ===========
+
+The margins contain no on-chip variation, so the chip's timer must
+apply its own derates to the block's ports. The block's own sign-off
+applies 5% derates and the assumed input drivers, and there the fill
+port misses hold at FF in both modes on ``fill_data[11]`` to
+``write_samples[11]`` by 1.1 ps (R07, open). Until that path gets its
+hold buffer, the chip must give ``fill_data`` that much more minimum
+delay than the budget.
+
+9 Estimates from the SRAM model
+===============================
+
+``fakeram_256x64`` has a single typical Liberty view (0.70 V, 25 C). The
+same view serves the SS and FF analyses, with twice the derate of the
+standard cells.
+The SRAM is also a model without layout, and its cell in ``wmp.gds`` is
+empty. The items below therefore rest on assumed SRAM behaviour and
+are estimates.
+
+- Timing of the paths into and out of the SRAMs inside the block, in
+  the sign-off figures of both corners and in both timing models.
+- Hold at the SRAM inputs, which the flow repairs with 20 ps of hold
+  uncertainty at the SRAM clock pins.
+- Power and drop, with each SRAM counted at a fixed power
+  (section 4.3) and drawing about 7 mA through its M4 pins.
+- DRC and LVS of the block, which cannot check the SRAM's interior.
+  The chip must merge the SRAM layout into the empty cell.
+
+Every port is sampled or driven by a flip-flop, so no arc of section 8
+passes through an SRAM.
+
+10 Regenerating the tables
+==========================
+
+The generated tables are rebuilt after ``make views`` in three steps.
+The first two measure the reference arrivals at each corner, and the
+third writes every generated table of this datasheet. ``SCRATCH`` is a
+work folder outside the repository.
+
+::
+
+   for corner in slow fast; do
+     make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk NUM_CORES=2 \
+       WORK_HOME=$SCRATCH run RUN_SCRIPT=$PWD/scripts/clock_reference.tcl \
+       RUN_LOG_NAME_STEM=reference_$corner WMP_VIEWS=$PWD/build/views WMP_CORNER=$corner
+   done
+   python3 scripts/view_tables.py --run R07 \
+     --reference $SCRATCH/logs/asap7/wmp/base/reference_slow.log \
+     --reference $SCRATCH/logs/asap7/wmp/base/reference_fast.log \
+     --bumps signoff/wmp_bumps.toml \
+     --chains build/flow/results/asap7/wmp/base/scan_chains.tsv
