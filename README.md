@@ -29,9 +29,29 @@ check lines.
 
 Figures below come from the RTL and flow of commit f3d65ad (run R07,
 `signoff run signoff/wmp.toml`, and the own checks on its routed
-database), unless the source column says otherwise. Later commits
-change only the checks, the records, the documents and comments, so `make gds`
-at the head builds the same layout. `runs/runs.rst` lists the runs.
+database), unless the source column says otherwise. The head no longer
+builds that layout: it adds the closure changes below, whose full pass
+(run R08) had not been signed off when this was written.
+`runs/runs.rst` lists the runs.
+
+Closure changes after R07, each aimed at one open item:
+
+- RTL: the reference window computes its column word as (x * 43) >> 8
+  from two copies of the slot column, and the sequencer has a sign copy
+  for each two bits of the cross-span sign extension (fanout).
+- Synthesis maps register arrays to flip-flops before its memory
+  passes, so that the carry-save rows keep their RTL names (`rtl`).
+- The clock tree script gives registers hung on trunk nets, and
+  registers far from their leaf buffer, a buffer of their own
+  (`clocks`, and the low end of the skew).
+- A routing ECO stage between detailed routing and fill runs the
+  router check, patches the M3 corner spacings that the router leaves
+  unreported (`routing`), and repairs hold on the extracted parasitics
+  by moving path cells to a slower threshold voltage, which changes no
+  wire (`slack`).
+- The floorplan holds the frozen outline, CI runs its two groups of
+  steps side by side (15 minutes at 6 cores), and `make views` writes
+  standalone SDCs and is compared with the committed views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
