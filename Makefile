@@ -45,7 +45,7 @@ CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_
                     flow/post_cts.tcl constraints/func.sdc
 ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl
 DRT_INPUTS       := flow/pre_drt.tcl flow/eco_route.tcl
-ECO_INPUTS       := flow/eco.mk flow/check_route.tcl flow/eco_hold.tcl constraints/func.sdc
+ECO_INPUTS       := flow/eco.mk flow/check_route.tcl flow/eco_hold.tcl flow/eco_apply.tcl constraints/func.sdc
 FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl
 SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 
@@ -124,7 +124,7 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	cp $(RESULTS)/5_2_route.odb $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco_hold* $(REPORTS)/5_2_check_drc.rpt $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco_* $(REPORTS)/5_2_check_drc.rpt $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
 	cp $(RESULTS)/5_2_drt.odb $(RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl RUN_LOG_NAME_STEM=5_2_check_route
 	@grep -q "^WMP check route: " $(LOGS)/5_2_check_route.log \
@@ -132,6 +132,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold
 	@grep -q "^WMP eco hold: " $(LOGS)/5_2_eco_hold.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco_hold.log \
 	  || { echo "route: the hold ECO failed, see $(LOGS)/5_2_eco_hold.log"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
+	@grep -q "^WMP eco apply: " $(LOGS)/5_2_eco_apply.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco_apply.log \
+	  || { echo "route: the threshold swaps failed, see $(LOGS)/5_2_eco_apply.log"; exit 1; }
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha

@@ -2,7 +2,8 @@
 # eco_hold.tcl  metal-neutral ECO of the routed database
 # =====================================================================
 # Runs under 'make run' of ORFS after detailed routing and the router
-# check, and rewrites 5_2_route.odb. Hold repair in the flow sees global
+# check. It rewrites 5_2_route.odb with the corner patches and lists the
+# threshold swaps in 5_2_eco_swaps.txt. Hold repair in the flow sees global
 # route estimates and the mean clock arrival of the placed tree, and R07
 # lost 11 ps of its 10 ps margin from there to sign-off. Here both come
 # from the extracted routing, as at sign-off. A second detailed route of
@@ -93,6 +94,11 @@ while {[gets $file line] >= 0} {
 close $file
 puts "WMP eco hold: $corners M3 corner spacing markers of the router check, $patches patched"
 
+# Extraction drops the router's patches from the wires in memory, so the
+# database is written here, and the threshold swaps below are written to
+# a list that eco_apply.tcl applies to it.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
 # ---------------------------------------------------------------------
 # Extraction and constraints
 # ---------------------------------------------------------------------
@@ -150,6 +156,7 @@ proc ::wmp::slower {master} {
 # The paths are read into names first, since an edit frees the path
 # objects of the last search.
 set swaps 0
+set swapped [dict create]
 for {set round 0} {$round < 10} {incr round} {
   set paths {}
   foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -180,6 +187,7 @@ for {set round 0} {$round < 10} {incr round} {
       replace_cell $cell [lindex [get_lib_cells */$target] 0]
       set setup [get_property [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] slack_max]
       if {[get_property $endpoint slack_min] > $slack && $setup >= $setup_before + 1} {
+        dict set swapped $name $target
         incr swaps
         incr changed
       } else {
@@ -193,4 +201,9 @@ for {set round 0} {$round < 10} {incr round} {
 puts "WMP eco hold: $swaps cells moved to a slower threshold voltage"
 
 ::wmp::eco_report after
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+set file [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt w]
+dict for {name master} $swapped {
+  puts $file "$name $master"
+}
+close $file
