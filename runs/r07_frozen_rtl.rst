@@ -84,7 +84,7 @@ Global routing used 17.6% of the M2 to M7 resources, M2 38.6%. The
 final column's timing figures are the sign-off command's, with
 extracted parasitics.
 
-.. image:: img/routed.png
+.. image:: img/routed_r07.png
 
 The picture is the routing view of the final report (``final_routing``),
 scaled down.

@@ -68,22 +68,32 @@ drives a clock buffer, and every register more than 30 um from its leaf
 buffer, a BUFx4 of its own, in both clocks. In R08 this took four
 ``clk`` groups (5 registers) and four ``ring_clk`` groups.
 
-``make clock-report`` gives the arrivals at the clock-tree stage
-(placement parasitics, clock wires on M5):
+``make clock-report`` gives the arrivals at the flip-flops, at the
+clock-tree stage with placement parasitics (clock wires on M5) and on
+the final database with its extracted parasitics:
 
-=================================== ========== ==========
-Figure                              R07        R08
-=================================== ========== ==========
-clk flip-flops, skew at SS (ps)     92.9       71.8
-clk flip-flops, skew at FF (ps)     60.5       46.3
-clk flip-flops, latest at SS (ps)   432.2      470.5
-Hold buffers of the tree stage      2,761      2,713
-=================================== ========== ==========
+===================================== ========== ==========
+Figure                                R07        R08
+===================================== ========== ==========
+clk skew at SS, clock-tree stage (ps) 92.9       71.8
+clk skew at FF, clock-tree stage (ps) 60.5       46.3
+clk skew at SS, final (ps)            97.3       72.0
+clk skew at FF, final (ps)            62.1       48.0
+clk latest arrival at SS, final (ps)  398.3      436.1
+ring_clk skew at SS, final (ps)       61.2       99.0
+Hold buffers of the tree stage        2,761      2,713
+===================================== ========== ==========
 
-In R07 the earliest sinks were ``bank_data[184]``, ``row_select[43]``
-and ``bank_data[218]`` on trunk nets. In R08 the earliest are
-carry-save rows of a horizontal lane at SS and output FIFO entries at
-FF, all on ordinary leaves.
+In R07 the earliest ``clk`` sinks were ``bank_data[184]``,
+``row_select[43]`` and ``bank_data[218]`` on trunk nets, and they set
+the skew. In R08 the earliest are ordinary leaves (output FIFO entries
+at FF, phase copies of a horizontal lane at SS), and the latest are
+pending phase registers of horizontal lane 0 and a bank enable of the
+reference window, behind their own sink buffers. The ``ring_clk`` skew
+grew, because the far input registers of the ring (``in_data[3]`` to
+``in_data[5]``) now hang behind a sink buffer. At 100 MHz it costs no
+slack. The sign-off port skew rose from 45 to 83 ps, most likely for the
+same reason, which was not traced further.
 
 4 Routing marker
 ================
@@ -145,3 +155,82 @@ strips of 40 um it took 7 minutes and 38.6 GB on R07's database and
 found 933 markers, 49 of them corner spacings, most of them false at
 the checker's own tile edges. Only corners of the pattern above are
 patched, which adds metal where the router adds it itself.
+
+7 Flow
+======
+
+The RTL of commit 97e728e went through ``make drt`` and ``make gds`` at
+8 threads. Detailed routing ended without a marker after eight passes
+(about 95 minutes, 36 GB). The first pass to detailed routing was lost
+when an edit of the interface specification outside its pin order
+changed the floorplan stage's hash, so that the next ``make`` removed
+the routed database. The floorplan stage now hashes only the pin order
+section, and synthesis only the source list of design.json. The repeat
+gave the same clock tree and global route to the last figure.
+
+The ECO stage found 66 M3 corner spacings in the router check and
+patched 56 of the pattern above. Hold was +3.2 ps on the extracted view
+before repair, on four endpoints under the 5 ps margin. Two threshold
+swaps mended two of them. The other two had no cell left that a swap
+could slow without costing setup, and hold stayed at +3.2 ps on
+``scan_in[9]``, with setup unchanged at +24.4 ps. No other input port
+lies within the margin (``scan_in[8]`` +5.8 ps, ``fill_data[50]``
++6.7 ps).
+
+In the first sign-off run the ECO had written the database after
+extraction, which drops the router's patches from the wires in memory.
+The run failed drc and lvs with 23,594 V1 enclosure and 1,864 M3
+corner markers, and the routing check listed thousands more. The stage
+now writes the database before extraction and applies the swaps in a
+session of its own.
+
+8 Sign-off
+==========
+
+``signoff run signoff/wmp.toml -j 8 --record`` on the final layout
+ended SIGNOFF PASS, with 29 checks passed and none open, in 23 minutes
+(``r08_signoff_excerpt.txt``). A run before it, on the same layout with
+the pending rows of R07 still listed and the [[retimed]] names written
+as escaped patterns, failed only on those rows and on the names.
+
+================================ =========================== ==========================
+Check                            R07                         R08
+================================ =========================== ==========================
+slack, setup SS                  +18.6 ps                    +24.4 ps
+slack, hold FF                   -1.1 ps                     +3.7 ps
+clocks, clock-pin slew TT        84.1 ps on 3 pins           37.3 ps at most
+routing                          1 Corner_Spacing on M3      pass
+rtl                              220 registers differ        pass, 14 removed registers under [[retimed]]
+drc, lvs                         pass                        pass
+ir                               0.74%                       0.68% (4.8 mV) VSS, 0.65% VDD
+clock skew, port skew            89 ps, 45 ps                94 ps, 83 ps
+coverage, lines and branches     98.1%, 96.5%                98.9%, 98.0%
+power                            65.9 mW                     65.9 mW
+================================ =========================== ==========================
+
+The ``rtl`` check pairs every register of the final netlist with the
+RTL now that the carry-save rows keep their names. Its remaining
+differences came through 14 RTL registers that synthesis removes: the
+two lowest carry-save bits of level 7 in each lane and one bit of level
+3, which are constant, and low bits in the setup and sequencer units
+that no compare or table reads. They stand under [[retimed]] in
+signoff/wmp.toml, and what they feed rests on the check's random
+cycles. The check notes that five sign-extension bits of the vertical
+lane behind them never changed in its random cycles.
+
+The own checks on the routed database, each with ``make``:
+
+================== ================================================== ======
+Check              Result                                             Status
+================== ================================================== ======
+latency            filter 46 cycles on every sub-block, setup <= 66    pass
+metrics, fanout    0 over 24 loads (one control register waived)       pass
+metrics, SLVT      24.5% of cells                                      pass
+utilization        54.7% of the core in cells and SRAMs                info
+netsim-reset       1,430 checks, no control output unknown             pass
+netsim-scan        16 chains, 15,545 flip-flops, three patterns        pass
+================== ================================================== ======
+
+.. image:: img/routed.png
+
+The picture is the routing view of the final report, scaled down.

@@ -24,6 +24,8 @@ R04   73391a8  detailed placement +26.0     0      n/m      n/r      n/r   n/m
 R05a  73391a8  GDS, sign-off      +8.9      0      -4.9     0        0     12,608
 R06   73391a8  detailed routing   +10.7     0      +10.0    0        n/r   n/m
 R07   f3d65ad  GDS, sign-off      +18.6     0      -1.1     0        1     13,691
+R08a  --       clock tree         +9.2      0      +10.0    n/r      n/r   n/m
+R08   378a4fb  GDS, sign-off      +24.4     0      +3.7     0        0     13,712
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -34,7 +36,12 @@ of commit 8320c24, R03a and R03b the flows of commits 3eef179 and
 those of global routing. From R03 on, clocks are
 propagated, and the figures of R05a and R07 are the sign-off
 command's, with extracted parasitics. R07's DRC figure is the sign-off
-router check's one marker.
+router check's one marker. R08a synthesized the first closure RTL and
+was stopped after the clock tree, where the fanout check failed; its
+RTL, with one more slot column copy only, was never committed. R08
+took the RTL of commit 97e728e through the flow of commit 378a4fb; its
+first sign-off run, on a database whose router patches an extraction
+had dropped, is recorded in its record.
 
 Records:
 
@@ -45,3 +52,4 @@ Records:
 - R05, first full pass to GDS and sign-off (``r05_first_full_pass.rst``)
 - R06, new supply grid, clock and scan fixes (``r06_supply_grid.rst``)
 - R07, full pass of the frozen RTL (``r07_frozen_rtl.rst``)
+- R08, closure of the R07 misses (``r08_closure.rst``)

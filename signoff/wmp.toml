@@ -111,20 +111,20 @@ reason = "CONTROL and the status words are held stable while their request is hi
 
 [[retimed]]
 registers = [
-  "u_filter.g_hlane[[]1].u_hlane.g_level[[]7].row[[]0][[]1]",
-  "u_filter.g_hlane[[]1].u_hlane.g_level[[]7].row[[]0][[]0]",
-  "u_filter.g_vlane[[]0].u_vlane.g_level[[]3].row[[]8][[]21]",
-  "u_filter.g_vlane[[]0].u_vlane.g_level[[]7].row[[]0][[]1]",
-  "u_filter.g_vlane[[]0].u_vlane.g_level[[]7].row[[]0][[]0]",
-  "u_filter.g_hlane[[]0].u_hlane.g_level[[]7].row[[]0][[]1]",
-  "u_filter.g_hlane[[]0].u_hlane.g_level[[]7].row[[]0][[]0]",
-  "u_seq.rel_x_high[[]1]",
-  "u_seq.rel_x_high[[]0]",
-  "u_seq.span_x[[]0]",
-  "u_setup.ctx_mid_x[[]0]",
-  "u_setup.ctx_mid_y[[]0]",
-  "u_setup.m1_a_choice[[]324]",
-  "u_setup.m1_a_choice[[]351]",
+  "u_filter.g_hlane[1].u_hlane.g_level[7].row[0][1]",
+  "u_filter.g_hlane[1].u_hlane.g_level[7].row[0][0]",
+  "u_filter.g_vlane[0].u_vlane.g_level[3].row[8][21]",
+  "u_filter.g_vlane[0].u_vlane.g_level[7].row[0][1]",
+  "u_filter.g_vlane[0].u_vlane.g_level[7].row[0][0]",
+  "u_filter.g_hlane[0].u_hlane.g_level[7].row[0][1]",
+  "u_filter.g_hlane[0].u_hlane.g_level[7].row[0][0]",
+  "u_seq.rel_x_high[1]",
+  "u_seq.rel_x_high[0]",
+  "u_seq.span_x[0]",
+  "u_setup.ctx_mid_x[0]",
+  "u_setup.ctx_mid_y[0]",
+  "u_setup.m1_a_choice[324]",
+  "u_setup.m1_a_choice[351]",
 ]
 reason = "synthesis removes these registers, which are constant or which no output depends on (rtl check of run R08)"
 

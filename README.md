@@ -15,32 +15,31 @@ register ring on its own 100 MHz clock.
 
 ## Status
 
-The RTL is frozen at commit f3d65ad (block specification, section 8),
-with a core of 230.256 x 153.360 um in a die of 236.736 x 157.680 um,
-sized at 54% from 13,430 um^2 of scan-inserted cells and the SRAMs.
-The frozen RTL has been taken through the whole flow to GDS (run R07)
-and the full sign-off run has been made on it. It is not signed off:
-the recorded run ends SIGNOFF OPEN, with `slack`, `clocks`, `routing`
-and `rtl` open on the rows of `signoff/pending`, and 24 checks passed, among them
-the supply grid (`ir`, `grid`), `drc`, `lvs`, `electrical`, `equiv`,
-`gatesim`, `mutants` and `coverage`. The project's own fanout check
-fails on one register. `runs/r07_signoff_excerpt.txt` holds the run's
-check lines.
+The block is signed off: run R08 took the RTL of commit 97e728e through
+the flow of commit 378a4fb to GDS, and `signoff run signoff/wmp.toml`
+on that layout ended SIGNOFF PASS (29 checks passed, none open, none
+pending). The project's own checks (latency, fanout, SLVT share,
+four-state reset and scan shift) pass on the same routed database.
+`runs/r08_signoff_excerpt.txt` holds the run's check lines and
+`runs/r08_closure.rst` the run record. The outline is the frozen one, a
+core of 230.256 x 153.360 um in a die of 236.736 x 157.680 um.
 
-Figures below come from the RTL and flow of commit f3d65ad (run R07,
-`signoff run signoff/wmp.toml`, and the own checks on its routed
-database), unless the source column says otherwise. The head no longer
-builds that layout: it adds the closure changes below, whose full pass
-(run R08) had not been signed off when this was written.
-`runs/runs.rst` lists the runs.
+Figures below come from run R08 (RTL of commit 97e728e, flow of commit
+378a4fb), unless the source column says otherwise. Later commits change
+only the sign-off configuration, the records and the documents, so
+`make gds` at the head builds the same layout. `runs/runs.rst` lists
+the runs.
 
-Closure changes after R07, each aimed at one open item:
+The closure after R07 made these changes, each at the stage that
+caused its miss:
 
 - RTL: the reference window computes its column word as (x * 43) >> 8
   from two copies of the slot column, and the sequencer has a sign copy
   for each two bits of the cross-span sign extension (fanout).
 - Synthesis maps register arrays to flip-flops before its memory
   passes, so that the carry-save rows keep their RTL names (`rtl`).
+  The 14 RTL registers that synthesis removes are listed under
+  [[retimed]].
 - The clock tree script gives registers hung on trunk nets, and
   registers far from their leaf buffer, a buffer of their own
   (`clocks`, and the low end of the skew).
@@ -55,27 +54,27 @@ Closure changes after R07, each aimed at one open item:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, `func`, SS | setup slack >= 0 at 1.0 GHz | +18.6 ps | R07 sign-off |
-| Hold, every mode and corner | >= 0 | -1.1 ps at FF on one input path (`fill_data[11]`) | R07, open |
-| Throughput | <= 64 cycles a sub-block | 64 (`bench_subblock_cycles`) | R07 bench |
-| Filter latency | <= 48 cycles, the same for every sub-block | 46 on every sub-block of the routed netlist | R07, `make latency` |
-| Setup latency | <= 96 cycles | at most 66 on the routed netlist | R07, `make latency` |
-| Register fanout | <= 24 loads | 1 register with 25 loads counted through inverters and buffers (one control register waived) | R07, `make metrics`, open |
-| Static IR drop | <= 2% a rail, SRAMs at 2 mW | 0.74% (5.1 mV) at 65.9 mW | R07 |
-| DRC | no class beyond a stock block's | none | R07 |
-| Routing | no marker, open or short | one Corner_Spacing marker on M3 | R07, open |
-| LVS | no open or short | clean | R07 |
-| Clock-pin slew at TT | <= 60 ps | 84.1 ps on 3 `clk` pins | R07, open |
-| Clock skew, port skew | (figures) | 89 ps, 45 ps | R07 |
-| Routing layers | signals M1 to M7, power M8 and M9 | 316 um of signal wire on M7, none above | R07 |
-| SLVT share | <= 35% of cells | 22.8% | R07, `make metrics` |
-| Standard cells | about 50,000 (ceiling 100,000) | 91,524 after synthesis, 93,203 placed | R07 |
-| Outline | 3:2, long edge south, 54% start | core 230.256 x 153.360 um, 55.0% of it in cells and SRAMs | R07 (frozen) |
-| Power | (figure) | 65.9 mW at TT over the workload's steady state | R07 |
-| Coverage | 90% of lines and branches | 98.1% lines, 96.5% branches | R07 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% in control | R07 |
-| Scan | every chain shifts | 16 chains, 15,533 flip-flops, zeros, ones and alternating bits | R07, `make netsim-scan` |
-| Reset | no control output unknown after reset | 1,430 checks pass in a four-state simulation | R07, `make netsim-reset` |
+| Core clock, `func`, SS | setup slack >= 0 at 1.0 GHz | +24.4 ps | R08 sign-off |
+| Hold, every mode and corner | >= 0 | +3.7 ps at FF | R08 sign-off |
+| Throughput | <= 64 cycles a sub-block | 64 (`bench_subblock_cycles`) | R08 bench |
+| Filter latency | <= 48 cycles, the same for every sub-block | 46 on every sub-block of the routed netlist | R08, `make latency` |
+| Setup latency | <= 96 cycles | at most 66 on the routed netlist | R08, `make latency` |
+| Register fanout | <= 24 loads | none over 24, counted through inverters and buffers, scan links included (one control register waived) | R08, `make metrics` |
+| Static IR drop | <= 2% a rail, SRAMs at 2 mW | 0.68% (4.8 mV) VSS, 0.65% VDD at 65.9 mW | R08 sign-off |
+| DRC | no class beyond a stock block's | none | R08 sign-off |
+| Routing | no marker, open or short | none | R08 sign-off |
+| LVS | no open or short | clean | R08 sign-off |
+| Clock-pin slew at TT | <= 60 ps | 37.3 ps at most | R08 sign-off |
+| Clock skew, port skew | (figures) | 94 ps, 83 ps | R08 sign-off |
+| Routing layers | signals M1 to M7, power M8 and M9 | 351 um of signal wire on M7, none above | R08 sign-off |
+| SLVT share | <= 35% of cells | 24.5% | R08, `make metrics` |
+| Standard cells | about 50,000 (ceiling 100,000) | 91,843 after synthesis, 93,371 in the final database | R08 |
+| Outline | 3:2, long edge south, 54% start | core 230.256 x 153.360 um, 54.7% of it in cells and SRAMs | R08 (frozen outline) |
+| Power | (figure) | 65.9 mW at TT over the workload's steady state | R08 sign-off |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.0% branches | R08 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% in control | R08 sign-off |
+| Scan | every chain shifts | 16 chains, 15,545 flip-flops, zeros, ones and alternating bits | R08, `make netsim-scan` |
+| Reset | no control output unknown after reset | 1,430 checks pass in a four-state simulation | R08, `make netsim-reset` |
 
 ## Layout of the repository
 
@@ -130,30 +129,17 @@ inputs changes. Build output goes to `build/`.
 
 ## Open items
 
-Each item below also stands in `signoff/pending`.
+No sign-off item is open, and `signoff/pending` is empty. The items
+below are known limits of the checks that passed.
 
-- Hold: one input path, `fill_data[11]` to `write_samples[11]`, misses
-  by 1.1 ps at FF. The flow repairs hold on global-route parasitics
-  with a 10 ps margin. It needs a hold buffer by an ECO on the routed
-  database.
-- Clock-pin slew: three `clk` pins of alignment registers see 84.1 ps
-  at TT against 60 ps, behind one long leaf net. It needs a buffer by
-  ECO, or a smaller cluster diameter in the tree.
-- Routing: the sign-off router check finds one Corner_Spacing marker on
-  M3 that the flow's router did not report. The two nets need
-  rerouting by ECO.
-- Fanout: `u_filter/u_refwin/slot_x[4]` drives 25 loads, one more than
-  on the placed database, because timing repair cloned one of its
-  loads. It needs a copy in the RTL (a change with this report as its
-  reason) or repair without gate cloning. The ring-domain synchronizer
-  of the core reset drives 69 loads and is waived as a control
-  register, with its reason in the fanout check.
-- The `rtl` check finds 220 registers whose next states differ from
-  the RTL and 19 without a partner, all carry-save bits of the lane
-  adders, while `equiv` proves the final netlist equal to the
-  synthesized one. Synthesis renames and merges those bits; keeping
-  flip-flop names through synthesis (split nets, then rename before the
-  flip-flop mapping) is the next step.
-- The three control mutants of earlier draws that change no output are
-  explained in the verification section of the block specification;
-  the current draw has no survivor.
+- The `rtl` check rests on its random cycles for what 14 removed RTL
+  registers feed (listed under [[retimed]] in `signoff/wmp.toml`), and
+  notes that five sign-extension bits of the vertical lane behind them
+  never changed in those cycles.
+- Hold at FF is +3.7 ps, on `scan_in[9]`. The hold ECO could not reach
+  its 5 ps margin there, since the path has no cell left to swap.
+- Power, IR drop and the paths through the SRAMs rest on the typical-only
+  SRAM model and are estimates.
+- `make signoff` from a clean checkout, the release run and release 1.0
+  have not been made yet; the integration datasheet still gives the
+  figures of run R07.
