@@ -18,9 +18,8 @@ specification. This datasheet gives what the chip needs to place, feed,
 route around and time the block.
 
 Every measured figure names the run that produced it. The current
-figures are from run R07, the full pass of the frozen RTL. That run
-ends SIGNOFF OPEN, and the open items that touch integration are named
-where they apply. The tables of pins, supply pins, feed points,
+figures are from run R08, whose layout is signed off (SIGNOFF PASS) and
+is the layout of release 1.0. The tables of pins, supply pins, feed points,
 obstructions, clock insertion, scan chains and port timing are generated
 from the views by ``scripts/view_tables.py``, as described in
 section 10.
@@ -79,7 +78,7 @@ outline, which is taken from the abstract.
 
 The abstract gives the outline below.
 
-.. table:: Outline in the abstract (R07)
+.. table:: Outline in the abstract (R08)
 
    =============  =======
    Figure         Value
@@ -89,7 +88,7 @@ The abstract gives the outline below.
    =============  =======
 
 The core is 230.256 x 153.360 um and starts at (3.240, 2.160) um in die
-coordinates (R07). The outline is frozen with the RTL.
+coordinates (R08). The outline is frozen with the RTL.
 
 3.2 Pin edges and layers
 ------------------------
@@ -98,7 +97,7 @@ Signal pins lie on three edges, as the table below shows. The north
 edge holds the SRAM row and no pins. Each pin is a rectangle on its
 layer's track that reaches inward from the die edge.
 
-.. table:: Signal pins by edge (R07)
+.. table:: Signal pins by edge (R08)
 
    =====  ====  =====  ========  ========  ========  =======
    Edge   Pins  Layer  Width um  Depth um  First um  Last um
@@ -118,7 +117,7 @@ tracks of the edge, so neighbouring pins of a bus stand either 17 or 18
 tracks apart. The pitch column gives the mean and the two steps. The
 positions are pin centres in die coordinates.
 
-.. table:: South edge, west to east, pin centres in x (R07)
+.. table:: South edge, west to east, pin centres in x (R08)
 
    ===============  =============================  =====  ==========  =========  ======================
    Group            Pins                           Count  First x um  Last x um  Pitch um
@@ -145,7 +144,7 @@ The register ring and the scan ports leave the west and east edges,
 south to north, below the SRAM row. Their positions are given in the
 two tables below.
 
-.. table:: West edge, south to north, pin centres in y (R07)
+.. table:: West edge, south to north, pin centres in y (R08)
 
    ====================  ===============================  =====  ==========  =========  ======================
    Group                 Pins                             Count  First y um  Last y um  Pitch um
@@ -158,7 +157,7 @@ two tables below.
    scan                  ``scan_in[0]`` to ``[15]``       16     64.38       109.5      3.008 (2.976 or 3.024)
    ====================  ===============================  =====  ==========  =========  ======================
 
-.. table:: East edge, south to north, pin centres in y (R07)
+.. table:: East edge, south to north, pin centres in y (R08)
 
    =====  ================================  =====  ==========  =========  ======================
    Group  Pins                              Count  First y um  Last y um  Pitch um
@@ -177,7 +176,7 @@ two tables below.
 ``VDD`` and ``VSS`` are pins on the M9 straps of the block's grid, listed
 below. Each strap is one pin shape.
 
-.. table:: Supply pins, vertical straps (R07)
+.. table:: Supply pins, vertical straps (R08)
 
    ===  ======  =====  ======  ========  ==========  =========  ========  ================
    Pin  Use     Layer  Straps  Width um  First x um  Last x um  Pitch um  y span um
@@ -197,7 +196,7 @@ by points 1.6 um apart along each strap. The feed points that the
 analysis used are summarized below, by strap column and by the rows of
 pads.
 
-.. table:: Supply feed points of the drop analysis (R07)
+.. table:: Supply feed points of the drop analysis (R08)
 
    ===  =====  ======  ====  ======================================================  ===========================================================
    Net  Layer  Points  Pads  Strap x um                                              Feed y um
@@ -218,14 +217,14 @@ the workload's steady state, taken from the top-level testbench's
 ``test=workload`` run, and with each SRAM counted at 2 mW. The results
 are given below.
 
-.. table:: Static drop and power (R07)
+.. table:: Static drop and power (R08)
 
    ===========================  ===============  ======
    Figure                       Value            Limit
    ===========================  ===============  ======
    Power, workload, TT          65.9 mW          --
-   Worst static drop, VDD       0.74% (5.1 mV)   2%
-   Worst static drop, VSS       0.72% (5.0 mV)   2%
+   Worst static drop, VDD       0.65% (4.5 mV)   2%
+   Worst static drop, VSS       0.68% (4.8 mV)   2%
    ===========================  ===============  ======
 
 5 Routing over the block
@@ -236,16 +235,16 @@ shown below. The chip must route no signal over the block and should
 keep its own routing clear of the whole outline, because the
 obstruction stops just short of the north die edge.
 
-.. table:: Obstructions in the abstract (R07)
+.. table:: Obstructions in the abstract (R08)
 
    ==============================================  =====  =======  ============================
    Layers                                          Boxes  Share %  Extent um
    ==============================================  =====  =======  ============================
-   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.8     (0, 0) to (236.736, 157.379)
+   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.8     (0, 0) to (236.736, 157.343)
    ==============================================  =====  =======  ============================
 
 The block uses the layers below. Signal routing stays on M1 to M7
-(316 um of signal wire on M7 and none above in R07), and the M8 and M9
+(351 um of signal wire on M7 and none above in R08), and the M8 and M9
 straps carry only the supply.
 
 .. table:: Layer use of the block
@@ -264,7 +263,7 @@ straps carry only the supply.
    ======  ================================================================
 
 The M8 and M9 straps follow the rule below, in die coordinates, which
-covers 40% of each layer (R07). The gaps between the straps hold no metal of the
+covers 40% of each layer. The gaps between the straps hold no metal of the
 block, but the abstract does not release them, so routing across the
 block on M8 or M9 needs a new abstract and a check against the straps.
 
@@ -301,15 +300,15 @@ registers as below. The register mean and the two reference columns
 are measured in the models' conditions by
 ``scripts/clock_reference.tcl`` (section 8.2).
 
-.. table:: Clock insertion, ps from the clock pin (R07)
+.. table:: Clock insertion, ps from the clock pin (R08)
 
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
    Corner  V     C    Clock     Pin fF  Earliest  Latest  Register mean  func reference  shift reference
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
-   SS      0.63  100  clk       17.6    250.5     394.9   314.8          315.6           306.7
-   SS      0.63  100  ring_clk  12.7    111.1     188.8   126.6          124.2           124.2
-   FF      0.77  0    clk       18.0    158.1     255.3   200.3          200.2           194.3
-   FF      0.77  0    ring_clk  12.9    74.4      121.0   84.8           85.3            85.3
+   SS      0.63  100  clk       14.5    308.6     442.4   334.8          335.1           344.9
+   SS      0.63  100  ring_clk  14.4    136.3     259.5   150.0          148.8           148.8
+   FF      0.77  0    clk       15.0    194.3     274.0   210.5          210.2           214.1
+   FF      0.77  0    ring_clk  14.6    92.1      172.8   101.6          102.8           102.8
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
 
 6.2 Resets
@@ -352,16 +351,16 @@ shifts and every clock gate is held open by its test enable. Chain
 ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are given
 below.
 
-.. table:: Scan chains (R07)
+.. table:: Scan chains (R08)
 
-   =========================  ========  ==========  =========
-   Chains                     Clock     Flip-flops  Inverting
-   =========================  ========  ==========  =========
-   0                          ring_clk  151         yes
-   1, 2, 4, 6, 8, 10, 12, 14  clk       1025        yes
-   3, 5, 7, 9, 11, 13, 15     clk       1026        no
-   all 16                               15533
-   =========================  ========  ==========  =========
+   ===================================  ========  ==========  =========
+   Chains                               Clock     Flip-flops  Inverting
+   ===================================  ========  ==========  =========
+   0                                    ring_clk  151         yes
+   1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14  clk       1026        no
+   4, 8, 12, 15                         clk       1027        yes
+   all 16                                         15545
+   ===================================  ========  ==========  =========
 
 Chain 0 holds the ``ring_clk`` flip-flops. The ``clk`` flip-flops fill
 chains 1 to 15 in bands of equal count from south to north, matching
@@ -384,38 +383,38 @@ The models' arcs are measured from the rising edge at the clock pin.
 The worst constraint of each input group is given below, at both
 corners.
 
-.. table:: Input constraints, worst of each group, ps from the clock pin (R07)
+.. table:: Input constraints, worst of each group, ps from the clock pin (R08)
 
-   ===================  ====  ========  ========  ========  =======  =======  ================
+   ===================  ====  ========  ========  ========  =======  =======  ===============
    Group                Pins  Clock     Setup SS  Setup FF  Hold SS  Hold FF  Worst FF hold
-   ===================  ====  ========  ========  ========  =======  =======  ================
-   command in           65    clk       68.6      22.7      213.5    158.1    cmd_data[7]
-   fill in              129   clk       24.8      0.5       264.2    170.0    fill_data[11]
-   output in            1     clk       80.9      52.4      245.6    158.0
-   ring in              17    ring_clk  77.6      24.5      78.4     54.4     ring_in_data[12]
-   scan chain 0 in      1     ring_clk  27.8      -17.9     9.7      38.3
-   scan chains 1-15 in  15    clk       -145.0    -118.7    223.4    159.0    scan_in[15]
-   scan enable          1     clk       2914.1    1830.6    282.1    181.9
-   scan enable          1     ring_clk  2149.7    1322.6    105.0    63.4
-   core reset           1     clk       -322.2    -206.7    --       --
-   ring reset           1     ring_clk  -170.8    -112.1    --       --
-   ===================  ====  ========  ========  ========  =======  =======  ================
+   ===================  ====  ========  ========  ========  =======  =======  ===============
+   command in           65    clk       19.0      -5.4      251.4    165.9    cmd_valid
+   fill in              129   clk       -21.1     -30.8     265.6    170.1    fill_data[50]
+   output in            1     clk       75.3      34.6      226.0    155.2
+   ring in              17    ring_clk  69.9      15.5      57.3     64.5     ring_in_data[4]
+   scan chain 0 in      1     ring_clk  24.9      -38.2     20.1     59.7
+   scan chains 1-15 in  15    clk       -143.1    -122.4    244.6    172.1    scan_in[9]
+   scan enable          1     clk       3063.8    1809.5    312.1    208.2
+   scan enable          1     ring_clk  2607.1    1553.7    161.7    114.9
+   core reset           1     clk       -359.5    -226.0    --       --
+   ring reset           1     ring_clk  -219.5    -149.0    --       --
+   ===================  ====  ========  ========  ========  =======  =======  ===============
 
 The clock-to-output delays of each output group are given below at the
 load that the block's constraints assume for it. The models' tables
 cover other loads.
 
-.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R07)
+.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R08)
 
    ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
    Group                 Pins  Clock     Load fF  Latest SS  Earliest SS  Latest FF  Earliest FF  Earliest pin
    ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
-   command out           1     clk       4        466.3      462.4        283.7      283.6
-   fill out              1     clk       10       508.0      503.0        318.7      317.3
-   output out            67    clk       4        535.9      439.2        306.3      262.6        pred_valid
-   ring out              17    ring_clk  4        359.2      284.7        199.8      167.8        ring_out_data[9]
-   scan chain 0 out      1     ring_clk  10       247.3      245.1        154.5      153.4
-   scan chains 1-15 out  15    clk       10       480.2      429.5        285.0      256.4        scan_out[6]
+   command out           1     clk       4        480.4      477.4        284.7      284.4
+   fill out              1     clk       10       608.0      588.2        357.0      356.8
+   output out            67    clk       4        565.3      473.5        324.3      280.5        pred_data[29]
+   ring out              17    ring_clk  4        378.1      284.8        211.4      169.2        ring_out_data[6]
+   scan chain 0 out      1     ring_clk  10       332.6      331.0        197.7      197.3
+   scan chains 1-15 out  15    clk       10       502.3      447.9        298.0      267.3        scan_out[3]
    ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
 
 8.2 Margins against the port budgets
@@ -437,44 +436,44 @@ the reference arrival plus the minimum budget, less the hold constraint
 and the uncertainty (or, at an output, the clock-to-output delay less
 the reference arrival, the minimum budget and the uncertainty).
 
-.. table:: Margins of the models against the SDC budgets, ps (R07)
+.. table:: Margins of the models against the SDC budgets, ps (R08)
 
    ====================  =====  ========  ======  =========  ============  ===========
    Group                 Mode   Clock     Period  Budget     Setup margin  Hold margin
    ====================  =====  ========  ======  =========  ============  ===========
-   command in            func   clk       1000    0 to 400   185.8 (SS)    34.1 (FF)
-   command in            shift  clk       10000   0 to 400   9194.7 (SS)   28.2 (FF)
-   command out           func   clk       1000    0 to 400   419.3 (SS)    75.4 (FF)
-   command out           shift  clk       10000   0 to 400   9410.4 (SS)   81.3 (FF)
-   fill in               func   clk       1000    0 to 500   129.6 (SS)    22.2 (FF)
-   fill in               shift  clk       10000   0 to 500   9138.5 (SS)   16.3 (FF)
-   fill out              func   clk       1000    0 to 500   277.6 (SS)    109.1 (FF)
-   fill out              shift  clk       10000   0 to 500   9268.7 (SS)   115.0 (FF)
-   output in             func   clk       1000    0 to 400   173.5 (SS)    34.2 (FF)
-   output in             shift  clk       10000   0 to 400   9182.4 (SS)   28.3 (FF)
-   output out            func   clk       1000    0 to 400   349.7 (SS)    54.4 (FF)
-   output out            shift  clk       10000   0 to 400   9340.8 (SS)   60.3 (FF)
-   ring in               func   ring_clk  10000   0 to 5000  4768.2 (SS)   22.9 (FF)
-   ring in               shift  ring_clk  10000   0 to 5000  4768.2 (SS)   22.9 (FF)
-   ring out              func   ring_clk  10000   0 to 5000  4735.0 (SS)   74.5 (FF)
-   ring out              shift  ring_clk  10000   0 to 5000  4735.0 (SS)   74.5 (FF)
-   scan chain 0 in       func   ring_clk  10000   0 to 2000  7818.0 (SS)   39.0 (FF)
-   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7818.0 (SS)   39.0 (FF)
-   scan chain 0 out      func   ring_clk  10000   0 to 2000  7846.9 (SS)   60.1 (FF)
-   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7846.9 (SS)   60.1 (FF)
-   scan chains 1-15 in   func   clk       1000    0 to 400   399.4 (SS)    33.2 (FF)
-   scan chains 1-15 in   shift  clk       10000   0 to 2000  7808.3 (SS)   27.3 (FF)
-   scan chains 1-15 out  func   clk       1000    0 to 400   405.4 (SS)    48.2 (FF)
-   scan chains 1-15 out  shift  clk       10000   0 to 2000  7796.5 (SS)   54.1 (FF)
+   command in            func   clk       1000    0 to 400   215.9 (SS)    36.3 (FF)
+   command in            shift  clk       10000   0 to 400   9206.1 (SS)   40.2 (FF)
+   command out           func   clk       1000    0 to 400   424.7 (SS)    66.2 (FF)
+   command out           shift  clk       10000   0 to 400   9434.5 (SS)   62.3 (FF)
+   fill in               func   clk       1000    0 to 500   156.0 (SS)    32.1 (FF)
+   fill in               shift  clk       10000   0 to 500   9146.2 (SS)   36.0 (FF)
+   fill out              func   clk       1000    0 to 500   197.1 (SS)    138.6 (FF)
+   fill out              shift  clk       10000   0 to 500   9206.9 (SS)   134.7 (FF)
+   output in             func   clk       1000    0 to 400   159.6 (SS)    47.0 (FF)
+   output in             shift  clk       10000   0 to 400   9149.8 (SS)   50.9 (FF)
+   output out            func   clk       1000    0 to 400   339.8 (SS)    62.3 (FF)
+   output out            shift  clk       10000   0 to 400   9349.6 (SS)   58.4 (FF)
+   ring in               func   ring_clk  10000   0 to 5000  4751.3 (SS)   30.3 (FF)
+   ring in               shift  ring_clk  10000   0 to 5000  4751.3 (SS)   30.3 (FF)
+   ring out              func   ring_clk  10000   0 to 5000  4740.7 (SS)   58.4 (FF)
+   ring out              shift  ring_clk  10000   0 to 5000  4740.7 (SS)   58.4 (FF)
+   scan chain 0 in       func   ring_clk  10000   0 to 2000  7796.3 (SS)   35.1 (FF)
+   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7796.3 (SS)   35.1 (FF)
+   scan chain 0 out      func   ring_clk  10000   0 to 2000  7786.2 (SS)   86.5 (FF)
+   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7786.2 (SS)   86.5 (FF)
+   scan chains 1-15 in   func   clk       1000    0 to 400   378.0 (SS)    30.1 (FF)
+   scan chains 1-15 in   shift  clk       10000   0 to 2000  7768.2 (SS)   34.0 (FF)
+   scan chains 1-15 out  func   clk       1000    0 to 400   402.8 (SS)    49.1 (FF)
+   scan chains 1-15 out  shift  clk       10000   0 to 2000  7812.6 (SS)   45.2 (FF)
    ====================  =====  ========  ======  =========  ============  ===========
 
 The margins contain no on-chip variation, so the chip's timer must
 apply its own derates to the block's ports. The block's own sign-off
-applies 5% derates and the assumed input drivers, and there the fill
-port misses hold at FF in both modes on ``fill_data[11]`` to
-``write_samples[11]`` by 1.1 ps (R07, open). Until that path gets its
-hold buffer, the chip must give ``fill_data`` that much more minimum
-delay than the budget.
+applies 5% derates and the assumed input drivers. There the least hold
+slack at any port is +3.7 ps at FF, from ``scan_in[9]`` (R08), and no
+other input lies within 5 ps of its hold limit. A chip that gives the
+ports less minimum delay than the budgets, or larger derates, can
+therefore miss hold at the scan inputs first.
 
 9 Estimates from the SRAM model
 ===============================
@@ -503,8 +502,9 @@ passes through an SRAM.
 
 The generated tables are rebuilt after ``make views`` in three steps.
 The first two measure the reference arrivals at each corner, and the
-third writes every generated table of this datasheet. ``SCRATCH`` is a
-work folder outside the repository.
+third replaces every generated table of this datasheet, found by its
+title. The script fails if a table is missing from the datasheet.
+``SCRATCH`` is a work folder outside the repository.
 
 ::
 
@@ -513,7 +513,7 @@ work folder outside the repository.
        WORK_HOME=$SCRATCH run RUN_SCRIPT=$PWD/scripts/clock_reference.tcl \
        RUN_LOG_NAME_STEM=reference_$corner WMP_VIEWS=$PWD/build/views WMP_CORNER=$corner
    done
-   python3 scripts/view_tables.py --run R07 \
+   python3 scripts/view_tables.py --run R08 --update doc/integration.rst \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_slow.log \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_fast.log \
      --bumps signoff/wmp_bumps.toml \

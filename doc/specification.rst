@@ -442,6 +442,17 @@ failing test.
    Die     236.736    157.680     37,329
    ======  =========  ==========  ===========
 
+One RTL change followed the freeze, at commit 97e728e, because the
+fanout check of run R07 found a column register with 25 loads. The
+reference window computes its column word as (x * 43) >> 8 from two
+copies of the slot column, and the sequencer has a sign copy for each
+two bits of the cross-span sign extension.
+
+The signed-off layout (run R08) holds 93,371 standard cells with
+13,712 um^2 of cell area, and cells and SRAMs together fill 54.7% of
+the core. The clock trees, timing repair and that change added 2% of
+cell area to the scan-inserted netlist of the freeze.
+
 The floorplan follows the data flow from the south pins through the
 SRAMs and back to the south. The eight SRAMs stand in one row along the
 north edge, flush with the core edge, as four facing pairs. Pair k holds
@@ -503,8 +514,9 @@ stacks from M2 to M9, dropped 10.3% (run R05a). Its VDD straps missed
 the bump column at the west die edge, and every SRAM hung on a single
 M9 strap. The grid above,
 analysed with OpenROAD's analyze_power_grid on the same placement and
-power, drops 0.65% on VDD and 0.74% on VSS. The sign-off run of the
-frozen RTL (run R07) measured 0.74% (5.1 mV) at 65.9 mW.
+power, drops 0.65% on VDD and 0.74% on VSS. The signed-off layout
+(run R08) drops 0.65% (4.5 mV) on VDD and 0.68% (4.8 mV) on VSS at
+65.9 mW.
 
 9.2 Clock tree
 --------------
@@ -515,10 +527,14 @@ built. The SRAM clock pins are taken off the net before the tree is
 built, so that the tree builder does not give them a macro tree of their
 own, and each is then joined to the leaf net whose driver lies nearest
 it, so that the SRAMs are clocked with the flip-flops. ``ring_clk`` gets
-a tree of its own from its pin. Its few registers are spread thinly, so
-any register more than 30 um from its leaf buffer is moved to a BUFx4
-of its own, one for each group within 30 um, placed at the group's
-centre. Clock nets are routed on M4 to M7.
+a tree of its own from its pin. Clock nets are routed on M4 to M7.
+
+The tree builder hangs a few registers on trunk nets and leaves some
+``ring_clk`` leaf buffers far from their registers. Such pins see the
+trunk's slew and arrive early. In both trees, every register on a net
+that also drives a clock buffer, and every register more than 30 um
+from its leaf buffer, is therefore moved to a BUFx4 of its own, one for
+each group within 30 um, placed at the group's centre.
 
 Hold at the SRAM inputs is repaired with 20 ps of hold uncertainty at
 the SRAM clock pins in place of 8 ps, since extraction after routing
@@ -526,7 +542,55 @@ put these pins about 15 ps later against their inputs than the estimate
 at the tree (run R05a). This uncertainty is in the flow's constraints
 only.
 
-9.3 Scan
+The signed-off layout (run R08) gives the clock figures below, from the
+sign-off run and, for the arrivals, from ``make clock-report`` on the
+extracted final database.
+
+.. table:: Clock tree figures of the signed-off layout (R08)
+
+   ====================================  ==========  =========================================
+   Figure                                Value       Where
+   ====================================  ==========  =========================================
+   Clock-pin slew, TT                    37.3 ps     limit 60 ps
+   ``clk`` register arrival, SS          385.0 ps    mean of the late arrivals
+   ``clk`` skew, SS                      72.0 ps     late arrivals
+   ``ring_clk`` skew, SS                 99.0 ps     late arrivals
+   Port skew, ``clk``, SS                30.5 ps     ``fill_row[3]`` of the reference window
+   Port skew, ``ring_clk``, SS           83.0 ps     ``in_data[3]`` of the ring
+   ====================================  ==========  =========================================
+
+The ``ring_clk`` figures are set by the ring's input registers near the
+west edge (``in_data[3]`` to ``in_data[5]``), which hang behind sink
+buffers and arrive about 85 ps after the mean. At 100 MHz this costs no
+slack, and the port skew stays far inside its 500 ps limit.
+
+9.3 Routing ECO
+---------------
+
+A scripted ECO stage runs between detailed routing and fill. It changes
+no wire that the router drew, so that the router's own patches are
+kept.
+
+- The router check is run again in strips of 40 um, and each M3 corner
+  spacing of the pattern that the router leaves unreported gets the
+  router's own 9 nm patch.
+- Parasitics are extracted, and hold is repaired to a margin of 5 ps by
+  moving cells on the failing paths to a slower threshold voltage
+  (SLVT to LVT, LVT to RVT). A swap stands only if the path's hold slack
+  rises and setup keeps its slack. The swapped cells have the same
+  layout except for their implant layers.
+- The database is written before extraction, and the swaps are applied
+  in a session of their own.
+
+The margin covers the difference between the flow's global-route
+parasitics and sign-off's extraction, which was 11 ps in run R07. In run
+R08 the stage found 66 corner spacings and patched 56 of that pattern.
+Two of four endpoints under the margin were mended, and the other two
+have no cell left to swap, the worst on ``scan_in[9]`` at +3.2 ps in
+the stage's own view and +3.7 ps at sign-off. No other input port lies
+within 5 ps of its hold limit.
+
+9.4 Scan
 --------
 
 All functional flip-flops except synchronizers and reset synchronizers
@@ -545,7 +609,13 @@ is driven by a BUFx4 of its own from the last flip-flop, so that the
 port's load stays off the flip-flop's functional net. The chain lengths
 and polarities are written to scan_chains.tsv beside the database.
 
-SLVT cells are at most 35% of all cells.
+The signed-off layout (run R08) has 15,545 scan flip-flops in 16
+chains, 151 in chain 0 and 1,026 or 1,027 in each ``clk`` chain. ``make
+netsim-scan`` shifts zeros, ones and alternating bits through every
+chain of its routed netlist, and every chain passes.
+
+SLVT cells are at most 35% of all cells, and the signed-off layout has
+24.5% (run R08, ``make metrics``).
 
 10 Verification
 ===============

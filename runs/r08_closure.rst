@@ -92,8 +92,8 @@ pending phase registers of horizontal lane 0 and a bank enable of the
 reference window, behind their own sink buffers. The ``ring_clk`` skew
 grew, because the far input registers of the ring (``in_data[3]`` to
 ``in_data[5]``) now hang behind a sink buffer. At 100 MHz it costs no
-slack. The sign-off port skew rose from 45 to 83 ps, most likely for the
-same reason, which was not traced further.
+slack. The sign-off port skew rose from 45 to 83 ps for the same
+reason, on ``in_data[3]`` (traced in the record of R09).
 
 4 Routing marker
 ================

@@ -26,6 +26,7 @@ R06   73391a8  detailed routing   +10.7     0      +10.0    0        n/r   n/m
 R07   f3d65ad  GDS, sign-off      +18.6     0      -1.1     0        1     13,691
 R08a  --       clock tree         +9.2      0      +10.0    n/r      n/r   n/m
 R08   378a4fb  GDS, sign-off      +24.4     0      +3.7     0        0     13,712
+R09   fbeaa11  sign-off           +24.4     0      +3.7     0        0     13,712
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -41,7 +42,8 @@ was stopped after the clock tree, where the fanout check failed; its
 RTL, with one more slot column copy only, was never committed. R08
 took the RTL of commit 97e728e through the flow of commit 378a4fb; its
 first sign-off run, on a database whose router patches an extraction
-had dropped, is recorded in its record.
+had dropped, is recorded in its record. R09 ran ``make signoff`` from a
+clean checkout of commit fbeaa11 on R08's layout stages.
 
 Records:
 
@@ -53,3 +55,4 @@ Records:
 - R06, new supply grid, clock and scan fixes (``r06_supply_grid.rst``)
 - R07, full pass of the frozen RTL (``r07_frozen_rtl.rst``)
 - R08, closure of the R07 misses (``r08_closure.rst``)
+- R09, sign-off from a clean checkout (``r09_clean_checkout.rst``)

@@ -1,11 +1,13 @@
 # =====================================================================
 # view_tables.py  pin and timing tables from the hand-off views
 # =====================================================================
-# Usage: python3 scripts/view_tables.py [--views build/views] [--run R07]
+# Usage: python3 scripts/view_tables.py [--views build/views] [--run R08]
 #          [--reference SLOW.log --reference FAST.log]
 #          [--bumps signoff/wmp_bumps.toml] [--chains scan_chains.tsv]
+#          [--update doc/integration.rst]
 #
-# Prints the reStructuredText tables of the integration datasheet. The
+# Prints the reStructuredText tables of the integration datasheet, or
+# with --update replaces each of them in the datasheet by its title. The
 # Liberty arcs are measured from the clock pin, and the SDC budgets from
 # the register that each budget names. The logs of
 # scripts/clock_reference.tcl give that register's arrival, and without
@@ -701,26 +703,84 @@ def arrival(references, mode, clock, corner):
     fail(f"no clock reference for {clock} at {corner} in {mode}")
 
 
+# ---------------------------------------------------------------------
+# Datasheet update
+# ---------------------------------------------------------------------
+
+TITLE = re.compile(r"^\.\. table:: (.*?)(?: \((R\d+\w*)\))?$")
+
+
+def table_blocks(lines):
+    """Start and end line of each table directive, by title without run."""
+    blocks = {}
+    index = 0
+    while index < len(lines):
+        match = TITLE.match(lines[index])
+        if not match:
+            index += 1
+            continue
+        start = index
+        index += 1
+        rules = 0
+        while index < len(lines) and rules < 3:
+            if re.match(r"^\s+=+(\s+=+)*\s*$", lines[index]):
+                rules += 1
+            index += 1
+        if rules < 3:
+            fail(f"table '{match.group(1)}' at line {start + 1} has no closing rule")
+        blocks[match.group(1)] = (start, index)
+    return blocks
+
+
+def update(path, generated):
+    lines = path.read_text().split("\n")
+    new = {}
+    for block in generated:
+        block_lines = block.rstrip("\n").split("\n")
+        match = TITLE.match(block_lines[0])
+        if not match:
+            fail(f"generated table without a title: {block_lines[0]}")
+        new[match.group(1)] = block_lines
+    found = table_blocks(lines)
+    missing = sorted(set(new) - set(found))
+    if missing:
+        fail(f"{path} has no table titled {', '.join(missing)}")
+    for title, (start, end) in sorted(found.items(), key=lambda item: -item[1][0]):
+        if title in new:
+            lines[start:end] = new[title]
+    path.write_text("\n".join(lines))
+    print(f"view_tables: {len(new)} tables replaced in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, default=Path("build/views"))
-    parser.add_argument("--run", default="R07")
+    parser.add_argument("--run", default="R08")
     parser.add_argument("--reference", action="append",
                         help="log of scripts/clock_reference.tcl, one for each corner")
     parser.add_argument("--bumps", type=Path)
     parser.add_argument("--chains", type=Path)
+    parser.add_argument("--update", type=Path,
+                        help="datasheet whose tables are replaced by title")
     args = parser.parse_args()
 
     for file in ["wmp.lef", *CORNERS.values()]:
         if not (args.views / file).is_file():
             fail(f"{args.views / file} is missing")
 
-    print(pin_tables(args.views / "wmp.lef", args.run))
-    print(timing_tables(args.views, read_references(args.reference), args.run))
+    sections = [pin_tables(args.views / "wmp.lef", args.run),
+                timing_tables(args.views, read_references(args.reference), args.run)]
     if args.bumps:
-        print(bump_table(args.bumps, args.run))
+        sections.append(bump_table(args.bumps, args.run))
     if args.chains:
-        print(chain_table(args.chains, args.run))
+        sections.append(chain_table(args.chains, args.run))
+
+    if not args.update:
+        for section in sections:
+            print(section)
+        return
+    blocks = re.split(r"\n(?=\.\. table:: )", "\n".join(sections))
+    update(args.update, [block for block in blocks if block.startswith(".. table:: ")])
 
 
 if __name__ == "__main__":

@@ -21,7 +21,11 @@ on that layout ended SIGNOFF PASS (29 checks passed, none open, none
 pending). The project's own checks (latency, fanout, SLVT share,
 four-state reset and scan shift) pass on the same routed database.
 `runs/r08_signoff_excerpt.txt` holds the run's check lines and
-`runs/r08_closure.rst` the run record. The outline is the frozen one, a
+`runs/r08_closure.rst` the run record. Run R09 repeated it as one
+`make signoff` from a clean checkout of commit fbeaa11, on R08's layout
+stages from the build cache: the views were rebuilt equal to the
+committed ones, the sign-off command ended SIGNOFF PASS with 30 checks
+passed, and every own check passed (`runs/r09_clean_checkout.rst`). The outline is the frozen one, a
 core of 230.256 x 153.360 um in a die of 236.736 x 157.680 um.
 
 Figures below come from run R08 (RTL of commit 97e728e, flow of commit
@@ -140,6 +144,4 @@ below are known limits of the checks that passed.
   its 5 ps margin there, since the path has no cell left to swap.
 - Power, IR drop and the paths through the SRAMs rest on the typical-only
   SRAM model and are estimates.
-- `make signoff` from a clean checkout, the release run and release 1.0
-  have not been made yet; the integration datasheet still gives the
-  figures of run R07.
+- The release run and release 1.0 have not been made yet.
