@@ -570,7 +570,7 @@ CONTROL write, STATUS read Served in ring order. STATUS shows the effect of the 
 Read during status copy    The read returns the copies from before the update. All    unit ring
                            STATUS and count copies are taken in one ``clk`` cycle,
                            but two reads can return values of different transfers.
-Second CONTROL write       The ring register takes the new value at once. The
+Second CONTROL write       The ring register takes the new value at once. The         unit ring
                            transfer in flight carries the value loaded when it
                            began, and the next one the latest value, so an accept
                            value overwritten before its transfer began never reaches
@@ -579,9 +579,13 @@ Second CONTROL write       The ring register takes the new value at once. The
 Clear and count event      The clear wins, and the event is not counted.              unit ring
 Ring reset inside a packet The packet is dropped, and no register is written or read. test=reset_ring,
                                                                                       unit ring
-Data word after ring reset A data word whose header was sent before the reset is
-                           taken as a header, so the sender must send the whole
-                           packet again.
+Data word after ring reset A data word whose header was sent before the reset is      unit ring
+                           taken as a header, and the next word as its data word.
+                           The sender must send one more word before it sends the
+                           whole packet again. If the stray word is a write header
+                           with hops 0, that extra word is written into the
+                           register it addresses, so CONTROL must then be written
+                           again.
 Ring reset in a transfer   The core keeps its last CONTROL copy until the reset value test=reset_both,
                            arrives (section 6.2). A clear in flight reaches the core  unit ring
                            once or not at all.

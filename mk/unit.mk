@@ -60,13 +60,13 @@ $(foreach build,$(sort $(foreach run,$(UNIT_RUNS),$(call unit_build,$(run)))), \
 # ---------------------------------------------------------------------
 
 # $1 run, $2 shell command that corrupts the vectors at $$vectors (empty
-# for a normal run), $3 folder of the run
+# for a normal run), $3 folder of the run, $4 plusargs of a bad run
 define unit_run_commands
 	@rm -rf $3 && mkdir -p $3
 	@vectors=$3/vectors; \
 	$(call unit_vectors,$1,$$$$vectors,$3/vectors.log) \
 	$2 \
-	$(call unit_binary,$1) $(if $(call unit_script,$1),+vectors=$$$$vectors) $(UNIT_ARGS_$1) > $3/sim.log 2>&1 \
+	$(call unit_binary,$1) $(if $(call unit_script,$1),+vectors=$$$$vectors) $(UNIT_ARGS_$1) $4 > $3/sim.log 2>&1 \
 	  && $(call unit_passed,$3/sim.log) && echo PASS > $3/result || echo FAIL > $3/result
 endef
 
@@ -105,16 +105,22 @@ UNIT_CORRUPT_filter := sed -i '1s/.*/0000/' $$$$vectors/expect.hex;
 UNIT_CORRUPT_setup  := awk 'NR == 2 { $$$$NF = $$$$NF + 1 } 1' $$$$vectors > $$$$vectors.bad && mv $$$$vectors.bad $$$$vectors;
 UNIT_CORRUPT_seq    := awk '!done && NF == 7 && $$$$1 == 0 { $$$$5 = $$$$5 + 1; done = 1 } 1' $$$$vectors > $$$$vectors.bad && mv $$$$vectors.bad $$$$vectors;
 
-UNIT_BAD := $(foreach bench,$(UNIT_BENCHES),$(if $(UNIT_CORRUPT_$(bench)),$(bench)))
+# The ring bench has no vector set. It changes one expected value of a
+# test itself when given +corrupt.
+UNIT_BAD_ARGS_ring-transfer := +corrupt=transfer
+UNIT_BAD_ARGS_ring-stray    := +corrupt=stray
+
+UNIT_BAD := $(foreach bench,$(UNIT_BENCHES),$(if $(UNIT_CORRUPT_$(bench)),$(bench))) \
+  ring-transfer ring-stray
 
 define unit_bad_rule
 unit-bad-$1: $(call unit_binary,$1) FORCE
-	$(call unit_run_commands,$1,$(UNIT_CORRUPT_$1),$(UNIT_DIR)/bad/$1)
+	$(call unit_run_commands,$1,$(UNIT_CORRUPT_$1),$(UNIT_DIR)/bad/$1,$(UNIT_BAD_ARGS_$1))
 	@if grep -qx FAIL $(UNIT_DIR)/bad/$1/result; then \
-	  echo "unit-bad $1: corrupted vector rejected, as it must be"; \
+	  echo "unit-bad $1: corrupted expectation rejected, as it must be"; \
 	  grep -m 3 -E '^(FAIL|ERROR|MISMATCH)|%(Error|Fatal)|mismatch' $(UNIT_DIR)/bad/$1/sim.log | sed 's/^/  /'; \
 	else \
-	  echo "unit-bad $1: FAIL, the bench passed a corrupted vector"; exit 1; \
+	  echo "unit-bad $1: FAIL, the bench passed a corrupted expectation"; exit 1; \
 	fi
 endef
 

@@ -290,6 +290,15 @@ module ring_tb;
     end
   end
 
+  // Output record
+  logic [15:0] out_word [$];
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid) begin
+      out_word.push_back(ring_out_data);
+    end
+  end
+
   // ===================================================================
   // Crossing checks
   // ===================================================================
@@ -363,6 +372,46 @@ module ring_tb;
         stat_period_max = $realtime - stat_last_load;
       end
       stat_last_load = $realtime;
+    end
+  end
+
+  // CONTROL transfers
+  // A transfer takes the ring value of accept and any clear written since
+  // the last transfer began. A write on the edge that starts a transfer
+  // goes to the next one, as the register changes only after that edge.
+  bit          transfer_watch;
+  logic [15:0] control_sent [$];
+  logic        ring_accept;
+  bit          ring_clear;
+  logic        load_accept [$];
+  bit          load_clear  [$];
+  logic        core_accept_seen [$];
+  logic        core_accept_last;
+
+  always @(posedge ring_clk) begin
+    if (transfer_watch && ring_reset_n) begin
+      if (dut.ctrl_load) begin
+        load_accept.push_back(ring_accept);
+        load_clear.push_back(ring_clear);
+        ring_clear = 1'b0;
+      end
+      if (dut.control_write) begin
+        if (control_sent.size() == 0) begin
+          fail("CONTROL written with no write in flight");
+        end else begin
+          logic [15:0] word;
+          word        = control_sent.pop_front();
+          ring_accept = word[0];
+          ring_clear  = ring_clear || word[1];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (transfer_watch && rst_n && cfg_accept != core_accept_last) begin
+      core_accept_seen.push_back(cfg_accept);
+      core_accept_last = cfg_accept;
     end
   end
 
@@ -522,11 +571,25 @@ module ring_tb;
   // Tests
   // ===================================================================
 
+  // A lost packet can leave a task waiting forever. The run then ends
+  // here with a failure.
+  initial begin
+    #2_000_000;
+    fail("time limit of 2 ms reached");
+    $display("FAIL ring_tb errors %0d, stopped at the time limit", errors);
+    $finish;
+  end
+
   realtime ctrl_period_steady;
   realtime stat_period_steady;
   realtime core_reset_latency_max;
   realtime ring_reset_latency_max;
   int      accept_glitches;
+  int      hidden_trials;
+  int      shown_trials;
+  int      merged_trials;
+  int      stray_cases;
+  string   corrupt;
 
   initial begin
     errors            = 0;
@@ -555,6 +618,13 @@ module ring_tb;
     ctrl_period_max   = 0;
     stat_period_max   = 0;
     clear_pulses      = 0;
+    transfer_watch    = 1'b0;
+    hidden_trials     = 0;
+    shown_trials      = 0;
+    merged_trials     = 0;
+    stray_cases       = 0;
+    corrupt           = "";
+    void'($value$plusargs("corrupt=%s", corrupt));
     core_reset_latency_max = 0;
     ring_reset_latency_max = 0;
     for (int i = 0; i < HISTORY; i++) begin
@@ -645,6 +715,129 @@ module ring_tb;
       end
     end
 
+    // ---- second CONTROL write while a transfer is in flight
+    core_quiet = 1'b1;
+    write_accept(1'b1);
+    repeat (20) @(posedge ring_clk);
+    for (int n = 0; n < 120; n++) begin
+      logic [15:0] words [$];
+      logic [15:0] reads [$];
+      logic        expected [$];
+      logic        previous;
+      bit          with_reads;
+      bit          zero_written;
+      int          clear_words;
+      int          clear_loads;
+      int          pulses_before;
+      string       seen_text;
+      string       expected_text;
+
+      case (n % 3)
+        0:       words = '{16'h0000, 16'h0001};
+        1:       words = '{16'h0003, 16'h0002, 16'h0003};
+        default: words = '{16'h0002, 16'h0001};
+      endcase
+      with_reads   = (n % 6 >= 3);
+      idle_percent = (n % 8 == 7) ? 30 : 0;
+
+      // start the watch with the core and the ring both at accept 1
+      if (cfg_accept != 1'b1) fail("second write: cfg_accept not 1 at the start");
+      control_sent.delete();
+      load_accept.delete();
+      load_clear.delete();
+      core_accept_seen.delete();
+      result_addr.delete();
+      result_value.delete();
+      result_time.delete();
+      ring_accept      = 1'b1;
+      ring_clear       = 1'b0;
+      core_accept_last = 1'b1;
+      pulses_before    = clear_pulses;
+      transfer_watch   = 1'b1;
+
+      // writes swept over the transfer phases
+      @(posedge ring_clk iff (ring_reset_n && dut.ctrl_load));
+      repeat (n % 9) @(posedge ring_clk);
+      foreach (words[k]) begin
+        control_sent.push_back(words[k]);
+        send_packet(1'b1, 7'd0, 8'h01, words[k]);
+        if (with_reads) send_packet(1'b0, 7'd0, 8'h01, 16'($urandom));
+      end
+      send_packet(1'b0, 7'd0, 8'h01, 16'($urandom));
+      wait_ring_idle();
+      repeat (3 * 12) @(posedge ring_clk);
+      transfer_watch = 1'b0;
+      idle_percent   = 0;
+
+      // reads return the latest write at once
+      reads.delete();
+      foreach (words[k]) begin
+        if (with_reads) reads.push_back({15'd0, words[k][0]});
+      end
+      reads.push_back({15'd0, words[words.size() - 1][0]});
+      if (result_value.size() != reads.size()) begin
+        fail($sformatf("second write %0d: %0d CONTROL reads returned, expected %0d",
+                       n, result_value.size(), reads.size()));
+      end else begin
+        foreach (reads[k]) begin
+          if (result_value[k] != reads[k]) begin
+            fail($sformatf("second write %0d: CONTROL read %0d returned %h, expected %h",
+                           n, k, result_value[k], reads[k]));
+          end
+        end
+      end
+
+      // the core takes the accept values loaded at transfer starts, in order
+      expected.delete();
+      previous = 1'b1;
+      foreach (load_accept[k]) begin
+        if (load_accept[k] != previous) expected.push_back(load_accept[k]);
+        previous = load_accept[k];
+      end
+      if (corrupt == "transfer" && n == 0) begin
+        if (expected.size() == 0) expected = '{1'b0, 1'b1};
+        else expected.delete();
+      end
+      seen_text     = "";
+      expected_text = "";
+      foreach (core_accept_seen[k]) seen_text = {seen_text, $sformatf(" %b", core_accept_seen[k])};
+      foreach (expected[k]) expected_text = {expected_text, $sformatf(" %b", expected[k])};
+      if (core_accept_seen != expected) begin
+        fail($sformatf("second write %0d: cfg_accept took {%s }, transfers carried {%s }",
+                       n, seen_text, expected_text));
+      end
+      if (cfg_accept != words[words.size() - 1][0]) begin
+        fail($sformatf("second write %0d: cfg_accept %b after the writes, expected %b",
+                       n, cfg_accept, words[words.size() - 1][0]));
+      end
+
+      // clears written between transfer starts arrive as one pulse
+      clear_words  = 0;
+      clear_loads  = 0;
+      zero_written = 1'b0;
+      foreach (words[k]) begin
+        if (words[k][1]) clear_words++;
+        if (!words[k][0]) zero_written = 1'b1;
+      end
+      foreach (load_clear[k]) begin
+        if (load_clear[k]) clear_loads++;
+      end
+      if (ring_clear) fail($sformatf("second write %0d: clear never transferred", n));
+      if (clear_pulses - pulses_before != clear_loads) begin
+        fail($sformatf("second write %0d: %0d clear pulses, %0d transfers carried a clear",
+                       n, clear_pulses - pulses_before, clear_loads));
+      end
+      if ((clear_words > 0 && clear_loads < 1) || clear_loads > clear_words) begin
+        fail($sformatf("second write %0d: %0d clears written, %0d transferred",
+                       n, clear_words, clear_loads));
+      end
+
+      // both outcomes of an overwritten accept must occur over the sweep
+      if (zero_written && expected.size() == 0) hidden_trials++;
+      if (zero_written && expected.size() != 0) shown_trials++;
+      if (clear_loads < clear_words) merged_trials++;
+    end
+
     // ---- saturation and wrap
     core_quiet = 1'b1;
     @(posedge clk);
@@ -711,6 +904,67 @@ module ring_tb;
       if (n % 8 == 1) begin
         read_all("after ring reset");
       end
+    end
+
+    // ---- data word after a ring reset
+    // The data word completes a CONTROL write whose header went out
+    // before the reset. The node takes it as a header, and the word after
+    // it as that header's data word.
+    for (int n = 0; n < 3; n++) begin
+      logic [15:0] stray;
+      logic [15:0] follow;
+      logic [15:0] expected [$];
+      logic [15:0] value;
+      realtime     when;
+      int          pulses_before;
+
+      follow = 16'hc3c3;
+      case (n)
+        0:       begin stray = 16'h0000; expected = '{16'h7f00, 16'h5750}; end
+        1:       begin stray = 16'h0502; expected = '{16'h0402, follow}; end
+        default: begin stray = 16'h7f02; expected = '{16'h7f02, follow}; end
+      endcase
+      if (corrupt == "stray" && n == 0) expected[0] = stray;
+      pulses_before = clear_pulses;
+
+      send_word.push_back({1'b1, 7'd0, 8'h01});
+      wait_ring_idle();
+      pulse_ring_reset(4);
+      out_word.delete();
+      send_word.push_back(stray);
+      send_word.push_back(follow);
+      wait_ring_idle();
+
+      // taken as a header
+      if (out_word != expected) begin
+        fail($sformatf("data word %h after ring reset: out %0d words %p, expected %p",
+                       stray, out_word.size(), out_word, expected));
+      end
+
+      // the write is lost
+      reg_read(8'h01, value, when);
+      if (value != 16'h0001) begin
+        fail($sformatf("data word %h after ring reset: CONTROL read %h, expected 0001", stray, value));
+      end
+      repeat (14) @(posedge ring_clk);
+      if (cfg_accept != 1'b1 || clear_pulses != pulses_before) begin
+        fail($sformatf("data word %h after ring reset: cfg_accept %b and %0d clears at the core",
+                       stray, cfg_accept, clear_pulses - pulses_before));
+      end
+
+      // the whole packet sent again takes effect
+      reg_write(8'h01, stray);
+      repeat (14) @(posedge ring_clk);
+      reg_read(8'h01, value, when);
+      if (value != {15'd0, stray[0]}) begin
+        fail($sformatf("packet %h sent again: CONTROL read %h", stray, value));
+      end
+      if (cfg_accept != stray[0] || clear_pulses - pulses_before != int'(stray[1])) begin
+        fail($sformatf("packet %h sent again: cfg_accept %b and %0d clears at the core",
+                       stray, cfg_accept, clear_pulses - pulses_before));
+      end
+      write_accept(1'b1);
+      stray_cases++;
     end
 
     // ---- packet in progress dropped by a ring reset
@@ -800,6 +1054,12 @@ module ring_tb;
     $display("status copy worst age %.2f ring cycles (limit 12)", worst_age / RING_T);
     $display("data settled before capture: CONTROL %.2f ns, status %.2f ns (%0d and %0d data changes)",
              min_ctrl_settle, min_stat_settle, ctrl_data_changes, stat_data_changes);
+    $display("second CONTROL write: accept 0 overwritten unseen %0d, seen %0d, clears merged %0d",
+             hidden_trials, shown_trials, merged_trials);
+    if (hidden_trials == 0 || shown_trials == 0 || merged_trials == 0) begin
+      fail("second CONTROL write: sweep missed an outcome");
+    end
+    if (stray_cases != 3) fail($sformatf("data word after ring reset: %0d of 3 cases run", stray_cases));
     if (accept_glitches != 0) fail($sformatf("cfg_accept changed %0d times in ring reset", accept_glitches));
     if (min_ctrl_settle < 0.9 * RING_T || min_stat_settle < 0.9 * RING_T) begin
       fail("handshake data captured less than a ring period after a change");

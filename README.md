@@ -11,50 +11,39 @@ and Decoding Process Specification, sections 7.10.4 and 7.11.3.5 to
 7.11.3.8, bit for bit. Configuration and status use a daisy-chained
 register ring on its own 100 MHz clock.
 
-![routed layout](runs/img/routed.png)
+<img src="runs/img/routed.png" alt="routed layout of run R08" width="450">
+
+The routed layout of run R08: eight SRAMs along the north edge, the
+streams on the south edge, the ring and scan ports on the west and
+east edges.
 
 ## Status
 
-The block is signed off: run R08 took the RTL of commit 97e728e through
-the flow of commit 378a4fb to GDS, and `signoff run signoff/wmp.toml`
-on that layout ended SIGNOFF PASS (29 checks passed, none open, none
-pending). The project's own checks (latency, fanout, SLVT share,
-four-state reset and scan shift) pass on the same routed database.
-`runs/r08_signoff_excerpt.txt` holds the run's check lines and
-`runs/r08_closure.rst` the run record. Run R09 repeated it as one
-`make signoff` from a clean checkout of commit fbeaa11, on R08's layout
-stages from the build cache: the views were rebuilt equal to the
-committed ones, the sign-off command ended SIGNOFF PASS with 30 checks
-passed, and every own check passed (`runs/r09_clean_checkout.rst`). The outline is the frozen one, a
-core of 230.256 x 153.360 um in a die of 236.736 x 157.680 um.
+The block is signed off. Run R08 took the RTL of commit 97e728e through
+the flow of commit 378a4fb to GDS on the frozen outline (a core of
+230.256 x 153.360 um in a die of 236.736 x 157.680 um), and the sign-off
+command `signoff run signoff/wmp.toml` ended SIGNOFF PASS on that
+layout, with no check open and `signoff/pending` empty. The project's
+own checks (latency, fanout, SLVT share, four-state reset and scan
+shift) pass on the same routed database. Run R09 repeated the whole
+`make signoff` from a clean checkout of commit fbeaa11: the views were
+rebuilt equal to the committed ones, the sign-off command ended
+SIGNOFF PASS with 30 checks passed, and every own check passed.
+
+| Item | State | Run |
+|---|---|---|
+| RTL, testbench, mutants, coverage | closed | R08, R09 |
+| Layout, timing, drop, DRC, LVS, routing, clocks, `rtl` | closed, SIGNOFF PASS | R08, R09 |
+| Own checks on the routed netlist | closed, all pass | R08, R09 |
+| Hand-off views and integration datasheet | closed, views rebuilt equal | R09 |
+| Release 1.0 | open | |
 
 Figures below come from run R08 (RTL of commit 97e728e, flow of commit
-378a4fb), unless the source column says otherwise. Later commits change
-only the sign-off configuration, the records and the documents, so
+378a4fb), and R09 measured the same. Later commits change only the
+sign-off configuration, the tests, the records and the documents, so
 `make gds` at the head builds the same layout. `runs/runs.rst` lists
-the runs.
-
-The closure after R07 made these changes, each at the stage that
-caused its miss:
-
-- RTL: the reference window computes its column word as (x * 43) >> 8
-  from two copies of the slot column, and the sequencer has a sign copy
-  for each two bits of the cross-span sign extension (fanout).
-- Synthesis maps register arrays to flip-flops before its memory
-  passes, so that the carry-save rows keep their RTL names (`rtl`).
-  The 14 RTL registers that synthesis removes are listed under
-  [[retimed]].
-- The clock tree script gives registers hung on trunk nets, and
-  registers far from their leaf buffer, a buffer of their own
-  (`clocks`, and the low end of the skew).
-- A routing ECO stage between detailed routing and fill runs the
-  router check, patches the M3 corner spacings that the router leaves
-  unreported (`routing`), and repairs hold on the extracted parasitics
-  by moving path cells to a slower threshold voltage, which changes no
-  wire (`slack`).
-- The floorplan holds the frozen outline, CI runs its two groups of
-  steps side by side (15 minutes at 6 cores), and `make views` writes
-  standalone SDCs and is compared with the committed views.
+the runs, and `runs/r08_closure.rst` and `runs/r09_clean_checkout.rst`
+record the last two.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -95,7 +84,8 @@ caused its miss:
 | `flow/` | ORFS settings by stage, and the floorplan, macro, pin, grid, scan, clock tree and route scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits, pending items |
-| `doc/` | specification, interface, design review |
+| `views/` | committed abstract LEF and SS and FF Liberty models of the layout |
+| `doc/` | specification, interface, design review, integration datasheet |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Tools
@@ -131,6 +121,24 @@ Each check target has a `-bad` twin that feeds it a bad input and passes
 only if the check fails. A stage is redone when the content of its
 inputs changes. Build output goes to `build/`.
 
+## Hand-off views
+
+`make views` writes the views of the final layout into `build/views/`:
+the GDS, the abstract LEF, the final netlist, its SPEF, a standalone SDC
+for each of `func` and `shift`, and the SS and FF Liberty timing
+models, each model written in a session that loads its corner alone.
+The target fails if an SDC there reads another file. The LEF and both
+Liberty models are committed under `views/` (their generator is named
+in `views/README.md`), and the sign-off command's `rebuilt` check
+compares them with the ones just built. `make signoff` builds the views
+first. After a layout change, copy the three files into `views/`.
+
+`doc/integration.rst` is the integration datasheet: pins and their
+positions, supply pins and the bump sites of the drop analysis, routing
+over the block, clocks, resets, scan, and the port timing of the models
+against the port budgets. `scripts/view_tables.py` regenerates its
+tables from the views (section 10 there).
+
 ## Open items
 
 No sign-off item is open, and `signoff/pending` is empty. The items
@@ -142,6 +150,15 @@ below are known limits of the checks that passed.
   never changed in those cycles.
 - Hold at FF is +3.7 ps, on `scan_in[9]`. The hold ECO could not reach
   its 5 ps margin there, since the path has no cell left to swap.
+- The `rtl` check is not a full proof: 778 of its 48,584 compare points
+  rest on 20,000 random cycles. Both `rtl` and `equiv` compare with
+  `scan_en` at 0 only, and shift is checked by `make netsim-scan`.
+- The sign-off DRC deck ran on 77 of the die's 384 windows, as the
+  command samples them. LVS has no device extraction in this kit: the
+  metal and vias of the GDS are traced to the cells' pins.
 - Power, IR drop and the paths through the SRAMs rest on the typical-only
-  SRAM model and are estimates.
+  SRAM model and are estimates. The SRAM cells in the GDS are empty.
+- The layout stages were built by `make` stage by stage in R08 and reused
+  from the build cache in R09. A `make gds` from an empty build folder
+  (about three hours) has not been repeated since.
 - The release run and release 1.0 have not been made yet.
