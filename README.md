@@ -110,12 +110,13 @@ gate-level benches and the latency bench on the RTL.
 | Command | Result |
 |---|---|
 | `make gds` | the whole flow to `build/flow/results/asap7/wmp/base/6_final.gds` |
-| `make signoff` | the full sign-off run on that layout, then the own checks below on the same layout |
+| `make signoff` | the views, then the full sign-off run on that layout, then the own checks below on the same layout |
 | `make bumps` | the supply feed points under the bumps, from the floorplan, into `signoff/wmp_bumps.toml` |
 | `make views` | GDS, abstract LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/views/` |
 | `make latency`, `make metrics` | filter and setup latency on the routed netlist; fanout, SLVT share and utilization |
 | `make netsim-reset`, `make netsim-scan` | four-state reset simulation and scan shift through every chain |
 | `make unit` | unit benches |
+| `make clock-report` | clock arrivals and skew of each clock at both corners, on the final database or on `CLOCK_ODB` |
 
 Each check target has a `-bad` twin that feeds it a bad input and passes
 only if the check fails. A stage is redone when the content of its
