@@ -470,8 +470,8 @@ the reference arrival, the minimum budget and the uncertainty).
 The margins contain no on-chip variation, so the chip's timer must
 apply its own derates to the block's ports. The block's own sign-off
 applies 5% derates and the assumed input drivers. There the least hold
-slack at any port is +3.7 ps at FF, from ``scan_in[9]`` (R08), and no
-other input lies within 5 ps of its hold limit. A chip that gives the
+slack at any input is +3.9 ps at FF, from ``scan_in[9]`` (R08), and no
+other input lies within 10 ps of its hold limit. A chip that gives the
 ports less minimum delay than the budgets, or larger derates, can
 therefore miss hold at the scan inputs first.
 

@@ -587,8 +587,10 @@ parasitics and sign-off's extraction, which was 11 ps in run R07. In run
 R08 the stage found 66 corner spacings and patched 56 of that pattern.
 Two of four endpoints under the margin were mended, and the other two
 have no cell left to swap, the worst on ``scan_in[9]`` at +3.2 ps in
-the stage's own view and +3.7 ps at sign-off. No other input port lies
-within 5 ps of its hold limit.
+the stage's own view. At sign-off the worst hold is +3.7 ps, on the scan
+link from ``round_low[30]`` of the setup unit to an output FIFO entry,
+and ``scan_in[9]`` has +3.9 ps. No other input port lies within 10 ps
+of its hold limit there.
 
 9.4 Scan
 --------

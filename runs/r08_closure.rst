@@ -175,7 +175,9 @@ swaps mended two of them. The other two had no cell left that a swap
 could slow without costing setup, and hold stayed at +3.2 ps on
 ``scan_in[9]``, with setup unchanged at +24.4 ps. No other input port
 lies within the margin (``scan_in[8]`` +5.8 ps, ``fill_data[50]``
-+6.7 ps).
++6.7 ps). Sign-off orders the endpoints differently: its worst hold,
++3.7 ps at FF, is the scan link from ``u_setup/round_low[30]`` to
+``u_out/g_entry[28].stored[2]``, and ``scan_in[9]`` follows at +3.9 ps.
 
 In the first sign-off run the ECO had written the database after
 extraction, which drops the router's patches from the wires in memory.

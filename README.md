@@ -149,8 +149,10 @@ below are known limits of the checks that passed.
   registers feed (listed under [[retimed]] in `signoff/wmp.toml`), and
   notes that five sign-extension bits of the vertical lane behind them
   never changed in those cycles.
-- Hold at FF is +3.7 ps, on `scan_in[9]`. The hold ECO could not reach
-  its 5 ps margin there, since the path has no cell left to swap.
+- Hold at FF is +3.7 ps, on the scan link from `u_setup/round_low[30]`
+  to `u_out/g_entry[28].stored[2]`, and +3.9 ps at `scan_in[9]`. The
+  hold ECO left two endpoints under its 5 ps margin, `scan_in[9]` among
+  them, because their paths have no cell left to swap.
 - The `rtl` check is not a full proof: 778 of its 48,584 compare points
   rest on 20,000 random cycles. Both `rtl` and `equiv` compare with
   `scan_en` at 0 only, and shift is checked by `make netsim-scan`.
