@@ -27,6 +27,7 @@ R07   f3d65ad  GDS, sign-off      +18.6     0      -1.1     0        1     13,69
 R08a  --       clock tree         +9.2      0      +10.0    n/r      n/r   n/m
 R08   378a4fb  GDS, sign-off      +24.4     0      +3.7     0        0     13,712
 R09   fbeaa11  sign-off           +24.4     0      +3.7     0        0     13,712
+R10   4dcab07  release sign-off   +24.4     0      +3.7     0        0     13,712
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -43,7 +44,9 @@ RTL, with one more slot column copy only, was never committed. R08
 took the RTL of commit 97e728e through the flow of commit 378a4fb; its
 first sign-off run, on a database whose router patches an extraction
 had dropped, is recorded in its record. R09 ran ``make signoff`` from a
-clean checkout of commit fbeaa11 on R08's layout stages.
+clean checkout of commit fbeaa11 on R08's layout stages, and R10, the
+release run of release 1.0, ran ``make signoff`` and the release
+sign-off from a clean checkout of commit 4dcab07 on the same stages.
 
 Records:
 
@@ -56,3 +59,4 @@ Records:
 - R07, full pass of the frozen RTL (``r07_frozen_rtl.rst``)
 - R08, closure of the R07 misses (``r08_closure.rst``)
 - R09, sign-off from a clean checkout (``r09_clean_checkout.rst``)
+- R10, release 1.0 (``r10_release.rst``)

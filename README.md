@@ -17,57 +17,58 @@ The routed layout of run R08: eight SRAMs along the north edge, the
 streams on the south edge, the ring and scan ports on the west and
 east edges.
 
+## Release 1.0
+
+Release 1.0 is commit 4dcab07. Its release run R10 ran `make signoff`
+and then `signoff run signoff/wmp.toml --release` from a clean checkout
+of that commit: both ended SIGNOFF PASS with 30 checks passed and none
+open, the views were rebuilt equal to the committed ones, and every own
+check passed (`runs/r10_release.rst`, `runs/r10_release_excerpt.txt`).
+Commits after it change only this README and the run records.
+
 ## Status
 
 The block is signed off. Run R08 took the RTL of commit 97e728e through
 the flow of commit 378a4fb to GDS on the frozen outline (a core of
-230.256 x 153.360 um in a die of 236.736 x 157.680 um), and the sign-off
-command `signoff run signoff/wmp.toml` ended SIGNOFF PASS on that
-layout, with no check open and `signoff/pending` empty. The project's
-own checks (latency, fanout, SLVT share, four-state reset and scan
-shift) pass on the same routed database. Run R09 repeated the whole
-`make signoff` from a clean checkout of commit fbeaa11: the views were
-rebuilt equal to the committed ones, the sign-off command ended
-SIGNOFF PASS with 30 checks passed, and every own check passed.
+230.256 x 153.360 um in a die of 236.736 x 157.680 um), and the release
+run R10 signed that layout off. `signoff/pending` is empty.
 
 | Item | State | Run |
 |---|---|---|
-| RTL, testbench, mutants, coverage | closed | R08, R09 |
-| Layout, timing, drop, DRC, LVS, routing, clocks, `rtl` | closed, SIGNOFF PASS | R08, R09 |
-| Own checks on the routed netlist | closed, all pass | R08, R09 |
-| Hand-off views and integration datasheet | closed, views rebuilt equal | R09 |
-| Release 1.0 | open | |
+| RTL, testbench, mutants, coverage | closed | R10 |
+| Layout, timing, drop, DRC, LVS, routing, clocks, `rtl` | closed, SIGNOFF PASS | R10 |
+| Own checks on the routed netlist | closed, all pass | R10 |
+| Hand-off views and integration datasheet | closed, views rebuilt equal | R10 |
+| Release 1.0 | closed, commit 4dcab07 | R10 |
 
-Figures below come from run R08 (RTL of commit 97e728e, flow of commit
-378a4fb), and R09 measured the same. Later commits change only the
-sign-off configuration, the tests, the records and the documents, so
-`make gds` at the head builds the same layout. `runs/runs.rst` lists
-the runs, and `runs/r08_closure.rst` and `runs/r09_clean_checkout.rst`
-record the last two.
+Figures below come from the release run R10 (commit 4dcab07) on the
+layout of run R08 (RTL of commit 97e728e, flow of commit 378a4fb).
+R09 measured the same from a clean checkout of commit fbeaa11.
+`runs/runs.rst` lists the runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, `func`, SS | setup slack >= 0 at 1.0 GHz | +24.4 ps | R08 sign-off |
-| Hold, every mode and corner | >= 0 | +3.7 ps at FF | R08 sign-off |
-| Throughput | <= 64 cycles a sub-block | 64 (`bench_subblock_cycles`) | R08 bench |
-| Filter latency | <= 48 cycles, the same for every sub-block | 46 on every sub-block of the routed netlist | R08, `make latency` |
-| Setup latency | <= 96 cycles | at most 66 on the routed netlist | R08, `make latency` |
-| Register fanout | <= 24 loads | none over 24, counted through inverters and buffers, scan links included (one control register waived) | R08, `make metrics` |
-| Static IR drop | <= 2% a rail, SRAMs at 2 mW | 0.68% (4.8 mV) VSS, 0.65% VDD at 65.9 mW | R08 sign-off |
-| DRC | no class beyond a stock block's | none | R08 sign-off |
-| Routing | no marker, open or short | none | R08 sign-off |
-| LVS | no open or short | clean | R08 sign-off |
-| Clock-pin slew at TT | <= 60 ps | 37.3 ps at most | R08 sign-off |
-| Clock skew, port skew | (figures) | 94 ps, 83 ps | R08 sign-off |
-| Routing layers | signals M1 to M7, power M8 and M9 | 351 um of signal wire on M7, none above | R08 sign-off |
-| SLVT share | <= 35% of cells | 24.5% | R08, `make metrics` |
-| Standard cells | about 50,000 (ceiling 100,000) | 91,843 after synthesis, 93,371 in the final database | R08 |
-| Outline | 3:2, long edge south, 54% start | core 230.256 x 153.360 um, 54.7% of it in cells and SRAMs | R08 (frozen outline) |
-| Power | (figure) | 65.9 mW at TT over the workload's steady state | R08 sign-off |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.0% branches | R08 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% in control | R08 sign-off |
-| Scan | every chain shifts | 16 chains, 15,545 flip-flops, zeros, ones and alternating bits | R08, `make netsim-scan` |
-| Reset | no control output unknown after reset | 1,430 checks pass in a four-state simulation | R08, `make netsim-reset` |
+| Core clock, `func`, SS | setup slack >= 0 at 1.0 GHz | +24.4 ps | R10 sign-off |
+| Hold, every mode and corner | >= 0 | +3.7 ps at FF | R10 sign-off |
+| Throughput | <= 64 cycles a sub-block | 64 (`bench_subblock_cycles`) | R10 bench |
+| Filter latency | <= 48 cycles, the same for every sub-block | 46 on every sub-block of the routed netlist | R10, `make latency` |
+| Setup latency | <= 96 cycles | at most 66 on the routed netlist | R10, `make latency` |
+| Register fanout | <= 24 loads | none over 24, counted through inverters and buffers, scan links included (one control register waived) | R10, `make metrics` |
+| Static IR drop | <= 2% a rail, SRAMs at 2 mW | 0.68% (4.8 mV) VSS, 0.65% VDD at 65.9 mW | R10 sign-off |
+| DRC | no class beyond a stock block's | none | R10 sign-off |
+| Routing | no marker, open or short | none | R10 sign-off |
+| LVS | no open or short | clean | R10 sign-off |
+| Clock-pin slew at TT | <= 60 ps | 37.3 ps at most | R10 sign-off |
+| Clock skew, port skew | (figures) | 94 ps, 83 ps | R10 sign-off |
+| Routing layers | signals M1 to M7, power M8 and M9 | 351 um of signal wire on M7, none above | R10 sign-off |
+| SLVT share | <= 35% of cells | 24.5% | R10, `make metrics` |
+| Standard cells | about 50,000 (ceiling 100,000) | 91,843 after synthesis, 93,371 in the final database | R10 |
+| Outline | 3:2, long edge south, 54% start | core 230.256 x 153.360 um, 54.7% of it in cells and SRAMs | R10 (frozen outline) |
+| Power | (figure) | 65.9 mW at TT over the workload's steady state | R10 sign-off |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.0% branches | R10 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% in control | R10 sign-off |
+| Scan | every chain shifts | 16 chains, 15,545 flip-flops, zeros, ones and alternating bits | R10, `make netsim-scan` |
+| Reset | no control output unknown after reset | 1,430 checks pass in a four-state simulation | R10, `make netsim-reset` |
 
 ## Layout of the repository
 
@@ -162,6 +163,7 @@ below are known limits of the checks that passed.
 - Power, IR drop and the paths through the SRAMs rest on the typical-only
   SRAM model and are estimates. The SRAM cells in the GDS are empty.
 - The layout stages were built by `make` stage by stage in R08 and reused
-  from the build cache in R09. A `make gds` from an empty build folder
-  (about three hours) has not been repeated since.
-- The release run and release 1.0 have not been made yet.
+  from the build cache in R09 and R10. A `make gds` from an empty build
+  folder reproduced every stage up to global routing exactly; its
+  detailed routing was stopped by the out-of-memory killer while a
+  sign-off run shared the machine (`runs/r10_release.rst`, section 3).
