@@ -79,3 +79,11 @@ buffers. Detailed routing was then stopped by the kernel's
 out-of-memory killer at 27 GB, because the first attempt's sign-off run
 held about 25 GB at the same time. Detailed routing of that rebuild
 was started again after the release run, with the machine to itself.
+
+The restarted router's first pass ended with 31,229 markers, where
+R08's ended with 31,279, so the rebuilt routing is not R08's wire for
+wire. The global-route stage created the same hold buffers in another
+order, which is the one difference that the databases show before
+detailed routing. A layout rebuilt from an empty build folder is
+therefore a new layout that needs its own sign-off run, and the
+release stands on the layout of R08.

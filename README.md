@@ -164,6 +164,9 @@ below are known limits of the checks that passed.
   SRAM model and are estimates. The SRAM cells in the GDS are empty.
 - The layout stages were built by `make` stage by stage in R08 and reused
   from the build cache in R09 and R10. A `make gds` from an empty build
-  folder reproduced every stage up to global routing exactly; its
-  detailed routing was stopped by the out-of-memory killer while a
-  sign-off run shared the machine (`runs/r10_release.rst`, section 3).
+  folder reproduced every stage up to global routing, except that the
+  global-route stage created its hold buffers in another order, and its
+  detailed routing then took another course (31,229 markers after the
+  first pass against R08's 31,279). A layout rebuilt from an empty
+  build folder is therefore not R08's wire for wire and needs its own
+  sign-off run (`runs/r10_release.rst`, section 3).
