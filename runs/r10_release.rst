@@ -84,6 +84,8 @@ The restarted router's first pass ended with 31,229 markers, where
 R08's ended with 31,279, so the rebuilt routing is not R08's wire for
 wire. The global-route stage created the same hold buffers in another
 order, which is the one difference that the databases show before
-detailed routing. A layout rebuilt from an empty build folder is
-therefore a new layout that needs its own sign-off run, and the
-release stands on the layout of R08.
+detailed routing. The rebuilt routing still converged, to no marker
+after its last pass, in 2 hours at a peak of 35 GB (R08: 95 minutes,
+36 GB). A layout rebuilt from an empty build folder is therefore a new
+layout that needs its own sign-off run, and the release stands on the
+layout of R08. The rebuild's later stages and sign-off were not run.

@@ -167,6 +167,7 @@ below are known limits of the checks that passed.
   folder reproduced every stage up to global routing, except that the
   global-route stage created its hold buffers in another order, and its
   detailed routing then took another course (31,229 markers after the
-  first pass against R08's 31,279). A layout rebuilt from an empty
-  build folder is therefore not R08's wire for wire and needs its own
-  sign-off run (`runs/r10_release.rst`, section 3).
+  first pass against R08's 31,279), though it also ended with no
+  marker. A layout rebuilt from an empty build folder is therefore not
+  R08's wire for wire and needs its own sign-off run, which has not
+  been made (`runs/r10_release.rst`, section 3).
