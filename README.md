@@ -17,7 +17,7 @@ The routed layout of run R12: eight SRAMs along the north edge, the
 streams on the south edge, the ring and scan ports on the west and
 east edges.
 
-## Release 1.0.1 (in progress)
+## Release 1.0.1 (candidate)
 
 Release 1.0.1 is to rebuild from its own checkout. Two builds of the
 flow of release 1.0 did not repeat (run R11): the scan stitch removed
@@ -38,10 +38,12 @@ for byte equal to R12's, and so are the route guides, the final DEF,
 netlist and SPEF, the GDS apart from its dates, the LEF and both
 Liberty models (`runs/r13_second_build.rst`, `make compare-builds`).
 
-Still open for the release: the release run from a clean checkout of
-the release commit with an empty build folder, `make signoff` and then
-`signoff run signoff/wmp.toml --release`, whose `rebuilt` check
-compares its views with the committed ones of R12; then the tag v1.0.1.
+This commit is the candidate for release 1.0.1. Still open: its
+release run from a clean checkout with an empty build folder, `make
+signoff` and then `signoff run signoff/wmp.toml --release`, whose
+`rebuilt` check compares the rebuilt views with the committed ones of
+R12. The tag v1.0.1 is set on this commit only if both end SIGNOFF
+PASS with every own check passing.
 
 ## Release 1.0
 
@@ -75,7 +77,7 @@ um), from an empty build folder. `signoff/pending` is empty.
 | Hand-off views and integration datasheet | closed for R12's layout: views committed, tables regenerated | R12 |
 | Repeatable builds | closed: two builds of commit 38aed8d from empty build folders are equal in every stage database and view | R11, R12, R13 |
 | Release 1.0 | closed, commit 4dcab07; rebuilds only from a build cache | R10 |
-| Release 1.0.1 | open: release run and tag | -- |
+| Release 1.0.1 | candidate (this commit): release run and tag open | -- |
 
 Figures below come from run R12 (commit 38aed8d, with the views then
 committed). Release 1.0's run R10 measured the layout of R08, whose
