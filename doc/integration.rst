@@ -19,7 +19,9 @@ route around and time the block.
 
 Every measured figure names the run that produced it. The current
 figures are from run R12, the first build of release 1.0.1 from an
-empty build folder, whose layout is signed off (SIGNOFF PASS). Release
+empty build folder, whose layout is signed off (SIGNOFF PASS); the
+release run R14 of release 1.0.1 (tag v1.0.1) rebuilt it byte for byte
+from a clean checkout and rebuilt views equal to these. Release
 1.0 had the layout of run R08; the port timing of the two layouts
 differs by up to 12 ps (the setup constraint of ``scan_en`` against
 ``ring_clk`` at FF), and the pins are the same. The tables of pins, supply pins, feed points,

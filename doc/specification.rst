@@ -639,6 +639,9 @@ of the pin access records, which list the instance pins that share an
 access point in the order the router's threads solved them, with DEF
 and object list equal; the layout does not depend on that order, and
 the comparison reports such a stage as ``same text``.
+The release run of release 1.0.1 (run R14) built the release commit,
+whose flow equals 38aed8d's, a third time from a clean checkout and an
+empty build folder, with every stage database equal to R12's.
 
 10 Verification
 ===============

@@ -31,6 +31,7 @@ R10   4dcab07  release sign-off   +24.4     0      +3.7     0        0     13,71
 R11   38aed8d  global routing     n/m       n/m    n/m      0        n/r   n/m
 R12   38aed8d  GDS, sign-off      +26.2     0      +3.8     0        0     13,712
 R13   38aed8d  GDS                n/m       n/m    n/m      0        0     13,712
+R14   ae3f974  GDS, release       +26.2     0      +3.8     0        0     13,712
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -56,7 +57,11 @@ to find where builds diverge, with the flows of commits 7df3f3c and
 flow of commit 38aed8d from an empty build folder and signed it off,
 with its views committed. R13 built the same commit again from another
 empty build folder and was compared with R12 stage by stage; it was not
-signed off, since every file it gave equals R12's.
+signed off, since every file it gave equals R12's. R14, the release run
+of release 1.0.1 (tag v1.0.1), built commit ae3f974, whose flow equals
+38aed8d's, from a clean checkout with an empty build folder, equal to
+R12 in every stage, and signed it off with ``make signoff`` and the
+release run.
 
 Records:
 
@@ -73,3 +78,4 @@ Records:
 - R11, where two builds diverge (``r11_repeatable_builds.rst``)
 - R12, first build of release 1.0.1 from an empty build folder (``r12_release_101_build.rst``)
 - R13, second build of release 1.0.1, compared with R12 (``r13_second_build.rst``)
+- R14, release 1.0.1 (``r14_release_101.rst``)

@@ -17,33 +17,41 @@ The routed layout of run R12: eight SRAMs along the north edge, the
 streams on the south edge, the ring and scan ports on the west and
 east edges.
 
-## Release 1.0.1 (candidate)
+## Release 1.0.1
 
-Release 1.0.1 is to rebuild from its own checkout. Two builds of the
-flow of release 1.0 did not repeat (run R11): the scan stitch removed
-16 tie cells in an order set by their memory addresses, so that the
-clock-tree stage gave its hold buffers other object numbers in each
-run, and detailed routing then took another course. Commit 38aed8d
-removes them in order of their names. With it, two runs of the
-clock-tree and global-route stages gave byte-equal databases, and run
-R12, a build of that commit from an empty build folder, reached the
-same databases and was signed off: SIGNOFF PASS, every own check
-passing, setup +26.2 ps at SS and hold +3.8 ps at FF
-(`runs/r12_release_101_build.rst`). Its LEF and Liberty models are now
-in `views/`, its figures in `runs/signoff.csv` and the datasheet.
+Release 1.0.1 is commit ae3f974, tagged v1.0.1. Its release run R14
+cloned that commit afresh, linked `build/` to an empty folder and ran
+`NUM_CORES=8 make signoff` and then `signoff run signoff/wmp.toml
+--release`: both ended SIGNOFF PASS with 30 checks passed and none
+open, the `rebuilt` check found the rebuilt LEF and SS and FF Liberty
+models equal to the committed ones, and every own check passed
+(`runs/r14_release_101.rst`, `runs/r14_release_excerpt.txt`). The build
+took 2 h 28 min at a peak of 38.4 GB, the release run 16 min.
 
-Run R13 built commit 38aed8d a second time from another empty build
-folder: every stage database, from synthesis to the final one, is byte
-for byte equal to R12's, and so are the route guides, the final DEF,
-netlist and SPEF, the GDS apart from its dates, the LEF and both
-Liberty models (`runs/r13_second_build.rst`, `make compare-builds`).
+Release 1.0.1 rebuilds from its own checkout. Two builds of the flow
+of release 1.0 did not repeat (run R11): the scan stitch removed 16 tie
+cells in an order set by their memory addresses, so that the clock-tree
+stage gave its hold buffers other object numbers in each run, and
+detailed routing then took another course. Commit 38aed8d removes them
+in order of their names. Run R12, the first build of that flow from an
+empty build folder, gave the layout whose views are committed
+(`runs/r12_release_101_build.rst`); run R13 built it again
+(`runs/r13_second_build.rst`), and R14 a third time. `make
+compare-builds` found every stage database of R13 and of R14, from
+synthesis to the final one, byte for byte equal to R12's, and the route
+guides, the final DEF, netlist, LEF and Liberty models too, the SPEF
+and GDS apart from their dates (`runs/r13_compare.txt`,
+`runs/r14_compare.txt`).
 
-This commit is the candidate for release 1.0.1. Still open: its
-release run from a clean checkout with an empty build folder, `make
-signoff` and then `signoff run signoff/wmp.toml --release`, whose
-`rebuilt` check compares the rebuilt views with the committed ones of
-R12. The tag v1.0.1 is set on this commit only if both end SIGNOFF
-PASS with every own check passing.
+| Figure of the release run R14 | Measured |
+|---|---|
+| Verdicts | SIGNOFF PASS from `make signoff` and from `--release`, 30 checks passed, none open |
+| Setup slack, SS | +26.2 ps |
+| Hold slack, FF and SS | +3.8 ps and +13.3 ps |
+| Static drop, VSS and VDD | 0.68% (4.8 mV), 0.65% (4.5 mV) at 65.9 mW |
+| Clock-pin slew, TT | 37.3 ps |
+| Coverage, mutants | 98.9% lines, 98.0% branches; 100% of 30, 100% of 20 in control |
+| Own checks | latency 46 and at most 66, fanout 0 over 24, SLVT 24.5%, netsim-reset 1,430 checks, netsim-scan 16 chains of 15,545 flip-flops: all pass |
 
 ## Release 1.0
 
@@ -67,7 +75,9 @@ files do not rebuild.
 The layout of run R12 is signed off. R12 took the RTL of commit 97e728e
 (frozen) through the flow of commit 38aed8d to GDS on the frozen
 outline (a core of 230.256 x 153.360 um in a die of 236.736 x 157.680
-um), from an empty build folder. `signoff/pending` is empty.
+um), from an empty build folder. The release run R14 of release 1.0.1
+rebuilt the same layout from a clean checkout and an empty build
+folder and signed it off again. `signoff/pending` is empty.
 
 | Item | State | Run |
 |---|---|---|
@@ -75,12 +85,13 @@ um), from an empty build folder. `signoff/pending` is empty.
 | Layout, timing, drop, DRC, LVS, routing, clocks, `rtl` | closed, SIGNOFF PASS | R12 |
 | Own checks on the routed netlist | closed, all pass | R12 |
 | Hand-off views and integration datasheet | closed for R12's layout: views committed, tables regenerated | R12 |
-| Repeatable builds | closed: two builds of commit 38aed8d from empty build folders are equal in every stage database and view | R11, R12, R13 |
+| Repeatable builds | closed: three builds from empty build folders (two of commit 38aed8d, one of the release commit) are equal in every stage database and view | R11, R12, R13, R14 |
 | Release 1.0 | closed, commit 4dcab07; rebuilds only from a build cache | R10 |
-| Release 1.0.1 | candidate (this commit): release run and tag open | -- |
+| Release 1.0.1 | closed, commit ae3f974, tag v1.0.1; rebuilds from an empty build folder | R14 |
 
 Figures below come from run R12 (commit 38aed8d, with the views then
-committed). Release 1.0's run R10 measured the layout of R08, whose
+committed); the release run R14 (commit ae3f974) rebuilt that layout
+byte for byte and measured the same figures. Release 1.0's run R10 measured the layout of R08, whose
 figures differ by at most 2 ps (setup +24.4 ps, hold +3.7 ps).
 `runs/runs.rst` lists the runs.
 
@@ -201,7 +212,7 @@ below are known limits of the checks that passed.
   metal and vias of the GDS are traced to the cells' pins.
 - Power, IR drop and the paths through the SRAMs rest on the typical-only
   SRAM model and are estimates. The SRAM cells in the GDS are empty.
-- Builds repeat at 8 threads (R12, R13); at another thread count the
+- Builds repeat at 8 threads (R12, R13, R14); at another thread count the
   layout may differ. In one of six global-route runs the database file
   differed in a few kilobytes of pin access records (which instance
   pins share an access point, in the order the router's threads solved
