@@ -173,6 +173,11 @@ Each check target has a `-bad` twin that feeds it a bad input and passes
 only if the check fails. A stage is redone when the content of its
 inputs changes. Build output goes to `build/`.
 
+From an empty build folder at 8 threads (`NUM_CORES=8`), `make signoff`
+took 2 h 28 min wall with a peak resident size of 38.4 GB, detailed
+routing 1 h 24 min of it (R14); the machine needs about 40 GB of memory
+free. Builds repeat at that thread count.
+
 ## Hand-off views
 
 `make views` writes the views of the final layout into `build/views/`:
