@@ -114,3 +114,14 @@ max = 64
 figure = "die_area_um2"
 min = 37328
 max = 37329
+
+# Release 1.1, power and area recovery: power over the workload's steady
+# state, SRAMs at 2 mW each, and standard cells after synthesis
+
+[[goal]]
+figure = "power_mw"
+max = 52.0
+
+[[goal]]
+figure = "synth_cells"
+max = 85000
