@@ -201,7 +201,7 @@ bumps: $(RESULTS)/2_floorplan.odb
 
 # The sign-off command first, then the project's own checks on the same
 # layout. Every step runs, and the target fails at the end if any did.
-OWN_CHECKS := latency metrics netsim-reset netsim-scan
+OWN_CHECKS := latency metrics netsim-reset netsim-scan check-pins power-report
 
 signoff: views bumps
 	@failed=""; \
