@@ -78,6 +78,10 @@ foreach clock {clk ring_clk} {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
     file_sink $pin [expr {[string match *u_ram* $name] ? "SRAM" : "flip-flops"}]
+    # The bank read path ends at the segment registers.
+    if {[string match *u_align*segment* $name]} {
+      file_sink $pin segment
+    }
   }
   # The SRAMs count as registers only if their Liberty says so.
   if {$clock eq "clk" && ![dict exists $groups "SRAM max"]} {

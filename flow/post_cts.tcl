@@ -1,5 +1,5 @@
 # =====================================================================
-# post_cts.tcl  SRAM clocks, scan chains, then repair
+# post_cts.tcl  SRAM clock gates, scan chains, then repair
 # =====================================================================
 
 source $::env(WMP_ROOT)/flow/wmp_util.tcl
@@ -7,12 +7,13 @@ source $::env(WMP_ROOT)/flow/wmp_util.tcl
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ---------------------------------------------------------------------
 
-# Each SRAM gets a clock buffer of its own, driven from the net that
-# feeds the leaf buffer nearest its clock pin. It is then clocked at the
-# depth of the flip-flops, and its 25 fF pin and wire load no leaf net.
+# Each SRAM clock gate joins the tree one buffer level above the leaf
+# buffer nearest the SRAM clock pin, so that the gate's delay takes the
+# place of a buffer and of the leaf wire. It stands beside the clock pin,
+# below the SRAM row, so that its output wire is short.
 proc ::wmp::leaf_drivers {net} {
   set leaves {}
   set pending [list $net]
@@ -35,11 +36,25 @@ proc ::wmp::leaf_drivers {net} {
   return $leaves
 }
 
-set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
+# The net one buffer above a leaf buffer, or the leaf's own input net
+# where that is the root.
+proc ::wmp::tap_net {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+      return [[$driver findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach entry $::wmp::sram_clocks {
-  lassign $entry name root
+  lassign $entry name gate_name root
   set inst [$block findInst $name]
+  set gate [$block findInst $gate_name]
   set pin  [[$inst findITerm clk] getBBox]
   set best ""
   foreach leaf [::wmp::leaf_drivers [$block findNet $root]] {
@@ -49,22 +64,15 @@ foreach entry $::wmp::sram_clocks {
   }
   if {$best eq ""} { error "no leaf buffer below $root for $name" }
   set leaf [lindex $best 1]
+  set tap  [::wmp::tap_net $leaf]
 
-  set driver [odb::dbInst_create $block $buffer "sram_clkbuf_$index"]
-  set net    [odb::dbNet_create $block "sram_clk_$index"]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect [[$leaf findITerm A] getNet]
-  [$driver findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-
-  # Start beside the clock pin, below the SRAM row; detailed placement
-  # legalizes it.
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $tap
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {[[$inst getBBox] yMin] - 2 * [$buffer getHeight]}]
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  puts "WMP clock: $name on sram_clkbuf_$index, beside [$leaf getName]"
-  incr index
+  set y [expr {[[$inst getBBox] yMin] - 2 * [$gate_master getHeight]}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "WMP clock: $name gated by $gate_name on [$tap getName], above [$leaf getName]"
 }
 
 # ---------------------------------------------------------------------

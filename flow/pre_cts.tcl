@@ -7,22 +7,30 @@ source $::env(WMP_ROOT)/flow/wmp_util.tcl
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ---------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a macro tree of their own, which
-# arrives well ahead of the flip-flops. Their clock pins leave the net
-# here and join a leaf of the register tree in post_cts.tcl.
+# Each SRAM is clocked through a clock gate of its own. The tree builder
+# would hang the gate on a leaf, so that the SRAM clock came a gate delay
+# after the flip-flops, and the bank read path has no slack for that.
+# The gates leave the tree here and join it higher up in post_cts.tcl.
 set ::wmp::sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-  set iterm [$inst findITerm clk]
-  set net   [$iterm getNet]
+  set net [[$inst findITerm clk] getNet]
   if {$net eq "NULL"} { error "[$inst getName] has no clock" }
-  lappend ::wmp::sram_clocks [list [$inst getName] [$net getName]]
-  $iterm disconnect
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is not clocked by a clock gate"
+  }
+  set clock_pin [$gate findITerm CLK]
+  lappend ::wmp::sram_clocks [list [$inst getName] [$gate getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
 }
-puts "WMP clock: [llength $::wmp::sram_clocks] SRAM clock pins taken off the tree"
+puts "WMP clock: [llength $::wmp::sram_clocks] SRAM clock gates taken off the tree"
 
 # ---------------------------------------------------------------------
 # Clock wires

@@ -335,6 +335,7 @@ module wmp_filter #(
     .RESETS (3)
   ) u_refwin (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (group_reset_n[9:7]),
     .fill_valid   (fill_valid),
     .fill_data    (fill_data),

@@ -7,6 +7,7 @@ module wmp_refwin #(
   parameter int RESETS = 1
 ) (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic [RESETS-1:0]      rst_n,
   input  logic                   fill_valid,
   input  logic [127:0]           fill_data,
@@ -332,8 +333,19 @@ module wmp_refwin #(
         address <= fill_hit ? write_address : read_address[bank];
       end
 
+      // The SRAM draws its clock energy on every edge, enabled or not.
+      // Its gate passes only the edges of an access.
+      logic sram_clock;
+
+      wmp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (sram_clock)
+      );
+
       wmp_sram u_sram (
-        .clk        (clk),
+        .clk        (sram_clock),
         .enable     (enable),
         .write      (write),
         .address    (address),
