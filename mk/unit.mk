@@ -110,8 +110,14 @@ UNIT_CORRUPT_seq    := awk '!done && NF == 7 && $$$$1 == 0 { $$$$5 = $$$$5 + 1; 
 UNIT_BAD_ARGS_ring-transfer := +corrupt=transfer
 UNIT_BAD_ARGS_ring-stray    := +corrupt=stray
 
+# The filter bench breaks the schedule itself when given +corrupt: one
+# slot starts an edge early, or one row of the transpose buffer is
+# written before its last read.
+UNIT_BAD_ARGS_filter-slots  := +corrupt=slots
+UNIT_BAD_ARGS_filter-write  := +corrupt=write
+
 UNIT_BAD := $(foreach bench,$(UNIT_BENCHES),$(if $(UNIT_CORRUPT_$(bench)),$(bench))) \
-  ring-transfer ring-stray
+  ring-transfer ring-stray filter-slots filter-write
 
 define unit_bad_rule
 unit-bad-$1: $(call unit_binary,$1) FORCE

@@ -69,8 +69,6 @@ module wmp_filter #(
   logic       front_status;
   logic       front_last;
   logic       front_compound;
-  logic       front_half;
-  logic       next_half;
   logic       lane_load;
   logic       h_prepare;
   logic       h_run;
@@ -84,16 +82,12 @@ module wmp_filter #(
       front_status   <= 1'b0;
       front_last     <= 1'b0;
       front_compound <= 1'b0;
-      front_half     <= 1'b0;
-      next_half      <= 1'b0;
     end else if (sb_start) begin
       front_active   <= 1'b1;
       front_count    <= '0;
       front_status   <= sb_status;
       front_last     <= sb_job_last;
       front_compound <= sb_compound;
-      front_half     <= next_half;
-      next_half      <= ~next_half;
     end else if (front_active) begin
       front_count  <= front_count + 5'd1;
       front_active <= (front_count != 5'd31);
@@ -114,7 +108,6 @@ module wmp_filter #(
   logic [3:0] op_row;
   logic [1:0] op_step;
   logic [6:0] op_count;
-  logic       op_half;
   logic       op_status;
   logic       op_last;
   logic       op_compound;
@@ -126,7 +119,6 @@ module wmp_filter #(
       op_row      <= '0;
       op_step     <= '0;
       op_count    <= '0;
-      op_half     <= 1'b0;
       op_status   <= 1'b0;
       op_last     <= 1'b0;
       op_compound <= 1'b0;
@@ -135,7 +127,6 @@ module wmp_filter #(
       op_row      <= '0;
       op_step     <= '0;
       op_count    <= '0;
-      op_half     <= front_half;
       op_status   <= front_status;
       op_last     <= front_last;
       op_compound <= front_compound;
@@ -157,12 +148,10 @@ module wmp_filter #(
   logic       tag1_valid;
   logic [3:0] tag1_row;
   logic [1:0] tag1_step;
-  logic       tag1_half;
   logic       tag1_status;
   logic       tag2_valid;
   logic [3:0] tag2_row;
   logic [1:0] tag2_step;
-  logic       tag2_half;
   logic       tag2_status;
 
   always_ff @(posedge clk) begin
@@ -170,23 +159,19 @@ module wmp_filter #(
       tag1_valid  <= 1'b0;
       tag1_row    <= '0;
       tag1_step   <= '0;
-      tag1_half   <= 1'b0;
       tag1_status <= 1'b0;
       tag2_valid  <= 1'b0;
       tag2_row    <= '0;
       tag2_step   <= '0;
-      tag2_half   <= 1'b0;
       tag2_status <= 1'b0;
     end else begin
       tag1_valid  <= op_valid;
       tag1_row    <= op_row;
       tag1_step   <= op_step;
-      tag1_half   <= op_half;
       tag1_status <= op_status;
       tag2_valid  <= tag1_valid;
       tag2_row    <= tag1_row;
       tag2_step   <= tag1_step;
-      tag2_half   <= tag1_half;
       tag2_status <= tag1_status;
     end
   end
@@ -199,7 +184,6 @@ module wmp_filter #(
   logic [2:0] back_row;
   logic [2:0] back_column;
   logic [6:0] back_count;
-  logic       back_half;
   logic       back_status;
   logic       back_last;
   logic       back_compound;
@@ -212,7 +196,6 @@ module wmp_filter #(
       back_row      <= '0;
       back_column   <= '0;
       back_count    <= '0;
-      back_half     <= 1'b0;
       back_status   <= 1'b0;
       back_last     <= 1'b0;
       back_compound <= 1'b0;
@@ -222,7 +205,6 @@ module wmp_filter #(
       back_row      <= '0;
       back_column   <= '0;
       back_count    <= '0;
-      back_half     <= op_half;
       back_status   <= op_status;
       back_last     <= op_last;
       back_compound <= op_compound;
@@ -290,6 +272,63 @@ module wmp_filter #(
     );
   end
   assign px_job_last = stage_last[5];
+
+  // ===================================================================
+  // Transpose half of each slot: slots alternate between two halves at
+  // four lanes and share one buffer at two
+  // ===================================================================
+
+  logic write_half;
+  logic read_half;
+
+  if (H_LANES == 2) begin : g_one_buffer
+    assign write_half = 1'b0;
+    assign read_half  = 1'b0;
+  end else begin : g_two_halves
+    logic next_half;
+    logic front_half;
+    logic op_half;
+    logic tag1_half;
+    logic tag2_half;
+    logic back_half;
+
+    always_ff @(posedge clk) begin
+      if (!group_reset_n[0]) begin
+        front_half <= 1'b0;
+        next_half  <= 1'b0;
+      end else if (sb_start) begin
+        front_half <= next_half;
+        next_half  <= ~next_half;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!group_reset_n[1])
+        op_half <= 1'b0;
+      else if (op_begin)
+        op_half <= front_half;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!group_reset_n[2]) begin
+        tag1_half <= 1'b0;
+        tag2_half <= 1'b0;
+      end else begin
+        tag1_half <= op_half;
+        tag2_half <= tag1_half;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!group_reset_n[3])
+        back_half <= 1'b0;
+      else if (op_handoff)
+        back_half <= op_half;
+    end
+
+    assign write_half = tag2_half;
+    assign read_half  = back_half;
+  end
 
   // ===================================================================
   // Lane clock enables
@@ -390,12 +429,12 @@ module wmp_filter #(
     .clk           (clk),
     .scan_en       (scan_en),
     .write_valid   (tag2_valid & ~tag2_status),
-    .write_half    (tag2_half),
+    .write_half    (write_half),
     .write_row     (tag2_row),
     .write_step    (tag2_step),
     .write_data    (intermediate),
     .read_valid    (back_valid & ~back_status),
-    .read_half     (back_half),
+    .read_half     (read_half),
     .read_row      (back_row),
     .read_column   (back_column),
     .intermediates (intermediates)

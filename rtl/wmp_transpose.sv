@@ -1,5 +1,5 @@
 // =====================================================================
-// wmp_transpose.sv  intermediate buffer halves and vertical tap select
+// wmp_transpose.sv  intermediate buffer and vertical tap select
 // =====================================================================
 
 module wmp_transpose #(
@@ -23,28 +23,41 @@ module wmp_transpose #(
   localparam int VERTICAL = LANES / 2;
   localparam int COLUMNS  = 8 / VERTICAL;
 
-  logic [1:0][14:0][7:0][15:0] entry;
+  // Slots start 128 / LANES cycles apart. At two lanes the next slot
+  // writes an entry at least 3 edges after its last read; at four lanes
+  // it would write it before, so there slots alternate between two
+  // halves, and the half inputs are unused at two lanes.
+  localparam int HALVES   = (LANES == 2) ? 1 : 2;
+
+  logic [HALVES-1:0][14:0][7:0][15:0] entry;
 
   // ===================================================================
-  // Halves, written by the horizontal lanes under their own clock gate
+  // Buffer, written by the horizontal lanes under one clock gate per
+  // row and step
   // ===================================================================
 
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    logic half_clock;
+  for (genvar half = 0; half < HALVES; half++) begin : g_half
+    logic write_hit;
 
-    wmp_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_valid && (write_half == 1'(half))),
-      .test_enable (scan_en),
-      .gated_clk   (half_clock)
-    );
+    assign write_hit = write_valid && ((HALVES == 1) || (write_half == 1'(half)));
 
     for (genvar row = 0; row < 15; row++) begin : g_row
       for (genvar step = 0; step < STEPS; step++) begin : g_step
+        logic write_enable;
+        logic group_clock;
+
+        assign write_enable = write_hit && (write_row == 4'(row)) && (write_step == 2'(step));
+
+        wmp_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (write_enable),
+          .test_enable (scan_en),
+          .gated_clk   (group_clock)
+        );
+
         for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-          always_ff @(posedge half_clock) begin
-            if (write_row == 4'(row) && write_step == 2'(step))
-              entry[half][row][LANES*step+lane] <= write_data[lane];
+          always_ff @(posedge group_clock) begin
+            entry[half][row][LANES*step+lane] <= write_data[lane];
           end
         end
       end
@@ -56,21 +69,22 @@ module wmp_transpose #(
   // ===================================================================
 
   for (genvar lane = 0; lane < VERTICAL; lane++) begin : g_lane
-    logic [14:0][1:0][COLUMNS-1:0] row_select;
-    logic [7:0][7:0]               tap_select;
-    logic [14:0][15:0]             column_value;
+    logic [14:0][HALVES-1:0][COLUMNS-1:0] row_select;
+    logic [7:0][7:0]                      tap_select;
+    logic [14:0][15:0]                    column_value;
 
     // One select copy per buffer row and per tap keeps every fanout small.
     // The copies are kept so that synthesis does not merge them again.
     for (genvar row = 0; row < 15; row++) begin : g_row
-      logic [2*COLUMNS-1:0][15:0] choice;
-      logic [2*COLUMNS-1:0][15:0] merged;
+      logic [HALVES*COLUMNS-1:0][15:0] choice;
+      logic [HALVES*COLUMNS-1:0][15:0] merged;
 
-      for (genvar half = 0; half < 2; half++) begin : g_half
+      for (genvar half = 0; half < HALVES; half++) begin : g_half
         for (genvar column = 0; column < COLUMNS; column++) begin : g_column
           (* keep *)
           always_ff @(posedge clk) begin
-            row_select[row][half][column] <= read_valid && (read_half == 1'(half))
+            row_select[row][half][column] <= read_valid
+                                           && ((HALVES == 1) || (read_half == 1'(half)))
                                            && (read_column == 3'(column));
           end
 
@@ -79,7 +93,7 @@ module wmp_transpose #(
         end
       end
 
-      for (genvar index = 0; index < 2 * COLUMNS; index++) begin : g_merge
+      for (genvar index = 0; index < HALVES * COLUMNS; index++) begin : g_merge
         if (index == 0) begin : g_first
           assign merged[index] = choice[index];
         end else begin : g_next
@@ -87,7 +101,7 @@ module wmp_transpose #(
         end
       end
 
-      assign column_value[row] = merged[2*COLUMNS-1];
+      assign column_value[row] = merged[HALVES*COLUMNS-1];
     end
 
     for (genvar tap = 0; tap < 8; tap++) begin : g_tap

@@ -12,6 +12,9 @@ module filter_tb;
   localparam int SPACING    = 128 / H_LANES;
   localparam int OUTPUTS    = 64 / V_LANES;
   localparam int ROW_CYCLES = 8 / H_LANES;
+  localparam int COLUMNS    = 8 / V_LANES;
+  localparam int HALVES     = (H_LANES == 2) ? 1 : 2;
+  localparam int HALF_REUSE = 64;
   localparam int LATENCY    = 36;
   localparam int START_READ = 3;
   localparam int MAX_BEATS  = 1 << 18;
@@ -105,6 +108,28 @@ module filter_tb;
     end
   end
 
+  // Transpose buffer: clock enable of each written group, and the
+  // registered selects with the clock enable of the lane that consumes them
+  logic [HALVES-1:0][14:0][ROW_CYCLES-1:0]           tp_write;
+  logic [V_LANES-1:0][14:0][HALVES-1:0][COLUMNS-1:0] tp_row_select;
+  logic [V_LANES-1:0][7:0][7:0]                      tp_tap_select;
+  logic [V_LANES-1:0]                                tp_consume;
+
+  for (genvar half = 0; half < HALVES; half++) begin : g_probe_half
+    for (genvar row = 0; row < 15; row++) begin : g_probe_row
+      for (genvar step = 0; step < ROW_CYCLES; step++) begin : g_probe_step
+        assign tp_write[half][row][step] =
+            dut.u_transpose.g_half[half].g_row[row].g_step[step].write_enable;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < V_LANES; lane++) begin : g_probe_lane
+    assign tp_row_select[lane] = dut.u_transpose.g_lane[lane].row_select;
+    assign tp_tap_select[lane] = dut.u_transpose.g_lane[lane].tap_select;
+    assign tp_consume[lane]    = dut.g_vlane[lane].u_vlane.enable;
+  end
+
   // ===================================================================
   // Bookkeeping, all sampled at the falling edge
   // ===================================================================
@@ -131,6 +156,15 @@ module filter_tb;
   int  output_slot = 0;
   int  output_index = 0;
   int  first_edge = 0;
+
+  int  start_history [HALVES];
+  bit  tp_awaiting [HALVES][15][8];
+  int  tp_writes = 0;
+  int  tp_last_reads = 0;
+
+  // Bad input: +corrupt=slots starts one slot an edge early, and
+  // +corrupt=write writes one transpose row before its last read
+  string corrupt = "";
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -204,18 +238,22 @@ module filter_tb;
   initial begin : slot_driver
     int last_start;
     int gap;
+    int spacing;
+    bit shortened;
     logic [127:0] word;
     last_start = -1000;
+    shortened  = 1'b0;
     wait (running);
     for (int slot = 0; slot < slot_count; slot++) begin
       word = slot_memory[slot];
       gap = ($urandom_range(99) < 20) ? $urandom_range(40) : 0;
+      spacing = (corrupt == "slots" && !shortened) ? SPACING - 1 : SPACING;
       do begin
         @(posedge clk);
         #0.25;
         scramble_fields();
         sb_start = 1'b0;
-      end while ((cycle + 1 - last_start < SPACING + gap) || (word[4] && !set_full[word[3]]));
+      end while ((cycle + 1 - last_start < spacing + gap) || (word[4] && !set_full[word[3]]));
       sb_start    = 1'b1;
       sb_status   = word[0];
       sb_job_last = word[1];
@@ -231,6 +269,8 @@ module filter_tb;
       sb_delta    = word[127:112];
       if (cycle + 1 - last_start == SPACING)
         back_to_back++;
+      if (cycle + 1 - last_start < SPACING)
+        shortened = 1'b1;
       last_start  = cycle + 1;
       slot_edge[slot] = cycle + 1;
       slot_reads[slot] = 0;
@@ -316,6 +356,94 @@ module filter_tb;
     end
   end
 
+  // Slot spacing: starts at least SPACING edges apart, and the starts of
+  // one transpose half at least HALF_REUSE edges apart
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < HALVES; index++)
+        start_history[index] = -1000;
+    end else if (dut.sb_start) begin
+      if (cycle + 1 - start_history[0] < SPACING)
+        fail($sformatf("slot started at edge %0d, %0d edges after the last start, less than %0d",
+                       cycle + 1, cycle + 1 - start_history[0], SPACING));
+      if (cycle + 1 - start_history[HALVES-1] < HALF_REUSE)
+        fail($sformatf("slot started at edge %0d, %0d edges after the last start on its transpose half, less than %0d",
+                       cycle + 1, cycle + 1 - start_history[HALVES-1], HALF_REUSE));
+      for (int index = HALVES - 1; index > 0; index--)
+        start_history[index] = start_history[index-1];
+      start_history[0] = cycle + 1;
+    end
+  end
+
+  // Transpose entries: an entry awaits its last read from its write on,
+  // and is not written again before that read. A read is the sample of the
+  // registered selects by the vertical lane at the coming edge, which takes
+  // the value from before a write at the same edge.
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      for (int half = 0; half < HALVES; half++)
+        for (int row = 0; row < 15; row++)
+          for (int column = 0; column < 8; column++)
+            tp_awaiting[half][row][column] = 1'b0;
+    end else begin
+      for (int lane = 0; lane < V_LANES; lane++) begin
+        if (tp_consume[lane]) begin
+          for (int tap = 0; tap < 8; tap++) begin
+            for (int first = 0; first < 8; first++) begin
+              int row;
+              row = first + tap;
+              if (tp_tap_select[lane][tap][first] && first == ((row < 7) ? row : 7)) begin
+                for (int half = 0; half < HALVES; half++) begin
+                  for (int select = 0; select < COLUMNS; select++) begin
+                    if (tp_row_select[lane][row][half][select]) begin
+                      tp_awaiting[half][row][V_LANES*select+lane] = 1'b0;
+                      tp_last_reads++;
+                    end
+                  end
+                end
+              end
+            end
+          end
+        end
+      end
+      for (int half = 0; half < HALVES; half++) begin
+        for (int row = 0; row < 15; row++) begin
+          for (int step = 0; step < ROW_CYCLES; step++) begin
+            if (tp_write[half][row][step]) begin
+              for (int lane = 0; lane < H_LANES; lane++) begin
+                int column;
+                column = H_LANES * step + lane;
+                if (tp_awaiting[half][row][column])
+                  fail($sformatf("transpose entry (half %0d, row %0d, column %0d) written at edge %0d before its last read",
+                                 half, row, column, cycle + 1));
+                tp_awaiting[half][row][column] = 1'b1;
+                tp_writes++;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Bad input: one write of row 14 goes to row 7, whose entries await
+  // their last reads. The row is then forced to its own value for a
+  // cycle, since a released variable keeps its forced value until it is
+  // next assigned.
+  initial begin : write_corruption
+    wait (running);
+    if (corrupt == "write") begin
+      do
+        @(negedge clk);
+      while (!(dut.u_transpose.write_valid && dut.u_transpose.write_row == 4'd14));
+      force dut.u_transpose.write_row = 4'd7;
+      @(negedge clk);
+      force dut.u_transpose.write_row = 4'd14;
+      @(negedge clk);
+      release dut.u_transpose.write_row;
+    end
+  end
+
   // Output samples, in slot order
   always @(negedge clk) begin
     if (running && px_valid) begin
@@ -368,6 +496,8 @@ module filter_tb;
     int    timeout;
     if (!$value$plusargs("vectors=%s", directory))
       directory = "build/rtl-filter/vectors";
+    if (!$value$plusargs("corrupt=%s", corrupt))
+      corrupt = "";
     $readmemh({directory, "/counts.hex"}, counts);
     beat_count = counts[0];
     slot_count = counts[1];
@@ -417,6 +547,8 @@ module filter_tb;
 
     $display("filter_tb H_LANES=%0d: slots %0d (%0d back to back), samples checked %0d, beats %0d, errors %0d",
              H_LANES, slot_count, back_to_back, checked, beat_count, errors);
+    $display("filter_tb H_LANES=%0d: transpose entries written %0d, last reads %0d",
+             H_LANES, tp_writes, tp_last_reads);
     if (errors != 0)
       $fatal(1, "FAIL");
     $display("PASS");
