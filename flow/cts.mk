@@ -6,18 +6,25 @@
 # Clock tree and repair
 # ---------------------------------------------------------------------
 
-# pre_cts.tcl takes the SRAM clock pins off the tree. post_cts.tcl gives
-# them buffers at leaf depth, stitches the chains along the leaf nets and
-# repairs against the SDC as read with the tree built.
+# pre_cts.tcl takes the SRAM clock gates off the tree and clones large
+# clock gates by region. post_cts.tcl joins the SRAM gates to the tree
+# above the leaves, stitches the chains along the leaf nets and repairs
+# against the SDC as read with the tree built.
 export PRE_CTS_TCL            = $(WMP_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(WMP_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Leaf clusters of at most 20 um keep the clock-pin slew near 20 ps where
-# a sparse tree (ring_clk) would otherwise run long leaf wires.
+# A clock gate drives at most this many flip-flops, and pre_cts.tcl
+# clones larger ones by region. With 200 the mean clk arrival at SS fell
+# from 437 to 372 ps; 100 gave more hold buffers (runs R16 to R16b).
+export WMP_GATE_SINKS = 200
+
+# Leaf clusters of 32 flip-flops within 25 um gave 66 ps of skew and
+# 2,044 hold buffers at the tree, against 71 ps and 2,192 with 24 within
+# 20 um (runs R16a, R16d).
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_DIAMETER = 20
-export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_CLUSTER_SIZE     = 32
 
 # With a 20 ps margin nearly every scan link took a hold buffer (11,105
 # in all). At 10 ps a link between flip-flops of one leaf needs none.

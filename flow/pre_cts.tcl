@@ -33,6 +33,81 @@ foreach inst [$block getInsts] {
 puts "WMP clock: [llength $::wmp::sram_clocks] SRAM clock gates taken off the tree"
 
 # ---------------------------------------------------------------------
+# Clock gate clones
+# ---------------------------------------------------------------------
+
+# The tree builder balances each gated subtree against the register
+# tree. A gate with thousands of flip-flops (the setup datapath, each
+# lane) gets a deep subtree of its own, and the register branch is then
+# padded with delay buffers to match it. Such a gate is split here into
+# clones with the same enable and test enable, one for each region of at
+# most WMP_GATE_SINKS of its flip-flops, each placed at its region's
+# centre. Regions are columns by x, split into rows by y.
+set limit $::env(WMP_GATE_SINKS)
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set count [llength $sinks]
+  if {$count <= $limit} continue
+
+  set groups  [expr {($count + $limit - 1) / $limit}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set rows    [expr {($groups + $columns - 1) / $columns}]
+  set regions {}
+  set by_x    [lsort -integer -index 1 $sinks]
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $count / $columns}]
+    set last  [expr {($column + 1) * $count / $columns - 1}]
+    set slice [lsort -integer -index 2 [lrange $by_x $first $last]]
+    set size  [llength $slice]
+    for {set row 0} {$row < $rows} {incr row} {
+      lappend regions [lrange $slice [expr {$row * $size / $rows}] [expr {($row + 1) * $size / $rows - 1}]]
+    }
+  }
+
+  set index 0
+  foreach region $regions {
+    if {![llength $region]} continue
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+      set net   [odb::dbNet_create $block "[$gated getName]_clone_$index"]
+      $net setSigType [$gated getSigType]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach entry $region {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $region {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    $clone setLocation [expr {$sum_x / [llength $region]}] [expr {$sum_y / [llength $region]}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+  puts "WMP clock: [$gate getName] split into $index gates for $count flip-flops"
+}
+puts "WMP clock: $clones clock gate clones added"
+
+# ---------------------------------------------------------------------
 # Clock wires
 # ---------------------------------------------------------------------
 
