@@ -352,7 +352,7 @@ def main():
     if not legal:
         print("note  cells in the SRAM channels are not judged before detailed placement")
 
-    check_utilization(report, floorplan, float(config["WMP_UTILIZATION"]))
+    check_utilization(report, floorplan, float(config["WMP_UTILIZATION_FROZEN"]))
     check_outline(report, placed, aspect)
     check_macros(report, placed, halo, legal)
     check_pins(report, placed, order, layers)
