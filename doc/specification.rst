@@ -48,11 +48,13 @@ wmp_setup      threshold, least-squares sums, determinant, Div_Lut,         12,0
                parameters, shear terms, validity
 wmp_seq        job order, window check, sub-block positions, credits        2,000
 wmp_refwin     fill port, bank addressing, set state, eight wmp_sram        1,500
+               with their clock gates
 wmp_align      set select, bank rotate, 15-sample row segment               2,500
 wmp_phase      phase offsets of one lane                                    600
 wmp_coef       Warped_Filters table of one lane (193 x 8)                   1,500
 wmp_hlane      8-tap horizontal filter, Round2 by InterRound0               5,000
-wmp_transpose  two 15 x 8 x 16-bit buffers, vertical tap select             9,000
+wmp_transpose  15 x 8 x 16-bit buffer in 60 gated groups, vertical tap       4,000
+               select
 wmp_vlane      8-tap vertical filter, Round2 by InterRound1, Clip1          7,000
 wmp_out        beat packing, 32-entry output FIFO, status queue, pred port  4,500
 wmp_ring       ring node, CONTROL, status handshakes, counts                1,000
@@ -64,10 +66,17 @@ wmp_reset_sync reset synchronizer with two synchronous stages               --
 ============== ============================================================ ======
 
 The SRAM, clock gate and synchronizer cells are reached only through
-their wrappers. Clock gates are instantiated in the RTL on the enables of
-each transpose half, the output FIFO, each lane and the setup datapath,
-with the test enable on ``scan_en``, so that every gated flip-flop shifts
-in shift mode. Synthesis infers no clock gates.
+their wrappers. Clock gates are instantiated in the RTL on the clock of
+each SRAM, each written group of the transpose buffer, each output FIFO
+entry, each lane and the setup datapath, with the test enable on
+``scan_en``, so that every gated flip-flop shifts in shift mode.
+Synthesis infers no clock gates.
+
+Each SRAM's gate is enabled by the registered access enable that also
+drives the SRAM's ``ce_in``. The enable is set at edge N - 1, the gate's
+latch takes it while the clock is low, and edge N reaches the SRAM. An
+SRAM that is not accessed sees no clock edge, and its read data holds
+until the next access.
 
 3 Unit interfaces
 =================
@@ -201,9 +210,20 @@ Limit                                                             48
 Each horizontal lane filters one column a cycle, and the two lanes take
 columns 2t and 2t + 1 in cycle t of a row. Output (r, j) needs rows r to
 r + 7 of column j, the last of which is written at 32 + 4r + j / 2, no
-later than it is read at 33 + 8r + j. A sub-block's vertical pass ends
-at edge 99, and the next sub-block, started at edge 64, writes the other
-transpose half, so slots follow each other every 64 cycles.
+later than it is read at 33 + 8r + j.
+
+One transpose buffer serves every slot. Entry (r, j) is written at edge
+4 + 4r + j / 2 and read for the last time at 33 + 8 min(r, 7) + j. The
+next sub-block starts 64 edges later at the earliest and writes the
+entry at 68 + 4r + j / 2. For rows 0 to 7 that leaves 35 - 4r - ceil(j / 2)
+edges after the last read, and more for rows 8 to 14, at least 3
+(r = 7, j = 7). Status slots, stalls and resends only lengthen the gap. The buffer is written in 60 groups of
+32 flip-flops, one for each row and write cycle, and each group has a
+clock gate of its own, so an entry has no hold multiplexer and only the
+group being written is clocked. The filter unit bench checks that slots
+start at least 64 edges apart and that no entry is written between its
+write and its last read. With four horizontal lanes, slots start 32
+cycles apart and the buffer keeps two halves used in turn.
 
 The path from SRAM data through set select, rotate and field select ends
 in the segment register, and the multiply and sum trees start from it.
@@ -524,11 +544,26 @@ power, drops 0.65% on VDD and 0.74% on VSS. The signed-off layout
 
 The ``clk`` tree is built from the south centre, where the pin lies,
 with BUFx12 buffers, and clock wires are estimated on M5 while it is
-built. The SRAM clock pins are taken off the net before the tree is
-built, so that the tree builder does not give them a macro tree of their
-own, and each is then joined to the leaf net whose driver lies nearest
-it, so that the SRAMs are clocked with the flip-flops. ``ring_clk`` gets
-a tree of its own from its pin. Clock nets are routed on M4 to M7.
+built. Leaf clusters hold up to 32 flip-flops within 25 um.
+``ring_clk`` gets a tree of its own from its pin. Clock nets are routed
+on M4 to M7.
+
+The tree builder balances each gated subtree against the register tree.
+A clock gate with thousands of flip-flops behind it gets a deep subtree,
+and the register branch is then padded with delay buffers to match it.
+Before the tree is built, each clock gate with more than 200 flip-flops
+(the setup datapath and each lane) is therefore split into clones with
+the same enable and test enable, one for each region of at most 200 of
+its flip-flops, placed at the region's centre. The regions are columns
+by x, each split into rows by y.
+
+Each SRAM clock gate is taken off the net before the tree is built, so
+that the tree builder does not hang it on a leaf, and is then joined to
+the net one buffer level above the leaf buffer nearest the SRAM clock
+pin. The gate (ICGx4) is placed beside the clock pin, below the SRAM
+row, and its delay takes the place of the leaf buffer and leaf wire, so
+that the SRAM clock arrives with the segment registers that its read
+data reaches. That path has no register stage to spare (section 5.1).
 
 The tree builder hangs a few registers on trunk nets and leaves some
 ``ring_clk`` leaf buffers far from their registers. Such pins see the
