@@ -75,7 +75,9 @@ module wmp_hlane #(
   logic [7:0][3:0][2:0]  digit;
   logic            [8:0] negations;
   logic      [WIDTH-1:0] leaf [OPERANDS];
-  logic      [WIDTH-1:0] sum;
+  logic      [WIDTH-1:2] sum_row;
+  logic      [WIDTH-1:2] carry_row;
+  logic      [WIDTH-1:2] sum;
 
   wmp_clock_gate u_gate (
     .clk         (clk),
@@ -125,7 +127,7 @@ module wmp_hlane #(
   assign leaf[PRODUCTS]     = WIDTH'(negations);
   assign leaf[PRODUCTS + 1] = BIAS;
 
-  // Carry-save tree, registered after the first levels and at two rows
+  // Carry-save tree, registered after the first levels
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     localparam int ABOVE  = reduced(OPERANDS, level - 1);
     localparam int COUNT  = reduced(OPERANDS, level);
@@ -160,7 +162,7 @@ module wmp_hlane #(
       assign node[2*GROUPS+rest] = above[3*GROUPS+rest];
     end
 
-    if (level == FIRST_LEVELS || level == LEVELS) begin : g_register
+    if (level == FIRST_LEVELS) begin : g_register
       always_ff @(posedge lane_clock) begin
         for (int index = 0; index < COUNT; index++)
           row[index] <= node[index];
@@ -172,11 +174,19 @@ module wmp_hlane #(
     end
   end
 
+  // Last level registered without its two low bits. Only one row above
+  // it has a live bit 0, so its carry row ends in two zeros and the low
+  // bits of the other row reach only sum bits that Round2 drops.
+  always_ff @(posedge lane_clock) begin
+    sum_row   <= g_level[LEVELS].row[0][WIDTH-1:2];
+    carry_row <= g_level[LEVELS].row[1][WIDTH-1:2];
+  end
+
   // Final add and Round2 by 3, written into the transpose buffer
-  assign sum    = g_level[LEVELS].row[0] + g_level[LEVELS].row[1];
+  assign sum    = sum_row + carry_row;
   assign result = sum[WIDTH-1:3];
 
   logic unused_bits;
-  assign unused_bits = ^sum[2:0];
+  assign unused_bits = sum[2];
 
 endmodule

@@ -82,7 +82,9 @@ module wmp_vlane #(
   logic                  compound_products;
   logic                  compound_rows;
   logic      [WIDTH-1:0] leaf [OPERANDS];
-  logic      [WIDTH-1:0] sum;
+  logic      [WIDTH-1:2] sum_row;
+  logic      [WIDTH-1:2] carry_row;
+  logic      [WIDTH-1:2] sum;
   logic           [15:0] sample_next;
 
   wmp_clock_gate u_gate (
@@ -141,7 +143,7 @@ module wmp_vlane #(
   assign leaf[PRODUCTS]     = WIDTH'(negations);
   assign leaf[PRODUCTS + 1] = compound_selected ? BIAS_COMPOUND : BIAS_FINAL;
 
-  // Carry-save tree, registered after the first levels and at two rows
+  // Carry-save tree, registered after the first levels
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     localparam int ABOVE  = reduced(OPERANDS, level - 1);
     localparam int COUNT  = reduced(OPERANDS, level);
@@ -176,10 +178,18 @@ module wmp_vlane #(
       assign node[2*GROUPS+rest] = above[3*GROUPS+rest];
     end
 
-    if (level == FIRST_LEVELS || level == LEVELS) begin : g_register
-      always_ff @(posedge lane_clock) begin
-        for (int index = 0; index < COUNT; index++)
-          row[index] <= node[index];
+    // The bias leaf passes the first levels as the last row. Its register
+    // would hold a copy of compound_products and constant bits, so the
+    // row is formed again from that flag.
+    if (level == FIRST_LEVELS) begin : g_register
+      for (genvar index = 0; index < COUNT; index++) begin : g_row
+        if (index == COUNT - 1) begin : g_bias
+          assign row[index] = compound_products ? BIAS_COMPOUND : BIAS_FINAL;
+        end else begin : g_hold
+          always_ff @(posedge lane_clock) begin
+            row[index] <= node[index];
+          end
+        end
       end
     end else begin : g_wire
       for (genvar index = 0; index < COUNT; index++) begin : g_pass
@@ -188,8 +198,16 @@ module wmp_vlane #(
     end
   end
 
+  // Last level registered without its two low bits. Only one row above
+  // it has a live bit 0, so its carry row ends in two zeros and the low
+  // bits of the other row reach only sum bits that Round2 drops.
+  always_ff @(posedge lane_clock) begin
+    sum_row   <= g_level[LEVELS].row[0][WIDTH-1:2];
+    carry_row <= g_level[LEVELS].row[1][WIDTH-1:2];
+  end
+
   // Final add, Round2 and Clip1 or compound offset
-  assign sum = g_level[LEVELS].row[0] + g_level[LEVELS].row[1];
+  assign sum = sum_row + carry_row;
 
   always_comb begin
     if (compound_rows)
@@ -207,6 +225,6 @@ module wmp_vlane #(
   end
 
   logic unused_bits;
-  assign unused_bits = ^sum[6:0];
+  assign unused_bits = ^sum[6:2];
 
 endmodule
