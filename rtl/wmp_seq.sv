@@ -522,7 +522,8 @@ module wmp_seq #(
   logic signed [15:0] iy_low;
   logic signed [15:0] iy_high;
   logic signed [18:0] rel_x_low;
-  logic signed [18:0] rel_x_high;
+  logic signed [18:0] rel_x_high_next;
+  logic        [18:2] rel_x_high;
   logic signed [18:0] rel_y_low;
   logic signed [18:0] rel_y_high;
   logic               hit_x;
@@ -532,7 +533,8 @@ module wmp_seq #(
   logic [5:0]         need_rows_m1;
   logic [2:0]         need_beats_m1;
   logic [6:0]         window_width_m1;
-  logic [15:0]        span_x;
+  logic [15:0]        span_x_next;
+  logic [15:1]        span_x;
   logic [15:0]        span_y;
 
   assign low_x  = window_x[0] + when_negative(span_row_x, row_x_negative[9:0]);
@@ -556,6 +558,10 @@ module wmp_seq #(
   assign need_x          = ix_low - 16'd7;
   assign need_y          = iy_low - 16'd7;
 
+  // The window width less one, 12 k + 11, ends in 2'b11 and every beat
+  // threshold is even, so the unsigned compares need only the upper bits
+  assign rel_x_high_next = 19'(ix_high) + 19'sd7 - 19'(signed'(win_x));
+  assign span_x_next     = ix_high - ix_low;
 
   always_ff @(posedge clk) begin
     if (calc && calc_copy[7] == 4'd6) begin
@@ -564,14 +570,14 @@ module wmp_seq #(
     end
     if (calc && calc_copy[7] == 4'd7) begin
       rel_x_low  <= 19'(ix_low) - 19'sd7 - 19'(signed'(win_x));
-      rel_x_high <= 19'(ix_high) + 19'sd7 - 19'(signed'(win_x));
-      span_x     <= ix_high - ix_low;
+      rel_x_high <= rel_x_high_next[18:2];
+      span_x     <= span_x_next[15:1];
     end
     if (calc && calc_copy[7] == 4'd8) begin
       iy_low  <= 16'(pick(32'(low_y >>> 17), 32'(low_y >>> 16), 8'(sub_y[15:13]), 3, 16));
       iy_high <= 16'(pick(32'(high_y >>> 17), 32'(high_y >>> 16), 8'(sub_y[18:16]), 3, 16));
-      hit_x         <= !rel_x_low[18] && rel_x_high <= 19'(window_width_m1);
-      need_beats_m1 <= beats_m1(span_x);
+      hit_x         <= !rel_x_low[18] && rel_x_high <= 17'(window_width_m1[6:2]);
+      need_beats_m1 <= beats_m1({span_x, 1'b0});
     end
     if (calc && calc_copy[7] == 4'd9) begin
       rel_y_low  <= 19'(iy_low) - 19'sd7 - 19'(signed'(win_y));
