@@ -133,8 +133,8 @@ module wmp_setup #(
   // Block context
   // =====================================================================
 
-  logic [14:0] ctx_mid_x;
-  logic [14:0] ctx_mid_y;
+  logic [14:1] ctx_mid_x;
+  logic [14:1] ctx_mid_y;
   logic [15:0] ctx_mv_row;
   logic [15:0] ctx_mv_col;
   logic [6:0]  ctx_threshold;
@@ -156,10 +156,12 @@ module wmp_setup #(
   assign half_w    = {11'(half_size(blk_w4_log2[HIGH_COPY]) >> 4), 4'(half_size(blk_w4_log2[LOW_COPY]))};
   assign half_h    = {11'(half_size(blk_h4_log2[HIGH_COPY]) >> 4), 4'(half_size(blk_h4_log2[LOW_COPY]))};
 
+  // A block centre is a multiple of 4 plus an odd half size, so its bit
+  // 0 is 1 and is not stored
   always_ff @(posedge datapath_clk) begin
     if (blk_start) begin
-      ctx_mid_x  <= {1'b0, blk_mi_col, 2'b00} + half_w;
-      ctx_mid_y  <= {1'b0, blk_mi_row, 2'b00} + half_h;
+      ctx_mid_x  <= {1'b0, blk_mi_col, 1'b0} + half_w[14:1];
+      ctx_mid_y  <= {1'b0, blk_mi_row, 1'b0} + half_h[14:1];
       ctx_mv_row <= blk_mv_row;
       ctx_mv_col <= blk_mv_col;
       ctx_slot   <= blk_slot;
@@ -194,8 +196,8 @@ module wmp_setup #(
   assign pair_mv_row = pair_data[47:32];
   assign pair_mv_col = pair_data[63:48];
 
-  assign offset_x     = {1'b0, pair_mid_x} - {2'b00, ctx_mid_x};
-  assign offset_y     = {1'b0, pair_mid_y} - {2'b00, ctx_mid_y};
+  assign offset_x     = {1'b0, pair_mid_x} - {2'b00, ctx_mid_x, 1'b1};
+  assign offset_y     = {1'b0, pair_mid_y} - {2'b00, ctx_mid_y, 1'b1};
   assign diff_col     = {pair_mv_col[15], pair_mv_col} - {ctx_mv_col[15], ctx_mv_col};
   assign diff_col_neg = ctx_mv_col[7:0] - pair_mv_col[7:0];
   assign diff_row     = {pair_mv_row[15], pair_mv_row} - {ctx_mv_row[15], ctx_mv_row};
@@ -708,8 +710,8 @@ module wmp_setup #(
   logic signed [24:0] bx1;
   logic signed [24:0] by0;
   logic signed [24:0] by1;
-  logic [14:0]        mid_x;
-  logic [14:0]        mid_y;
+  logic [14:1]        mid_x;
+  logic [14:1]        mid_y;
   logic [15:0]        mv_row;
   logic [15:0]        mv_col;
   logic               slot;
@@ -762,7 +764,7 @@ module wmp_setup #(
         a11[i] <= a11_next[i];
       end
     end
-    for (int i = 0; i < 15; i++) begin
+    for (int i = 1; i < 15; i++) begin
       if (load_copy[LOAD_MID + i / 8]) begin
         mid_x[i] <= ctx_mid_x[i];
       end
@@ -913,13 +915,13 @@ module wmp_setup #(
     m1_select[9]  = at[19];    m1_a_choice[9]  = 27'(a00);                 m1_b_choice[9]  = by1;
     m1_select[10] = pass_low;  m1_a_choice[10] = {2'b00, num[24:0]};       m1_b_choice[10] = 25'(df);
     m1_select[11] = pass_high; m1_a_choice[11] = 27'(signed'(num[49:25])); m1_b_choice[11] = 25'(df);
-    m1_select[12] = at[22];    m1_a_choice[12] = {12'd0, mid_x};           m1_b_choice[12] = 25'(wp2_less_one);
-    m1_select[13] = at[26];    m1_a_choice[13] = {12'd0, mid_y};           m1_b_choice[13] = 25'(wp3);
+    m1_select[12] = at[22];    m1_a_choice[12] = {12'd0, mid_x, 1'b1};     m1_b_choice[12] = 25'(wp2_less_one);
+    m1_select[13] = at[26];    m1_a_choice[13] = {12'd0, mid_y, 1'b1};     m1_b_choice[13] = 25'(wp3);
     m1_select[14] = at[28];    m1_a_choice[14] = 27'(wp3);                 m1_b_choice[14] = 25'(wp4);
     m1_select[15] = at[29];    m1_a_choice[15] = 27'(wp4);                 m1_b_choice[15] = {10'd0, df_shear};
-    m1_select[16] = at[30];    m1_a_choice[16] = {12'd0, mid_x};           m1_b_choice[16] = 25'(wp4);
+    m1_select[16] = at[30];    m1_a_choice[16] = {12'd0, mid_x, 1'b1};     m1_b_choice[16] = 25'(wp4);
     m1_select[17] = at[32];    m1_a_choice[17] = m1_p_other[26:0];         m1_b_choice[17] = {10'd0, df_shear};
-    m1_select[18] = at[33];    m1_a_choice[18] = {12'd0, mid_y};           m1_b_choice[18] = 25'(wp5_less_one);
+    m1_select[18] = at[33];    m1_a_choice[18] = {12'd0, mid_y, 1'b1};     m1_b_choice[18] = 25'(wp5_less_one);
   end
 
   always_comb begin
