@@ -102,32 +102,6 @@ scheme = "qualified"
 from   = ["u_ring/*_held*"]
 reason = "CONTROL and the status words are held stable while their request is high, and are captured only once the synchronized request arrives"
 
-# Registers that synthesis removes: the lowest carry-save bits of the
-# lane adders, which are constant, and low bits in setup and sequencer
-# that no compare or table reads (rel_x_high is compared with 12 k + 11,
-# whose two low bits are ones).
-# Sign-off's rtl check names them as RTL registers without a partner,
-# and what they feed rests on its random runs.
-
-[[retimed]]
-registers = [
-  "u_filter.g_hlane[1].u_hlane.g_level[7].row[0][1]",
-  "u_filter.g_hlane[1].u_hlane.g_level[7].row[0][0]",
-  "u_filter.g_vlane[0].u_vlane.g_level[3].row[8][21]",
-  "u_filter.g_vlane[0].u_vlane.g_level[7].row[0][1]",
-  "u_filter.g_vlane[0].u_vlane.g_level[7].row[0][0]",
-  "u_filter.g_hlane[0].u_hlane.g_level[7].row[0][1]",
-  "u_filter.g_hlane[0].u_hlane.g_level[7].row[0][0]",
-  "u_seq.rel_x_high[1]",
-  "u_seq.rel_x_high[0]",
-  "u_seq.span_x[0]",
-  "u_setup.ctx_mid_x[0]",
-  "u_setup.ctx_mid_y[0]",
-  "u_setup.m1_a_choice[324]",
-  "u_setup.m1_a_choice[351]",
-]
-reason = "synthesis removes these registers, which are constant or which no output depends on (rtl check of run R08)"
-
 # Hand-off views
 
 [[rebuilt]]

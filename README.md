@@ -201,10 +201,11 @@ tables from the views (section 10 there).
 No sign-off item is open, and `signoff/pending` is empty. The items
 below are known limits of the checks that passed.
 
-- The `rtl` check rests on its random cycles for what 14 removed RTL
-  registers feed (listed under [[retimed]] in `signoff/wmp.toml`), and
-  notes that five sign-extension bits of the vertical lane behind them
-  never changed in those cycles.
+- In R14 the `rtl` check rested on its random cycles for what 14 RTL
+  registers that synthesis removes fed, and noted that five
+  sign-extension bits of the vertical lane behind them never changed in
+  those cycles. The RTL no longer holds those registers, and
+  `signoff/wmp.toml` no longer lists them under [[retimed]].
 - Hold at FF is +3.8 ps, on the scan link from `u_setup/round_low[30]`
   to `u_out/g_entry[28].stored[2]`, and +4.9 ps at `scan_in[9]` (R12).
   The hold ECO left four endpoints under its 5 ps margin, `scan_in[9]`
