@@ -152,3 +152,118 @@ the output FIFO depth, the intermediate ranges, the 86-cycle setup
 budget, the SRAM row width and the one-cycle SRAM read path. The static
 IR drop closes only if the M8 and M9 straps cover about a fifth of each
 layer, which the power grid provides.
+
+3 Release 1.1 review
+====================
+
+The changes of release 1.1 that touch the architecture (SRAM clock
+gates, one transpose buffer, clock gates on further register groups)
+were reviewed in the same way by one reviewer who had only the
+requirements and the plan. The table below lists the cases of the plan's
+own review (P1 to P3) and the reviewer's findings (Q1 to Q6), with the
+fix and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A control register gated by its load enable alone misses its
+       reset and clear. JOBS = 7, the ring writes a clear while no job
+       ends, the gate passes no edge, and the next status read returns
+       7. The output FIFO's read pointer, gated by pop, stays at entry 5
+       through a reset while its copies reset to 0.
+     - high
+     - Only datapath registers (no reset) are gated, by their load
+       enable. Control registers and their copies stay ungated in 1.1.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``,
+       ``test=ring`` and the run of four tests; the list of gated groups
+       in the block specification, section 9.6
+   * - P2
+     - Swapping every SLVT cell on paths with more than 30 ps of slack:
+       a +35 ps path with 8 SLVT cells of 22 ps each slows by about
+       33 ps to +2 ps, and a cell shared with a +25 ps path drops that
+       one to +20 ps.
+     - medium
+     - The routed ECO swaps one cell at a time with incremental timing
+       on extracted parasitics, and keeps a swap only if the worst
+       setup slack through the cell stays at 41 ps or more at SS and
+       hold at FF stays met. Clock cells are left alone.
+     - sign-off setup slack at SS of at least 10 ps (run R18)
+   * - P3
+     - With one transpose buffer, about 1,430 um2 of cells goes and the
+       frozen outline is filled to about 51%, so a utilization check set
+       to 54% fails.
+     - low
+     - The outline stays the frozen one of release 1.0. The floorplan
+       check expects the measured start figure, 49.2%.
+     - ``make check-floorplan`` in CI (run R16)
+   * - Q1
+     - The SRAM clock gate adds 28 to 46 ps to the SRAM clock into its
+       25 fF pin, while the bank-to-segment path has about 24 ps of
+       slack. A gate fed at leaf depth leaves the path at -4 to -22 ps,
+       and with 11 ps of difference between flow and sign-off
+       parasitics the margin is gone even at mid-range. At FF a late
+       SRAM clock eats hold at the SRAM inputs.
+     - high
+     - Each gate is fed one buffer level above the leaf nearest its
+       SRAM and placed beside the clock pin, so that its delay replaces
+       a buffer and the leaf wire. The clock report lists the SRAM
+       arrivals beside the segment registers'. Hold at the SRAM inputs
+       keeps 20 ps of uncertainty in the flow's constraints.
+     - clock report of R16 (SRAMs 10 ps after the segment registers at
+       SS, 45 ps after in R12); sign-off setup at SS and hold at FF
+       and SS (run R17)
+   * - Q2
+     - A shared gate for a register and its copies also catches a
+       double buffer whose two halves hold different values: the
+       parameters of block 2 load copy B while block 1 still runs from
+       copy A, and a gate enabled by either load clocks both.
+     - medium
+     - The shared-gate rule applies only to copies that hold the same
+       value. The halves of a double buffer are gated on their own
+       loads or not at all.
+     - list of gated groups in the block specification, section 9.6;
+       ``test=basic`` and ``test=workload`` (jobs back to back)
+   * - Q3
+     - A control register with several write terms, such as the output
+       credit counter (-16 at a sub-block start, +1 for each beat that
+       leaves), loses every +1 if its gate is enabled by the start and
+       reset terms alone, and the stream stops.
+     - medium
+     - No counter, state machine or other control register is gated in
+       release 1.1.
+     - as P1
+   * - Q4
+     - Mutants of the new gates that no functional test can catch: an
+       SRAM gate enable stuck at 1 gives release 1.0's behaviour, since
+       ``ce_in`` still qualifies each access, and a test enable stuck at
+       0 passes every run with ``scan_en`` low.
+     - medium
+     - A gated group has no load condition left in its RTL, so an
+       enable stuck at 1 changes the output. The SRAM gate enable stuck
+       at 1 changes no output, only power. The test enables are covered
+       by the scan shift simulation of the routed netlist.
+     - sign-off mutants (runs R17, R18); ``make netsim-scan``
+   * - Q5
+     - The SRAM saving counts reads only. Fill writes to the other set
+       also raise ``ce_in``: for 8x8 jobs 45 beats make 90 bank writes
+       a slot beside 60 reads, so 6.3 mW stays and 15.2 mW is saved,
+       which leaves 1.3 mW of margin to the 52 mW goal from this change
+       alone.
+     - low
+     - The power report gives the SRAM power of the workload itself,
+       reads and fill writes together.
+     - ``make power-report`` on the sign-off run (run R17)
+   * - Q6
+     - The leakage swap threshold of 40 ps is stated as 30 ps plus the
+       11 ps of R07, which is 41 ps. Some baseline figures came from
+       release 1.0 and not from release 1.0.1.
+     - low
+     - The swap threshold is 41 ps. Every before figure is R14's.
+     - ``flow/eco.mk``; ``runs/r14_power.json``
