@@ -122,10 +122,26 @@ module wmp_out #(
 
   assign st_pop = px_valid && px_first && px_status[0];
 
-  always_ff @(posedge clk) begin
-    if (st_push) begin
-      st_entry[st_write_ptr] <= st_word;
+  // One gate per status entry, as for the FIFO entries
+  for (genvar i = 0; i < ST_DEPTH; i++) begin : g_st_entry
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [63:0] stored;
+
+    assign entry_enable = st_push && (st_write_ptr == 2'(i));
+
+    wmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= st_word;
     end
+
+    assign st_entry[i] = stored;
   end
 
   logic [1:0]   st_read_next;
