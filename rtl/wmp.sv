@@ -125,6 +125,7 @@ module wmp #(
   ) u_cmd (
     .clk              (clk),
     .rst_n            (core_reset_copy[CMD_FIRST +: CMD_RESETS]),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_data         (cmd_data),
     .cmd_ready        (cmd_ready),

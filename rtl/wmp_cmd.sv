@@ -8,6 +8,7 @@ module wmp_cmd #(
 ) (
   input  logic        clk,
   input  logic [RESETS-1:0] rst_n,
+  input  logic        scan_en,
 
   // command port
   input  logic        cmd_valid,
@@ -84,10 +85,26 @@ module wmp_cmd #(
   assign head_valid = count != 2'd0;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[write_ptr] <= cmd_data;
+  // One gate per entry, so that an entry is clocked only at its push
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [63:0] stored;
+
+    assign entry_enable = push && (write_ptr == 1'(i));
+
+    wmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= cmd_data;
     end
+
+    assign buffer[i] = stored;
   end
 
   logic        read_next;
