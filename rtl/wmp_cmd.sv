@@ -424,22 +424,34 @@ module wmp_cmd #(
     end
   end
 
-  // Each part of an entry has its own copies of both pointers, loaded with
-  // their next values including the reset
-  for (genvar part = 0; part < PARTS; part++) begin : g_queue_part
-    logic                       write_select;
-    logic                       read_select;
-    logic [1:0][PART_WIDTH-1:0] entry;
+  // One gate per entry, so that an entry is clocked only at its dispatch
+  logic [JOB_WIDTH-1:0] queue_entry [2];
 
-    wmp_copy_reg #(
-      .USE_ENABLE (1'b0)
-    ) u_queue_write_ptr (
-      .clk    (clk),
-      .rst_n  (1'b1),
-      .enable (1'b1),
-      .d      (queue_write_next),
-      .q      (write_select)
+  for (genvar i = 0; i < 2; i++) begin : g_queue_entry
+    logic                 entry_enable;
+    logic                 entry_clk;
+    logic [JOB_WIDTH-1:0] stored;
+
+    assign entry_enable = dispatch && (queue_write_ptr == 1'(i));
+
+    wmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
     );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= job_in;
+    end
+
+    assign queue_entry[i] = stored;
+  end
+
+  // Each part of the read multiplexer has its own copy of the read
+  // pointer, loaded with its next value including the reset
+  for (genvar part = 0; part < PARTS; part++) begin : g_queue_part
+    logic read_select;
 
     wmp_copy_reg #(
       .USE_ENABLE (1'b0)
@@ -451,13 +463,7 @@ module wmp_cmd #(
       .q      (read_select)
     );
 
-    always_ff @(posedge clk) begin
-      if (dispatch) begin
-        entry[write_select] <= job_in[PART_WIDTH*part +: PART_WIDTH];
-      end
-    end
-
-    assign job_out[PART_WIDTH*part +: PART_WIDTH] = entry[read_select];
+    assign job_out[PART_WIDTH*part +: PART_WIDTH] = queue_entry[read_select][PART_WIDTH*part +: PART_WIDTH];
   end
 
   assign {job_reason, job_tag, job_slot, job_compound, job_sub_x, job_sub_y, job_mi_row,
