@@ -111,13 +111,16 @@ UNIT_BAD_ARGS_ring-transfer := +corrupt=transfer
 UNIT_BAD_ARGS_ring-stray    := +corrupt=stray
 
 # The filter bench breaks the schedule itself when given +corrupt: one
-# slot starts an edge early, or one row of the transpose buffer is
-# written before its last read.
-UNIT_BAD_ARGS_filter-slots  := +corrupt=slots
-UNIT_BAD_ARGS_filter-write  := +corrupt=write
+# slot starts an edge early, one row of the transpose buffer is written
+# before its last read, or the gate of the samples or of the bank data in
+# the reference window stays open.
+UNIT_BAD_ARGS_filter-slots     := +corrupt=slots
+UNIT_BAD_ARGS_filter-write     := +corrupt=write
+UNIT_BAD_ARGS_filter-samples   := +corrupt=samples
+UNIT_BAD_ARGS_filter-bank_data := +corrupt=bank_data
 
 UNIT_BAD := $(foreach bench,$(UNIT_BENCHES),$(if $(UNIT_CORRUPT_$(bench)),$(bench))) \
-  ring-transfer ring-stray filter-slots filter-write
+  ring-transfer ring-stray filter-slots filter-write filter-samples filter-bank_data
 
 define unit_bad_rule
 unit-bad-$1: $(call unit_binary,$1) FORCE

@@ -100,6 +100,20 @@ module wmp_refwin #(
     write_set     <= fill_set;
     write_odd     <= fill_beat[0];
     write_address <= {fill_row, 2'b00} + {6'd0, fill_beat[2:1]};
+  end
+
+  // The samples are read only at the end of a write_valid cycle, so they
+  // are loaded only at a transfer.
+  logic samples_clock;
+
+  wmp_clock_gate u_samples_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (samples_clock)
+  );
+
+  always_ff @(posedge samples_clock) begin
     write_samples <= fill_data[119:0];
   end
 
@@ -290,9 +304,20 @@ module wmp_refwin #(
   logic [3:0][59:0] bank_data;
   logic [3:0][7:0]  read_address;
 
+  // An SRAM writes its bank data only at the edge after a write_valid
+  // cycle, so the bank data is loaded only at the end of such a cycle.
+  logic bank_data_clock;
+
+  wmp_clock_gate u_bank_data_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bank_data_clock)
+  );
+
   // Write data and read addresses, shared by the two sets of a bank pair
   for (genvar bank = 0; bank < 4; bank++) begin : g_pair
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_data_clock) begin
       bank_data[bank] <= write_samples[60*(bank%2) +: 60];
     end
 

@@ -162,8 +162,9 @@ module filter_tb;
   int  tp_writes = 0;
   int  tp_last_reads = 0;
 
-  // Bad input: +corrupt=slots starts one slot an edge early, and
-  // +corrupt=write writes one transpose row before its last read
+  // Bad input: +corrupt=slots starts one slot an edge early,
+  // +corrupt=write writes one transpose row before its last read, and
+  // +corrupt=samples or +corrupt=bank_data opens a gate on every edge
   string corrupt = "";
 
   always @(posedge clk)
@@ -356,6 +357,26 @@ module filter_tb;
     end
   end
 
+  // Gated reference window registers: the samples are clocked only at a
+  // transfer, and the bank data only at the edge after a write_valid
+  // cycle. Every other edge leaves both unchanged, so only their clocks
+  // show an open gate.
+  bit samples_load   = 1'b0;
+  bit bank_data_load = 1'b0;
+
+  always @(negedge clk) begin
+    samples_load   = fill_valid && fill_ready;
+    bank_data_load = dut.u_refwin.write_valid;
+  end
+
+  always @(posedge dut.u_refwin.samples_clock)
+    if (running && !samples_load)
+      fail("write_samples clocked without a transfer");
+
+  always @(posedge dut.u_refwin.bank_data_clock)
+    if (running && !bank_data_load)
+      fail("bank_data clocked after a cycle without write_valid");
+
   // Slot spacing: starts at least SPACING edges apart, and the starts of
   // one transpose half at least HALF_REUSE edges apart
   always @(negedge clk) begin
@@ -442,6 +463,16 @@ module filter_tb;
       @(negedge clk);
       release dut.u_transpose.write_row;
     end
+  end
+
+  // Bad input: +corrupt=samples or +corrupt=bank_data holds the gate of
+  // that group open
+  initial begin : gate_corruption
+    wait (running);
+    if (corrupt == "samples")
+      force dut.u_refwin.u_samples_gate.enable = 1'b1;
+    if (corrupt == "bank_data")
+      force dut.u_refwin.u_bank_data_gate.enable = 1'b1;
   end
 
   // Output samples, in slot order
