@@ -357,6 +357,16 @@ module wmp_filter #(
   assign h_enable = lane_load || (h_busy != 7'd0);
   assign v_enable = lane_load || (v_busy != 7'd0);
 
+  // One gate for the sub-block terms of every lane and their copies
+  logic term_clock;
+
+  wmp_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (scan_en),
+    .gated_clk   (term_clock)
+  );
+
   // ===================================================================
   // Units
   // ===================================================================
@@ -412,7 +422,7 @@ module wmp_filter #(
       .clk         (clk),
       .scan_en     (scan_en),
       .enable      (h_enable),
-      .load        (lane_load),
+      .term_clk    (term_clock),
       .prepare     (h_prepare),
       .run         (h_run),
       .position    (sb_sx4),
@@ -448,7 +458,7 @@ module wmp_filter #(
       .clk           (clk),
       .scan_en       (scan_en),
       .enable        (v_enable),
-      .load          (lane_load),
+      .term_clk      (term_clock),
       .prepare       (v_prepare),
       .run           (v_run),
       .position      (sb_sy4),

@@ -8,7 +8,7 @@ module wmp_phase #(
   parameter int ROW_ORIGIN = 7
 ) (
   input  logic               clk,
-  input  logic               load,
+  input  logic               term_clk,
   input  logic               prepare,
   input  logic               run,
   input  logic        [15:0] position,
@@ -66,14 +66,14 @@ module wmp_phase #(
 
   logic [RUN_COPIES-1:0] run_copy;
 
-  // Term capture, kept apart from the copies of the other lanes
+  // Term capture, kept apart from the copies of the other lanes. The
+  // terms and their copies are clocked by term_clk, which rises only at a
+  // load.
   (* keep *)
-  always_ff @(posedge clk) begin
-    if (load) begin
-      position_copy <= position;
-      column_copy   <= column_term;
-      row_copy      <= row_term;
-    end
+  always_ff @(posedge term_clk) begin
+    position_copy <= position;
+    column_copy   <= column_term;
+    row_copy      <= row_term;
   end
 
   // The start value and the row step take further copies of the terms,
@@ -82,11 +82,12 @@ module wmp_phase #(
   for (genvar k = 0; k < 3; k++) begin : g_term_copy
     if (LANE_MAGNITUDE[k]) begin : g_column_start
       wmp_copy_reg #(
-        .WIDTH (16)
+        .WIDTH      (16),
+        .USE_ENABLE (1'b0)
       ) u_copy (
-        .clk    (clk),
+        .clk    (term_clk),
         .rst_n  (1'b1),
-        .enable (load),
+        .enable (1'b1),
         .d      (column_term),
         .q      (column_start_copy[k])
       );
@@ -96,11 +97,12 @@ module wmp_phase #(
 
     if (ROW_WRAP_MAGNITUDE[k]) begin : g_column_row
       wmp_copy_reg #(
-        .WIDTH (16)
+        .WIDTH      (16),
+        .USE_ENABLE (1'b0)
       ) u_copy (
-        .clk    (clk),
+        .clk    (term_clk),
         .rst_n  (1'b1),
-        .enable (load),
+        .enable (1'b1),
         .d      (column_term),
         .q      (column_row_copy[k])
       );
@@ -110,11 +112,12 @@ module wmp_phase #(
 
     if (ROW_MAGNITUDE[k]) begin : g_row_start
       wmp_copy_reg #(
-        .WIDTH (16)
+        .WIDTH      (16),
+        .USE_ENABLE (1'b0)
       ) u_copy (
-        .clk    (clk),
+        .clk    (term_clk),
         .rst_n  (1'b1),
-        .enable (load),
+        .enable (1'b1),
         .d      (row_term),
         .q      (row_start_copy[k])
       );

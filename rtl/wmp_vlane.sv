@@ -9,7 +9,7 @@ module wmp_vlane #(
   input  logic                 clk,
   input  logic                 scan_en,
   input  logic                 enable,
-  input  logic                 load,
+  input  logic                 term_clk,
   input  logic                 prepare,
   input  logic                 run,
   input  logic          [15:0] position,
@@ -98,7 +98,7 @@ module wmp_vlane #(
     .ROW_ORIGIN (4)
   ) u_phase (
     .clk         (lane_clock),
-    .load        (load),
+    .term_clk    (term_clk),
     .prepare     (prepare),
     .run         (run),
     .position    (position),
