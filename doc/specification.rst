@@ -65,9 +65,12 @@ wmp_reset_sync reset synchronizer with two synchronous stages               --
 
 The SRAM, clock gate and synchronizer cells are reached only through
 their wrappers. Clock gates are instantiated in the RTL on the enables of
-each transpose half, the output FIFO, each lane and the setup datapath,
-with the test enable on ``scan_en``, so that every gated flip-flop shifts
-in shift mode. Synthesis infers no clock gates.
+each transpose half, each entry of the output FIFO, the status queue, the
+command buffer and the job queue, each lane, the sub-block terms of the
+lanes, the fill samples and bank data of the reference window, each SRAM
+and the setup datapath, with the test enable on ``scan_en``, so that
+every gated flip-flop shifts in shift mode. Synthesis infers no clock
+gates.
 
 3 Unit interfaces
 =================
