@@ -67,10 +67,12 @@ wmp_reset_sync reset synchronizer with two synchronous stages               --
 
 The SRAM, clock gate and synchronizer cells are reached only through
 their wrappers. Clock gates are instantiated in the RTL on the clock of
-each SRAM, each written group of the transpose buffer, each output FIFO
-entry, each lane and the setup datapath, with the test enable on
-``scan_en``, so that every gated flip-flop shifts in shift mode.
-Synthesis infers no clock gates.
+each SRAM, each written group of the transpose buffer, each entry of the
+output FIFO, the status queue, the command buffer and the job queue,
+each lane, the sub-block terms of the lanes, the fill samples and bank
+data of the reference window, and the setup datapath, with the test
+enable on ``scan_en``, so that every gated flip-flop shifts in shift
+mode. Synthesis infers no clock gates.
 
 Each SRAM's gate is enabled by the registered access enable that also
 drives the SRAM's ``ce_in``. The enable is set at edge N - 1, the gate's
