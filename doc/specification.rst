@@ -680,6 +680,49 @@ The release run of release 1.0.1 (run R14) built the release commit,
 whose flow equals 38aed8d's, a third time from a clean checkout and an
 empty build folder, with every stage database equal to R12's.
 
+9.6 Clock gates and power
+-------------------------
+
+Every clock gate is a ``wmp_clock_gate`` in the RTL, with its test
+enable on ``scan_en``. The flip-flops behind the gates of the SRAM
+clocks, the transpose buffer, the queues, the fill data and the lane
+terms have no load condition of their own, so that a gate enable stuck
+at 1 changes what they hold. Only datapath registers, which have no reset, are gated.
+Counters, state machines and other registers with a reset or clear stay
+on the ungated clock, since a gate enabled by their load alone would
+miss a reset, a clear or a second write term. A register and its
+copies share one gate. The gates are listed below.
+
+.. table:: Clock gates of the RTL (two lanes)
+
+   ====================  =====  ===============  =============================================
+   Group                 Gates  Flops            Enable
+   ====================  =====  ===============  =============================================
+   SRAM clock            8      --               registered access enable (``ce_in``)
+   Transpose buffer      60     32 each          write of its row and step
+   Output FIFO entries   32     66 each          write of the entry
+   Status queue          4      64 each          push at the entry
+   Command buffer        2      64 each          push at the entry
+   Job queue             2      89 each          dispatch at the entry
+   Fill samples          1      120              fill transfer
+   Bank write data       1      120              ``write_valid``
+   Lane sub-block terms  1      432              ``lane_load`` (start of a filtered sub-block)
+   Lanes                 3      500 to 700 each  lane busy
+   Setup datapath        1      3,362            setup step in progress
+   ====================  =====  ===============  =============================================
+
+The clock tree stage clones a gate with more than 200 flip-flops by
+region (section 9.2). The enables are registered signals or inputs with
+a port budget, and each gate's latch takes its enable while the clock
+is low.
+
+The power of the workload's steady state is measured by the sign-off
+run at TT on the extracted final layout, with each SRAM counted at the
+2 mW that the specification states on top of its Liberty power. ``make
+power-report`` splits the run's instance power by class (register,
+clock network, combinational, SRAM, leakage) and by unit, and sets it
+beside release 1.0.1's (run R14, ``runs/r14_power.json``).
+
 10 Verification
 ===============
 
@@ -739,7 +782,13 @@ Three control mutants of earlier draws change no output under any input.
   release needs a valid release, which the first edge of a reset clears,
   and the reset lasts at least two edges, so the second edge clears the
   count.
-- ``wmp_filter`` front_half held at 1. Slots start at least 64 cycles
-  apart and every slot writes all 120 entries of a half before reading
-  them, and each write comes at least three edges after the previous
-  slot's last read of that entry, so one half serves every slot.
+- ``wmp_filter`` front_half held at 1 (release 1.0). Slots start at
+  least 64 cycles apart and every slot writes all 120 entries of a half
+  before reading them, and each write comes at least three edges after
+  the previous slot's last read of that entry, so one half serves every
+  slot. Release 1.1 keeps one buffer at two lanes for that reason.
+- ``wmp_transpose`` row 14 write enable with ``write_row[2]`` stuck at 1.
+  Row 14's group then also takes row 10's results at edge 44 of a slot,
+  and its own at edge 60, before its first read at edge 89, so no output
+  changes. The filter unit bench fails it, since an entry is written
+  twice before its last read.
