@@ -11,7 +11,7 @@ set db    [ord::get_db]
 set file [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt r]
 set swaps 0
 while {[gets $file line] >= 0} {
-  lassign $line name master
+  lassign [split $line " "] name master
   set inst   [$block findInst $name]
   set target [$db findMaster $master]
   if {$inst eq "NULL" || $target eq "NULL"} {

@@ -154,7 +154,9 @@ proc ::wmp::slower {master} {
 # A swap stands if it raises the endpoint's hold slack and leaves every
 # path through the cell at least 1 ps above the setup WNS of the block.
 # The paths are read into names first, since an edit frees the path
-# objects of the last search.
+# objects of the last search. The names are the database's, whose
+# brackets are escaped, so that get_cells and findInst take them as
+# they stand.
 set swaps 0
 set swapped [dict create]
 for {set round 0} {$round < 10} {incr round} {
@@ -164,12 +166,12 @@ for {set round 0} {$round < 10} {incr round} {
     foreach point [get_property $end points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {$cell eq ""} continue
-      set name [get_full_name $cell]
+      set name [[sta::sta_to_db_inst $cell] getName]
       if {[lsearch -exact $cells $name] >= 0} continue
       if {[regexp {^(DFF|SDF|ASYNC|ICG|DHL|DLL)} [get_property $cell ref_name]]} continue
       set cells [linsert $cells 0 $name]
     }
-    lappend paths [list [get_full_name [get_property $end endpoint]] $cells]
+    lappend paths [list [string map {[ \\[ ] \\]} [get_full_name [get_property $end endpoint]]] $cells]
   }
   if {![llength $paths]} break
 
