@@ -22,7 +22,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 # A stand-in top (never committed) may replace the RTL: WMP_RTL_FILES=...
 WMP_RTL_FILES ?=
 
-# The hold ECO's settings reach ORFS from here, so that changing them
+# The routed ECO's settings reach ORFS from here, so that changing them
 # redoes no earlier stage.
 include flow/eco.mk
 
@@ -132,6 +132,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold
 	@grep -q "^WMP eco hold: " $(LOGS)/5_2_eco_hold.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco_hold.log \
 	  || { echo "route: the hold ECO failed, see $(LOGS)/5_2_eco_hold.log"; exit 1; }
+	@grep -q "^WMP eco leakage: .* SLVT cells swapped to LVT" $(LOGS)/5_2_eco_hold.log \
+	  || { echo "route: the leakage ECO did not finish, see $(LOGS)/5_2_eco_hold.log"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	@grep -q "^WMP eco apply: " $(LOGS)/5_2_eco_apply.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco_apply.log \
 	  || { echo "route: the threshold swaps failed, see $(LOGS)/5_2_eco_apply.log"; exit 1; }

@@ -1,5 +1,5 @@
 # =====================================================================
-# eco.mk  settings of the hold ECO on the routed database
+# eco.mk  settings of the ECO on the routed database
 # =====================================================================
 
 # ---------------------------------------------------------------------
@@ -10,3 +10,13 @@
 # database this stage's view read -0.9 ps where sign-off read -1.1 ps,
 # and 10 endpoints lay under 5 ps.
 export WMP_ECO_HOLD_MARGIN = 5
+
+# ---------------------------------------------------------------------
+# Leakage ECO
+# ---------------------------------------------------------------------
+
+# Setup slack at SS that every path through a cell moved from SLVT to
+# LVT keeps, in ps. The SDC already holds the 30 ps setup uncertainty
+# of the requirements; the margin covers the 11 ps by which flow and
+# sign-off parasitics differed.
+export WMP_ECO_LEAKAGE_MARGIN = 40

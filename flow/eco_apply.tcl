@@ -1,5 +1,5 @@
 # =====================================================================
-# eco_apply.tcl  threshold swaps of the hold ECO on the routed database
+# eco_apply.tcl  threshold swaps of the ECO on the routed database
 # =====================================================================
 # A session of its own, so that the routed wires keep the router's
 # patches, which extraction would drop.

@@ -3,14 +3,16 @@
 # =====================================================================
 # Runs under 'make run' of ORFS after detailed routing and the router
 # check. It rewrites 5_2_route.odb with the corner patches and lists the
-# threshold swaps in 5_2_eco_swaps.txt. Hold repair in the flow sees global
-# route estimates and the mean clock arrival of the placed tree, and R07
-# lost 11 ps of its 10 ps margin from there to sign-off. Here both come
-# from the extracted routing, as at sign-off. A second detailed route of
-# the whole block rerouted every net (about 1,000,000 markers in its
-# first pass), so this stage changes no wire: hold is mended by moving
-# cells on the path to a slower threshold voltage, whose layouts differ
-# from the faster ones only in the implant layers.
+# threshold swaps, for hold and for leakage, in 5_2_eco_swaps.txt. Hold
+# repair in the flow sees global route estimates and the mean clock
+# arrival of the placed tree, and R07 lost 11 ps of its 10 ps margin
+# from there to sign-off. Here both come from the extracted routing, as
+# at sign-off. A second detailed route of the whole block rerouted every
+# net (about 1,000,000 markers in its first pass), so this stage changes
+# no wire: hold is mended by moving cells on the path to a slower
+# threshold voltage, whose layouts differ from the faster ones only in
+# the implant layers, and SLVT cells with setup slack to spare move to
+# LVT the same way.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -203,6 +205,132 @@ for {set round 0} {$round < 10} {incr round} {
 puts "WMP eco hold: $swaps cells moved to a slower threshold voltage"
 
 ::wmp::eco_report after
+
+# ---------------------------------------------------------------------
+# Leakage by threshold voltage
+# ---------------------------------------------------------------------
+
+# An SLVT cell moves to its LVT twin where every path through it keeps
+# the leakage margin of setup slack and its hold stays at the hold
+# margin, or no worse where it was under it. Pin slacks are the worst
+# of both corners; on this block setup is worst at SS and hold at FF
+# (R12: 26.2 ps against 246.8 ps, 3.5 ps against 13.3 ps), so the other
+# corner only makes the test stricter.
+set leakage_margin $::env(WMP_ECO_LEAKAGE_MARGIN)
+set started        [clock seconds]
+
+proc ::wmp::worst {pins property} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc ::wmp::leakage_report {label} {
+  set leakage [expr {[lindex [sta::design_power [sta::find_scene slow]] 2] * 1e6}]
+  puts [format "WMP eco leakage: %-6s setup WNS %7.1f ps at SS, hold WNS %7.1f ps at FF, leakage %8.1f uW at SS" \
+    $label [worst_slack -corner slow -max] [worst_slack -corner fast -min] $leakage]
+  return $leakage
+}
+
+set leakage_before [::wmp::leakage_report before]
+
+# Candidates off the clock network, by name
+# Nine trials in ten on R12 slowed the paths through the cell by more
+# than 4 ps, so a cell with less slack than that over the margin is not
+# tried.
+set increase   4
+set slvt       0
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} continue
+  incr slvt
+  set name [$inst getName]
+  set cell [get_cells $name]
+  set pins [get_pins -of_objects $cell]
+  if {[lsearch -not [lmap pin $pins { get_property $pin clocks }] ""] >= 0} continue
+  if {[::wmp::worst $pins slack_max] < $leakage_margin + $increase} continue
+  set drivers {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    lappend drivers {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
+  }
+  lappend candidates [list $name $base $pins [concat $pins $drivers]]
+}
+set candidates [lsort -index 0 $candidates]
+
+# A trial swaps its cells together and judges each on its own pins, and
+# on the drivers of its inputs for hold, since the LVT inputs load them
+# about 3% less. Failed cells go back to SLVT until the rest all pass.
+proc ::wmp::leakage_trial {entries margin hold_margin} {
+  set trial {}
+  foreach entry $entries {
+    lassign $entry name base pins hold_pins
+    lappend trial [list {*}$entry [lmap pin $hold_pins { get_property $pin slack_min }]]
+  }
+  foreach entry $trial {
+    lassign $entry name base
+    replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
+  }
+
+  set failed {}
+  while {1} {
+    set reverted {}
+    foreach entry $trial {
+      lassign $entry name base pins hold_pins hold
+      if {[::wmp::worst $pins slack_max] < $margin} {
+        lappend reverted $entry
+        continue
+      }
+      foreach pin $hold_pins before $hold {
+        set after [get_property $pin slack_min]
+        if {[string is double -strict $after] && $after < $hold_margin && $after < $before} {
+          lappend reverted $entry
+          break
+        }
+      }
+    }
+    if {![llength $reverted]} break
+    foreach entry $reverted {
+      lassign $entry name base
+      replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+      set index [lsearch -exact -index 0 $trial $name]
+      set trial [lreplace $trial $index $index]
+      lappend failed [lrange $entry 0 3]
+    }
+  }
+  return [list [lmap entry $trial { lindex $entry 0 }] $failed]
+}
+
+# Cells are tried in groups of 50, and a cell that fails in its group is
+# tried again alone. One at a time, each trial waited 45 to 90 ms for
+# its incremental update, about 20 minutes for the block.
+set group 50
+set kept  {}
+set retry {}
+for {set index 0} {$index < [llength $candidates]} {incr index $group} {
+  lassign [::wmp::leakage_trial [lrange $candidates $index [expr {$index + $group - 1}]] \
+    $leakage_margin $margin] passed failed
+  lappend kept {*}$passed
+  lappend retry {*}$failed
+}
+foreach entry [lsort -index 0 $retry] {
+  lappend kept {*}[lindex [::wmp::leakage_trial [list $entry] $leakage_margin $margin] 0]
+}
+foreach name $kept {
+  dict set swapped $name [[[$block findInst $name] getMaster] getName]
+}
+
+set leakage_after [::wmp::leakage_report after]
+puts [format "WMP eco leakage: %d of %d SLVT cells swapped to LVT (%d tried, %d again alone), leakage %.1f -> %.1f uW at SS, %d s" \
+  [llength $kept] $slvt [llength $candidates] [llength $retry] $leakage_before $leakage_after \
+  [expr {[clock seconds] - $started}]]
 
 set file [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt w]
 dict for {name master} $swapped {
