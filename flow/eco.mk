@@ -15,8 +15,7 @@ export WMP_ECO_HOLD_MARGIN = 5
 # Leakage ECO
 # ---------------------------------------------------------------------
 
-# Setup slack at SS that every path through a cell moved from SLVT to
-# LVT keeps, in ps. The SDC already holds the 30 ps setup uncertainty
-# of the requirements; the margin covers the 11 ps by which flow and
-# sign-off parasitics differed.
-export WMP_ECO_LEAKAGE_MARGIN = 40
+# Setup slack at SS, in ps, that every path through a cell moved from
+# SLVT to LVT keeps: 30 ps, plus the 11 ps by which flow and sign-off
+# parasitics differed in R07. Sign-off itself must keep 10 ps.
+export WMP_ECO_LEAKAGE_MARGIN = 41
