@@ -617,8 +617,21 @@ kept.
   (SLVT to LVT, LVT to RVT). A swap stands only if the path's hold slack
   rises and setup keeps its slack. The swapped cells have the same
   layout except for their implant layers.
+- SLVT cells off the clock network then move to LVT to save leakage.
+  Candidates are taken in groups of 50 in order of their names, and each
+  cell is judged on its own pins: a swap stands only if every path
+  through the cell keeps at least 41 ps of setup slack at SS and hold at
+  its pins and at the drivers of its inputs stays at 5 ps or does not
+  get worse. A cell that fails in a group is tried again alone.
 - The database is written before extraction, and the swaps are applied
   in a session of their own.
+
+The 41 ps of the leakage swaps is 30 ps plus the 11 ps by which the
+flow's and sign-off's parasitics differed in R07, so that sign-off keeps
+well over its 10 ps of setup slack. On R12's routed database the
+swaps moved 22,077 of 22,847 SLVT cells to LVT and cut the standard
+cells' leakage at TT from 261 to 84 uW, with setup at SS at +27.8 ps
+and hold at FF unchanged (a trial of the stage on that database).
 
 The margin covers the difference between the flow's global-route
 parasitics and sign-off's extraction, which was 11 ps in run R07. In run
