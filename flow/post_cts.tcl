@@ -174,6 +174,146 @@ foreach clock {clk ring_clk} {
 global_connect
 
 # ---------------------------------------------------------------------
+# Gated subtree balance
+# ---------------------------------------------------------------------
+
+# The tree builder hangs the clock gates on a tree of their own and
+# balances it against the register tree from its own estimate of the
+# gated subtrees, which left the flip-flops of one gate between 25 ps
+# early and 35 ps late against the ungated registers (run R17). Each
+# gate whose flip-flops arrive more than WMP_GATE_BALANCE_PS early gets
+# BUFx4 delay buffers in front of its clock pin, and each that arrives
+# that much late moves one buffer level up the tree where that brings
+# it nearer. The SRAM gates keep the tap chosen for them above.
+proc ::wmp::late_arrival {pin} {
+  set best ""
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} continue
+    set value [expr {[$path arrival] * 1e12}]
+    if {$best eq "" || $value > $best} { set best $value }
+  }
+  return $best
+}
+
+# The clock gate above a register's clock pin, or an empty string.
+proc ::wmp::gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc ::wmp::gate_arrivals {block} {
+  set sums [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [::wmp::late_arrival $pin]
+    if {$arrival eq ""} continue
+    set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set gate  [::wmp::gate_above [$inst findITerm [get_property $pin lib_pin_name]]]
+    dict lappend sums $gate $arrival
+  }
+  set means [dict create]
+  foreach gate [dict keys $sums] {
+    set values [dict get $sums $gate]
+    set total 0.0
+    foreach value $values { set total [expr {$total + $value}] }
+    dict set means $gate [expr {$total / [llength $values]}]
+  }
+  return $means
+}
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+
+set sram_gates {}
+foreach entry $::wmp::sram_clocks { lappend sram_gates [lindex $entry 1] }
+set tolerance    $::env(WMP_GATE_BALANCE_PS)
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_step   $::env(WMP_GATE_DELAY_PS)
+set delays 0
+set raised 0
+
+# A second pass corrects what the first one's fixed delay step missed.
+for {set pass 0} {$pass < 2} {incr pass} {
+  set means [::wmp::gate_arrivals $block]
+  if {![dict exists $means ""] || [dict size $means] < 2} {
+    error "clock arrivals of the gated groups could not be read"
+  }
+  if {$pass == 0} { set first $means }
+  set target [dict get $means ""]
+
+  foreach name [lsort [dict keys $means]] {
+    if {$name eq "" || $name in $sram_gates} continue
+    set gate  [$block findInst $name]
+    set clock [$gate findITerm CLK]
+    set error [expr {[dict get $means $name] - $target}]
+
+    if {$error < -$tolerance} {
+      set count [expr {int(round(-$error / $delay_step))}]
+      set net   [$clock getNet]
+      $clock disconnect
+      lassign [$gate getLocation] x y
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer [odb::dbInst_create $block $delay_master "clkgate_delay_$delays"]
+        set output [odb::dbNet_create $block "clkgate_delay_net_$delays"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $output
+        incr delays
+      }
+      $clock connect $net
+    } elseif {$error > $tolerance} {
+      set net    [$clock getNet]
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+      set above [[$driver findITerm A] getNet]
+      set step  [expr {[::wmp::late_arrival [get_pins "[$gate getName]/CLK"]]
+                       - [::wmp::late_arrival [get_pins "[$driver getName]/A"]]}]
+      if {abs($error - $step) >= abs($error)} continue
+      $clock disconnect
+      $clock connect $above
+      incr raised
+    }
+  }
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+}
+
+set after [::wmp::gate_arrivals $block]
+if {![dict exists $after ""] || [dict size $after] != [dict size $first]} {
+  error "clock arrivals of the gated groups could not be read after the balance"
+}
+set spread_before [list]
+set spread_after  [list]
+foreach name [dict keys $after] {
+  if {$name in $sram_gates} continue
+  lappend spread_before [dict get $first $name]
+  lappend spread_after  [dict get $after $name]
+}
+set spread_before [lsort -real $spread_before]
+set spread_after  [lsort -real $spread_after]
+puts [format "WMP clock: gated groups balanced, %d delay buffers, %d gates raised, group means %.1f to %.1f ps before, %.1f to %.1f ps after" \
+  $delays $raised [lindex $spread_before 0] [lindex $spread_before end] [lindex $spread_after 0] [lindex $spread_after end]]
+
+# ---------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------
 

@@ -41,9 +41,12 @@ puts "WMP clock: [llength $::wmp::sram_clocks] SRAM clock gates taken off the tr
 # lane) gets a deep subtree of its own, and the register branch is then
 # padded with delay buffers to match it. Such a gate is split here into
 # clones with the same enable and test enable, one for each region of at
-# most WMP_GATE_SINKS of its flip-flops, each placed at its region's
-# centre. Regions are columns by x, split into rows by y.
+# most WMP_GATE_SINKS of its flip-flops and at most WMP_GATE_SPAN_UM
+# wide and high, each placed at its region's centre, and no region holds
+# fewer than 16. Regions are columns by x, split into rows by y.
 set limit $::env(WMP_GATE_SINKS)
+set span  $::env(WMP_GATE_SPAN_UM)
+set unit  [$block getDbUnitsPerMicron]
 set clones 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -56,11 +59,16 @@ foreach gate [$block getInsts] {
     lappend sinks [list $iterm $x $y]
   }
   set count [llength $sinks]
-  if {$count <= $limit} continue
+  set x_span [expr {([lindex [lsort -integer -index 1 $sinks] end 1] - [lindex [lsort -integer -index 1 $sinks] 0 1]) / double($unit)}]
+  set y_span [expr {([lindex [lsort -integer -index 2 $sinks] end 2] - [lindex [lsort -integer -index 2 $sinks] 0 2]) / double($unit)}]
+  set by_count [expr {($count + $limit - 1) / $limit}]
+  set by_span  [expr {int(ceil($x_span / $span)) * int(ceil($y_span / $span))}]
+  if {$by_count <= 1 && $by_span <= 1} continue
 
-  set groups  [expr {($count + $limit - 1) / $limit}]
-  set columns [expr {int(ceil(sqrt($groups)))}]
-  set rows    [expr {($groups + $columns - 1) / $columns}]
+  set columns [expr {max(int(ceil(sqrt($by_count))), int(ceil($x_span / $span)))}]
+  set rows    [expr {max(($by_count + $columns - 1) / $columns, int(ceil($y_span / $span)))}]
+  set columns [expr {min($columns, max(1, $count / 16))}]
+  set rows    [expr {min($rows, max(1, $count / (16 * $columns)))}]
   set regions {}
   set by_x    [lsort -integer -index 1 $sinks]
   for {set column 0} {$column < $columns} {incr column} {
