@@ -32,6 +32,15 @@ R11   38aed8d  global routing     n/m       n/m    n/m      0        n/r   n/m
 R12   38aed8d  GDS, sign-off      +26.2     0      +3.8     0        0     13,712
 R13   38aed8d  GDS                n/m       n/m    n/m      0        0     13,712
 R14   ae3f974  GDS, release       +26.2     0      +3.8     0        0     13,712
+R15   26a49ce  clock tree         +8.0      0      +10.0    n/r      n/r   n/m
+R16   9039436  clock tree         +1.8      0      +10.0    n/r      n/r   n/m
+R16a  --       clock tree         +0.3      0      +10.0    n/r      n/r   n/m
+R16b  --       clock tree         +2.5      0      +10.0    n/r      n/r   n/m
+R16c  --       clock tree         +0.3      0      +10.0    n/r      n/r   n/m
+R16d  3239d33  clock tree         +0.3      0      +10.0    n/r      n/r   n/m
+R17   f75dde2  GDS, sign-off      +2.1      0      -3.9     0        0     12,043
+R17a  --       clock tree         +0.8      0      +10.0    n/r      n/r   n/m
+R17b  8c4f7a2  global routing     +0.4      0      +10.0    0        n/r   n/m
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -61,7 +70,16 @@ signed off, since every file it gave equals R12's. R14, the release run
 of release 1.0.1 (tag v1.0.1), built commit ae3f974, whose flow equals
 38aed8d's, from a clean checkout with an empty build folder, equal to
 R12 in every stage, and signed it off with ``make signoff`` and the
-release run.
+release run. R15 to R16d are release 1.1 trials stopped after the clock
+tree; R16a to R16d repeated only the clock tree stage on R16's placed
+database with the settings of their record. R17 built the release 1.1
+design from an empty build folder (commit 0cf3139 to detailed routing,
+commit f75dde2 from the ECO stage on, whose only changes in the flow
+are the ECO's); its hold figure is the sign-off command's worst at FF,
+a miss at ``scan_in[12]``. R17a and R17b repeated the clock tree stage,
+and R17b global routing, on R17's placed database. Up to R17b the
+figures of runs that stop before routing are those of the stage's own
+repair with placement or global-route parasitics.
 
 Records:
 
@@ -79,3 +97,5 @@ Records:
 - R12, first build of release 1.0.1 from an empty build folder (``r12_release_101_build.rst``)
 - R13, second build of release 1.0.1, compared with R12 (``r13_second_build.rst``)
 - R14, release 1.0.1 (``r14_release_101.rst``)
+- R15 and R16, release 1.1 trials to the clock tree (``r16_release_11_trials.rst``)
+- R17, first full pass of the release 1.1 design (``r17_release_11_pass.rst``)
