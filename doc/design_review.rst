@@ -194,7 +194,8 @@ fix and the test or run that covers each.
        on extracted parasitics, and keeps a swap only if the worst
        setup slack through the cell stays at 41 ps or more at SS and
        hold at FF stays met. Clock cells are left alone.
-     - sign-off setup slack at SS of at least 10 ps (run R18)
+     - sign-off setup slack at SS of at least 10 ps: +2.1 ps in run
+       R17, open (the leakage stage's own timer state is also open)
    * - P3
      - With one transpose buffer, about 1,430 um2 of cells goes and the
        frozen outline is filled to about 51%, so a utilization check set
@@ -217,8 +218,10 @@ fix and the test or run that covers each.
        arrivals beside the segment registers'. Hold at the SRAM inputs
        keeps 20 ps of uncertainty in the flow's constraints.
      - clock report of R16 (SRAMs 10 ps after the segment registers at
-       SS, 45 ps after in R12); sign-off setup at SS and hold at FF
-       and SS (run R17)
+       SS, 45 ps after in R12) and of R17's extracted layout (2.5 ps
+       after); the worst path through the SRAM read data has +327 ps
+       of setup slack at SS on R17's extracted layout, and no SRAM pin
+       is among sign-off's worst hold paths
    * - Q2
      - A shared gate for a register and its copies also catches a
        double buffer whose two halves hold different values: the
@@ -249,7 +252,9 @@ fix and the test or run that covers each.
        enable stuck at 1 changes the output. The SRAM gate enable stuck
        at 1 changes no output, only power. The test enables are covered
        by the scan shift simulation of the routed netlist.
-     - sign-off mutants (runs R17, R18); ``make netsim-scan``
+     - sign-off mutants of run R17 and of CI, 29 of 30 caught, the
+       survivor listed in the block specification, section 10.2;
+       ``make netsim-scan``
    * - Q5
      - The SRAM saving counts reads only. Fill writes to the other set
        also raise ``ce_in``: for 8x8 jobs 45 beats make 90 bank writes
@@ -259,7 +264,8 @@ fix and the test or run that covers each.
      - low
      - The power report gives the SRAM power of the workload itself,
        reads and fill writes together.
-     - ``make power-report`` on the sign-off run (run R17)
+     - ``make power-report`` on the sign-off run: SRAMs 20.0 mW, of
+       which 16 mW stated, against 37.6 mW (run R17)
    * - Q6
      - The leakage swap threshold of 40 ps is stated as 30 ps plus the
        11 ps of R07, which is 41 ps. Some baseline figures came from

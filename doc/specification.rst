@@ -557,7 +557,18 @@ Before the tree is built, each clock gate with more than 200 flip-flops
 (the setup datapath and each lane) is therefore split into clones with
 the same enable and test enable, one for each region of at most 200 of
 its flip-flops, placed at the region's centre. The regions are columns
-by x, each split into rows by y.
+by x, each split into rows by y. A gate whose flip-flops span more than
+60 um is split in the same way.
+
+The tree builder also balances the gated subtrees from its own estimate
+of their delay, which left the flip-flops of one gate between 25 ps
+early and 35 ps late against the ungated registers (run R17). After the
+tree is built, the mean clock arrival behind each gate is therefore
+compared with the ungated registers' mean at SS. A gate more than 12 ps
+early gets BUFx4 delay buffers in front of its clock pin, and a gate
+more than 12 ps late moves one buffer level up the tree where that
+brings it nearer, in two passes. On R17's placement the skew at SS fell
+from 112 to 57 ps (run R17b).
 
 Each SRAM clock gate is taken off the net before the tree is built, so
 that the tree builder does not hang it on a leaf, and is then joined to
@@ -577,8 +588,11 @@ each group within 30 um, placed at the group's centre.
 Hold at the SRAM inputs is repaired with 20 ps of hold uncertainty at
 the SRAM clock pins in place of 8 ps, since extraction after routing
 put these pins about 15 ps later against their inputs than the estimate
-at the tree (run R05a). This uncertainty is in the flow's constraints
-only.
+at the tree (run R05a). The first flip-flop of each scan chain gets 25 ps
+of hold uncertainty, since its input path from the ``scan_in`` pin has no
+cell that the routed ECO could swap, and such a path met the flow's
+margin and missed sign-off hold by 3.9 ps in run R17. These
+uncertainties are in the flow's constraints only.
 
 The signed-off layout (run R12) gives the clock figures below, from the
 sign-off run and, for the arrivals, from ``make clock-report`` on the

@@ -339,6 +339,34 @@ foreach entry $::wmp::sram_clocks {
   lappend sram_clock_pins [get_pins -of_objects [get_cells [lindex $entry 0]] -filter "name == clk"]
 }
 set_clock_uncertainty -hold 20 $sram_clock_pins
+
+# The first flip-flop of a chain can sit behind a gated clone whose clock
+# arrives late, and the input path from its scan_in pin has no cell that
+# the routed ECO could swap. In R17 such a path met the flow's 10 ps
+# margin and missed sign-off hold by 3.9 ps at FF, so these flip-flops
+# are repaired with 17 ps more hold uncertainty than the SDC's 8 ps.
+set chain_heads {}
+foreach term [$block getBTerms] {
+  if {![string match "scan_in*" [$term getName]]} continue
+  set pending [list [$term getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend chain_heads [get_pins "[$inst getName]/CLK"]
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+if {[llength $chain_heads] != 16} {
+  error "found [llength $chain_heads] chain heads on the scan_in pins, expected 16"
+}
+set_clock_uncertainty -hold 25 $chain_heads
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

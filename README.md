@@ -13,9 +13,70 @@ register ring on its own 100 MHz clock.
 
 <img src="runs/img/routed_r12.png" alt="routed layout of run R12" width="450">
 
-The routed layout of run R12: eight SRAMs along the north edge, the
-streams on the south edge, the ring and scan ports on the west and
-east edges.
+The routed layout of run R12 (release 1.0.1): eight SRAMs along the
+north edge, the streams on the south edge, the ring and scan ports on
+the west and east edges. The first full pass of release 1.1 (run R17)
+is in `runs/img/routed_r17.png`.
+
+## Release 1.1 (in progress)
+
+The head of main is release 1.1, a drop-in for release 1.0.1 that
+recovers power and area. It keeps the frozen outline, every pin and its
+position, the port budgets, the filter latency of 46 cycles, 64 cycles
+a sub-block and the bit-exact function. The specification adds two
+goals, power over the workload at most 52.0 mW and at most 85,000
+cells after synthesis. The changes so far:
+
+- each SRAM clocked through its own clock gate, enabled by its
+  registered access enable and joined to the clock tree one buffer level
+  above the leaves, so that the SRAMs still arrive with the segment
+  registers;
+- one transpose buffer in place of two halves, written in 60 gated
+  groups of 32 flip-flops with no hold multiplexer;
+- clock gates on the status queue, the command buffer, the job queue,
+  the fill samples, the bank write data and the lanes' sub-block terms
+  (datapath registers only);
+- the 14 RTL registers that synthesis removed as constant or unread
+  taken out of the RTL, so that the `rtl` check pairs every register;
+- clock gates of more than 200 flip-flops cloned by region before the
+  clock tree is built, leaf clusters of 32 within 25 um;
+- SLVT cells moved to LVT in the routed ECO where every path through
+  them keeps 41 ps of setup slack at SS;
+- a power report by unit and class (`make power-report`) against release
+  1.0.1's, and a check that the abstract keeps release 1.0.1's pins
+  (`make check-pins`).
+
+The first full pass, run R17 (commit 0cf3139 to detailed routing and
+f75dde2 from the routed ECO on, `runs/r17_release_11_pass.rst`), meets
+both goals. It misses hold at one scan input and the fanout limit on
+three registers, and is not signed off.
+
+| Figure | Release 1.0.1 (R14) | Release 1.1 pass (R17) |
+|---|---|---|
+| Power over the workload, TT | 65.87 mW | 43.53 mW (goal 52.0) |
+| SRAMs, registers, clock, logic, leakage | 37.6, 12.4, 7.3, 7.2, 1.3 mW | 20.0, 9.3, 6.9, 6.2, 1.1 mW |
+| Cells after synthesis | 91,843 | 77,409 (goal 85,000) |
+| Utilization of the frozen core | 54.7% | 50.0% (48.6% at the start) |
+| Setup slack, SS | +26.2 ps | +2.1 ps (release 1.1 keeps 10 ps) |
+| Hold slack, FF | +3.8 ps | -3.9 ps at `scan_in[12]`, a miss |
+| Clock port skew, SS (limit 50 ps) | 30.6 ps | 44.3 ps |
+| `clk` insertion and skew, SS | 385 ps, 72 ps | 353 ps, 113 ps |
+| SLVT share | 24.5% | 2.5% |
+| Fanout over 24 | none | 3 registers, a miss |
+| Latency, scan, reset, pins | pass | pass |
+
+Each miss of R17 stands in `signoff/pending`: hold at `scan_in[12]`,
+the fanout of three registers, and `rebuilt` and `record`, which
+compare with release 1.0.1's views and figures until the release run of
+1.1 commits its own. After R17 the clock tree stage balances the gated
+subtrees against the ungated registers (commit 8c4f7a2, skew at SS from
+112 to 57 ps at the tree, run R17b) and repairs hold at the chain heads
+with more margin; neither has yet been through a full pass. The views
+under `views/` are still release 1.0.1's.
+
+Release 1.0.1 stays buildable: check out commit ae3f974 (tag v1.0.1)
+in a fresh clone, link `build/` to an empty folder, and run
+`NUM_CORES=8 make signoff`.
 
 ## Release 1.0.1
 
@@ -72,12 +133,14 @@ files do not rebuild.
 
 ## Status
 
-The layout of run R12 is signed off. R12 took the RTL of commit 97e728e
+The layout of run R12 (release 1.0.1) is signed off; release 1.1 is in
+progress (above). R12 took the RTL of commit 97e728e
 (frozen) through the flow of commit 38aed8d to GDS on the frozen
 outline (a core of 230.256 x 153.360 um in a die of 236.736 x 157.680
 um), from an empty build folder. The release run R14 of release 1.0.1
 rebuilt the same layout from a clean checkout and an empty build
-folder and signed it off again. `signoff/pending` is empty.
+folder and signed it off again. `signoff/pending` lists the misses of
+release 1.1's first full pass (R17).
 
 | Item | State | Run |
 |---|---|---|
@@ -88,9 +151,14 @@ folder and signed it off again. `signoff/pending` is empty.
 | Repeatable builds | closed: three builds from empty build folders (two of commit 38aed8d, one of the release commit) are equal in every stage database and view | R11, R12, R13, R14 |
 | Release 1.0 | closed, commit 4dcab07; rebuilds only from a build cache | R10 |
 | Release 1.0.1 | closed, commit ae3f974, tag v1.0.1; rebuilds from an empty build folder | R14 |
+| Release 1.1: power and cell goals | met on the first full pass (43.5 mW, 77,409 cells) | R17 |
+| Release 1.1: hold, fanout, setup margin of 10 ps | open: -3.9 ps at `scan_in[12]`, three registers over 24 loads, +2.1 ps | R17 |
+| Release 1.1: clock tree targets (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open: 353 ps, 113 ps and 1,989 in R17; 57 ps of skew at the tree with the balance of commit 8c4f7a2 | R17, R17b |
+| Release 1.1: release run, views, tag | open | -- |
 
-Figures below come from run R12 (commit 38aed8d, with the views then
-committed); the release run R14 (commit ae3f974) rebuilt that layout
+Figures below are release 1.0.1's, from run R12 (commit 38aed8d, with
+the views then committed); release 1.1's first full pass is in its
+section above; the release run R14 (commit ae3f974) rebuilt that layout
 byte for byte and measured the same figures. Release 1.0's run R10 measured the layout of R08, whose
 figures differ by at most 2 ps (setup +24.4 ps, hold +3.7 ps).
 `runs/runs.rst` lists the runs.
@@ -167,6 +235,8 @@ gate-level benches and the latency bench on the RTL.
 | `make netsim-reset`, `make netsim-scan` | four-state reset simulation and scan shift through every chain |
 | `make unit` | unit benches |
 | `make clock-report` | clock arrivals and skew of each clock at both corners, on the final database or on `CLOCK_ODB` |
+| `make check-pins` | the abstract's outline and every signal pin, with its direction, use and shapes, against release 1.0.1's LEF |
+| `make power-report` | the sign-off run's power by class and by unit, against release 1.0.1's (`runs/r14_power.json`) |
 | `make compare-builds OTHER=<results folder>` | every stage database, the route guides and the views of this build against another build of the same commit (`-bad` twin: a changed stage must fail) |
 
 Each check target has a `-bad` twin that feeds it a bad input and passes
@@ -198,20 +268,46 @@ tables from the views (section 10 there).
 
 ## Open items
 
-No sign-off item is open, and `signoff/pending` is empty. The items
-below are known limits of the checks that passed.
+Release 1.0.1 has no open sign-off item. Release 1.1's first full pass
+(R17) leaves these open, each in `signoff/pending`:
 
-- In R14 the `rtl` check rested on its random cycles for what 14 RTL
-  registers that synthesis removes fed, and noted that five
-  sign-extension bits of the vertical lane behind them never changed in
-  those cycles. The RTL no longer holds those registers, and
-  `signoff/wmp.toml` no longer lists them under [[retimed]].
+- Hold at FF misses by 3.9 ps from `scan_in[12]` to the first flip-flop
+  of chain 12, which sits behind a gated clone. The flow now repairs
+  the chain heads with 17 ps more hold uncertainty (not yet through a
+  full pass).
+- The fanout check finds `u_refwin` `slot_x[5]` (31 logical loads),
+  `slot_x[6]` (25) and `u_out` `write_ptr[1]` (30) over 24.
+- `rebuilt` and `record` compare with release 1.0.1's views and
+  figures until release 1.1's release run commits its own.
+
+Known weaknesses of release 1.1's flow and tests:
+
+- Setup at SS holds at +2.1 ps in R17, short of the 10 ps that release
+  1.1 is to keep, on lane paths between two clones of a lane gate.
+- The leakage swaps of the routed ECO judge each cell in a timer state
+  that, after some 16,000 replacements, printed a setup WNS of -413 ps
+  where a fresh session and sign-off read +2.1 ps (R17). The stage must
+  be made to read slacks that agree with a fresh session and to fail
+  when its own WNS falls.
+- One drawn mutant survives the top-level testbench: `write_row[2]`
+  stuck at 1 in the transpose's row 14 write enable, which writes row
+  10's results into row 14 before row 14's own and before any read, so
+  no output changes. The filter unit bench fails it.
+- The clock tree targets of release 1.1 (insertion under 300 ps, skew
+  under 50 ps, fewer than 1,000 hold buffers) are not met; most hold
+  buffers sit on scan links between leaf clusters.
+
+Limits of the checks that passed:
+
+- The RTL no longer holds the 14 registers that synthesis removed, and
+  the `rtl` check of R17 pairs every register with no [[retimed]]
+  entry.
 - Hold at FF is +3.8 ps, on the scan link from `u_setup/round_low[30]`
   to `u_out/g_entry[28].stored[2]`, and +4.9 ps at `scan_in[9]` (R12).
   The hold ECO left four endpoints under its 5 ps margin, `scan_in[9]`
   among them, because their paths have no cell left to swap.
 - The `rtl` check is not a full proof: 778 of its 48,584 compare points
-  rest on 20,000 random cycles. Both `rtl` and `equiv` compare with
+  rest on 20,000 random cycles in R12, 360 of 42,385 in R17. Both `rtl` and `equiv` compare with
   `scan_en` at 0 only, and shift is checked by `make netsim-scan`.
 - The sign-off DRC deck ran on 77 of the die's 384 windows, as the
   command samples them. LVS has no device extraction in this kit: the
@@ -219,7 +315,8 @@ below are known limits of the checks that passed.
 - Power, IR drop and the paths through the SRAMs rest on the typical-only
   SRAM model and are estimates. The SRAM cells in the GDS are empty.
 - Builds repeat at 8 threads (R12, R13, R14); at another thread count the
-  layout may differ. In one of six global-route runs the database file
+  layout may differ. No two builds of release 1.1's flow have been
+  compared yet. In one of six global-route runs the database file
   differed in a few kilobytes of pin access records (which instance
   pins share an access point, in the order the router's threads solved
   them), with equal DEF and objects (R11, section 3); `make
