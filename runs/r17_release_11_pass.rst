@@ -75,8 +75,11 @@ them sit on scan links (803 of 1,621 named hold buffers of R16d end at
 a scan input, and 498 more feed another hold buffer), where a link
 from one leaf to the next needs about 18 ps of hold slack (8 ps of
 uncertainty and the flow's 10 ps margin) against a clock-to-output of
-about 25 ps at FF. Commit 8c4f7a2 takes R17b's settings into the flow;
-they have not yet been through a full pass.
+about 25 ps at FF. Commit 8c4f7a2 takes R17b's settings into the flow.
+R17c (commit 0fdeb2e) adds 17 ps of hold uncertainty at the first
+flip-flop of each chain (section 4) and gave 2,702 hold buffers; its
+balance repeated R17b's exactly (81 delay buffers, 19 gates raised).
+Neither has yet been through a full pass.
 
 3 Routing and ECO
 =================

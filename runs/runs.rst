@@ -41,6 +41,7 @@ R16d  3239d33  clock tree         +0.3      0      +10.0    n/r      n/r   n/m
 R17   f75dde2  GDS, sign-off      +2.1      0      -3.9     0        0     12,043
 R17a  --       clock tree         +0.8      0      +10.0    n/r      n/r   n/m
 R17b  8c4f7a2  global routing     +0.4      0      +10.0    0        n/r   n/m
+R17c  0fdeb2e  clock tree         +0.6      0      +10.0    n/r      n/r   n/m
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -76,7 +77,7 @@ database with the settings of their record. R17 built the release 1.1
 design from an empty build folder (commit 0cf3139 to detailed routing,
 commit f75dde2 from the ECO stage on, whose only changes in the flow
 are the ECO's); its hold figure is the sign-off command's worst at FF,
-a miss at ``scan_in[12]``. R17a and R17b repeated the clock tree stage,
+a miss at ``scan_in[12]``. R17a to R17c repeated the clock tree stage,
 and R17b global routing, on R17's placed database. Up to R17b the
 figures of runs that stop before routing are those of the stage's own
 repair with placement or global-route parasitics.
