@@ -230,14 +230,29 @@ proc ::wmp::worst {pins property} {
   return $worst
 }
 
-proc ::wmp::leakage_report {label} {
-  set leakage [expr {[lindex [sta::design_power [sta::find_scene slow]] 2] * 1e6}]
-  puts [format "WMP eco leakage: %-6s setup WNS %7.1f ps at SS, hold WNS %7.1f ps at FF, leakage %8.1f uW at SS" \
-    $label [worst_slack -corner slow -max] [worst_slack -corner fast -min] $leakage]
-  return $leakage
+# After some 16,000 replacements worst_slack read -413 ps at SS where
+# report_checks, a fresh session and sign-off found no path under +2.1 ps
+# (R17), so the report takes the worst path that a path search finds.
+proc ::wmp::path_slack {corner min_max} {
+  set paths [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  if {$worst eq ""} { error "no $min_max path found at the $corner corner" }
+  return $worst
 }
 
-set leakage_before [::wmp::leakage_report before]
+proc ::wmp::leakage_report {label} {
+  set leakage [expr {[lindex [sta::design_power [sta::find_scene slow]] 2] * 1e6}]
+  set setup   [::wmp::path_slack slow max]
+  puts [format "WMP eco leakage: %-6s setup WNS %7.1f ps at SS, hold WNS %7.1f ps at FF, leakage %8.1f uW at SS" \
+    $label $setup [::wmp::path_slack fast min] $leakage]
+  return [list $leakage $setup]
+}
+
+lassign [::wmp::leakage_report before] leakage_before setup_before_swaps
 
 # Candidates off the clock network, by name
 # Nine trials in ten on R12 slowed the paths through the cell by more
@@ -327,7 +342,13 @@ foreach name $kept {
   dict set swapped $name [[[$block findInst $name] getMaster] getName]
 }
 
-set leakage_after [::wmp::leakage_report after]
+lassign [::wmp::leakage_report after] leakage_after setup_after_swaps
+
+# Every swap kept the margin on its own paths, so the block's setup WNS
+# may not fall below the lower of that margin and its WNS before.
+if {$setup_after_swaps < min($setup_before_swaps, $leakage_margin) - 0.5} {
+  error "the leakage swaps lowered the setup WNS at SS from $setup_before_swaps to $setup_after_swaps ps"
+}
 puts [format "WMP eco leakage: %d of %d SLVT cells swapped to LVT (%d tried, %d again alone), leakage %.1f -> %.1f uW at SS, %d s" \
   [llength $kept] $slvt [llength $candidates] [llength $retry] $leakage_before $leakage_after \
   [expr {[clock seconds] - $started}]]
