@@ -277,7 +277,7 @@ wmp_pipe_multiplier       operand a for each chunk of b, each chunk of b for eac
 wmp_phase                 terms for each set bit of their factors, late run,
                           column count
 wmp_filter, wmp_refwin    last status stage (``px_status``), read start, slot column
-                          for the field, for banks 0 and 1, and for banks 2 and 3
+                          for the field and for each term of the column word
 wmp_align                 set, rotate, field and shift selects
 wmp_out                   one-hot FIFO read pointer, status queue read pointer
 wmp_ring                  register address of the read data
@@ -295,12 +295,14 @@ bit drives one input for each entry bit. The multipliers are built from
 tiles of at most 5 x 4 bits, each with its own operand copies, and
 constant factors are applied as shifted copies so that no product by a
 negative constant is mapped. The reference window's column word is the
-slot column times 43, shifted right by 8, which equals the column divided
-by 6 for every 7-bit column and puts fewer loads on each bit than a
-divider. The signs of the cross spans in the sequencer have one copy for
-each four bits of a corner term and one for each two bits of its sign
-extension, where every adder bit reads the sign. Cycle behaviour at
-every port is unchanged.
+slot column times 43, shifted right by 8, which equals the column
+divided by 6 for every 7-bit column and puts fewer loads on each bit
+than a divider. The four terms of 43 (1, 2, 8 and 32) each read their
+own copy of the column, so that synthesis keeps an adder, and one column
+word serves the rotate and all four banks. The signs of the cross spans
+in the sequencer have one copy for each four bits of a corner term and
+one for each two bits of its sign extension, where every adder bit reads
+the sign. Cycle behaviour at every port is unchanged.
 
 One register of the placed netlist drives more than 24 loads. The
 ring-domain synchronizer of the core reset (``core_ready`` in

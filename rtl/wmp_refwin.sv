@@ -162,11 +162,11 @@ module wmp_refwin #(
   logic [2:0]  setup_copy;
   logic [6:0]  slot_x;
   logic [6:0]  slot_x_field;
-  logic [6:0]  slot_x_high;
+  logic [3:1][6:0] slot_x_term;
   logic [5:0]  slot_y;
   logic        slot_set;
   logic        slot_last;
-  logic [1:0][4:0] column_word;
+  logic [4:0]  column_word;
   logic [3:0][2:0] column_offset;
   logic        read_active;
   logic [1:0]  read_phase;
@@ -177,15 +177,20 @@ module wmp_refwin #(
   logic        status_release;
 
   // x / 6 as (x * 43) >> 8, exact for every 7-bit x. The divider that
-  // synthesis builds for / 6 put up to 27 loads on one bit.
-  function automatic logic [4:0] sixth(input logic [6:0] value);
+  // synthesis builds for / 6 put up to 27 loads on one bit. Each term of
+  // 43 = 1 + 2 + 8 + 32 reads its own copy of the column, so that
+  // synthesis keeps the adder instead of folding it into one function of
+  // seven inputs.
+  function automatic logic [4:0] sixth(input logic [3:0][6:0] value);
     logic [12:0] product;
-    product = 13'(value) * 13'd43;
+    product = 13'(value[0])
+            + (13'(value[1]) << 1)
+            + (13'(value[2]) << 3)
+            + (13'(value[3]) << 5);
     return product[12:8];
   endfunction
 
-  assign column_word[0] = sixth(slot_x);
-  assign column_word[1] = sixth(slot_x_high);
+  assign column_word = sixth({slot_x_term, slot_x});
 
   always_ff @(posedge clk) begin
     if (start && !status) begin
@@ -207,18 +212,19 @@ module wmp_refwin #(
     .q      (slot_x_field)
   );
 
-  // Banks 2 and 3 take their own copy of the slot column, because one
-  // divider for all four banks gave slot_x[4] 24 loads and its scan link
-  // made 25 (fanout check of run R07)
-  wmp_copy_reg #(
-    .WIDTH (7)
-  ) u_slot_x_high (
-    .clk    (clk),
-    .rst_n  (1'b1),
-    .enable (start && !status),
-    .d      (x),
-    .q      (slot_x_high)
-  );
+  // Copies of the slot column for the terms of 2, 8 and 32. With every
+  // term on one copy, slot_x[5] drove 31 loads (fanout check of run R17).
+  for (genvar term = 1; term < 4; term++) begin : g_slot_x_term
+    wmp_copy_reg #(
+      .WIDTH (7)
+    ) u_slot_x (
+      .clk    (clk),
+      .rst_n  (1'b1),
+      .enable (start && !status),
+      .d      (x),
+      .q      (slot_x_term[term])
+    );
+  end
 
   // read_setup copies for the rotate and field, and for two pairs of
   // banks, loaded with its next value including the reset
@@ -239,7 +245,7 @@ module wmp_refwin #(
   // Bank k reads word column c0 + ((k - c0) mod 4)
   always_ff @(posedge clk) begin
     if (setup_copy[0]) begin
-      read_rotate <= column_word[0][1:0];
+      read_rotate <= column_word[1:0];
       read_field  <= 3'(slot_x_field % 7'd6);
     end
   end
@@ -247,8 +253,8 @@ module wmp_refwin #(
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++)
       if (setup_copy[1 + bank / 2])
-        column_offset[bank] <= {1'b0, column_word[bank / 2][3:2]}
-                             + {2'd0, (2'(bank) < column_word[bank / 2][1:0])};
+        column_offset[bank] <= {1'b0, column_word[3:2]}
+                             + {2'd0, (2'(bank) < column_word[1:0])};
   end
 
   // Row sequence, one row every ROW_CYCLES cycles
@@ -381,6 +387,6 @@ module wmp_refwin #(
   end
 
   logic unused_bits;
-  assign unused_bits = ^{fill_data[127:122], column_word[0][4], column_word[1][4]};
+  assign unused_bits = ^{fill_data[127:122], column_word[4]};
 
 endmodule
