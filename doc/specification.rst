@@ -279,7 +279,8 @@ wmp_phase                 terms for each set bit of their factors, late run,
 wmp_filter, wmp_refwin    last status stage (``px_status``), read start, slot column
                           for the field and for each term of the column word
 wmp_align                 set, rotate, field and shift selects
-wmp_out                   one-hot FIFO read pointer, status queue read pointer
+wmp_out                   one-hot FIFO read pointer, status queue read pointer,
+                          FIFO write pointer for each half of the entries
 wmp_ring                  register address of the read data
 ========================= ==========================================================
 

@@ -194,6 +194,7 @@ module wmp_out #(
   logic                  fifo_write;
   logic [ENTRY_BITS-2:0] write_entry;
   logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   write_next;
 
   logic [ENTRY_BITS-2:0] status_entry;
   logic [ENTRY_BITS-2:0] beat_entry;
@@ -212,6 +213,25 @@ module wmp_out #(
                                                                              : beat_entry[LOW +: WIDTH];
   end
 
+  // Each half of the entries decodes its own copy of the write pointer,
+  // loaded with its next value including the reset. One pointer for all
+  // 32 gate enables put 30 loads on write_ptr[1] (fanout check of run
+  // R17).
+  logic [1:0][PTR_BITS-1:0] write_select;
+
+  for (genvar half = 0; half < 2; half++) begin : g_write_half
+    wmp_copy_reg #(
+      .WIDTH      (PTR_BITS),
+      .USE_ENABLE (1'b0)
+    ) u_write_ptr (
+      .clk    (clk),
+      .rst_n  (1'b1),
+      .enable (1'b1),
+      .d      (write_next),
+      .q      (write_select[half])
+    );
+  end
+
   // One gate per entry, so an entry is clocked only when it is written
   // and the storage needs no load multiplexer.
   logic [ENTRY_BITS-1:0] fifo_entry [DEPTH];
@@ -221,7 +241,7 @@ module wmp_out #(
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] stored;
 
-    assign entry_enable = fifo_write && (write_ptr == PTR_BITS'(i));
+    assign entry_enable = fifo_write && (write_select[i / HALF] == PTR_BITS'(i));
 
     wmp_clock_gate u_gate (
       .clk         (clk),
@@ -250,14 +270,20 @@ module wmp_out #(
   assign transfer  = pred_valid && pred_ready;
   assign fifo_read = (fifo_count != '0) && (!pred_valid || pred_ready);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    write_next = write_ptr;
     if (!group_reset_n[1]) begin
-      write_ptr  <= '0;
+      write_next = '0;
+    end else if (fifo_write) begin
+      write_next = write_ptr + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_ptr <= write_next;
+    if (!group_reset_n[1]) begin
       fifo_count <= '0;
     end else begin
-      if (fifo_write) begin
-        write_ptr <= write_ptr + 1'b1;
-      end
       fifo_count <= fifo_count + {{PTR_BITS{1'b0}}, fifo_write} - {{PTR_BITS{1'b0}}, fifo_read};
     end
   end
