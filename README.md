@@ -276,7 +276,10 @@ Release 1.0.1 has no open sign-off item. Release 1.1's first full pass
   the chain heads with 17 ps more hold uncertainty (not yet through a
   full pass).
 - The fanout check finds `u_refwin` `slot_x[5]` (31 logical loads),
-  `slot_x[6]` (25) and `u_out` `write_ptr[1]` (30) over 24.
+  `slot_x[6]` (25) and `u_out` `write_ptr[1]` (30) over 24. The RTL now
+  gives each term of the column word and each half of the FIFO entries
+  its own register copy, and the check passes on the placed database of
+  run R18 (three setup copies at exactly 24); not yet on a routed one.
 - `rebuilt` and `record` compare with release 1.0.1's views and
   figures until release 1.1's release run commits its own.
 
@@ -284,11 +287,13 @@ Known weaknesses of release 1.1's flow and tests:
 
 - Setup at SS holds at +2.1 ps in R17, short of the 10 ps that release
   1.1 is to keep, on lane paths between two clones of a lane gate.
-- The leakage swaps of the routed ECO judge each cell in a timer state
-  that, after some 16,000 replacements, printed a setup WNS of -413 ps
-  where a fresh session and sign-off read +2.1 ps (R17). The stage must
-  be made to read slacks that agree with a fresh session and to fail
-  when its own WNS falls.
+- After some 16,000 replacements, the leakage swaps' timer read a setup
+  WNS of -413 ps from `worst_slack` where `report_checks`, a fresh
+  session and sign-off found no path under +2.1 ps (R17). The stage now
+  reports the worst path of a path search and fails if its swaps lower
+  that WNS (a rerun on R17's routed database gave the same swaps and
+  +2.1 ps). Its per-cell judgement reads pin slacks from the same timer
+  and has not been checked cell by cell against a fresh session.
 - One drawn mutant survives the top-level testbench: `write_row[2]`
   stuck at 1 in the transpose's row 14 write enable, which writes row
   10's results into row 14 before row 14's own and before any read, so
