@@ -198,3 +198,42 @@ The mean insertion delay at SS fell from 385 ps (R12) to 353 ps, and the
 SRAMs now arrive 2.5 ps after the segment registers (R12: about 45 ps).
 The skew rose from 72 to 113 ps, which sets the setup and port skew
 figures above.
+
+7 After R17
+===========
+
+The misses of R17 got fixes that have been judged only up to global
+routing so far:
+
+- Hold at the chain heads: 25 ps of hold uncertainty at the first
+  flip-flop of each chain in the flow's own constraints (R17c).
+- Fanout: each term of the column word in ``u_refwin`` and each half of
+  the output FIFO entries read their own register copy (commits
+  a41bda6, 177f8b6). Run R18 took them through synthesis and
+  placement: 77,927 cells, and the fanout check passes on the placed
+  database, with three ``u_setup`` copies, whose RTL is unchanged, at
+  exactly 24 logical loads.
+- The leakage ECO reports the worst path of a path search and fails if
+  its swaps lower the setup WNS (commit 7e9354d). A rerun of the stage
+  on R17's routed database made the same 14,689 swaps and read +1.1 ps
+  before and +2.1 ps after them.
+
+Run R19 built commit c1f77fd, which holds all of these and the gated
+subtree balance, from an empty build folder to global routing at 8
+threads:
+
+::
+
+   clk SRAM late               8    395.5    399.4    404.3      8.8
+   clk flip-flops late     13390    368.4    392.0    440.3     71.9
+   clk segment late          150    381.0    391.4    401.0     20.0
+   (clock tree stage, placement estimate, SS; 72 ps of skew against
+   R17's 112 ps, 44 ps at FF against 69 ps)
+
+The clock tree stage added 61 delay buffers, raised 29 gates and 2,919
+hold buffers (2,645 in R17). Global routing ended with no overflow and
+repaired 95 setup endpoints (135 in R17) to +0.2 ps and 297 hold
+endpoints to its 10 ps margin. The fanout check passes on R19's placed
+database as on R18's. Whether R19's layout closes hold at the chain
+heads and keeps more setup slack after routing is for its full pass to
+show.

@@ -43,6 +43,7 @@ R17a  --       clock tree         +0.8      0      +10.0    n/r      n/r   n/m
 R17b  8c4f7a2  global routing     +0.4      0      +10.0    0        n/r   n/m
 R17c  0fdeb2e  clock tree         +0.6      0      +10.0    n/r      n/r   n/m
 R18   177f8b6  detailed placement n/m       n/m    n/m      n/r      n/r   n/m
+R19   c1f77fd  global routing     +0.2      0      +10.0    0        n/r   n/m
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -82,7 +83,8 @@ a miss at ``scan_in[12]``. R17a to R17c repeated the clock tree stage,
 and R17b global routing, on R17's placed database. R18 took the register
 copies of commit 177f8b6 through synthesis and placement for the fanout
 check only (77,927 cells; no register over 24 logical loads, three
-``u_setup`` copies at 24). Up to R17b the
+``u_setup`` copies at 24). R19 built commit c1f77fd from an empty build folder to
+global routing (record of R17, section 7). Up to R17b the
 figures of runs that stop before routing are those of the stage's own
 repair with placement or global-route parasitics.
 

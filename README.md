@@ -71,7 +71,11 @@ compare with release 1.0.1's views and figures until the release run of
 1.1 commits its own. After R17 the clock tree stage balances the gated
 subtrees against the ungated registers (commit 8c4f7a2, skew at SS from
 112 to 57 ps at the tree, run R17b) and repairs hold at the chain heads
-with more margin; neither has yet been through a full pass. The views
+with more margin, and register copies fix the fanout misses. Run R19
+built all of it (commit c1f77fd) from an empty build folder to global
+routing: 72 ps of skew at the tree, no overflow, 95 setup endpoints
+repaired against R17's 135 (`runs/r17_release_11_pass.rst`, section
+7). None of it has yet been through a full pass. The views
 under `views/` are still release 1.0.1's.
 
 Release 1.0.1 stays buildable: check out commit ae3f974 (tag v1.0.1)
