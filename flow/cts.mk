@@ -39,3 +39,8 @@ export CTS_CLUSTER_SIZE     = 32
 # With a 20 ps margin nearly every scan link took a hold buffer (11,105
 # in all). At 10 ps a link between flip-flops of one leaf needs none.
 export HOLD_SLACK_MARGIN = 10
+
+# Routing took 1 to 2 ps from the global-route estimate in R17, which
+# repaired to 0 and signed off at +2.1 ps. The repairs aim at 15 ps so
+# that 10 ps of setup slack at SS remain after routing.
+export SETUP_SLACK_MARGIN = 15
