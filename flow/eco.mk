@@ -12,6 +12,15 @@
 export WMP_ECO_HOLD_MARGIN = 5
 
 # ---------------------------------------------------------------------
+# Setup ECO
+# ---------------------------------------------------------------------
+
+# Setup slack at SS, in ps, to which cells on short paths move to a
+# faster threshold voltage. This stage's extraction read 1.0 ps under
+# sign-off in R17, and sign-off must keep 10 ps.
+export WMP_ECO_SETUP_MARGIN = 15
+
+# ---------------------------------------------------------------------
 # Leakage ECO
 # ---------------------------------------------------------------------
 

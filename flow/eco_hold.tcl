@@ -140,7 +140,87 @@ proc ::wmp::eco_report {label} {
   }
 }
 
+proc ::wmp::worst {pins property} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 ::wmp::eco_report before
+set swapped [dict create]
+
+# ---------------------------------------------------------------------
+# Setup by threshold voltage
+# ---------------------------------------------------------------------
+
+# The flow repairs setup with global-route parasitics, and the lane
+# paths from the phase registers to the coefficient digits ended 11 ps
+# short of the 15 ps margin there (R20). Cells on paths under the setup
+# margin move to a faster threshold voltage (RVT to LVT, LVT to SLVT).
+# A swap stands if it raises the endpoint's setup slack and hold at the
+# cell's pins stays at the hold margin, or no worse where it was under it.
+proc ::wmp::faster {master} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return ${base}_ASAP7_75t_L }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_SL }
+  return ""
+}
+
+set setup_margin $::env(WMP_ECO_SETUP_MARGIN)
+set speedups     0
+for {set round 0} {$round < 10} {incr round} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    set cells {}
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [[sta::sta_to_db_inst $cell] getName]
+      if {[lsearch -exact $cells $name] >= 0} continue
+      if {[regexp {^(DFF|SDF|ASYNC|ICG|DHL|DLL)} [get_property $cell ref_name]]} continue
+      lappend cells $name
+    }
+    lappend paths [list [string map {[ \\[ ] \\]} [get_full_name [get_property $end endpoint]]] $cells]
+  }
+  if {![llength $paths]} break
+
+  set changed 0
+  foreach entry $paths {
+    lassign $entry endpoint cells
+    set endpoint [get_pins $endpoint]
+    foreach name $cells {
+      set slack [get_property $endpoint slack_max]
+      if {$slack >= $setup_margin} break
+      set cell   [get_cells $name]
+      set master [get_property $cell ref_name]
+      set target [::wmp::faster $master]
+      if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} continue
+      set pins [get_pins -of_objects $cell]
+      if {[lsearch -not [lmap pin $pins { get_property $pin clocks }] ""] >= 0} continue
+      set hold [::wmp::worst $pins slack_min]
+      replace_cell $cell [lindex [get_lib_cells */$target] 0]
+      set hold_after [::wmp::worst $pins slack_min]
+      if {[get_property $endpoint slack_max] > $slack + 0.1
+          && ($hold_after >= $margin || $hold_after >= $hold)} {
+        dict set swapped $name $target
+        incr speedups
+        incr changed
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+  puts "WMP eco setup: round $round, [llength $paths] endpoints under $setup_margin ps at SS, $changed swaps"
+  if {!$changed} break
+}
+puts "WMP eco setup: $speedups cells moved to a faster threshold voltage"
+
+::wmp::eco_report setup
 set setup_before [worst_slack -max]
 
 # ---------------------------------------------------------------------
@@ -160,7 +240,6 @@ proc ::wmp::slower {master} {
 # brackets are escaped, so that get_cells and findInst take them as
 # they stand.
 set swaps 0
-set swapped [dict create]
 for {set round 0} {$round < 10} {incr round} {
   set paths {}
   foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -219,16 +298,6 @@ puts "WMP eco hold: $swaps cells moved to a slower threshold voltage"
 set leakage_margin $::env(WMP_ECO_LEAKAGE_MARGIN)
 set started        [clock seconds]
 
-proc ::wmp::worst {pins property} {
-  set worst 1e30
-  foreach pin $pins {
-    set slack [get_property $pin $property]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 
 # After some 16,000 replacements worst_slack read -413 ps at SS where
 # report_checks, a fresh session and sign-off found no path under +2.1 ps
