@@ -629,7 +629,11 @@ kept.
 - The router check is run again in strips of 40 um, and each M3 corner
   spacing of the pattern that the router leaves unreported gets the
   router's own 9 nm patch.
-- Parasitics are extracted, and hold is repaired to a margin of 5 ps by
+- Parasitics are extracted, and cells on paths with less than 15 ps of
+  setup slack at SS move to a faster threshold voltage (RVT to LVT,
+  LVT to SLVT). A swap stands only if the endpoint's setup slack rises
+  and hold at the cell's pins stays at 5 ps or does not get worse.
+- Hold is repaired to a margin of 5 ps by
   moving cells on the failing paths to a slower threshold voltage
   (SLVT to LVT, LVT to RVT). A swap stands only if the path's hold slack
   rises and setup keeps its slack. The swapped cells have the same

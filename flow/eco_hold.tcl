@@ -151,6 +151,27 @@ proc ::wmp::worst {pins property} {
   return $worst
 }
 
+# Each path's endpoint and combinational cells, launch first. The paths
+# are read into names first, since an edit frees the path objects of the
+# last search. The names are the database's, whose brackets are
+# escaped, so that get_cells and findInst take them as they stand.
+proc ::wmp::path_cells {ends} {
+  set paths {}
+  foreach end $ends {
+    set cells {}
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [[sta::sta_to_db_inst $cell] getName]
+      if {[lsearch -exact $cells $name] >= 0} continue
+      if {[regexp {^(DFF|SDF|ASYNC|ICG|DHL|DLL)} [get_property $cell ref_name]]} continue
+      lappend cells $name
+    }
+    lappend paths [list [string map {[ \\[ ] \\]} [get_full_name [get_property $end endpoint]]] $cells]
+  }
+  return $paths
+}
+
 ::wmp::eco_report before
 set swapped [dict create]
 
@@ -173,20 +194,8 @@ proc ::wmp::faster {master} {
 set setup_margin $::env(WMP_ECO_SETUP_MARGIN)
 set speedups     0
 for {set round 0} {$round < 10} {incr round} {
-  set paths {}
-  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
-                 -group_path_count 1000 -endpoint_path_count 1] {
-    set cells {}
-    foreach point [get_property $end points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} continue
-      set name [[sta::sta_to_db_inst $cell] getName]
-      if {[lsearch -exact $cells $name] >= 0} continue
-      if {[regexp {^(DFF|SDF|ASYNC|ICG|DHL|DLL)} [get_property $cell ref_name]]} continue
-      lappend cells $name
-    }
-    lappend paths [list [string map {[ \\[ ] \\]} [get_full_name [get_property $end endpoint]]] $cells]
-  }
+  set paths [::wmp::path_cells [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                                 -group_path_count 1000 -endpoint_path_count 1]]
   if {![llength $paths]} break
 
   set changed 0
@@ -218,7 +227,7 @@ for {set round 0} {$round < 10} {incr round} {
   puts "WMP eco setup: round $round, [llength $paths] endpoints under $setup_margin ps at SS, $changed swaps"
   if {!$changed} break
 }
-puts "WMP eco setup: $speedups cells moved to a faster threshold voltage"
+puts "WMP eco setup: $speedups swaps to a faster threshold voltage"
 
 ::wmp::eco_report setup
 set setup_before [worst_slack -max]
@@ -235,24 +244,13 @@ proc ::wmp::slower {master} {
 
 # A swap stands if it raises the endpoint's hold slack and leaves every
 # path through the cell at least 1 ps above the setup WNS of the block.
-# The paths are read into names first, since an edit frees the path
-# objects of the last search. The names are the database's, whose
-# brackets are escaped, so that get_cells and findInst take them as
-# they stand.
 set swaps 0
 for {set round 0} {$round < 10} {incr round} {
   set paths {}
-  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-    set cells {}
-    foreach point [get_property $end points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} continue
-      set name [[sta::sta_to_db_inst $cell] getName]
-      if {[lsearch -exact $cells $name] >= 0} continue
-      if {[regexp {^(DFF|SDF|ASYNC|ICG|DHL|DLL)} [get_property $cell ref_name]]} continue
-      set cells [linsert $cells 0 $name]
-    }
-    lappend paths [list [string map {[ \\[ ] \\]} [get_full_name [get_property $end endpoint]]] $cells]
+  foreach entry [::wmp::path_cells [find_timing_paths -path_delay min -slack_max $margin \
+                                      -group_path_count 1000 -endpoint_path_count 1]] {
+    lassign $entry endpoint cells
+    lappend paths [list $endpoint [lreverse $cells]]
   }
   if {![llength $paths]} break
 
