@@ -633,11 +633,11 @@ kept.
   setup slack at SS move to a faster threshold voltage (RVT to LVT,
   LVT to SLVT). A swap stands only if the endpoint's setup slack rises
   and hold at the cell's pins stays at 5 ps or does not get worse.
-- Hold is repaired to a margin of 5 ps by
-  moving cells on the failing paths to a slower threshold voltage
-  (SLVT to LVT, LVT to RVT). A swap stands only if the path's hold slack
-  rises and setup keeps its slack. The swapped cells have the same
-  layout except for their implant layers.
+- Hold is repaired to a margin of 5 ps by moving cells on the failing
+  paths to a slower threshold voltage (SLVT to LVT, LVT to RVT). A swap
+  stands only if the path's hold slack rises and setup keeps its slack.
+  The swapped cells have the same layout except for their implant
+  layers.
 - SLVT cells off the clock network then move to LVT to save leakage.
   Candidates are taken in groups of 50 in order of their names, and each
   cell is judged on its own pins: a swap stands only if every path
