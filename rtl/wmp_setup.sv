@@ -681,9 +681,8 @@ module wmp_setup #(
   localparam int LOAD_A11    = 6;
   localparam int LOAD_MID    = 9;
   localparam int LOAD_MV     = 13;
-  localparam int LOAD_B      = 17;
-  localparam int LOAD_SLOT   = 23;
-  localparam int LOAD_COPIES = 26;
+  localparam int LOAD_SLOT   = 17;
+  localparam int LOAD_COPIES = 20;
 
   logic [LOAD_COPIES-1:0] load_copy;
 
@@ -752,13 +751,21 @@ module wmp_setup #(
   assign a01_next = xy16 + px8 + py8 + count4;
   assign a11_next = yy16 + (py8_a11 <<< 1) + (count4 <<< 1);
 
+  // A[0][1] and its copies for the B sums share one load multiplexer,
+  // so that a copy's output drives no multiplexer of its own
+  logic signed [24:0] a01_load;
+
+  always_comb begin
+    for (int i = 0; i < 25; i++) begin
+      a01_load[i] = load_copy[LOAD_A01 + i / 9] ? a01_next[i] : a01[i];
+    end
+  end
+
   always_ff @(posedge datapath_clk) begin
+    a01 <= a01_load;
     for (int i = 0; i < 25; i++) begin
       if (load_copy[LOAD_A00 + i / 9]) begin
         a00[i] <= a00_next[i];
-      end
-      if (load_copy[LOAD_A01 + i / 9]) begin
-        a01[i] <= a01_next[i];
       end
       if (load_copy[LOAD_A11 + i / 9]) begin
         a11[i] <= a11_next[i];
@@ -785,35 +792,32 @@ module wmp_setup #(
     end
   end
 
-  // The B sums take their own copies of A[0][1], one for each sum and
-  // third of its bits
+  // The B sums take their own copies of A[0][1], loaded on every edge
+  // with its next value
   logic signed [24:0] a01_bx;
   logic signed [24:0] a01_by;
 
-  for (genvar part = 0; part < 3; part++) begin : g_a01_copy
-    localparam int LOW   = part * 9;
-    localparam int WIDTH = (part < 2) ? 9 : 7;
+  wmp_copy_reg #(
+    .WIDTH      (25),
+    .USE_ENABLE (1'b0)
+  ) u_a01_bx (
+    .clk    (datapath_clk),
+    .rst_n  (1'b1),
+    .enable (1'b1),
+    .d      (a01_load),
+    .q      (a01_bx)
+  );
 
-    wmp_copy_reg #(
-      .WIDTH (WIDTH)
-    ) u_a01_bx (
-      .clk    (datapath_clk),
-      .rst_n  (1'b1),
-      .enable (load_copy[LOAD_B + part]),
-      .d      (a01_next[LOW +: WIDTH]),
-      .q      (a01_bx[LOW +: WIDTH])
-    );
-
-    wmp_copy_reg #(
-      .WIDTH (WIDTH)
-    ) u_a01_by (
-      .clk    (datapath_clk),
-      .rst_n  (1'b1),
-      .enable (load_copy[LOAD_B + 3 + part]),
-      .d      (a01_next[LOW +: WIDTH]),
-      .q      (a01_by[LOW +: WIDTH])
-    );
-  end
+  wmp_copy_reg #(
+    .WIDTH      (25),
+    .USE_ENABLE (1'b0)
+  ) u_a01_by (
+    .clk    (datapath_clk),
+    .rst_n  (1'b1),
+    .enable (1'b1),
+    .d      (a01_load),
+    .q      (a01_by)
+  );
 
   always_ff @(posedge datapath_clk) begin
     if (at[1]) begin
@@ -1202,7 +1206,8 @@ module wmp_setup #(
   logic signed [51:0] low_pass;
   logic signed [51:0] low_pass_next;
   logic               low_pass_load;
-  logic [3:0]         low_pass_sign;
+  logic [7:0]         low_pass_sign;
+  logic [15:0]        low_pass_extension;
   logic signed [67:0] r1;
   logic signed [67:0] r2;
 
@@ -1218,8 +1223,8 @@ module wmp_setup #(
     end
   end
 
-  // Sign copies of low_pass for its extension in r1, one for each quarter
-  for (genvar copy = 0; copy < 4; copy++) begin : g_low_sign
+  // Sign copies of low_pass for its extension in r1, one for each two bits
+  for (genvar copy = 0; copy < 8; copy++) begin : g_low_sign
     wmp_copy_reg u_low_sign (
       .clk    (datapath_clk),
       .rst_n  (1'b1),
@@ -1229,14 +1234,19 @@ module wmp_setup #(
     );
   end
 
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      low_pass_extension[i] = low_pass_sign[i / 2];
+    end
+  end
+
   logic signed [67:0] r1_next;
   logic [2:0]         r1_sign;
 
   always_comb begin
     r1_next = r1;
     if (at[17] || at[21] || at[25] || at[29]) begin
-      r1_next = (68'(m1_p_round) <<< 25) + {{4{low_pass_sign[3]}}, {4{low_pass_sign[2]}},
-                                            {4{low_pass_sign[1]}}, {4{low_pass_sign[0]}}, low_pass};
+      r1_next = (68'(m1_p_round) <<< 25) + {low_pass_extension, low_pass};
     end
     if (at[33]) begin
       r1_next = (68'(m1_p_round) <<< 16) + signed'(shear_round) + 68'(carry_shear);
