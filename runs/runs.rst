@@ -44,6 +44,7 @@ R17b  8c4f7a2  global routing     +0.4      0      +10.0    0        n/r   n/m
 R17c  0fdeb2e  clock tree         +0.6      0      +10.0    n/r      n/r   n/m
 R18   177f8b6  detailed placement n/m       n/m    n/m      n/r      n/r   n/m
 R19   c1f77fd  global routing     +0.2      0      +10.0    0        n/r   n/m
+R20   515a040  GDS, sign-off      +15.1     0      +0.2     0        0     12,148
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -86,7 +87,12 @@ check only (77,927 cells; no register over 24 logical loads, three
 ``u_setup`` copies at 24). R19 built commit c1f77fd from an empty build folder to
 global routing (record of R17, section 7). Up to R17b the
 figures of runs that stop before routing are those of the stage's own
-repair with placement or global-route parasitics.
+repair with placement or global-route parasitics. That figure can be
+wrong: R20's global-route repair printed +15.1 ps where a separate
+session on its database read -11.5 ps, so R19's +0.2 ps is not to be
+trusted either. R20 built commit 5453bea from an empty build folder and
+ran its routed ECO and everything after as commit 515a040, whose only
+flow changes are the ECO's (``r20_release_11_pass2.rst``).
 
 Records:
 
@@ -106,3 +112,4 @@ Records:
 - R14, release 1.0.1 (``r14_release_101.rst``)
 - R15 and R16, release 1.1 trials to the clock tree (``r16_release_11_trials.rst``)
 - R17, first full pass of the release 1.1 design (``r17_release_11_pass.rst``)
+- R20, second full pass of the release 1.1 design (``r20_release_11_pass2.rst``)

@@ -15,8 +15,8 @@ register ring on its own 100 MHz clock.
 
 The routed layout of run R12 (release 1.0.1): eight SRAMs along the
 north edge, the streams on the south edge, the ring and scan ports on
-the west and east edges. The first full pass of release 1.1 (run R17)
-is in `runs/img/routed_r17.png`.
+the west and east edges. The second full pass of release 1.1 (run R20)
+is in `runs/img/routed_r20.png`.
 
 ## Release 1.1 (in progress)
 
@@ -41,42 +41,41 @@ cells after synthesis. The changes so far:
 - clock gates of more than 200 flip-flops cloned by region before the
   clock tree is built, leaf clusters of 32 within 25 um;
 - SLVT cells moved to LVT in the routed ECO where every path through
-  them keeps 41 ps of setup slack at SS;
+  them keeps 41 ps of setup slack at SS, and cells on paths under 15 ps
+  moved to a faster threshold voltage first;
 - a power report by unit and class (`make power-report`) against release
   1.0.1's, and a check that the abstract keeps release 1.0.1's pins
   (`make check-pins`).
 
-The first full pass, run R17 (commit 0cf3139 to detailed routing and
-f75dde2 from the routed ECO on, `runs/r17_release_11_pass.rst`), meets
-both goals. It misses hold at one scan input and the fanout limit on
-three registers, and is not signed off.
+The second full pass, run R20 (commit 515a040, `runs/r20_release_11_pass2.rst`),
+meets both goals, closes hold and keeps 15 ps of setup slack. It misses
+the slew limit on one net and the fanout limit on three registers, and
+is not signed off. The first full pass, R17, is in
+`runs/r17_release_11_pass.rst`.
 
-| Figure | Release 1.0.1 (R14) | Release 1.1 pass (R17) |
-|---|---|---|
-| Power over the workload, TT | 65.87 mW | 43.53 mW (goal 52.0) |
-| SRAMs, registers, clock, logic, leakage | 37.6, 12.4, 7.3, 7.2, 1.3 mW | 20.0, 9.3, 6.9, 6.2, 1.1 mW |
-| Cells after synthesis | 91,843 | 77,409 (goal 85,000) |
-| Utilization of the frozen core | 54.7% | 50.0% (48.6% at the start) |
-| Setup slack, SS | +26.2 ps | +2.1 ps (release 1.1 keeps 10 ps) |
-| Hold slack, FF | +3.8 ps | -3.9 ps at `scan_in[12]`, a miss |
-| Clock port skew, SS (limit 50 ps) | 30.6 ps | 44.3 ps |
-| `clk` insertion and skew, SS | 385 ps, 72 ps | 353 ps, 113 ps |
-| SLVT share | 24.5% | 2.5% |
-| Fanout over 24 | none | 3 registers, a miss |
-| Latency, scan, reset, pins | pass | pass |
+| Figure | Release 1.0.1 (R14) | R17 | R20 |
+|---|---|---|---|
+| Power over the workload, TT | 65.87 mW | 43.53 mW | 43.78 mW (goal 52.0) |
+| SRAMs, registers, clock, logic, leakage | 37.6, 12.4, 7.3, 7.2, 1.3 mW | 20.0, 9.3, 6.9, 6.2, 1.1 mW | 20.0, 9.3, 7.0, 6.4, 1.1 mW |
+| Cells after synthesis | 91,843 | 77,409 | 77,919 (goal 85,000) |
+| Utilization of the frozen core | 54.7% | 50.0% | 50.3% (48.7% at the start) |
+| Setup slack, SS | +26.2 ps | +2.1 ps | +15.1 ps (release 1.1 keeps 10 ps) |
+| Hold slack, FF | +3.8 ps | -3.9 ps, a miss | +0.2 ps |
+| Slew, SS (limit 320 ps) | met | met | 331 ps on one net, a miss |
+| Clock port skew, SS (limit 50 ps) | 30.6 ps | 44.3 ps | 40.0 ps |
+| `clk` insertion and skew, SS | 385 ps, 72 ps | 353 ps, 113 ps | 355 ps, 68 ps |
+| Hold buffers in the final database | 1,960 | 1,989 | 2,416 |
+| SLVT share | 24.5% | 2.5% | 1.6% |
+| Fanout over 24 | none | 3 registers, a miss | 3 registers, a miss |
+| Latency, scan, reset, pins | pass | pass | pass |
 
-Each miss of R17 stands in `signoff/pending`: hold at `scan_in[12]`,
-the fanout of three registers, and `rebuilt` and `record`, which
-compare with release 1.0.1's views and figures until the release run of
-1.1 commits its own. After R17 the clock tree stage balances the gated
-subtrees against the ungated registers (commit 8c4f7a2, skew at SS from
-112 to 57 ps at the tree, run R17b) and repairs hold at the chain heads
-with more margin, and register copies fix the fanout misses. Run R19
-built all of it (commit c1f77fd) from an empty build folder to global
-routing: 72 ps of skew at the tree, no overflow, 95 setup endpoints
-repaired against R17's 135 (`runs/r17_release_11_pass.rst`, section
-7). None of it has yet been through a full pass. The views
-under `views/` are still release 1.0.1's.
+Each miss of R20 stands in `signoff/pending`. Global routing now
+repairs slew with a 20% margin (commit 2eb4cb3), and the three setup
+copies over the fanout limit lose their load multiplexer or half their
+loads (commit edacf15). Neither has yet been through a full pass.
+`rebuilt` and `record` compare with release 1.0.1's views and figures
+until the release run of 1.1 commits its own. The views under `views/`
+are still release 1.0.1's.
 
 Release 1.0.1 stays buildable: check out commit ae3f974 (tag v1.0.1)
 in a fresh clone, link `build/` to an empty folder, and run
@@ -144,7 +143,7 @@ outline (a core of 230.256 x 153.360 um in a die of 236.736 x 157.680
 um), from an empty build folder. The release run R14 of release 1.0.1
 rebuilt the same layout from a clean checkout and an empty build
 folder and signed it off again. `signoff/pending` lists the misses of
-release 1.1's first full pass (R17).
+release 1.1's second full pass (R20).
 
 | Item | State | Run |
 |---|---|---|
@@ -155,9 +154,10 @@ release 1.1's first full pass (R17).
 | Repeatable builds | closed: three builds from empty build folders (two of commit 38aed8d, one of the release commit) are equal in every stage database and view | R11, R12, R13, R14 |
 | Release 1.0 | closed, commit 4dcab07; rebuilds only from a build cache | R10 |
 | Release 1.0.1 | closed, commit ae3f974, tag v1.0.1; rebuilds from an empty build folder | R14 |
-| Release 1.1: power and cell goals | met on the first full pass (43.5 mW, 77,409 cells) | R17 |
-| Release 1.1: hold, fanout, setup margin of 10 ps | open: -3.9 ps at `scan_in[12]`, three registers over 24 loads, +2.1 ps | R17 |
-| Release 1.1: clock tree targets (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open: 353 ps, 113 ps and 1,989 in R17; 57 ps of skew at the tree with the balance of commit 8c4f7a2 | R17, R17b |
+| Release 1.1: power and cell goals | met (43.8 mW, 77,919 cells) | R20 |
+| Release 1.1: hold, setup margin of 10 ps | closed: +0.2 ps at FF, +15.1 ps at SS | R20 |
+| Release 1.1: slew, fanout | open: one net at 331 ps against 320, three registers at 25 loads; fixes of commits 2eb4cb3 and edacf15 not yet through a full pass | R20 |
+| Release 1.1: clock tree targets (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open: 355 ps, 68 ps and 2,416 | R20 |
 | Release 1.1: release run, views, tag | open | -- |
 
 Figures below are release 1.0.1's, from run R12 (commit 38aed8d, with
@@ -272,51 +272,59 @@ tables from the views (section 10 there).
 
 ## Open items
 
-Release 1.0.1 has no open sign-off item. Release 1.1's first full pass
-(R17) leaves these open, each in `signoff/pending`:
+Release 1.0.1 has no open sign-off item. Release 1.1's second full
+pass (R20) leaves these open, each in `signoff/pending`:
 
-- Hold at FF misses by 3.9 ps from `scan_in[12]` to the first flip-flop
-  of chain 12, which sits behind a gated clone. The flow now repairs
-  the chain heads with 17 ps more hold uncertainty (not yet through a
-  full pass).
-- The fanout check finds `u_refwin` `slot_x[5]` (31 logical loads),
-  `slot_x[6]` (25) and `u_out` `write_ptr[1]` (30) over 24. The RTL now
-  gives each term of the column word and each half of the FIFO entries
-  its own register copy, and the check passes on the placed database of
-  run R18 (three setup copies at exactly 24); not yet on a routed one.
+- Slew at SS misses its 320 ps limit on one net, the coefficient
+  select of the first horizontal lane (106 loads behind a BUFx10), at
+  331 ps, where global routing had estimated 283 ps. Global routing now
+  repairs slew to 20% under the limit; on R20's global-routed database
+  that buffers six nets and takes this one to 116 ps.
+- The fanout check finds three `u_setup` copies at 25 logical loads,
+  each counting its scan link. The copies of A[0][1] now load on every
+  edge and need no load multiplexer, and `low_pass` has eight sign
+  copies in place of four (commit edacf15).
 - `rebuilt` and `record` compare with release 1.0.1's views and
   figures until release 1.1's release run commits its own.
+- The clock tree aims (insertion under 300 ps, skew under 50 ps, fewer
+  than 1,000 hold buffers) are not met: 355 ps, 68 ps and 2,416 in
+  R20. Of the hold buffers at the clock tree stage, 1,403 sit on scan
+  links between flip-flops of different leaf nets and 434 on input
+  ports. Three attempts are recorded: leaf cluster sizes (R16), clock
+  gate clones by region and span (R17, R17b) and the balance of gated
+  subtrees (R17b, R19, R20).
 
 Known weaknesses of release 1.1's flow and tests:
 
-- Setup at SS holds at +2.1 ps in R17, short of the 10 ps that release
-  1.1 is to keep, on lane paths between two clones of a lane gate.
+- The repair of the global routing stage printed a worst setup slack
+  of +15.1 ps in R20 where a separate session on its database read
+  -11.5 ps. The routed ECO's setup step, which reads extracted
+  parasitics, took the routed layout from -16.1 to +14.0 ps with nine
+  threshold swaps; sign-off read +15.1 ps.
+- Hold at FF is +0.2 ps in R20, and 15 endpoints lie under the ECO's
+  5 ps margin with no cell on their paths to swap.
 - After some 16,000 replacements, the leakage swaps' timer read a setup
   WNS of -413 ps from `worst_slack` where `report_checks`, a fresh
   session and sign-off found no path under +2.1 ps (R17). The stage now
   reports the worst path of a path search and fails if its swaps lower
-  that WNS (a rerun on R17's routed database gave the same swaps and
-  +2.1 ps). Its per-cell judgement reads pin slacks from the same timer
+  that WNS. Its per-cell judgement reads pin slacks from the same timer
   and has not been checked cell by cell against a fresh session.
 - One drawn mutant survives the top-level testbench: `write_row[2]`
   stuck at 1 in the transpose's row 14 write enable, which writes row
   10's results into row 14 before row 14's own and before any read, so
   no output changes. The filter unit bench fails it.
-- The clock tree targets of release 1.1 (insertion under 300 ps, skew
-  under 50 ps, fewer than 1,000 hold buffers) are not met; most hold
-  buffers sit on scan links between leaf clusters.
 
 Limits of the checks that passed:
 
 - The RTL no longer holds the 14 registers that synthesis removed, and
-  the `rtl` check of R17 pairs every register with no [[retimed]]
+  the `rtl` check of R20 pairs every register with no [[retimed]]
   entry.
 - Hold at FF is +3.8 ps, on the scan link from `u_setup/round_low[30]`
   to `u_out/g_entry[28].stored[2]`, and +4.9 ps at `scan_in[9]` (R12).
   The hold ECO left four endpoints under its 5 ps margin, `scan_in[9]`
   among them, because their paths have no cell left to swap.
 - The `rtl` check is not a full proof: 778 of its 48,584 compare points
-  rest on 20,000 random cycles in R12, 360 of 42,385 in R17. Both `rtl` and `equiv` compare with
+  rest on 20,000 random cycles in R12, 366 of 42,454 in R20. Both `rtl` and `equiv` compare with
   `scan_en` at 0 only, and shift is checked by `make netsim-scan`.
 - The sign-off DRC deck ran on 77 of the die's 384 windows, as the
   command samples them. LVS has no device extraction in this kit: the
