@@ -676,8 +676,13 @@ the ``ring_clk`` flip-flops. The ``clk`` flip-flops are split by height
 into 15 bands of equal count, chains 1 to 15 from south to north,
 matching the scan pins on the west and east edges. Within a chain the
 flip-flops of one leaf net follow each other, so that a shift link
-rarely crosses between clock buffers and needs no hold buffer, and the
-leaves are visited west to east in 20 um columns. Each chain holds one
+rarely crosses between clock buffers and needs no hold buffer. The
+leaves are visited west to east in 20 um columns, and within a column
+from the latest mean clock arrival to the earliest, so that a link
+between two leaves launches no earlier than it captures. On the placed
+database of run R21 this took the hold buffers of the clock tree stage
+from 2,573 to 2,261 and of global routing from 194 to 179 (run R21a).
+Each chain holds one
 clock, so no lockup latch is needed, and no chain contains a
 synchronizer. Every stage inverts, so a chain of odd
 length inverts from ``scan_in`` to ``scan_out``. Each ``scan_out`` port

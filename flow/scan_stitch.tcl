@@ -84,30 +84,42 @@ proc ::wmp::snake {items column} {
 
 # The tree is built, so a chain takes the flip-flops of one leaf net in
 # turn. Neighbours in a chain then share a clock buffer, and the scan
-# path from one to the next needs no hold buffer.
+# path from one to the next needs no hold buffer. The leaves run west to
+# east through columns of 20 um, and within a column from the latest
+# mean clock arrival to the earliest, so that a link between two leaves
+# launches no earlier than it captures. In R20, whose leaves ran up and
+# down each column, 1,029 links between leaves took 1,403 hold buffers
+# at the tree, and no link within a leaf took one. On R21's placement
+# this order took the tree's hold buffers from 2,573 to 2,261 (R21a).
 proc ::wmp::chain_order {insts unit} {
   set leaves [dict create]
   foreach inst $insts {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set groups {}
+  set column [expr {20.0 * $unit}]
+  set keyed {}
   dict for {leaf members} $leaves {
-    set sum_x 0.0
-    set sum_y 0.0
-    set items {}
+    set sum_x   0.0
+    set sum_t   0.0
+    set timed   0
+    set items   {}
     foreach inst $members {
       lassign [::wmp::centre $inst] x y
       set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
       lappend items [list $x $y $inst]
+      set arrival [::wmp::late_arrival [get_pins "[$inst getName]/CLK"]]
+      if {$arrival ne ""} {
+        set sum_t [expr {$sum_t + $arrival}]
+        incr timed
+      }
     }
-    set count [llength $members]
-    lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
-      [::wmp::snake $items [expr {3.0 * $unit}]]]
+    if {!$timed} { error "no clock arrival at the flip-flops of leaf $leaf" }
+    set index [expr {int($sum_x / [llength $members] / $column)}]
+    lappend keyed [list $index [expr {-$sum_t / $timed}] [::wmp::snake $items [expr {3.0 * $unit}]]]
   }
   set order {}
-  foreach group [::wmp::snake $groups [expr {20.0 * $unit}]] {
-    lappend order {*}$group
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order {*}[lindex $entry 2]
   }
   return $order
 }
