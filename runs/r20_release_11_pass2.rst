@@ -162,15 +162,55 @@ insertion delay (355 against 353 ps), and the SRAMs arrive with the
 segment registers. The targets of 300 ps of insertion, 50 ps of skew
 and 1,000 hold buffers are not reached.
 
-6 After R20
-===========
+6 After R20: runs R21 and R21a
+==============================
 
-Two fixes follow, both judged short of a full pass:
+Two fixes followed, and run R21 built them (commit edacf15, which holds
+commit 2eb4cb3) from an empty build folder to global routing at 8
+threads:
 
 - Global routing repairs slew to 20% under the limits (commit 2eb4cb3).
   On R20's global-routed database, repair_design with that margin
   buffers six nets with ten buffers and takes the lane's select net
-  from 283 to 116 ps.
+  from 283 to 116 ps. In R21 the stage buffered 13 nets with 26
+  buffers, and a separate session on its database finds no pin over
+  its slew limit.
 - The copies of A[0][1] for the B sums load A[0][1]'s next value on
   every edge and need no load multiplexer, and low_pass has eight sign
-  copies of two bits each (commit edacf15).
+  copies of two bits each (commit edacf15). The unit benches and the
+  sign-off checks lock, design, bench, mutants and coverage pass on
+  it. On R21's database after the clock tree, with the chains
+  stitched, the fanout check finds no register over 24 (the largest
+  besides the waived synchronizer is ``u_align`` ``segment[59]`` at 24).
+
+A separate session on R21's global-routed database reads +15.9 ps of
+setup slack at SS, on a lane path from ``u_phase/column[2]`` to
+``u_coef/digit[42]``, and no slew miss. Global routing ended with no
+overflow. The clock tree stage inserted 2,573 hold buffers and global
+routing 194.
+
+Run R21a repeated the clock tree stage and global routing on R21's
+placed database with the scan chains ordered by clock arrival within
+each 20 um column (commit 1969bcb, section 9.4 of the specification).
+
+.. table:: Scan order by clock arrival, R21 against R21a
+
+   ==========================================  ========  ========
+   Figure                                      R21       R21a
+   ==========================================  ========  ========
+   Hold buffers inserted at the clock tree     2,573     2,261
+   Hold buffers inserted at global routing     194       179
+   Scan links between leaves with a buffer     1,056     829
+   Hold buffers on those links                 1,360     1,039
+   Global route wire length (um)               586,990   587,870
+   Setup WNS at SS, global route (ps)          +15.9     +15.1
+   Global route overflow                       0         0
+   ==========================================  ========  ========
+
+The link and buffer counts are read from each global-routed database.
+A link between leaves still takes a buffer where the two leaves' mean
+arrivals lie within a few ps, since the last flip-flop of one leaf and
+the first of the next need not be its leaf's latest and earliest. None
+of R21 and R21a has been through detailed routing, and the next full
+pass is to show whether slew, fanout and the hold buffer count hold
+after routing.

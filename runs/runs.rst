@@ -45,6 +45,8 @@ R17c  0fdeb2e  clock tree         +0.6      0      +10.0    n/r      n/r   n/m
 R18   177f8b6  detailed placement n/m       n/m    n/m      n/r      n/r   n/m
 R19   c1f77fd  global routing     +0.2      0      +10.0    0        n/r   n/m
 R20   515a040  GDS, sign-off      +15.1     0      +0.2     0        0     12,148
+R21   edacf15  global routing     +15.9     0      +6.8     0        n/r   n/m
+R21a  1969bcb  global routing     +15.1     0      +9.7     0        n/r   n/m
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -92,7 +94,12 @@ wrong: R20's global-route repair printed +15.1 ps where a separate
 session on its database read -11.5 ps, so R19's +0.2 ps is not to be
 trusted either. R20 built commit 5453bea from an empty build folder and
 ran its routed ECO and everything after as commit 515a040, whose only
-flow changes are the ECO's (``r20_release_11_pass2.rst``).
+flow changes are the ECO's (``r20_release_11_pass2.rst``). R21 built
+commit edacf15 from an empty build folder to global routing, and R21a
+repeated its clock tree stage and global routing with the scan order of
+commit 1969bcb (record of R20, section 6). Their figures come from a
+separate session on each global-routed database with its own
+constraints and parasitics.
 
 Records:
 

@@ -70,9 +70,14 @@ is not signed off. The first full pass, R17, is in
 | Latency, scan, reset, pins | pass | pass | pass |
 
 Each miss of R20 stands in `signoff/pending`. Global routing now
-repairs slew with a 20% margin (commit 2eb4cb3), and the three setup
-copies over the fanout limit lose their load multiplexer or half their
-loads (commit edacf15). Neither has yet been through a full pass.
+repairs slew with a 20% margin (commit 2eb4cb3), the three setup copies
+over the fanout limit lose their load multiplexer or half their loads
+(commit edacf15), and the scan chains follow the clock arrival of their
+leaves (commit 1969bcb). Runs R21 and R21a took these to global routing
+(record of R20, section 6): no slew miss and no register over 24 loads
+there, +15.9 and +15.1 ps of setup slack at the estimate, and 2,261
+hold buffers at the clock tree with the new scan order against 2,573.
+None has yet been through a full pass.
 `rebuilt` and `record` compare with release 1.0.1's views and figures
 until the release run of 1.1 commits its own. The views under `views/`
 are still release 1.0.1's.
@@ -156,8 +161,8 @@ release 1.1's second full pass (R20).
 | Release 1.0.1 | closed, commit ae3f974, tag v1.0.1; rebuilds from an empty build folder | R14 |
 | Release 1.1: power and cell goals | met (43.8 mW, 77,919 cells) | R20 |
 | Release 1.1: hold, setup margin of 10 ps | closed: +0.2 ps at FF, +15.1 ps at SS | R20 |
-| Release 1.1: slew, fanout | open: one net at 331 ps against 320, three registers at 25 loads; fixes of commits 2eb4cb3 and edacf15 not yet through a full pass | R20 |
-| Release 1.1: clock tree targets (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open: 355 ps, 68 ps and 2,416 | R20 |
+| Release 1.1: slew, fanout | open: one net at 331 ps against 320, three registers at 25 loads; fixes of commits 2eb4cb3 and edacf15 pass at global routing | R20, R21 |
+| Release 1.1: clock tree targets (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open: 355 ps, 68 ps and 2,416; 2,261 hold buffers at the tree with the scan order of commit 1969bcb | R20, R21a |
 | Release 1.1: release run, views, tag | open | -- |
 
 Figures below are release 1.0.1's, from run R12 (commit 38aed8d, with
@@ -278,21 +283,25 @@ pass (R20) leaves these open, each in `signoff/pending`:
 - Slew at SS misses its 320 ps limit on one net, the coefficient
   select of the first horizontal lane (106 loads behind a BUFx10), at
   331 ps, where global routing had estimated 283 ps. Global routing now
-  repairs slew to 20% under the limit; on R20's global-routed database
-  that buffers six nets and takes this one to 116 ps.
+  repairs slew to 20% under the limit, and R21's global-routed
+  database has no pin over its limit.
 - The fanout check finds three `u_setup` copies at 25 logical loads,
   each counting its scan link. The copies of A[0][1] now load on every
   edge and need no load multiplexer, and `low_pass` has eight sign
-  copies in place of four (commit edacf15).
+  copies in place of four (commit edacf15). On R21's and R21a's
+  stitched databases no register is over 24, but four stand at exactly
+  24 (`u_align` `segment[59]`, a `u_seq` step copy, `u_seq` `state[1]`
+  and a `u_setup` factor copy), so a later synthesis may push one over.
 - `rebuilt` and `record` compare with release 1.0.1's views and
   figures until release 1.1's release run commits its own.
 - The clock tree aims (insertion under 300 ps, skew under 50 ps, fewer
   than 1,000 hold buffers) are not met: 355 ps, 68 ps and 2,416 in
   R20. Of the hold buffers at the clock tree stage, 1,403 sit on scan
   links between flip-flops of different leaf nets and 434 on input
-  ports. Three attempts are recorded: leaf cluster sizes (R16), clock
-  gate clones by region and span (R17, R17b) and the balance of gated
-  subtrees (R17b, R19, R20).
+  ports. Four attempts are recorded: leaf cluster sizes (R16), clock
+  gate clones by region and span (R17, R17b), the balance of gated
+  subtrees (R17b, R19, R20) and the scan order by clock arrival (R21a,
+  2,261 hold buffers at the tree against 2,573).
 
 Known weaknesses of release 1.1's flow and tests:
 
