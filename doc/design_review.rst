@@ -195,14 +195,17 @@ fix and the test or run that covers each.
        setup slack through the cell stays at 41 ps or more at SS and
        hold at FF stays met. Clock cells are left alone.
      - sign-off setup slack at SS of at least 10 ps: +2.1 ps in run
-       R17, open (the leakage stage's own timer state is also open)
+       R17, +15.1 ps in run R20, where the routed ECO first moves cells
+       on paths under 15 ps to a faster threshold voltage (the leakage
+       stage's own timer state is still open)
    * - P3
      - With one transpose buffer, about 1,430 um2 of cells goes and the
        frozen outline is filled to about 51%, so a utilization check set
        to 54% fails.
      - low
      - The outline stays the frozen one of release 1.0. The floorplan
-       check expects the measured start figure, 49.2%.
+       check expects the measured start figure, 49.2% (48.7% in run R20,
+       50.3% at the end).
      - ``make check-floorplan`` in CI (run R16)
    * - Q1
      - The SRAM clock gate adds 28 to 46 ps to the SRAM clock into its
