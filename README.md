@@ -39,7 +39,9 @@ cells after synthesis. The changes so far:
 - the 14 RTL registers that synthesis removed as constant or unread
   taken out of the RTL, so that the `rtl` check pairs every register;
 - clock gates of more than 200 flip-flops cloned by region before the
-  clock tree is built, leaf clusters of 32 within 25 um;
+  clock tree is built, leaf clusters of 32 within 25 um, gated subtrees
+  balanced against the ungated registers, and scan chains ordered by
+  the clock arrival of their leaves;
 - SLVT cells moved to LVT in the routed ECO where every path through
   them keeps 41 ps of setup slack at SS, and cells on paths under 15 ps
   moved to a faster threshold voltage first;
