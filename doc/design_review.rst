@@ -204,8 +204,8 @@ fix and the test or run that covers each.
        to 54% fails.
      - low
      - The outline stays the frozen one of release 1.0. The floorplan
-       check expects the measured start figure, 49.2% (48.7% in run R20,
-       50.3% at the end).
+       check expects the measured start figure, 48.7% (runs R20 and
+       R21; 50.3% at the end of R20).
      - ``make check-floorplan`` in CI (run R16)
    * - Q1
      - The SRAM clock gate adds 28 to 46 ps to the SRAM clock into its

@@ -15,10 +15,10 @@ export PDN_TCL             = $(WMP_ROOT)/flow/pdn.tcl
 export WMP_UTILIZATION  = 0.54
 
 # The outline is release 1.0's, frozen so that later releases drop into
-# its place. One transpose buffer in place of two leaves 49.2% of it in
-# cells and SRAMs at the start (run R16), and the floorplan check expects
-# that figure.
-export WMP_UTILIZATION_FROZEN = 0.492
+# its place. One transpose buffer in place of two, the further clock
+# gates and the register copies leave 48.7% of it in cells and SRAMs at
+# the start (runs R20, R21), and the floorplan check expects that figure.
+export WMP_UTILIZATION_FROZEN = 0.487
 export WMP_CORE_SIZE    = 230.256 153.360
 export WMP_ASPECT       = 1.5
 export WMP_CHANNEL_UM   = 8.0
