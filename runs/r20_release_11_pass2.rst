@@ -214,3 +214,12 @@ the first of the next need not be its leaf's latest and earliest. None
 of R21 and R21a has been through detailed routing, and the next full
 pass is to show whether slew, fanout and the hold buffer count hold
 after routing.
+
+Run R22 built the head of that time (commit f34e887, which adds only
+the floorplan check's figure and documents to commit 1969bcb) from an
+empty build folder to global routing at 8 threads. Its databases up to
+the clock tree are byte-equal to R21's and R21a's, and it inserted the
+same 2,261 and 179 hold buffers. Its global-routed database has the
+same DEF and object list as R21a's, but other bytes, as in one of the
+global-route runs of R11 (``scripts/compare_builds.py``: ``same
+text``).

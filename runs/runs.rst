@@ -47,6 +47,7 @@ R19   c1f77fd  global routing     +0.2      0      +10.0    0        n/r   n/m
 R20   515a040  GDS, sign-off      +15.1     0      +0.2     0        0     12,148
 R21   edacf15  global routing     +15.9     0      +6.8     0        n/r   n/m
 R21a  1969bcb  global routing     +15.1     0      +9.7     0        n/r   n/m
+R22   f34e887  global routing     +15.1     0      +9.7     0        n/r   n/m
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -97,7 +98,9 @@ ran its routed ECO and everything after as commit 515a040, whose only
 flow changes are the ECO's (``r20_release_11_pass2.rst``). R21 built
 commit edacf15 from an empty build folder to global routing, and R21a
 repeated its clock tree stage and global routing with the scan order of
-commit 1969bcb (record of R20, section 6). Their figures come from a
+commit 1969bcb (record of R20, section 6). R22 built commit f34e887
+from an empty build folder to global routing, with the same text as
+R21a in every database (record of R20, section 6). Their figures come from a
 separate session on each global-routed database with its own
 constraints and parasitics.
 

@@ -343,9 +343,13 @@ Limits of the checks that passed:
 - Power, IR drop and the paths through the SRAMs rest on the typical-only
   SRAM model and are estimates. The SRAM cells in the GDS are empty.
 - Builds repeat at 8 threads (R12, R13, R14); at another thread count the
-  layout may differ. No two builds of release 1.1's flow have been
-  compared yet. In one of six global-route runs the database file
-  differed in a few kilobytes of pin access records (which instance
-  pins share an access point, in the order the router's threads solved
-  them), with equal DEF and objects (R11, section 3); `make
-  compare-builds` reports such a stage as `same text` and fails it.
+  layout may differ. No two full builds of release 1.1's flow have been
+  compared yet. Run R22 built the head from an empty build folder to
+  global routing: its databases up to the clock tree are byte-equal to
+  R21's and R21a's (R21a's clock tree stage ran at 4 threads), and its
+  global-routed database has the same text as R21a's but other bytes.
+  In one of six global-route runs of R11 the database file differed in
+  the same way, in pin access records (which instance pins share an
+  access point, in the order the router's threads solved them), with
+  equal DEF and objects (R11, section 3). `make compare-builds` reports
+  such a stage as `same text` and counts it as equal.
