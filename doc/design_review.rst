@@ -196,16 +196,17 @@ fix and the test or run that covers each.
        hold at FF stays met. Clock cells are left alone.
      - sign-off setup slack at SS of at least 10 ps: +2.1 ps in run
        R17, +15.1 ps in run R20, where the routed ECO first moves cells
-       on paths under 15 ps to a faster threshold voltage (the leakage
-       stage's own timer state is still open)
+       on paths under 15 ps to a faster threshold voltage, and +19.4 ps
+       in run R23, release 1.1's build, after 16,590 leakage swaps (the
+       leakage stage's own timer state is still open)
    * - P3
      - With one transpose buffer, about 1,430 um2 of cells goes and the
        frozen outline is filled to about 51%, so a utilization check set
        to 54% fails.
      - low
      - The outline stays the frozen one of release 1.0. The floorplan
-       check expects the measured start figure, 48.7% (runs R20 and
-       R21; 50.3% at the end of R20).
+       check expects the measured start figure, 48.7% (runs R20, R21
+       and R23; 50.3% at the end of R20 and of R23).
      - ``make check-floorplan`` in CI (run R16)
    * - Q1
      - The SRAM clock gate adds 28 to 46 ps to the SRAM clock into its

@@ -18,13 +18,11 @@ specification. This datasheet gives what the chip needs to place, feed,
 route around and time the block.
 
 Every measured figure names the run that produced it. The current
-figures are from run R12, the first build of release 1.0.1 from an
-empty build folder, whose layout is signed off (SIGNOFF PASS); the
-release run R14 of release 1.0.1 (tag v1.0.1) rebuilt it byte for byte
-from a clean checkout and rebuilt views equal to these. Release
-1.0 had the layout of run R08; the port timing of the two layouts
-differs by up to 12 ps (the setup constraint of ``scan_en`` against
-``ring_clk`` at FF), and the pins are the same. The tables of pins, supply pins, feed points,
+figures are from run R23, the first build of release 1.1 from an empty
+build folder, whose views are committed. Release 1.1 is a drop-in for
+release 1.0.1 (run R12, tag v1.0.1): the outline and every pin with its
+position are the same (``make check-pins``), and the port timing
+differs as the tables of section 8 show. The tables of pins, supply pins, feed points,
 obstructions, clock insertion, scan chains and port timing are generated
 from the views by ``scripts/view_tables.py``, as described in
 section 10.
@@ -83,7 +81,7 @@ outline, which is taken from the abstract.
 
 The abstract gives the outline below.
 
-.. table:: Outline in the abstract (R12)
+.. table:: Outline in the abstract (R23)
 
    =============  =======
    Figure         Value
@@ -93,7 +91,7 @@ The abstract gives the outline below.
    =============  =======
 
 The core is 230.256 x 153.360 um and starts at (3.240, 2.160) um in die
-coordinates (R12). The outline is frozen with the RTL.
+coordinates (R23). The outline is frozen with the RTL.
 
 3.2 Pin edges and layers
 ------------------------
@@ -102,7 +100,7 @@ Signal pins lie on three edges, as the table below shows. The north
 edge holds the SRAM row and no pins. Each pin is a rectangle on its
 layer's track that reaches inward from the die edge.
 
-.. table:: Signal pins by edge (R12)
+.. table:: Signal pins by edge (R23)
 
    =====  ====  =====  ========  ========  ========  =======
    Edge   Pins  Layer  Width um  Depth um  First um  Last um
@@ -122,7 +120,7 @@ tracks of the edge, so neighbouring pins of a bus stand either 17 or 18
 tracks apart. The pitch column gives the mean and the two steps. The
 positions are pin centres in die coordinates.
 
-.. table:: South edge, west to east, pin centres in x (R12)
+.. table:: South edge, west to east, pin centres in x (R23)
 
    ===============  =============================  =====  ==========  =========  ======================
    Group            Pins                           Count  First x um  Last x um  Pitch um
@@ -149,7 +147,7 @@ The register ring and the scan ports leave the west and east edges,
 south to north, below the SRAM row. Their positions are given in the
 two tables below.
 
-.. table:: West edge, south to north, pin centres in y (R12)
+.. table:: West edge, south to north, pin centres in y (R23)
 
    ====================  ===============================  =====  ==========  =========  ======================
    Group                 Pins                             Count  First y um  Last y um  Pitch um
@@ -162,7 +160,7 @@ two tables below.
    scan                  ``scan_in[0]`` to ``[15]``       16     64.38       109.5      3.008 (2.976 or 3.024)
    ====================  ===============================  =====  ==========  =========  ======================
 
-.. table:: East edge, south to north, pin centres in y (R12)
+.. table:: East edge, south to north, pin centres in y (R23)
 
    =====  ================================  =====  ==========  =========  ======================
    Group  Pins                              Count  First y um  Last y um  Pitch um
@@ -181,7 +179,7 @@ two tables below.
 ``VDD`` and ``VSS`` are pins on the M9 straps of the block's grid, listed
 below. Each strap is one pin shape.
 
-.. table:: Supply pins, vertical straps (R12)
+.. table:: Supply pins, vertical straps (R23)
 
    ===  ======  =====  ======  ========  ==========  =========  ========  ================
    Pin  Use     Layer  Straps  Width um  First x um  Last x um  Pitch um  y span um
@@ -201,7 +199,7 @@ by points 1.6 um apart along each strap. The feed points that the
 analysis used are summarized below, by strap column and by the rows of
 pads.
 
-.. table:: Supply feed points of the drop analysis (R12)
+.. table:: Supply feed points of the drop analysis (R23)
 
    ===  =====  ======  ====  ======================================================  ===========================================================
    Net  Layer  Points  Pads  Strap x um                                              Feed y um
@@ -222,15 +220,17 @@ the workload's steady state, taken from the top-level testbench's
 ``test=workload`` run, and with each SRAM counted at 2 mW. The results
 are given below.
 
-.. table:: Static drop and power (R12)
+.. table:: Static drop and power (R23)
 
    ===========================  ===============  ======
    Figure                       Value            Limit
    ===========================  ===============  ======
-   Power, workload, TT          65.9 mW          --
-   Worst static drop, VDD       0.65% (4.5 mV)   2%
-   Worst static drop, VSS       0.68% (4.8 mV)   2%
+   Power, workload, TT          43.7 mW          52.0
+   Worst static drop, VDD       0.62% (4.3 mV)   2%
+   Worst static drop, VSS       0.63% (4.4 mV)   2%
    ===========================  ===============  ======
+
+Release 1.0.1 drew 65.9 mW, with drops of 0.65% and 0.68% (R12).
 
 5 Routing over the block
 ========================
@@ -240,16 +240,16 @@ shown below. The chip must route no signal over the block and should
 keep its own routing clear of the whole outline, because the
 obstruction stops just short of the north die edge.
 
-.. table:: Obstructions in the abstract (R12)
+.. table:: Obstructions in the abstract (R23)
 
    ==============================================  =====  =======  ============================
    Layers                                          Boxes  Share %  Extent um
    ==============================================  =====  =======  ============================
-   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.8     (0, 0) to (236.736, 157.343)
+   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.7     (0, 0) to (236.736, 157.154)
    ==============================================  =====  =======  ============================
 
 The block uses the layers below. Signal routing stays on M1 to M7
-(354 um of signal wire on M7 and none above in R12), and the M8 and M9
+(290 um of signal wire on M7 and none above in R23), and the M8 and M9
 straps carry only the supply.
 
 .. table:: Layer use of the block
@@ -305,15 +305,15 @@ registers as below. The register mean and the two reference columns
 are measured in the models' conditions by
 ``scripts/clock_reference.tcl`` (section 8.2).
 
-.. table:: Clock insertion, ps from the clock pin (R12)
+.. table:: Clock insertion, ps from the clock pin (R23)
 
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
    Corner  V     C    Clock     Pin fF  Earliest  Latest  Register mean  func reference  shift reference
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
-   SS      0.63  100  clk       14.6    308.8     442.3   334.9          335.1           344.9
-   SS      0.63  100  ring_clk  14.4    136.3     259.4   150.0          148.8           148.8
-   FF      0.77  0    clk       15.1    194.7     274.0   210.5          210.2           214.0
-   FF      0.77  0    ring_clk  14.6    92.1      172.7   101.6          102.7           102.7
+   SS      0.63  100  clk       15.1    275.9     380.9   306.0          306.0           300.6
+   SS      0.63  100  ring_clk  15.4    140.7     268.9   164.6          152.2           152.2
+   FF      0.77  0    clk       15.6    172.7     227.1   192.2          192.2           188.5
+   FF      0.77  0    ring_clk  15.7    94.6      182.8   111.2          104.9           104.9
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
 
 6.2 Resets
@@ -356,16 +356,16 @@ shifts and every clock gate is held open by its test enable. Chain
 ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are given
 below.
 
-.. table:: Scan chains (R12)
+.. table:: Scan chains (R23)
 
-   ===================================  ========  ==========  =========
-   Chains                               Clock     Flip-flops  Inverting
-   ===================================  ========  ==========  =========
-   0                                    ring_clk  151         yes
-   1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14  clk       1026        no
-   4, 8, 12, 15                         clk       1027        yes
-   all 16                                         15545
-   ===================================  ========  ==========  =========
+   ====================================  ========  ==========  =========
+   Chains                                Clock     Flip-flops  Inverting
+   ====================================  ========  ==========  =========
+   0                                     ring_clk  151         yes
+   1, 4, 8, 12                           clk       890         no
+   2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15  clk       891         yes
+   all 16                                          13512
+   ====================================  ========  ==========  =========
 
 Chain 0 holds the ``ring_clk`` flip-flops. The ``clk`` flip-flops fill
 chains 1 to 15 in bands of equal count from south to north, matching
@@ -388,38 +388,38 @@ The models' arcs are measured from the rising edge at the clock pin.
 The worst constraint of each input group is given below, at both
 corners.
 
-.. table:: Input constraints, worst of each group, ps from the clock pin (R12)
+.. table:: Input constraints, worst of each group, ps from the clock pin (R23)
 
    ===================  ====  ========  ========  ========  =======  =======  ===============
    Group                Pins  Clock     Setup SS  Setup FF  Hold SS  Hold FF  Worst FF hold
    ===================  ====  ========  ========  ========  =======  =======  ===============
-   command in           65    clk       18.7      -10.5     253.1    166.6    cmd_valid
-   fill in              129   clk       -20.4     -30.2     265.8    170.3    fill_data[50]
-   output in            1     clk       75.0      33.5      226.1    155.2
-   ring in              17    ring_clk  70.4      16.0      56.7     64.6     ring_in_data[4]
-   scan chain 0 in      1     ring_clk  24.3      -38.5     20.8     60.2
-   scan chains 1-15 in  15    clk       -144.1    -123.1    244.3    171.9    scan_in[9]
-   scan enable          1     clk       3061.1    1807.8    312.5    208.5
-   scan enable          1     ring_clk  2612.9    1565.4    162.4    115.5
-   core reset           1     clk       -359.0    -225.8    --       --
-   ring reset           1     ring_clk  -219.6    -149.1    --       --
+   command in           65    clk       -14.8     -44.2     202.4    148.8    cmd_data[26]
+   fill in              129   clk       62.3      53.3      252.7    156.0    fill_data[0]
+   output in            1     clk       144.5     65.5      196.9    134.7
+   ring in              17    ring_clk  77.7      22.2      85.5     68.2     ring_in_data[3]
+   scan chain 0 in      1     ring_clk  65.2      -25.4     -10.3    48.8
+   scan chains 1-15 in  15    clk       -89.5     -92.1     183.2    138.1    scan_in[13]
+   scan enable          1     clk       3170.3    1940.5    271.8    178.9
+   scan enable          1     ring_clk  3057.2    1842.8    150.2    109.0
+   core reset           1     clk       -296.8    -186.3    --       --
+   ring reset           1     ring_clk  -224.0    -151.6    --       --
    ===================  ====  ========  ========  ========  =======  =======  ===============
 
 The clock-to-output delays of each output group are given below at the
 load that the block's constraints assume for it. The models' tables
 cover other loads.
 
-.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R12)
+.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R23)
 
    ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
    Group                 Pins  Clock     Load fF  Latest SS  Earliest SS  Latest FF  Earliest FF  Earliest pin
    ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
-   command out           1     clk       4        480.3      477.3        284.9      284.7
-   fill out              1     clk       10       607.9      588.1        357.0      356.7
-   output out            67    clk       4        565.1      473.4        324.2      280.5        pred_data[29]
-   ring out              17    ring_clk  4        378.2      284.8        211.4      169.2        ring_out_data[6]
-   scan chain 0 out      1     ring_clk  10       332.6      331.1        197.7      197.3
-   scan chains 1-15 out  15    clk       10       502.3      448.0        298.0      267.3        scan_out[3]
+   command out           1     clk       4        429.4      426.2        256.5      256.4
+   fill out              1     clk       10       595.8      568.1        340.3      339.3
+   output out            67    clk       4        499.6      423.6        285.4      252.7        pred_data[62]
+   ring out              17    ring_clk  4        342.0      277.1        197.3      167.8        ring_out_data[8]
+   scan chain 0 out      1     ring_clk  10       274.0      272.3        166.4      165.6
+   scan chains 1-15 out  15    clk       10       464.8      404.8        272.0      246.0        scan_out[15]
    ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
 
 8.2 Margins against the port budgets
@@ -441,44 +441,45 @@ the reference arrival plus the minimum budget, less the hold constraint
 and the uncertainty (or, at an output, the clock-to-output delay less
 the reference arrival, the minimum budget and the uncertainty).
 
-.. table:: Margins of the models against the SDC budgets, ps (R12)
+.. table:: Margins of the models against the SDC budgets, ps (R23)
 
    ====================  =====  ========  ======  =========  ============  ===========
    Group                 Mode   Clock     Period  Budget     Setup margin  Hold margin
    ====================  =====  ========  ======  =========  ============  ===========
-   command in            func   clk       1000    0 to 400   216.2 (SS)    35.6 (FF)
-   command in            shift  clk       10000   0 to 400   9206.4 (SS)   39.4 (FF)
-   command out           func   clk       1000    0 to 400   424.8 (SS)    66.5 (FF)
-   command out           shift  clk       10000   0 to 400   9434.6 (SS)   62.7 (FF)
-   fill in               func   clk       1000    0 to 500   155.3 (SS)    31.9 (FF)
-   fill in               shift  clk       10000   0 to 500   9145.5 (SS)   35.7 (FF)
-   fill out              func   clk       1000    0 to 500   197.2 (SS)    138.5 (FF)
-   fill out              shift  clk       10000   0 to 500   9207.0 (SS)   134.7 (FF)
-   output in             func   clk       1000    0 to 400   159.9 (SS)    47.0 (FF)
-   output in             shift  clk       10000   0 to 400   9150.1 (SS)   50.8 (FF)
-   output out            func   clk       1000    0 to 400   340.0 (SS)    62.3 (FF)
-   output out            shift  clk       10000   0 to 400   9349.8 (SS)   58.5 (FF)
-   ring in               func   ring_clk  10000   0 to 5000  4750.8 (SS)   30.1 (FF)
-   ring in               shift  ring_clk  10000   0 to 5000  4750.8 (SS)   30.1 (FF)
-   ring out              func   ring_clk  10000   0 to 5000  4740.6 (SS)   58.5 (FF)
-   ring out              shift  ring_clk  10000   0 to 5000  4740.6 (SS)   58.5 (FF)
-   scan chain 0 in       func   ring_clk  10000   0 to 2000  7796.9 (SS)   34.5 (FF)
-   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7796.9 (SS)   34.5 (FF)
-   scan chain 0 out      func   ring_clk  10000   0 to 2000  7786.2 (SS)   86.6 (FF)
-   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7786.2 (SS)   86.6 (FF)
-   scan chains 1-15 in   func   clk       1000    0 to 400   379.0 (SS)    30.3 (FF)
-   scan chains 1-15 in   shift  clk       10000   0 to 2000  7769.2 (SS)   34.1 (FF)
-   scan chains 1-15 out  func   clk       1000    0 to 400   402.8 (SS)    49.1 (FF)
-   scan chains 1-15 out  shift  clk       10000   0 to 2000  7812.6 (SS)   45.3 (FF)
+   command in            func   clk       1000    0 to 400   278.8 (SS)    35.4 (FF)
+   command in            shift  clk       10000   0 to 400   9284.2 (SS)   31.7 (FF)
+   command out           func   clk       1000    0 to 400   446.6 (SS)    56.2 (FF)
+   command out           shift  clk       10000   0 to 400   9441.2 (SS)   59.9 (FF)
+   fill in               func   clk       1000    0 to 500   101.7 (SS)    28.2 (FF)
+   fill in               shift  clk       10000   0 to 500   9107.1 (SS)   24.5 (FF)
+   fill out              func   clk       1000    0 to 500   180.2 (SS)    139.1 (FF)
+   fill out              shift  clk       10000   0 to 500   9174.8 (SS)   142.8 (FF)
+   output in             func   clk       1000    0 to 400   119.5 (SS)    49.5 (FF)
+   output in             shift  clk       10000   0 to 400   9124.9 (SS)   45.8 (FF)
+   output out            func   clk       1000    0 to 400   376.4 (SS)    52.5 (FF)
+   output out            shift  clk       10000   0 to 400   9371.0 (SS)   56.2 (FF)
+   ring in               func   ring_clk  10000   0 to 5000  4740.1 (SS)   28.7 (FF)
+   ring in               shift  ring_clk  10000   0 to 5000  4740.1 (SS)   28.7 (FF)
+   ring out              func   ring_clk  10000   0 to 5000  4780.2 (SS)   54.9 (FF)
+   ring out              shift  ring_clk  10000   0 to 5000  4780.2 (SS)   54.9 (FF)
+   scan chain 0 in       func   ring_clk  10000   0 to 2000  7752.6 (SS)   48.1 (FF)
+   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7752.6 (SS)   48.1 (FF)
+   scan chain 0 out      func   ring_clk  10000   0 to 2000  7848.2 (SS)   52.7 (FF)
+   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7848.2 (SS)   52.7 (FF)
+   scan chains 1-15 in   func   clk       1000    0 to 400   353.5 (SS)    46.1 (FF)
+   scan chains 1-15 in   shift  clk       10000   0 to 2000  7758.9 (SS)   42.4 (FF)
+   scan chains 1-15 out  func   clk       1000    0 to 400   411.2 (SS)    45.8 (FF)
+   scan chains 1-15 out  shift  clk       10000   0 to 2000  7805.8 (SS)   49.5 (FF)
    ====================  =====  ========  ======  =========  ============  ===========
 
 The margins contain no on-chip variation, so the chip's timer must
 apply its own derates to the block's ports. The block's own sign-off
 applies 5% derates and the assumed input drivers. There the least hold
-slack at any input is +4.9 ps at FF, from ``scan_in[9]`` (R12), and no
-other input lies within 10 ps of its hold limit. A chip that gives the
-ports less minimum delay than the budgets, or larger derates, can
-therefore miss hold at the scan inputs first.
+slack at the inputs lies on the fill data: +7.4 ps at ``fill_data[0]``
+at SS by sign-off, and +5.7 ps at FF in the routed ECO stage's timing,
+with four more ``fill_data`` bits under 7.5 ps (R23). A chip that gives
+the ports less minimum delay than the budgets, or larger derates, can
+therefore miss hold at the fill data inputs first.
 
 9 Estimates from the SRAM model
 ===============================
@@ -518,7 +519,7 @@ title. The script fails if a table is missing from the datasheet.
        WORK_HOME=$SCRATCH run RUN_SCRIPT=$PWD/scripts/clock_reference.tcl \
        RUN_LOG_NAME_STEM=reference_$corner WMP_VIEWS=$PWD/build/views WMP_CORNER=$corner
    done
-   python3 scripts/view_tables.py --run R12 --update doc/integration.rst \
+   python3 scripts/view_tables.py --run R23 --update doc/integration.rst \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_slow.log \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_fast.log \
      --bumps signoff/wmp_bumps.toml \

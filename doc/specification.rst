@@ -541,8 +541,9 @@ the bump column at the west die edge, and every SRAM hung on a single
 M9 strap. The grid above,
 analysed with OpenROAD's analyze_power_grid on the same placement and
 power, drops 0.65% on VDD and 0.74% on VSS. The signed-off layout
-(run R12) drops 0.65% (4.5 mV) on VDD and 0.68% (4.8 mV) on VSS at
-65.9 mW.
+of release 1.0.1 (run R12) drops 0.65% (4.5 mV) on VDD and 0.68%
+(4.8 mV) on VSS at 65.9 mW, and that of release 1.1 (run R23) 0.62%
+(4.3 mV) on VDD and 0.63% (4.4 mV) on VSS at 43.7 mW.
 
 9.2 Clock tree
 --------------
@@ -597,26 +598,33 @@ cell that the routed ECO could swap, and such a path met the flow's
 margin and missed sign-off hold by 3.9 ps in run R17. These
 uncertainties are in the flow's constraints only.
 
-The signed-off layout (run R12) gives the clock figures below, from the
-sign-off run and, for the arrivals, from ``make clock-report`` on the
-extracted final database.
+The layouts of release 1.1 (run R23) and release 1.0.1 (run R12) give
+the clock figures below, from the sign-off run and, for the arrivals,
+from ``make clock-report`` on the extracted final database.
 
-.. table:: Clock tree figures of the signed-off layout (R12)
+.. table:: Clock tree figures of release 1.1 (R23) and release 1.0.1 (R12)
 
-   ====================================  ==========  =========================================
-   Figure                                Value       Where
-   ====================================  ==========  =========================================
-   Clock-pin slew, TT                    37.3 ps     limit 60 ps
-   ``clk`` register arrival, SS          385.2 ps    mean of the late arrivals
-   ``clk`` skew, SS                      72.1 ps     late arrivals
-   ``ring_clk`` skew, SS                 98.9 ps     late arrivals
-   Port skew, ``clk``, SS                30.6 ps     ``fill_row[3]`` of the reference window
-   Port skew, ``ring_clk``, SS           83.0 ps     ``in_data[3]`` of the ring
-   ====================================  ==========  =========================================
+   ====================================  ========  ========  =========================================
+   Figure                                R23       R12       Where
+   ====================================  ========  ========  =========================================
+   Clock-pin slew, TT                    33.8 ps   37.3 ps   limit 60 ps
+   ``clk`` register arrival, SS          355.0 ps  385.2 ps  mean of the late arrivals
+   ``clk`` skew, SS                      68.1 ps   72.1 ps   late arrivals
+   SRAM clock arrival, SS                352.3 ps  --        mean of the eight SRAM clock pins
+   Segment register arrival, SS          354.1 ps  --        mean of the 150 segment registers
+   ``ring_clk`` skew, SS                 103.9 ps  98.9 ps   late arrivals
+   Port skew, ``clk``, SS                13.5 ps   30.6 ps   R23: ``u_transpose`` entry on ``scan_out[15]``
+   Port skew, ``ring_clk``, SS           75.9 ps   83.0 ps   ``in_data[3]`` of the ring
+   Hold buffers, final database          2,440     --        every instance named ``holdN``
+   ====================================  ========  ========  =========================================
+
+Release 1.1 aims at an insertion under 300 ps, a skew under 50 ps at SS
+by the clock report and fewer than 1,000 hold buffers, and misses all
+three; the block's pending list carries them with these figures.
 
 The ``ring_clk`` figures are set by the ring's input registers near the
 west edge (``in_data[3]`` to ``in_data[5]``), which hang behind sink
-buffers and arrive about 85 ps after the mean. At 100 MHz this costs no
+buffers and arrive about 80 ps after the mean. At 100 MHz this costs no
 slack, and the port skew stays far inside its 500 ps limit.
 
 9.3 Routing ECO
@@ -664,7 +672,12 @@ link from ``round_low[30]`` of the setup unit to an output FIFO entry,
 and ``scan_in[9]`` has +4.9 ps. No other input port lies within 10 ps
 of its hold limit there (the next is ``ring_in_data[4]`` at +11.2 ps).
 Run R08 of release 1.0 had +3.7 ps on the same link and +3.9 ps at
-``scan_in[9]``.
+``scan_in[9]``. In release 1.1's run R23 the stage patched 24 of 31
+corner spacings, the setup step found no path under its margin, five
+hold swaps took the worst hold at FF from +3.9 to +4.6 ps, and the
+leakage swaps moved 16,590 of 17,689 SLVT cells to LVT with setup at
++19.4 ps at SS; sign-off read +19.4 ps of setup at SS and +4.6 ps of
+hold at FF.
 
 9.4 Scan
 --------
@@ -690,13 +703,15 @@ is driven by a BUFx4 of its own from the last flip-flop, so that the
 port's load stays off the flip-flop's functional net. The chain lengths
 and polarities are written to scan_chains.tsv beside the database.
 
-The signed-off layout (run R12) has 15,545 scan flip-flops in 16
-chains, 151 in chain 0 and 1,026 or 1,027 in each ``clk`` chain. ``make
-netsim-scan`` shifts zeros, ones and alternating bits through every
-chain of its routed netlist, and every chain passes.
+The layout of release 1.1 (run R23) has 13,512 scan flip-flops in 16
+chains, 151 in chain 0 and 890 or 891 in each ``clk`` chain (release
+1.0.1, run R12: 15,545). ``make netsim-scan`` shifts zeros, ones and
+alternating bits through every chain of its routed netlist, and every
+chain passes.
 
-SLVT cells are at most 35% of all cells, and the signed-off layout has
-24.5% (run R12, ``make metrics``).
+SLVT cells are at most 35% of all cells. The layout of release 1.1 has
+1.3% (run R23, ``make metrics``), that of release 1.0.1 24.5% (run
+R12).
 
 9.5 Repeatable builds
 ---------------------
@@ -717,7 +732,9 @@ and object list equal; the layout does not depend on that order, and
 the comparison reports such a stage as ``same text``.
 The release run of release 1.0.1 (run R14) built the release commit,
 whose flow equals 38aed8d's, a third time from a clean checkout and an
-empty build folder, with every stage database equal to R12's.
+empty build folder, with every stage database equal to R12's. Release
+1.1's views come from run R23 at 12 threads, whose databases up to the
+clock tree are byte-equal to those of run R22 at 8 threads.
 
 9.6 Clock gates and power
 -------------------------
@@ -760,7 +777,23 @@ run at TT on the extracted final layout, with each SRAM counted at the
 2 mW that the specification states on top of its Liberty power. ``make
 power-report`` splits the run's instance power by class (register,
 clock network, combinational, SRAM, leakage) and by unit, and sets it
-beside release 1.0.1's (run R14, ``runs/r14_power.json``).
+beside release 1.0.1's (run R14, ``runs/r14_power.json``). A cell
+counts as clock network by its name: the tree's buffers, the gates,
+the sink and SRAM clock buffers and the delay buffers that balance the
+gated subtrees.
+
+.. table:: Power over the workload at TT by class, mW
+
+   =============  =======================  ===================
+   Class          Release 1.0.1 (R14)      Release 1.1 (R23)
+   =============  =======================  ===================
+   Register       12.386                   9.322
+   Clock          7.275                    7.130
+   Combinational  7.236                    6.111
+   SRAM           37.645                   20.003
+   Leakage        1.331                    1.118
+   Total          65.872                   43.684
+   =============  =======================  ===================
 
 10 Verification
 ===============

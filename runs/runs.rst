@@ -48,6 +48,7 @@ R20   515a040  GDS, sign-off      +15.1     0      +0.2     0        0     12,14
 R21   edacf15  global routing     +15.9     0      +6.8     0        n/r   n/m
 R21a  1969bcb  global routing     +15.1     0      +9.7     0        n/r   n/m
 R22   f34e887  global routing     +15.1     0      +9.7     0        n/r   n/m
+R23   a842ccb  GDS, sign-off      +19.4     0      +4.6     0        0     12,143
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -102,7 +103,9 @@ commit 1969bcb (record of R20, section 6). R22 built commit f34e887
 from an empty build folder to global routing, with the same text as
 R21a in every database (record of R20, section 6). Their figures come from a
 separate session on each global-routed database with its own
-constraints and parasitics.
+constraints and parasitics. R23 built commit a842ccb from
+an empty build folder at 12 threads and signed it off; its views are
+release 1.1's and its figures are recorded (``r23_release_11_build.rst``).
 
 Records:
 
@@ -123,3 +126,4 @@ Records:
 - R15 and R16, release 1.1 trials to the clock tree (``r16_release_11_trials.rst``)
 - R17, first full pass of the release 1.1 design (``r17_release_11_pass.rst``)
 - R20, second full pass of the release 1.1 design (``r20_release_11_pass2.rst``)
+- R23, first build of release 1.1, with its views committed (``r23_release_11_build.rst``)

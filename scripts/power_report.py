@@ -31,8 +31,11 @@ REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 GATE     = re.compile(r"^ICG")
 
 # Clock tree names: the buffer and load names of CTS, the hold-off delay
-# buffers, the sink buffers and the SRAM clock buffers.
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|delaybuf_\d+_|sram_clkbuf_\d|\w*_sinkbuf_\d)")
+# buffers, the sink buffers, the SRAM clock buffers and the delay buffers
+# that balance a gated subtree (flow/post_cts.tcl). Buffers that a repair
+# puts on a clock net (wireNNNN) are not named as clock buffers and count
+# as combinational: three such buffers, 5 uW, in run R23.
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|delaybuf_\d+_|sram_clkbuf_\d|\w*_sinkbuf_\d|clkgate_delay_\d)")
 
 # CTS names a buffer after the net it drives, and that net can be a
 # gated clock inside a unit: clkbuf_leaf_24_u_filter/g_hlane[0].u_hlane/lane_clock

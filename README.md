@@ -11,21 +11,21 @@ and Decoding Process Specification, sections 7.10.4 and 7.11.3.5 to
 7.11.3.8, bit for bit. Configuration and status use a daisy-chained
 register ring on its own 100 MHz clock.
 
-<img src="runs/img/routed_r12.png" alt="routed layout of run R12" width="450">
+<img src="runs/img/routed_r23.png" alt="routed layout of run R23" width="450">
 
-The routed layout of run R12 (release 1.0.1): eight SRAMs along the
+The routed layout of run R23 (release 1.1): eight SRAMs along the
 north edge, the streams on the south edge, the ring and scan ports on
-the west and east edges. The second full pass of release 1.1 (run R20)
-is in `runs/img/routed_r20.png`.
+the west and east edges. Release 1.0.1's layout (run R12) is in
+`runs/img/routed_r12.png`.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-The head of main is release 1.1, a drop-in for release 1.0.1 that
-recovers power and area. It keeps the frozen outline, every pin and its
-position, the port budgets, the filter latency of 46 cycles, 64 cycles
-a sub-block and the bit-exact function. The specification adds two
-goals, power over the workload at most 52.0 mW and at most 85,000
-cells after synthesis. The changes so far:
+Release 1.1 is a drop-in for release 1.0.1 that recovers power and
+area. It keeps the frozen outline, every pin and its position, the port
+budgets, the filter latency of 46 cycles, 64 cycles a sub-block and the
+bit-exact function. The specification adds two goals, power over the
+workload at most 52.0 mW and at most 85,000 cells after synthesis. The
+changes:
 
 - each SRAM clocked through its own clock gate, enabled by its
   registered access enable and joined to the clock tree one buffer level
@@ -49,40 +49,47 @@ cells after synthesis. The changes so far:
   1.0.1's, and a check that the abstract keeps release 1.0.1's pins
   (`make check-pins`).
 
-The second full pass, run R20 (commit 515a040, `runs/r20_release_11_pass2.rst`),
-meets both goals, closes hold and keeps 15 ps of setup slack. It misses
-the slew limit on one net and the fanout limit on three registers, and
-is not signed off. The first full pass, R17, is in
-`runs/r17_release_11_pass.rst`.
+Run R23 (`runs/r23_release_11_build.rst`) is the first build of release
+1.1: commit a842ccb from an empty build folder at 12 threads, `make
+signoff`. Its sign-off run failed only on pending rows that nothing
+failed under any more, and on `rebuilt` and `record`, which still held
+release 1.0.1's views and figures; of the own checks only the power
+report failed, on a clock buffer name it did not know (fixed, R23
+section 3). Its views are committed under `views/`, and `signoff run
+signoff/wmp.toml --record` on its build wrote `runs/signoff.csv` and
+ended SIGNOFF PASS with 29 checks passed. The
+release run, from a clean checkout of the release commit with an empty
+build folder, is to repeat it (below).
 
-| Figure | Release 1.0.1 (R14) | R17 | R20 |
+| Figure | Release 1.0.1 (R14) | R20 | R23 |
 |---|---|---|---|
-| Power over the workload, TT | 65.87 mW | 43.53 mW | 43.78 mW (goal 52.0) |
-| SRAMs, registers, clock, logic, leakage | 37.6, 12.4, 7.3, 7.2, 1.3 mW | 20.0, 9.3, 6.9, 6.2, 1.1 mW | 20.0, 9.3, 7.0, 6.4, 1.1 mW |
-| Cells after synthesis | 91,843 | 77,409 | 77,919 (goal 85,000) |
-| Utilization of the frozen core | 54.7% | 50.0% | 50.3% (48.7% at the start) |
-| Setup slack, SS | +26.2 ps | +2.1 ps | +15.1 ps (release 1.1 keeps 10 ps) |
-| Hold slack, FF | +3.8 ps | -3.9 ps, a miss | +0.2 ps |
-| Slew, SS (limit 320 ps) | met | met | 331 ps on one net, a miss |
-| Clock port skew, SS (limit 50 ps) | 30.6 ps | 44.3 ps | 40.0 ps |
-| `clk` insertion and skew, SS | 385 ps, 72 ps | 353 ps, 113 ps | 355 ps, 68 ps |
-| Hold buffers in the final database | 1,960 | 1,989 | 2,416 |
-| SLVT share | 24.5% | 2.5% | 1.6% |
-| Fanout over 24 | none | 3 registers, a miss | 3 registers, a miss |
+| Power over the workload, TT | 65.87 mW | 43.78 mW | 43.68 mW (goal 52.0) |
+| SRAMs, registers, clock, logic, leakage | 37.6, 12.4, 7.3, 7.2, 1.3 mW | 20.0, 9.3, 7.0, 6.4, 1.1 mW | 20.0, 9.3, 7.1, 6.1, 1.1 mW |
+| Cells after synthesis | 91,843 | 77,919 | 78,441 (goal 85,000) |
+| Utilization of the frozen core | 54.7% | 50.3% | 50.3% (48.7% at the start) |
+| Setup slack, SS | +26.2 ps | +15.1 ps | +19.4 ps (release 1.1 keeps 10 ps) |
+| Hold slack, FF and SS | +3.8, +13.3 ps | +0.2, +6.7 ps | +4.6, +7.4 ps |
+| Slew, SS (limit 320 ps) | met | 331 ps on one net, a miss | 270 ps at most |
+| Register fanout (limit 24) | none over | 3 registers at 25, a miss | none over (four at 24) |
+| Clock port skew, SS (limit 50 ps) | 30.6 ps | 40.0 ps | 13.5 ps |
+| Clock-pin slew, TT (limit 60 ps) | 37.3 ps | 49.8 ps | 33.8 ps |
+| Static drop, VSS | 0.68% | 0.68% | 0.63% |
+| `clk` insertion and skew, SS (clock report) | 385 ps, 72 ps | 355 ps, 68 ps | 355 ps, 68 ps |
+| Hold buffers in the final database | not counted in full | 3,189 | 2,440 |
+| SLVT share | 24.5% | 1.6% | 1.3% |
 | Latency, scan, reset, pins | pass | pass | pass |
 
-Each miss of R20 stands in `signoff/pending`. Global routing now
-repairs slew with a 20% margin (commit 2eb4cb3), the three setup copies
-over the fanout limit lose their load multiplexer or half their loads
-(commit edacf15), and the scan chains follow the clock arrival of their
-leaves (commit 1969bcb). Runs R21 and R21a took these to global routing
-(record of R20, section 6): no slew miss and no register over 24 loads
-there, +15.9 and +15.1 ps of setup slack at the estimate, and 2,261
-hold buffers at the clock tree with the new scan order against 2,573.
-None has yet been through a full pass.
-`rebuilt` and `record` compare with release 1.0.1's views and figures
-until the release run of 1.1 commits its own. The views under `views/`
-are still release 1.0.1's.
+The hold buffer counts are of every instance named `holdN` at any level
+of the hierarchy; the figures given before for R20 (2,416) and R12
+(1,960) counted only those at the top level (R23 record, section 4).
+
+One aim of the job stays open, in `signoff/pending` as a project row:
+the `clk` tree's insertion under 300 ps, skew under 50 ps and fewer
+than 1,000 hold buffers (355 ps, 68 ps and 2,440 in R23). Four attempts
+are recorded: leaf cluster sizes (R16), clock gate clones by region and
+span (R17, R17b), the balance of gated subtrees (R17b, R19, R20) and the
+scan order by clock arrival (R21a, R23). What limits them is in the
+open items below.
 
 Release 1.0.1 stays buildable: check out commit ae3f974 (tag v1.0.1)
 in a fresh clone, link `build/` to an empty folder, and run
@@ -143,60 +150,59 @@ files do not rebuild.
 
 ## Status
 
-The layout of run R12 (release 1.0.1) is signed off; release 1.1 is in
-progress (above). R12 took the RTL of commit 97e728e
-(frozen) through the flow of commit 38aed8d to GDS on the frozen
-outline (a core of 230.256 x 153.360 um in a die of 236.736 x 157.680
-um), from an empty build folder. The release run R14 of release 1.0.1
-rebuilt the same layout from a clean checkout and an empty build
-folder and signed it off again. `signoff/pending` lists the misses of
-release 1.1's second full pass (R20).
+The head of main is release 1.1. Its first build, run R23, took the RTL
+and flow of commit a842ccb to GDS on the frozen outline (a core of
+230.256 x 153.360 um in a die of 236.736 x 157.680 um) from an empty
+build folder, and its views and figures are the committed ones. With
+those committed, `signoff run signoff/wmp.toml --record` on its build
+ended SIGNOFF PASS with 29 checks passed (R23); the clock tree aims
+stay open as a project row of `signoff/pending`, which enters no
+verdict. Release 1.0.1 (run R14,
+commit ae3f974) is signed off and stays buildable from its tag.
 
 | Item | State | Run |
 |---|---|---|
-| RTL, testbench, mutants, coverage | closed | R12 |
-| Layout, timing, drop, DRC, LVS, routing, clocks, `rtl` | closed, SIGNOFF PASS | R12 |
-| Own checks on the routed netlist | closed, all pass | R12 |
-| Hand-off views and integration datasheet | closed for R12's layout: views committed, tables regenerated | R12 |
-| Repeatable builds | closed: three builds from empty build folders (two of commit 38aed8d, one of the release commit) are equal in every stage database and view | R11, R12, R13, R14 |
-| Release 1.0 | closed, commit 4dcab07; rebuilds only from a build cache | R10 |
+| RTL, testbench, mutants, coverage | closed; 29 of 30 mutants, the survivor listed in the specification, section 10.2 | R23 |
+| Layout, timing, drop, DRC, LVS, routing, clocks, `rtl` | closed on R23's layout | R23 |
+| Own checks on the routed netlist | closed, all pass (the power report with the clock names of the release commit) | R23 |
+| Hand-off views and integration datasheet | closed for R23's layout: views committed, tables regenerated | R23 |
+| Release 1.1: power and cell goals | met (43.7 mW, 78,441 cells) | R23 |
+| Release 1.1: hold, setup margin of 10 ps, slew, fanout | closed: +4.6 ps at FF, +19.4 ps at SS, no pin over its slew limit, no register over 24 loads | R23 |
+| Release 1.1: clock tree aims (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open: 355 ps, 68 ps and 2,440 | R23 |
+| Release 1.1: release run from a clean checkout, `--release`, `compare-builds`, tag | open | -- |
 | Release 1.0.1 | closed, commit ae3f974, tag v1.0.1; rebuilds from an empty build folder | R14 |
-| Release 1.1: power and cell goals | met (43.8 mW, 77,919 cells) | R20 |
-| Release 1.1: hold, setup margin of 10 ps | closed: +0.2 ps at FF, +15.1 ps at SS | R20 |
-| Release 1.1: slew, fanout | open: one net at 331 ps against 320, three registers at 25 loads; fixes of commits 2eb4cb3 and edacf15 pass at global routing | R20, R21 |
-| Release 1.1: clock tree targets (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open: 355 ps, 68 ps and 2,416; 2,261 hold buffers at the tree with the scan order of commit 1969bcb | R20, R21a |
-| Release 1.1: release run, views, tag | open | -- |
+| Release 1.0 | closed, commit 4dcab07; rebuilds only from a build cache | R10 |
 
-Figures below are release 1.0.1's, from run R12 (commit 38aed8d, with
-the views then committed); release 1.1's first full pass is in its
-section above; the release run R14 (commit ae3f974) rebuilt that layout
-byte for byte and measured the same figures. Release 1.0's run R10 measured the layout of R08, whose
-figures differ by at most 2 ps (setup +24.4 ps, hold +3.7 ps).
-`runs/runs.rst` lists the runs.
+Figures below are release 1.1's, from run R23 (commit a842ccb, with
+its views committed). Release 1.0.1's are in its section above and in
+`runs/r14_release_101.rst`. `runs/runs.rst` lists the runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, `func`, SS | setup slack >= 0 at 1.0 GHz | +26.2 ps | R12 sign-off |
-| Hold, every mode and corner | >= 0 | +3.8 ps at FF | R12 sign-off |
-| Throughput | <= 64 cycles a sub-block | 64 (`bench_subblock_cycles`) | R12 bench |
-| Filter latency | <= 48 cycles, the same for every sub-block | 46 on every sub-block of the routed netlist | R12, `make latency` |
-| Setup latency | <= 96 cycles | at most 66 on the routed netlist | R12, `make latency` |
-| Register fanout | <= 24 loads | none over 24, counted through inverters and buffers, scan links included (one control register waived) | R12, `make metrics` |
-| Static IR drop | <= 2% a rail, SRAMs at 2 mW | 0.68% (4.8 mV) VSS, 0.65% VDD at 65.9 mW | R12 sign-off |
-| DRC | no class beyond a stock block's | none | R12 sign-off |
-| Routing | no marker, open or short | none | R12 sign-off |
-| LVS | no open or short | clean | R12 sign-off |
-| Clock-pin slew at TT | <= 60 ps | 37.3 ps at most | R12 sign-off |
-| Clock skew, port skew | (figures) | 94 ps, 83 ps | R12 sign-off |
-| Routing layers | signals M1 to M7, power M8 and M9 | 354 um of signal wire on M7, none above | R12 sign-off |
-| SLVT share | <= 35% of cells | 24.5% | R12, `make metrics` |
-| Standard cells | about 50,000 (ceiling 100,000) | 91,843 after synthesis, 93,371 in the final database | R12 |
-| Outline | 3:2, long edge south, 54% start | core 230.256 x 153.360 um, 54.7% of it in cells and SRAMs | R12 (frozen outline) |
-| Power | (figure) | 65.9 mW at TT over the workload's steady state | R12 sign-off |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.0% branches | R12 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% in control | R12 sign-off |
-| Scan | every chain shifts | 16 chains, 15,545 flip-flops, zeros, ones and alternating bits | R12, `make netsim-scan` |
-| Reset | no control output unknown after reset | 1,430 checks pass in a four-state simulation | R12, `make netsim-reset` |
+| Core clock, `func`, SS | setup slack >= 0 at 1.0 GHz (release 1.1: 10 ps kept) | +19.4 ps | R23 sign-off |
+| Hold, every mode and corner | >= 0 | +4.6 ps at FF, +7.4 ps at SS | R23 sign-off |
+| Throughput | <= 64 cycles a sub-block | 64 (`bench_subblock_cycles`) | R23 bench |
+| Filter latency | <= 48 cycles, the same for every sub-block | 46 on every sub-block of the routed netlist | R23, `make latency` |
+| Setup latency | <= 96 cycles | at most 66 on the routed netlist | R23, `make latency` |
+| Register fanout | <= 24 loads | none over 24, counted through inverters and buffers, scan links included (one control register waived) | R23, `make metrics` |
+| Slew, every mode and corner | <= 320 ps | 280 ps at most (FF) | R23 sign-off |
+| Static IR drop | <= 2% a rail, SRAMs at 2 mW | 0.63% (4.4 mV) VSS, 0.62% VDD at 43.7 mW | R23 sign-off |
+| DRC | no class beyond a stock block's | none | R23 sign-off |
+| Routing | no marker, open or short | none | R23 sign-off |
+| LVS | no open or short | clean | R23 sign-off |
+| Clock-pin slew at TT | <= 60 ps | 33.8 ps at most | R23 sign-off |
+| Port skew, `clk` at SS | <= 50 ps | 13.5 ps | R23 sign-off |
+| Clock skew | (figure) | 98 ps by sign-off; 68 ps at SS by the clock report | R23 |
+| Routing layers | signals M1 to M7, power M8 and M9 | 290 um of signal wire on M7, none above (final DEF) | R23 |
+| SLVT share | <= 35% of cells | 1.3% | R23, `make metrics` |
+| Standard cells | about 50,000 (ceiling 100,000; release 1.1 goal 85,000) | 78,441 after synthesis, 81,480 in the final database | R23 |
+| Outline | 3:2, long edge south, frozen | core 230.256 x 153.360 um, 50.3% of it in cells and SRAMs | R23 |
+| Power | release 1.1 goal 52.0 mW | 43.68 mW at TT over the workload's steady state | R23 sign-off |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.0% branches | R23 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% in control | R23 sign-off |
+| Scan | every chain shifts | 16 chains, 13,512 flip-flops, zeros, ones and alternating bits | R23, `make netsim-scan` |
+| Reset | no control output unknown after reset | 1,430 checks pass in a four-state simulation | R23, `make netsim-reset` |
+| Pins | every pin of release 1.0.1 in place | 335 signal pins and the supply pins equal | R23, `make check-pins` |
 
 ## Layout of the repository
 
@@ -254,10 +260,12 @@ Each check target has a `-bad` twin that feeds it a bad input and passes
 only if the check fails. A stage is redone when the content of its
 inputs changes. Build output goes to `build/`.
 
-From an empty build folder at 8 threads (`NUM_CORES=8`), `make signoff`
-took 2 h 28 min wall with a peak resident size of 38.4 GB, detailed
-routing 1 h 24 min of it (R14); the machine needs about 40 GB of memory
-free. Builds repeat at that thread count.
+From an empty build folder at 12 threads (`NUM_CORES=12`), `make
+signoff` of release 1.1 took 2 h 15 min wall, detailed routing 1 h 26 min
+of it at a peak of 33.4 GB (R23); release 1.0.1 took 2 h 28 min at 8
+threads with a peak of 38.4 GB (R14). The machine needs about 40 GB of
+memory free. Builds repeat at a fixed thread count: release 1.1's
+views come from 12 threads.
 
 ## Hand-off views
 
@@ -279,47 +287,50 @@ tables from the views (section 10 there).
 
 ## Open items
 
-Release 1.0.1 has no open sign-off item. Release 1.1's second full
-pass (R20) leaves these open, each in `signoff/pending`:
+Release 1.0.1 has no open sign-off item. Release 1.1 has these:
 
-- Slew at SS misses its 320 ps limit on one net, the coefficient
-  select of the first horizontal lane (106 loads behind a BUFx10), at
-  331 ps, where global routing had estimated 283 ps. Global routing now
-  repairs slew to 20% under the limit, and R21's global-routed
-  database has no pin over its limit.
-- The fanout check finds three `u_setup` copies at 25 logical loads,
-  each counting its scan link. The copies of A[0][1] now load on every
-  edge and need no load multiplexer, and `low_pass` has eight sign
-  copies in place of four (commit edacf15). On R21's and R21a's
-  stitched databases no register is over 24, but four stand at exactly
-  24 (`u_align` `segment[59]`, a `u_seq` step copy, `u_seq` `state[1]`
-  and a `u_setup` factor copy), so a later synthesis may push one over.
-- `rebuilt` and `record` compare with release 1.0.1's views and
-  figures until release 1.1's release run commits its own.
+- The release run: a clean checkout of the release commit with an empty
+  build folder, `make signoff`, `signoff run signoff/wmp.toml
+  --release` and `make compare-builds` against R23's build, then the
+  tag v1.1.
 - The clock tree aims (insertion under 300 ps, skew under 50 ps, fewer
-  than 1,000 hold buffers) are not met: 355 ps, 68 ps and 2,416 in
-  R20. Of the hold buffers at the clock tree stage, 1,403 sit on scan
-  links between flip-flops of different leaf nets and 434 on input
-  ports. Four attempts are recorded: leaf cluster sizes (R16), clock
+  than 1,000 hold buffers) are not met: 355 ps, 68 ps and 2,440 in R23,
+  a project row in `signoff/pending`. The clock tree stage's database of
+  R23 is byte-equal to R21a's, where 1,039 of the stage's 2,261 hold
+  buffers sit on 829 scan links between flip-flops of different leaf
+  nets: a link between two leaves whose mean arrivals lie within a few
+  ps still takes a buffer, since the last flip-flop of one leaf and the
+  first of the next need not be its leaf's latest and earliest. The
+  insertion is set by the depth of the gated subtrees (the lane and
+  setup gates and their clones) that the register tree is padded to
+  match. Four attempts are recorded: leaf cluster sizes (R16), clock
   gate clones by region and span (R17, R17b), the balance of gated
   subtrees (R17b, R19, R20) and the scan order by clock arrival (R21a,
-  2,261 hold buffers at the tree against 2,573).
+  R23: 3,189 hold buffers in R20's final database, 2,440 in R23's).
 
 Known weaknesses of release 1.1's flow and tests:
 
 - The repair of the global routing stage printed a worst setup slack
   of +15.1 ps in R20 where a separate session on its database read
   -11.5 ps. The routed ECO's setup step, which reads extracted
-  parasitics, took the routed layout from -16.1 to +14.0 ps with nine
-  threshold swaps; sign-off read +15.1 ps.
-- Hold at FF is +0.2 ps in R20, and 15 endpoints lie under the ECO's
-  5 ps margin with no cell on their paths to swap.
+  parasitics, took R20's routed layout from -16.1 to +14.0 ps with nine
+  threshold swaps; in R23 it found no path under its 15 ps margin.
+- Hold at FF is +4.6 ps in R23, on a link inside the output unit
+  (`u_out/pack[24]` to `g_entry[11].stored[24]`), under the ECO's 5 ps
+  margin; one endpoint stayed under it with no cell on its path to swap.
+- Four registers stand at exactly 24 logical loads, the limit, in R23
+  (`u_align` `segment[59]`, a `u_seq` step copy, `u_seq` `state[1]` and
+  a `u_setup` factor copy), so a later synthesis may push one over.
 - After some 16,000 replacements, the leakage swaps' timer read a setup
   WNS of -413 ps from `worst_slack` where `report_checks`, a fresh
   session and sign-off found no path under +2.1 ps (R17). The stage now
   reports the worst path of a path search and fails if its swaps lower
   that WNS. Its per-cell judgement reads pin slacks from the same timer
   and has not been checked cell by cell against a fresh session.
+- The power report classes cells by name. Three buffers that repairs
+  put on clock nets (`wireNNNN`, 5 uW in R23) count as combinational
+  where the sign-off counts them as clock network; the report's check
+  against the sign-off's classes allows 0.5% of the total.
 - One drawn mutant survives the top-level testbench: `write_row[2]`
   stuck at 1 in the transpose's row 14 write enable, which writes row
   10's results into row 14 before row 14's own and before any read, so
@@ -328,28 +339,22 @@ Known weaknesses of release 1.1's flow and tests:
 Limits of the checks that passed:
 
 - The RTL no longer holds the 14 registers that synthesis removed, and
-  the `rtl` check of R20 pairs every register with no [[retimed]]
-  entry.
-- Hold at FF is +3.8 ps, on the scan link from `u_setup/round_low[30]`
-  to `u_out/g_entry[28].stored[2]`, and +4.9 ps at `scan_in[9]` (R12).
-  The hold ECO left four endpoints under its 5 ps margin, `scan_in[9]`
-  among them, because their paths have no cell left to swap.
-- The `rtl` check is not a full proof: 778 of its 48,584 compare points
-  rest on 20,000 random cycles in R12, 366 of 42,454 in R20. Both `rtl` and `equiv` compare with
-  `scan_en` at 0 only, and shift is checked by `make netsim-scan`.
+  the `rtl` check pairs every register with no [[retimed]] entry.
+- The `rtl` check is not a full proof: 373 of its 42,454 compare points
+  rest on 20,000 random cycles in R23 (778 of 48,584 in R12). Both
+  `rtl` and `equiv` compare with `scan_en` at 0 only, and shift is
+  checked by `make netsim-scan`.
 - The sign-off DRC deck ran on 77 of the die's 384 windows, as the
   command samples them. LVS has no device extraction in this kit: the
   metal and vias of the GDS are traced to the cells' pins.
 - Power, IR drop and the paths through the SRAMs rest on the typical-only
   SRAM model and are estimates. The SRAM cells in the GDS are empty.
-- Builds repeat at 8 threads (R12, R13, R14); at another thread count the
-  layout may differ. No two full builds of release 1.1's flow have been
-  compared yet. Run R22 built the head from an empty build folder to
-  global routing: its databases up to the clock tree are byte-equal to
-  R21's and R21a's (R21a's clock tree stage ran at 4 threads), and its
-  global-routed database has the same text as R21a's but other bytes.
-  In one of six global-route runs of R11 the database file differed in
-  the same way, in pin access records (which instance pins share an
-  access point, in the order the router's threads solved them), with
-  equal DEF and objects (R11, section 3). `make compare-builds` reports
-  such a stage as `same text` and counts it as equal.
+- Builds repeat at a fixed thread count: release 1.0.1 at 8 threads
+  (R12, R13, R14), release 1.1 at 12 (R23 and its release run). At
+  another thread count the layout may differ: R23's databases up to the
+  clock tree are byte-equal to R22's at 8 threads; no full build of
+  release 1.1 was compared across thread counts. In one of six global-route runs of R11 the database file
+  differed in pin access records (which instance pins share an access
+  point, in the order the router's threads solved them), with equal
+  DEF and objects (R11, section 3). `make compare-builds` reports such
+  a stage as `same text` and counts it as equal.
