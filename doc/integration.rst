@@ -19,7 +19,9 @@ route around and time the block.
 
 Every measured figure names the run that produced it. The current
 figures are from run R23, the first build of release 1.1 from an empty
-build folder, whose views are committed. Release 1.1 is a drop-in for
+build folder, whose views are committed; the release run R24 of release
+1.1 (tag v1.1) rebuilt it from a clean checkout, equal in every stage,
+signed it off (SIGNOFF PASS) and rebuilt views equal to these. Release 1.1 is a drop-in for
 release 1.0.1 (run R12, tag v1.0.1): the outline and every pin with its
 position are the same (``make check-pins``), and the port timing
 differs as the tables of section 8 show. The tables of pins, supply pins, feed points,

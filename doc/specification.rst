@@ -734,7 +734,11 @@ The release run of release 1.0.1 (run R14) built the release commit,
 whose flow equals 38aed8d's, a third time from a clean checkout and an
 empty build folder, with every stage database equal to R12's. Release
 1.1's views come from run R23 at 12 threads, whose databases up to the
-clock tree are byte-equal to those of run R22 at 8 threads.
+clock tree are byte-equal to those of run R22 at 8 threads. Its release
+run R24 built the release commit from a clean checkout and an empty
+build folder at 12 threads: the databases up to the clock tree are
+byte for byte equal to R23's, the later ones of the same text, and the
+route guides, final DEF, netlist, SPEF, GDS and views equal.
 
 9.6 Clock gates and power
 -------------------------

@@ -49,6 +49,7 @@ R21   edacf15  global routing     +15.9     0      +6.8     0        n/r   n/m
 R21a  1969bcb  global routing     +15.1     0      +9.7     0        n/r   n/m
 R22   f34e887  global routing     +15.1     0      +9.7     0        n/r   n/m
 R23   a842ccb  GDS, sign-off      +19.4     0      +4.6     0        0     12,143
+R24   ef191fa  GDS, release       +19.4     0      +4.6     0        0     12,143
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -106,6 +107,11 @@ separate session on each global-routed database with its own
 constraints and parasitics. R23 built commit a842ccb from
 an empty build folder at 12 threads and signed it off; its views are
 release 1.1's and its figures are recorded (``r23_release_11_build.rst``).
+R24, the release run of release 1.1 (tag v1.1), built commit ef191fa,
+whose RTL, constraints and flow equal a842ccb's, from a clean checkout
+with an empty build folder at 12 threads, equal to R23 in every stage,
+and signed it off with ``make signoff`` and the release run
+(``r24_release_11.rst``).
 
 Records:
 
@@ -127,3 +133,4 @@ Records:
 - R17, first full pass of the release 1.1 design (``r17_release_11_pass.rst``)
 - R20, second full pass of the release 1.1 design (``r20_release_11_pass2.rst``)
 - R23, first build of release 1.1, with its views committed (``r23_release_11_build.rst``)
+- R24, release 1.1 (``r24_release_11.rst``)

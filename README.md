@@ -20,6 +20,18 @@ the west and east edges. Release 1.0.1's layout (run R12) is in
 
 ## Release 1.1
 
+Release 1.1 is commit ef191fa, tagged v1.1. Its release run R24 cloned
+that commit afresh, linked `build/` to an empty folder and ran
+`NUM_CORES=12 make signoff` and then `signoff run signoff/wmp.toml
+--release`: both ended SIGNOFF PASS with 30 checks passed and none
+open, the `rebuilt` check found the rebuilt LEF and SS and FF Liberty
+models equal to the committed ones, and every own check passed. `make
+compare-builds` against R23, the build whose views the commit holds,
+found every stage and view equal, the databases from global routing
+on of the same text with other bytes (`runs/r24_release_11.rst`,
+`runs/r24_release_excerpt.txt`, `runs/r24_compare.txt`). The build took
+2 h 18 min, the release run 12 min.
+
 Release 1.1 is a drop-in for release 1.0.1 that recovers power and
 area. It keeps the frozen outline, every pin and its position, the port
 budgets, the filter latency of 46 cycles, 64 cycles a sub-block and the
@@ -50,18 +62,17 @@ changes:
   (`make check-pins`).
 
 Run R23 (`runs/r23_release_11_build.rst`) is the first build of release
-1.1: commit a842ccb from an empty build folder at 12 threads, `make
-signoff`. Its sign-off run failed only on pending rows that nothing
+1.1: commit a842ccb, whose RTL, constraints and flow the release commit
+keeps, from an empty build folder at 12 threads, `make signoff`. Its sign-off run failed only on pending rows that nothing
 failed under any more, and on `rebuilt` and `record`, which still held
 release 1.0.1's views and figures; of the own checks only the power
-report failed, on a clock buffer name it did not know (fixed, R23
-section 3). Its views are committed under `views/`, and `signoff run
-signoff/wmp.toml --record` on its build wrote `runs/signoff.csv` and
-ended SIGNOFF PASS with 29 checks passed. The
-release run, from a clean checkout of the release commit with an empty
-build folder, is to repeat it (below).
+report failed, on a clock buffer name it did not know (fixed in the
+release commit, R23 section 3). Its views are committed under `views/`,
+and `signoff run signoff/wmp.toml --record` on its build wrote
+`runs/signoff.csv` and ended SIGNOFF PASS with 29 checks passed. The
+release run R24 repeated it from the release commit.
 
-| Figure | Release 1.0.1 (R14) | R20 | R23 |
+| Figure | Release 1.0.1 (R14) | R20 | Release 1.1 (R23, R24) |
 |---|---|---|---|
 | Power over the workload, TT | 65.87 mW | 43.78 mW | 43.68 mW (goal 52.0) |
 | SRAMs, registers, clock, logic, leakage | 37.6, 12.4, 7.3, 7.2, 1.3 mW | 20.0, 9.3, 7.0, 6.4, 1.1 mW | 20.0, 9.3, 7.1, 6.1, 1.1 mW |
@@ -83,7 +94,8 @@ The hold buffer counts are of every instance named `holdN` at any level
 of the hierarchy; the figures given before for R20 (2,416) and R12
 (1,960) counted only those at the top level (R23 record, section 4).
 
-One aim of the job stays open, in `signoff/pending` as a project row:
+One aim of the job stays open, in `signoff/pending` as a project row
+that enters no sign-off verdict:
 the `clk` tree's insertion under 300 ps, skew under 50 ps and fewer
 than 1,000 hold buffers (355 ps, 68 ps and 2,440 in R23). Four attempts
 are recorded: leaf cluster sizes (R16), clock gate clones by region and
@@ -91,9 +103,10 @@ span (R17, R17b), the balance of gated subtrees (R17b, R19, R20) and the
 scan order by clock arrival (R21a, R23). What limits them is in the
 open items below.
 
-Release 1.0.1 stays buildable: check out commit ae3f974 (tag v1.0.1)
-in a fresh clone, link `build/` to an empty folder, and run
-`NUM_CORES=8 make signoff`.
+Release 1.1 rebuilds from its own checkout: check out commit ef191fa
+(tag v1.1) in a fresh clone, link `build/` to an empty folder, and run
+`NUM_CORES=12 make signoff`. Release 1.0.1 stays buildable the same way
+from commit ae3f974 (tag v1.0.1) with `NUM_CORES=8 make signoff`.
 
 ## Release 1.0.1
 
@@ -150,7 +163,8 @@ files do not rebuild.
 
 ## Status
 
-The head of main is release 1.1. Its first build, run R23, took the RTL
+Release 1.1 (commit ef191fa, tag v1.1) is signed off by its release run
+R24. Its first build, run R23, took the RTL
 and flow of commit a842ccb to GDS on the frozen outline (a core of
 230.256 x 153.360 um in a die of 236.736 x 157.680 um) from an empty
 build folder, and its views and figures are the committed ones. With
@@ -169,12 +183,13 @@ commit ae3f974) is signed off and stays buildable from its tag.
 | Release 1.1: power and cell goals | met (43.7 mW, 78,441 cells) | R23 |
 | Release 1.1: hold, setup margin of 10 ps, slew, fanout | closed: +4.6 ps at FF, +19.4 ps at SS, no pin over its slew limit, no register over 24 loads | R23 |
 | Release 1.1: clock tree aims (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open: 355 ps, 68 ps and 2,440 | R23 |
-| Release 1.1: release run from a clean checkout, `--release`, `compare-builds`, tag | open | -- |
+| Release 1.1: release run from a clean checkout, `--release`, `compare-builds`, tag | closed: commit ef191fa, tag v1.1, SIGNOFF PASS from `make signoff` and `--release`, every stage equal to R23 | R24 |
 | Release 1.0.1 | closed, commit ae3f974, tag v1.0.1; rebuilds from an empty build folder | R14 |
 | Release 1.0 | closed, commit 4dcab07; rebuilds only from a build cache | R10 |
 
 Figures below are release 1.1's, from run R23 (commit a842ccb, with
-its views committed). Release 1.0.1's are in its section above and in
+its views committed); the release run R24 (commit ef191fa) rebuilt that
+layout and measured the same figures. Release 1.0.1's are in its section above and in
 `runs/r14_release_101.rst`. `runs/runs.rst` lists the runs.
 
 | Target | Limit | Measured | Source |
@@ -287,12 +302,9 @@ tables from the views (section 10 there).
 
 ## Open items
 
-Release 1.0.1 has no open sign-off item. Release 1.1 has these:
+Releases 1.0.1 and 1.1 have no open sign-off item. Release 1.1 leaves
+one aim of its job open:
 
-- The release run: a clean checkout of the release commit with an empty
-  build folder, `make signoff`, `signoff run signoff/wmp.toml
-  --release` and `make compare-builds` against R23's build, then the
-  tag v1.1.
 - The clock tree aims (insertion under 300 ps, skew under 50 ps, fewer
   than 1,000 hold buffers) are not met: 355 ps, 68 ps and 2,440 in R23,
   a project row in `signoff/pending`. The clock tree stage's database of
@@ -350,7 +362,7 @@ Limits of the checks that passed:
 - Power, IR drop and the paths through the SRAMs rest on the typical-only
   SRAM model and are estimates. The SRAM cells in the GDS are empty.
 - Builds repeat at a fixed thread count: release 1.0.1 at 8 threads
-  (R12, R13, R14), release 1.1 at 12 (R23 and its release run). At
+  (R12, R13, R14), release 1.1 at 12 (R23 and R24). At
   another thread count the layout may differ: R23's databases up to the
   clock tree are byte-equal to R22's at 8 threads; no full build of
   release 1.1 was compared across thread counts. In one of six global-route runs of R11 the database file
