@@ -1,0 +1,665 @@
+.. =====================================================================
+.. releases.rst  Minotaur-WMP releases, their sign-off and open items
+.. =====================================================================
+
+=====================
+Minotaur-WMP releases
+=====================
+
+Minotaur-WMP (top module ``wmp``) is the AV1 local warped-motion
+predictor of one decoder core, hardened as a flat ASAP7 macro with eight
+``fakeram_256x64`` SRAMs.
+
+1 Releases
+==========
+
+Each release is a commit whose release run built it from a fresh clone
+with an empty build folder and signed it off. The releases are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 12 56
+
+   * - Release
+     - Commit
+     - Tag
+     - Release run
+     - Verdict
+   * - 1.2
+     - none yet
+     - none
+     - none
+     - In progress with ``clk`` at 909 ps, not yet measured at
+       sign-off.
+   * - 1.1
+     - ef191fa
+     - v1.1
+     - R24
+     - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
+       checks passed, none open. Every stage is equal to that of R23.
+   * - 1.0.1
+     - ae3f974
+     - v1.0.1
+     - R14
+     - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
+       checks passed, none open.
+   * - 1.0
+     - 4dcab07
+     - none
+     - R10
+     - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
+       checks passed, none open. It rebuilds only from a build cache
+       (section 1.3).
+
+The records of release 1.1 and of its release run R24 are in commit
+8f5f4fb, which follows the release commit.
+
+Release 1.2 is the 1.1 GHz grade of the block. The sign-off limits hold
+its goal, a period of at most 0.909 ns for ``clk``, and the head of the
+main branch sets ``clk`` to 909 ps in the ``func`` constraints. No run
+of release 1.2 is recorded yet, and every measured figure in this
+document belongs to an earlier release.
+
+Since the head no longer builds release 1.1, a release is built from
+its commit. A fresh clone is checked out at the release's tag
+(``git checkout v1.1`` or ``git checkout v1.0.1``), ``build/`` is linked
+to an empty folder, and ``make signoff`` is run at the release's thread
+count, given in the table below. In a clone without the tags, the
+commit hash is checked out instead (``git checkout ef191fa`` or
+``git checkout ae3f974``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - Release
+     - Checkout
+     - Build command
+     - Run time of the build
+   * - 1.1
+     - v1.1 (ef191fa)
+     - ``NUM_CORES=12 make signoff``
+     - 2 h 15 min in R23, detailed routing 1 h 26 min of it at a peak of
+       33.4 GB. 2 h 18 min in R24.
+   * - 1.0.1
+     - v1.0.1 (ae3f974)
+     - ``NUM_CORES=8 make signoff``
+     - 2 h 28 min in R14 at a peak of 38.4 GB.
+
+The machine needs about 40 GB of free memory. A build repeats only at
+the thread count of its release, since the views of release 1.1 come
+from 12 threads and those of release 1.0.1 from 8 (section 5).
+
+1.1 Release 1.1
+---------------
+
+Release 1.1 is commit ef191fa, tagged v1.1. It replaces release 1.0.1
+without change to its integration and recovers power and area. The
+frozen outline, every pin and its position, the port budgets, the
+filter latency of 46 cycles, the 64 cycles a sub-block and the bit-exact
+function are those of release 1.0.1. The specification adds two goals,
+at most 52.0 mW of power over the workload and at most 85,000 cells
+after synthesis.
+
+1.1.1 Release run R24
+~~~~~~~~~~~~~~~~~~~~~
+
+Run R24 cloned commit ef191fa afresh, linked ``build/`` to an empty
+folder and ran ``NUM_CORES=12 make signoff``, then
+``signoff run signoff/wmp.toml --release``. Both ended SIGNOFF PASS with
+30 checks passed and none open. The ``rebuilt`` check found the rebuilt
+LEF and the SS and FF Liberty models equal to the committed ones, and
+every one of the project's checks passed. ``make compare-builds``
+against R23, the build whose views the commit holds, found every stage
+and view equal. The databases from global routing on hold the same text
+with other bytes. The build took 2 h 18 min and the release run 12 min.
+The record of run R24 gives the detail, with the excerpt
+``runs/r24_release_excerpt.txt`` and the comparison
+``runs/r24_compare.txt``.
+
+1.1.2 Changes from release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the RTL and the flow as follows:
+
+- Each SRAM is clocked through a clock gate of its own. The gate is
+  enabled by the SRAM's registered access enable and joins the clock
+  tree one buffer level above the leaves, so the SRAMs still arrive with
+  the segment registers.
+- The transpose buffer is one buffer in place of two halves. It is
+  written in 60 gated groups of 32 flip-flops and has no hold
+  multiplexer.
+- Clock gates are added on the status queue, the command buffer, the
+  job queue, the fill samples, the bank write data and the lanes'
+  sub-block terms, on datapath registers only.
+- The 14 RTL registers that synthesis removed as constant or unread are
+  taken out of the RTL, and the ``rtl`` check pairs every register.
+- Clock gates of more than 200 flip-flops are cloned by region before
+  the clock tree is built. Leaf clusters are of 32 flip-flops within
+  25 um, the gated subtrees are balanced against the ungated registers,
+  and the scan chains are ordered by the clock arrival of their leaves.
+- The routed ECO moves SLVT cells to LVT where every path through them
+  keeps 41 ps of setup slack at SS. Cells on paths under 15 ps are first
+  moved to a faster threshold voltage.
+- ``make power-report`` reports power by unit and class against release
+  1.0.1's, and ``make check-pins`` checks that the abstract keeps the
+  pins of release 1.0.1.
+
+1.1.3 First build, run R23
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R23 is the first build of release 1.1. It built commit a842ccb,
+whose RTL, constraints and flow the release commit keeps, with
+``make signoff`` from an empty build folder at 12 threads. The layout
+was taken to GDS on the frozen outline, a core of 230.256 x 153.360 um
+in a die of 236.736 x 157.680 um.
+
+Its sign-off run failed only on pending rows that no longer failed, and
+on ``rebuilt`` and ``record``, which still held the views and figures of
+release 1.0.1. Of the project's checks only the power report failed,
+on a clock buffer name that it did not know. The release commit fixes
+the report (record of run R23, section 3). The views of R23 are
+committed under ``views/``. With them committed,
+``signoff run signoff/wmp.toml --record`` on its build wrote
+``runs/signoff.csv`` and ended SIGNOFF PASS with 29 checks passed. The
+release run R24 repeated the build from the release commit.
+
+1.1.4 Figures against release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.1 are compared below with those of release
+1.0.1 and of R20, the second full pass of the release 1.1 design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Release 1.0.1 (R14)
+     - R20
+     - Release 1.1 (R23, R24)
+   * - Power over the workload, TT
+     - 65.87 mW
+     - 43.78 mW
+     - 43.68 mW (goal 52.0 mW)
+   * - SRAMs, registers, clock, logic and leakage
+     - 37.6, 12.4, 7.3, 7.2 and 1.3 mW
+     - 20.0, 9.3, 7.0, 6.4 and 1.1 mW
+     - 20.0, 9.3, 7.1, 6.1 and 1.1 mW
+   * - Cells after synthesis
+     - 91,843
+     - 77,919
+     - 78,441 (goal 85,000)
+   * - Utilization of the frozen core
+     - 54.7%
+     - 50.3%
+     - 50.3% (48.7% at the start)
+   * - Setup slack, SS
+     - +26.2 ps
+     - +15.1 ps
+     - +19.4 ps (release 1.1 keeps 10 ps)
+   * - Hold slack, FF and SS
+     - +3.8 and +13.3 ps
+     - +0.2 and +6.7 ps
+     - +4.6 and +7.4 ps
+   * - Slew, SS (limit 320 ps)
+     - met
+     - 331 ps on one net, a miss
+     - 270 ps at most
+   * - Register fanout (limit 24)
+     - none over
+     - 3 registers at 25, a miss
+     - none over (four at 24)
+   * - Clock port skew, SS (limit 50 ps)
+     - 30.6 ps
+     - 40.0 ps
+     - 13.5 ps
+   * - Clock-pin slew, TT (limit 60 ps)
+     - 37.3 ps
+     - 49.8 ps
+     - 33.8 ps
+   * - Static drop, VSS
+     - 0.68%
+     - 0.68%
+     - 0.63%
+   * - ``clk`` insertion and skew, SS (clock report)
+     - 385 and 72 ps
+     - 355 and 68 ps
+     - 355 and 68 ps
+   * - Hold buffers in the final database
+     - not counted in full
+     - 3,189
+     - 2,440
+   * - SLVT share
+     - 24.5%
+     - 1.6%
+     - 1.3%
+   * - Latency, scan, reset, pins
+     - pass
+     - pass
+     - pass
+
+The hold buffers are counted as every instance named ``holdN`` at any
+level of the hierarchy. The figures given earlier for R20 (2,416) and
+R12 (1,960) counted only those at the top level (record of run R23,
+section 4).
+
+1.1.5 Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of release 1.1 from run R23 (commit
+a842ccb, with its views committed). The release run R24 (commit
+ef191fa) rebuilt that layout and measured the same figures. Release
+1.0.1's figures are in section 1.2 and in the record of run R14, and
+the run table lists every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Core clock, ``func``, SS
+     - setup slack of at least 0 at 1.0 GHz, with 10 ps kept in
+       release 1.1
+     - +19.4 ps
+     - R23 sign-off
+   * - Hold, every mode and corner
+     - at least 0
+     - +4.6 ps at FF, +7.4 ps at SS
+     - R23 sign-off
+   * - Throughput
+     - at most 64 cycles a sub-block
+     - 64 (``bench_subblock_cycles``)
+     - R23 bench
+   * - Filter latency
+     - at most 48 cycles, the same for every sub-block
+     - 46 on every sub-block of the routed netlist
+     - R23, ``make latency``
+   * - Setup latency
+     - at most 96 cycles
+     - at most 66 on the routed netlist
+     - R23, ``make latency``
+   * - Register fanout
+     - at most 24 loads
+     - none over 24, counted through inverters and buffers with scan
+       links included (one control register waived)
+     - R23, ``make metrics``
+   * - Slew, every mode and corner
+     - at most 320 ps
+     - 280 ps at most (FF)
+     - R23 sign-off
+   * - Static IR drop
+     - at most 2% a rail, SRAMs at 2 mW
+     - 0.63% (4.4 mV) on VSS, 0.62% on VDD at 43.7 mW
+     - R23 sign-off
+   * - DRC
+     - no class beyond those of a stock block
+     - none
+     - R23 sign-off
+   * - Routing
+     - no marker, open or short
+     - none
+     - R23 sign-off
+   * - LVS
+     - no open or short
+     - clean
+     - R23 sign-off
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 33.8 ps at most
+     - R23 sign-off
+   * - Port skew, ``clk`` at SS
+     - at most 50 ps
+     - 13.5 ps
+     - R23 sign-off
+   * - Clock skew
+     - figure only
+     - 98 ps by the sign-off, 68 ps at SS by the clock report
+     - R23
+   * - Routing layers
+     - signals on M1 to M7, power on M8 and M9
+     - 290 um of signal wire on M7, none above (final DEF)
+     - R23
+   * - SLVT share
+     - at most 35% of cells
+     - 1.3%
+     - R23, ``make metrics``
+   * - Standard cells
+     - about 50,000, ceiling 100,000, release 1.1 goal 85,000 after
+       synthesis
+     - 78,441 after synthesis, 81,480 in the final database
+     - R23
+   * - Outline
+     - 3:2, long edge south, frozen
+     - core 230.256 x 153.360 um, 50.3% of it in cells and SRAMs
+     - R23
+   * - Power
+     - release 1.1 goal 52.0 mW
+     - 43.68 mW at TT over the steady state of the workload
+     - R23 sign-off
+   * - Coverage
+     - 90% of lines and of branches
+     - 98.9% of lines, 98.0% of branches
+     - R23 sign-off
+   * - Mutants
+     - 85% of 30, 70% of the 20 in control
+     - 96.7% (29 of 30), 100% of those in control
+     - R23 sign-off
+   * - Scan
+     - every chain shifts
+     - 16 chains of 13,512 flip-flops shift zeros, ones and alternating
+       bits
+     - R23, ``make netsim-scan``
+   * - Reset
+     - no control output unknown after reset
+     - 1,430 checks pass in a four-state simulation
+     - R23, ``make netsim-reset``
+   * - Pins
+     - every pin of release 1.0.1 in place
+     - 335 signal pins and the supply pins equal
+     - R23, ``make check-pins``
+
+1.1.6 Clock tree aims
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 also aimed at a ``clk`` tree with an insertion under 300 ps,
+a skew under 50 ps and fewer than 1,000 hold buffers. The aims are not
+met, at 355 ps, 68 ps and 2,440 in R23. They are kept in
+``signoff/pending`` as a project row, which enters no sign-off verdict.
+Four attempts are recorded: leaf cluster sizes (R16), clock gate clones
+by region and span (R17, R17b), the balance of gated subtrees (R17b,
+R19, R20) and the scan order by clock arrival (R21a, R23). Section 3
+gives what limits them.
+
+1.2 Release 1.0.1
+-----------------
+
+Release 1.0.1 is commit ae3f974, tagged v1.0.1. Its release run R14
+cloned that commit afresh, linked ``build/`` to an empty folder and ran
+``NUM_CORES=8 make signoff``, then
+``signoff run signoff/wmp.toml --release``. Both ended SIGNOFF PASS with
+30 checks passed and none open. The ``rebuilt`` check found the rebuilt
+LEF and the SS and FF Liberty models equal to the committed ones, and
+every one of the project's checks passed. The build took 2 h 28 min at
+a peak of 38.4 GB and the release run 16 min. The record of run R14
+gives the detail, with the excerpt ``runs/r14_release_excerpt.txt``.
+
+Release 1.0.1 rebuilds from its own checkout. Two builds of the flow of
+release 1.0 did not repeat (run R11). The scan stitch removed 16 tie
+cells in an order set by their memory addresses. The clock-tree stage
+therefore gave its hold buffers other object numbers in each run, and
+detailed routing then took another course. Commit 38aed8d removes the
+tie cells in the order of their names.
+
+Run R12, the first build of that flow from an empty build folder, gave
+the layout whose views are committed. Its routed layout is pictured in
+``runs/img/routed_r12.png``. Run R13 built it again, and R14 a third
+time. ``make compare-builds`` found every stage database of R13 and of
+R14, from synthesis to the final one, equal byte for byte to that of
+R12. The route guides, the final DEF, the netlist, the LEF and the
+Liberty models were equal too, and the SPEF and GDS apart from their
+dates (``runs/r13_compare.txt``, ``runs/r14_compare.txt``).
+
+The figures of the release run R14 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Measured in R14
+   * - Verdicts
+     - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
+       checks passed, none open
+   * - Setup slack, SS
+     - +26.2 ps
+   * - Hold slack, FF and SS
+     - +3.8 ps and +13.3 ps
+   * - Static drop, VSS and VDD
+     - 0.68% (4.8 mV) and 0.65% (4.5 mV) at 65.9 mW
+   * - Clock-pin slew, TT
+     - 37.3 ps
+   * - Coverage
+     - 98.9% of lines, 98.0% of branches
+   * - Mutants
+     - 100% of 30, 100% of the 20 in control
+   * - Project checks
+     - latency 46 and at most 66, no register over 24 loads, SLVT share
+       24.5%, 1,430 reset checks in ``netsim-reset``, 16 chains of
+       15,545 flip-flops in ``netsim-scan``, all passed
+
+1.3 Release 1.0
+---------------
+
+Release 1.0 is commit 4dcab07. Its release run R10 ran ``make signoff``
+and then ``signoff run signoff/wmp.toml --release`` from a clean
+checkout of that commit. Both ended SIGNOFF PASS with 30 checks passed
+and none open, the views were rebuilt equal to the committed ones, and
+every one of the project's checks passed. The record of run R10 gives
+the detail, with the excerpt ``runs/r10_release_excerpt.txt``.
+
+Release 1.0 passes only on the layout of R08 as it stands in a build
+cache. A ``make signoff`` from a clean checkout with an empty build
+folder builds another layout, which passes every other check but fails
+the ``rebuilt`` check. Its SS and FF Liberty models differ from the
+committed ones in 94 and 92 entries. The setup constraint of the input
+``cmd_valid``, for example, reads 16.96 ps against 11.07 ps. The
+committed views of release 1.0 therefore belong to a layout that its
+committed files do not rebuild.
+
+2 Status
+========
+
+Release 1.1 is signed off by its release run R24, and release 1.0.1 by
+R14. Release 1.0.1 stays buildable from its tag. The state of each item
+of the project is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 50 12
+
+   * - Item
+     - State
+     - Run
+   * - Release 1.2, ``clk`` at 909 ps
+     - in progress, not yet measured at sign-off
+     - none
+   * - RTL, testbench, mutants, coverage
+     - closed, 29 of 30 mutants killed (the survivor is given in the
+       Minotaur-WMP block specification, section 10.2)
+     - R23
+   * - Layout, timing, drop, DRC, LVS, routing, clocks, ``rtl``
+     - closed on the layout of R23
+     - R23
+   * - Project checks on the routed netlist
+     - closed, all pass (the power report with the clock names of the
+       release commit)
+     - R23
+   * - Hand-off views and integration datasheet
+     - closed for the layout of R23, views committed and tables
+       regenerated
+     - R23
+   * - Release 1.1 power and cell goals
+     - met (43.7 mW, 78,441 cells)
+     - R23
+   * - Release 1.1 hold, setup margin of 10 ps, slew, fanout
+     - closed at +4.6 ps at FF and +19.4 ps at SS, with no pin over its
+       slew limit and no register over 24 loads
+     - R23
+   * - Release 1.1 clock tree aims (insertion under 300 ps, skew under
+       50 ps, under 1,000 hold buffers)
+     - open at 355 ps, 68 ps and 2,440
+     - R23
+   * - Release 1.1 release run from a clean checkout, ``--release``,
+       ``compare-builds``, tag
+     - closed with commit ef191fa and tag v1.1, SIGNOFF PASS from
+       ``make signoff`` and ``--release``, every stage equal to R23
+     - R24
+   * - Release 1.0.1
+     - closed with commit ae3f974 and tag v1.0.1, rebuilds from an empty
+       build folder
+     - R14
+   * - Release 1.0
+     - closed with commit 4dcab07, rebuilds only from a build cache
+     - R10
+
+3 Open items
+============
+
+Releases 1.0.1 and 1.1 have no open sign-off item. Release 1.2 is in
+progress (section 1). Release 1.1 leaves one aim of its work open.
+
+The clock tree aims of release 1.1 (insertion under 300 ps, skew under
+50 ps, fewer than 1,000 hold buffers) are not met. R23 measured 355 ps,
+68 ps and 2,440, and the aims stand as a project row in
+``signoff/pending``.
+
+The clock tree stage's database of R23 is byte-equal to that of R21a.
+There 1,039 of the stage's 2,261 hold buffers sit on 829 scan links
+between flip-flops of different leaf nets. A link between two leaves
+whose mean arrivals lie within a few ps still takes a buffer, since the
+last flip-flop of one leaf and the first of the next need not be the
+latest and earliest of their leaves.
+
+The insertion is set by the depth of the gated subtrees (the lane and
+setup gates and their clones), to which the register tree is padded.
+
+Four attempts are recorded: leaf cluster sizes (R16), clock gate clones
+by region and span (R17, R17b), the balance of gated subtrees (R17b,
+R19, R20) and the scan order by clock arrival (R21a, R23). The scan
+order brought the hold buffers of the final database from 3,189 in R20
+to 2,440 in R23.
+
+4 Known weaknesses
+==================
+
+The flow and tests of release 1.1 have the weaknesses listed below.
+
+- The repair of the global routing stage printed a worst setup slack of
+  +15.1 ps in R20, where a separate session on its database read
+  -11.5 ps. The setup step of the routed ECO, which reads extracted
+  parasitics, took the routed layout of R20 from -16.1 to +14.0 ps with
+  nine threshold swaps. In R23 it found no path under its margin of
+  15 ps.
+- Hold at FF is +4.6 ps in R23, on a link inside the output unit
+  (``u_out/pack[24]`` to ``g_entry[11].stored[24]``). This is under the
+  ECO's hold margin of 5 ps. One endpoint stayed under that margin with
+  no cell on its path to swap.
+- Four registers stand at exactly 24 logical loads, the limit, in R23
+  (``u_align`` ``segment[59]``, a ``u_seq`` step copy, ``u_seq``
+  ``state[1]`` and a ``u_setup`` factor copy). A later synthesis may
+  push one of them over.
+- After some 16,000 replacements, the timer of the leakage swaps read a
+  setup WNS of -413 ps from ``worst_slack`` where ``report_checks``, a
+  fresh session and the sign-off found no path under +2.1 ps (R17). The
+  stage now reports the worst path of a path search and fails if its
+  swaps lower that WNS. Its judgement of each cell reads pin slacks from
+  the same timer and has not been compared cell by cell with a fresh
+  session.
+- The power report classes cells by name. Three buffers that repairs
+  put on clock nets (``wireNNNN``, 5 uW in R23) count as combinational,
+  where the sign-off counts them as clock network. The report's check
+  against the classes of the sign-off allows 0.5% of the total.
+- One drawn mutant survives the top-level testbench. It holds
+  ``write_row[2]`` at 1 in the write enable of the transpose's row 14,
+  which writes the results of row 10 into row 14 before row 14's own
+  and before any read, so no output changes. The filter unit bench
+  kills it.
+
+5 Limits of the checks
+======================
+
+The checks that passed have the limits listed below.
+
+- The RTL no longer holds the 14 registers that synthesis removed, and
+  the ``rtl`` check pairs every register with no ``[[retimed]]`` entry.
+- The ``rtl`` check is not a full proof. In R23, 373 of its 42,454
+  compare points rest on 20,000 random cycles (778 of 48,584 in R12).
+  Both ``rtl`` and ``equiv`` compare with ``scan_en`` at 0 only, and
+  shift is checked by ``make netsim-scan``.
+- The sign-off DRC deck ran on 77 of the die's 384 windows, as the
+  sign-off command samples them. LVS has no device extraction in this
+  kit, and the metal and vias of the GDS are traced to the pins of the
+  cells.
+- Power, IR drop and the paths through the SRAMs rest on the SRAM model,
+  which is typical only, and are estimates. The SRAM cells in the GDS
+  are empty.
+- Builds repeat at a fixed thread count, release 1.0.1 at 8 threads
+  (R12, R13, R14) and release 1.1 at 12 (R23, R24). At another thread
+  count the layout may differ. The databases of R23 up to the clock tree
+  are byte-equal to those of R22 at 8 threads, but no full build of
+  release 1.1 was compared across thread counts.
+- In one of six global-route runs of R11 the database file differed in
+  its pin access records (which instance pins share an access point, in
+  the order in which the router's threads solved them), with equal DEF
+  and objects (record of run R11, section 3). ``make compare-builds``
+  reports such a stage as ``same text`` and counts it as equal.
+
+6 Hand-off views
+================
+
+``make views`` writes the views of the final layout into
+``build/views/``. They are the GDS, the abstract LEF, the final netlist
+and its SPEF, a standalone SDC for each of ``func`` and ``shift``, and
+the SS and FF Liberty timing models. Each model is written in a session
+that loads its corner alone. The target fails if an SDC there reads
+another file.
+
+The LEF and both Liberty models are committed under ``views/``, where
+their generator is named, and the ``rebuilt`` check of the sign-off
+command compares them with the ones just built. ``make signoff`` builds
+the views first. After a layout change, the three files are copied into
+``views/``.
+
+The Minotaur-WMP integration datasheet gives the pins and their
+positions, the supply pins and the bump sites of the drop analysis,
+routing over the block, clocks, resets, scan, and the port timing of
+the models against the port budgets. ``scripts/view_tables.py``
+regenerates its tables from the views (section 10 of that datasheet).
+
+7 Repository
+============
+
+The folders of the repository are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog RTL, one module per file, top module ``wmp``
+   * - ``tb/``
+     - top-level testbench (``wmp_tb``) and simulation models for the
+       project's runs
+   * - ``model/``
+     - bit-exact Python reference model and the case generator
+   * - ``tests/cases/``
+     - cases generated by ``model/make_cases.py``
+   * - ``tests/unit/``
+     - unit benches of the filter, setup, sequencer, output and ring
+   * - ``tests/latency/``, ``tests/netlist/``
+     - latency bench and the gate-level reset and scan shift benches
+   * - ``mk/``
+     - make targets of the project's checks
+   * - ``constraints/``
+     - SDC for the ``func`` and ``shift`` modes
+   * - ``flow/``
+     - ORFS settings by stage, and the floorplan, macro, pin, grid,
+       scan, clock tree and route scripts
+   * - ``scripts/``
+     - the project's checks
+   * - ``signoff/``
+     - sign-off configuration, the locked limits, pending items
+   * - ``views/``
+     - committed abstract LEF and SS and FF Liberty models of the layout
+   * - ``doc/``
+     - specification, interface, design review, integration datasheet,
+       releases
+   * - ``runs/``
+     - run table, run records, layout pictures and report excerpts
