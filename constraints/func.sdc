@@ -7,7 +7,7 @@
 # Clocks
 # ---------------------------------------------------------------------
 
-create_clock -name clk      -period 1000  [get_ports clk]
+create_clock -name clk      -period 909   [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]

@@ -19,7 +19,7 @@ export VERILOG_FILES      = $(addprefix $(WMP_ROOT)/,$(WMP_RTL_FILES))
 export SYNTH_HDL_FRONTEND = slang
 
 export SDC_FILE               = $(WMP_ROOT)/constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # The flow keeps scan_en free, so that shift paths get hold repair.
 export WMP_SCAN_FREE = 1

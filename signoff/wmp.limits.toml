@@ -125,3 +125,9 @@ max = 52.0
 [[goal]]
 figure = "synth_cells"
 max = 85000
+
+# Release 1.2, the 1.1 GHz grade: the functional clock's period
+
+[[goal]]
+figure = "period_ns"
+max = 0.909
