@@ -104,3 +104,29 @@ foreach clock {clk ring_clk} {
 if {$missing} {
   error "$missing clock sinks have no arrival"
 }
+
+# ---------------------------------------------------------------------
+# Bank read path
+# ---------------------------------------------------------------------
+
+# An earlier SRAM clock gives the read path time that the SRAM's input
+# paths lose, and a later segment clock costs the segment register hold.
+proc worst_slack {min_max args} {
+  set ends [find_timing_paths -path_delay $min_max -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    error "no $min_max path for $args"
+  }
+  return [format "%.1f" [expr {[[lindex $ends 0] slack] * 1e12}]]
+}
+
+set sram_outputs [get_pins -hierarchical */u_ram/rd_out*]
+set sram_inputs  [get_pins -hierarchical {*/u_ram/addr_in* */u_ram/ce_in */u_ram/we_in */u_ram/wd_in*}]
+set segment_data [get_pins -hierarchical {*u_align/segment*/D}]
+if {[llength $sram_outputs] == 0 || [llength $sram_inputs] == 0 || [llength $segment_data] == 0} {
+  error "bank read path: no SRAM outputs, SRAM inputs or segment registers found"
+}
+puts "Bank read path at the $corner corner, worst slack in ps"
+puts [format "  %-40s %8s" "SRAM data to segment, setup" [worst_slack max -through $sram_outputs -to $segment_data]]
+puts [format "  %-40s %8s" "SRAM inputs, setup" [worst_slack max -to $sram_inputs]]
+puts [format "  %-40s %8s" "segment registers, hold" [worst_slack min -to $segment_data]]
+puts [format "  %-40s %8s" "SRAM inputs, hold" [worst_slack min -to $sram_inputs]]

@@ -14,5 +14,5 @@ clock-report:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner \
 	    WMP_CHECK_ODB=$(abspath $(CLOCK_ODB)) WMP_CORNER=$$corner WMP_SPEF=$(abspath $(CLOCK_SPEF)) \
 	    > /dev/null || exit 1; \
-	  sed -n '/^Clock sinks/,$$p' $(LOGS)/clock_$$corner.log; \
+	  sed -n '/^Clock sinks/,$$p' $(LOGS)/clock_$$corner.log | grep -v '^\[WARNING STA-1010\]'; \
 	done

@@ -1,26 +1,26 @@
 # =====================================================================
-# pins.mk  pins of the abstract against release 1.0.1
+# pins.mk  pins of the abstract against release 1.1
 # =====================================================================
 
 PINS         := build/pins
-PINS_RELEASE ?= ae3f974
+PINS_RELEASE ?= ef191fa
 PINS_LEF     ?= build/views/wmp.lef
 PINS_MOVED   ?= clk
 CHECK_PINS   := $(PYTHON) scripts/check_pins.py
 
-# Release 1.0.1 is commit ae3f974 (tag v1.0.1), named by its hash so
-# that a clone without tags finds it. Its abstract is taken out again on
+# Release 1.1 is commit ef191fa (tag v1.1), named by its hash so that
+# a clone without tags finds it. Its abstract is taken out again on
 # every call, so that a PINS_RELEASE given on the command line never
 # meets an older copy.
-.PHONY: check-pins check-pins-bad $(PINS)/wmp_101.lef
+.PHONY: check-pins check-pins-bad $(PINS)/wmp_release.lef
 
-$(PINS)/wmp_101.lef:
+$(PINS)/wmp_release.lef:
 	@mkdir -p $(@D)
 	@git show $(PINS_RELEASE):views/wmp.lef > $@.new \
 	  || { rm -f $@.new; echo "check-pins: FAIL no views/wmp.lef at $(PINS_RELEASE)"; exit 1; }
 	@mv $@.new $@
 
-check-pins: $(PINS)/wmp_101.lef
+check-pins: $(PINS)/wmp_release.lef
 	$(CHECK_PINS) $< $(PINS_LEF)
 
 # ---------------------------------------------------------------------
@@ -29,7 +29,7 @@ check-pins: $(PINS)/wmp_101.lef
 
 # The first port rectangle of PINS_MOVED moves one M5 track (48 nm) to
 # the right; the check must name that pin.
-check-pins-bad: $(PINS)/wmp_101.lef
+check-pins-bad: $(PINS)/wmp_release.lef
 	@awk -v pin='$(PINS_MOVED)' '$$1 == "PIN" && $$2 == pin {inside = 1} \
 	  inside && $$1 == "RECT" {$$2 += 0.048; $$4 += 0.048; $$0 = "        " $$0; inside = 0; moved = 1} \
 	  {print} END {exit !moved}' $(PINS_LEF) > $(PINS)/moved.lef \
