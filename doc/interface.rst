@@ -26,7 +26,7 @@ inputs themselves and ``scan_en``.
 ==================== ===== ====== ========== ==========================================
 Port                 Dir   Width  Clock      Function
 ==================== ===== ====== ========== ==========================================
-``clk``              in    1      (clock)    core clock, 1.0 GHz
+``clk``              in    1      (clock)    core clock, 1.1 GHz
 ``rst_n``            in    1      async      core reset, active low
 ``cmd_valid``        in    1      clk        command beat valid
 ``cmd_data``         in    64     clk        command beat

@@ -11,7 +11,8 @@ Minotaur-WMP block specification
 
 Minotaur-WMP (level and top module ``wmp``) is the AV1 local
 warped-motion predictor of one decoder core. It is hardened as one flat
-ASAP7 macro clocked at 1.0 GHz, with about 50,000 standard cells and
+ASAP7 macro clocked at 1.1 GHz (909 ps) from release 1.2 and at 1.0 GHz
+in releases 1.0 to 1.1, with about 50,000 standard cells and
 eight ``fakeram_256x64`` SRAM macros. The ports, beat layouts, registers
 and reset behaviour are given in the Minotaur-WMP interface
 specification. This document gives the internal organisation, the
@@ -408,15 +409,25 @@ Total                                                         86
 The SDC clock names equal the port names. The two clocks are
 asynchronous in both modes.
 
-====== ====== ========== ==================
-Mode   clk    ring_clk   Setting
-====== ====== ========== ==================
-func   1.0 ns 10 ns      ``scan_en`` = 0
-shift  10 ns  10 ns      ``scan_en`` = 1
-====== ====== ========== ==================
+====== ======= ========== ==================
+Mode   clk     ring_clk   Setting
+====== ======= ========== ==================
+func   909 ps  10 ns      ``scan_en`` = 0
+shift  10 ns   10 ns      ``scan_en`` = 1
+====== ======= ========== ==================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks.
-Timing is signed off at SS (0.63 V, 100 C) and FF with 5% OCV.
+Timing is signed off at SS (0.63 V, 100 C) and FF with 5% OCV. Release
+1.1 and earlier ran ``clk`` at 1.0 ns in ``func``.
+
+The port budgets are absolute times, because the neighbouring logic does
+not get faster with the block's clock. They stay at 400 ps on ``cmd_*``
+and ``pred_*`` and 500 ps on ``fill_*``, so the block keeps 479 ps for
+its command and output paths and 379 ps for its fill paths, less the
+setup uncertainty of 30 ps and the clock skew. A clock gate sits early
+in the tree, so a port path that ends at a gate enable has about 100 ps
+less than one that ends at a flip-flop (run R25: the fill samples' gates
+clocked at 259 to 271 ps against the port reference of 379 ps at SS).
 
 7.2 Crossings
 -------------

@@ -103,18 +103,38 @@ module wmp_refwin #(
   end
 
   // The samples are read only at the end of a write_valid cycle, so they
-  // are loaded only at a transfer.
-  logic samples_clock;
+  // are loaded only at a transfer. Each group of 30 samples bits has its
+  // own gate and its own copy of fill_ready, so that fill_valid reaches
+  // each enable through one AND gate: the gates sit early in the clock
+  // tree, which leaves the port less time than any other path.
+  localparam int SAMPLE_GROUPS = 4;
+  localparam int GROUP_BITS    = 120 / SAMPLE_GROUPS;
 
-  wmp_clock_gate u_samples_gate (
-    .clk         (clk),
-    .enable      (transfer),
-    .test_enable (scan_en),
-    .gated_clk   (samples_clock)
-  );
+  logic                     ready_next;
+  logic [SAMPLE_GROUPS-1:0] ready_copy;
+  logic [SAMPLE_GROUPS-1:0] samples_clock;
 
-  always_ff @(posedge samples_clock) begin
-    write_samples <= fill_data[119:0];
+  for (genvar group = 0; group < SAMPLE_GROUPS; group++) begin : g_samples
+    wmp_copy_reg #(
+      .USE_ENABLE (1'b0)
+    ) u_ready (
+      .clk    (clk),
+      .rst_n  (1'b1),
+      .enable (1'b1),
+      .d      (ready_next),
+      .q      (ready_copy[group])
+    );
+
+    wmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_valid & ready_copy[group]),
+      .test_enable (scan_en),
+      .gated_clk   (samples_clock[group])
+    );
+
+    always_ff @(posedge samples_clock[group]) begin
+      write_samples[GROUP_BITS*group +: GROUP_BITS] <= fill_data[GROUP_BITS*group +: GROUP_BITS];
+    end
   end
 
   // Set state. A set is taken from its win_end beat until its release,
@@ -136,14 +156,19 @@ module wmp_refwin #(
     fill_set_next = fill_set ^ window_done;
   end
 
+  // fill_ready and its copies take the same next value, reset included
+  assign ready_next = group_reset_n[0] & ~taken_next[fill_set_next];
+
+  always_ff @(posedge clk) begin
+    fill_ready <= ready_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!group_reset_n[0]) begin
       set_taken  <= '0;
       set_full   <= '0;
-      fill_ready <= 1'b0;
     end else begin
       set_taken  <= taken_next;
-      fill_ready <= ~taken_next[fill_set_next];
       for (int index = 0; index < 2; index++) begin
         if (released[index])
           set_full[index] <= 1'b0;

@@ -369,9 +369,11 @@ module filter_tb;
     bank_data_load = dut.u_refwin.write_valid;
   end
 
-  always @(posedge dut.u_refwin.samples_clock)
-    if (running && !samples_load)
-      fail("write_samples clocked without a transfer");
+  for (genvar group = 0; group < 4; group++) begin : g_samples_check
+    always @(posedge dut.u_refwin.samples_clock[group])
+      if (running && !samples_load)
+        fail($sformatf("write_samples group %0d clocked without a transfer", group));
+  end
 
   always @(posedge dut.u_refwin.bank_data_clock)
     if (running && !bank_data_load)
@@ -470,7 +472,7 @@ module filter_tb;
   initial begin : gate_corruption
     wait (running);
     if (corrupt == "samples")
-      force dut.u_refwin.u_samples_gate.enable = 1'b1;
+      force dut.u_refwin.g_samples[2].u_gate.enable = 1'b1;
     if (corrupt == "bank_data")
       force dut.u_refwin.u_bank_data_gate.enable = 1'b1;
   end
