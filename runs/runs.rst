@@ -50,6 +50,8 @@ R21a  1969bcb  global routing     +15.1     0      +9.7     0        n/r   n/m
 R22   f34e887  global routing     +15.1     0      +9.7     0        n/r   n/m
 R23   a842ccb  GDS, sign-off      +19.4     0      +4.6     0        0     12,143
 R24   ef191fa  GDS, release       +19.4     0      +4.6     0        0     12,143
+R25   1c011bb  global routing     -19.5     -66.1  n/m      0        n/r   n/m
+R26   e41b2a0  global routing     +4.2      0      n/m      0        n/r   n/m
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -111,7 +113,9 @@ R24, the release run of release 1.1 (tag v1.1), built commit ef191fa,
 whose RTL, constraints and flow equal a842ccb's, from a clean checkout
 with an empty build folder at 12 threads, equal to R23 in every stage,
 and signed it off with ``make signoff`` and the release run
-(``r24_release_11.rst``).
+(``r24_release_11.rst``). From R25 on, ``clk`` runs at 909 ps, and
+the global-routing figures come from ``make path-classes``, with the
+slow corner alone and wires from the route guides.
 
 Records:
 
@@ -134,3 +138,4 @@ Records:
 - R20, second full pass of the release 1.1 design (``r20_release_11_pass2.rst``)
 - R23, first build of release 1.1, with its views committed (``r23_release_11_build.rst``)
 - R24, release 1.1 (``r24_release_11.rst``)
+- R25 and R26, release 1.2 trials at 909 ps to global routing (``r25_speed_grade_trials.rst``)

@@ -1,0 +1,114 @@
+.. =====================================================================
+.. r25_speed_grade_trials.rst  release 1.2 trials at 909 ps
+.. =====================================================================
+
+==================================
+R25 and R26 Trials at 909 ps
+==================================
+
+Release 1.2 runs ``clk`` at 909 ps in ``func``. R25 took the RTL and
+flow of release 1.1 with only the clock changed (commit 1c011bb) from an
+empty build folder through global routing at 12 threads, so that every
+later change could be set against a measured table. R26 repeated the
+same stages at 8 threads with the one change that table called for
+(commit e41b2a0).
+
+::
+
+   NUM_CORES=12 make grt                                     (R25, commit 1c011bb)
+   make path-classes PATHS_SLACK=60 PATHS_LIMIT=60
+   NUM_CORES=8 make grt                                      (R26, commit e41b2a0)
+   make path-classes PATHS_SLACK=60 PATHS_LIMIT=200
+
+``make path-classes`` reads the global-routed database in a session
+with the slow Liberty alone and wires estimated from the route guides,
+and sorts every setup endpoint under the given slack into classes by
+launching and capturing unit and register group. Launch and capture are
+the late and early clock arrivals of the worst path, before the
+reconvergence credit.
+
+1 Before: release 1.1 at 909 ps (R25)
+=====================================
+
+Synthesis was unchanged by the new clock target (78,441 cells, the same
+area as R23). The clock tree stage inserted 2,342 hold buffers and
+global routing 172, and global routing ended with no overflow. The
+flow's repair brought every register-to-register class to the 15 ps
+margin it aims at, at an SLVT share of 22.0% by count (R23 had 21.7% at
+the same stage, before its leakage ECO). Four endpoints failed, all in
+one class. The table below gives the failing class and the nearest
+others.
+
+================================ ================================ ===== ====== ===== ========= ==========
+Launch                           Capture                          Count Worst  Depth Launch    Capture
+                                                                        (ps)         clock (ps) clock (ps)
+================================ ================================ ===== ====== ===== ========= ==========
+port ``fill_valid``              refwin samples gates (4)         4     -19.5  7     --        259 to 271
+port ``fill_valid``              refwin ``fill_row``              6     +4.7   12    --        346.3
+setup ``m1/a``                   setup ``m1/part``                32    +14.2  21    397.8     348.6
+hlane[0] ``phase/column``        hlane[0] ``coef/digit``          47    +14.4  21    395.7     328.7
+setup ``m1/digit``               setup ``m1/part``                19    +14.9  19    386.8     331.2
+vlane[0] ``phase/column_step``   vlane[0] ``coef/digit``          14    +15.1  22    385.7     336.1
+seq ``sub_x``                    seq ``window_x``                 12    +15.2  16    385.3     336.2
+setup ``m1/part``                setup ``m1/pair``                12    +15.3  20    397.2     331.9
+vlane[0] ``phase/column``        vlane[0] ``coef/digit``          39    +15.3  24    386.4     340.3
+setup ``slot_wp3``               seq ``row_x_sign``               10    +15.7  18    388.1     329.2
+================================ ================================ ===== ====== ===== ========= ==========
+
+The failing path runs from the ``fill_valid`` pin through two input
+buffers, the NAND and inverter of ``transfer`` and three buffers of its
+net to the enables of the samples gate and the three clones that repair
+had made of it (20 ps of slack lost). The port budget counts from the
+mean clock arrival, 379 ps at the port reference register, while the
+gates are clocked at 259 to 271 ps, high in the tree, and the gate's
+setup is 38.6 ps. The path therefore had 229 ps for 7 cells and 250 ps
+of delay.
+
+The bank read path, which the plan expected to be about 70 ps short at
+909 ps, had +267 ps of setup slack at global routing (SRAM clock at
+403 ps, segment register at 334 ps). The clock report of R23's routed
+and extracted layout under the 909 ps constraints gives the same
+picture:
+
+::
+
+   Bank read path at the slow corner, worst slack in ps
+     SRAM data to segment, setup                 224.5
+     SRAM inputs, setup                          391.6
+   Bank read path at the fast corner, worst slack in ps
+     segment registers, hold                      39.2
+     SRAM inputs, hold                            16.1
+
+No early SRAM clock or late segment clock is needed, and none was
+planned.
+
+2 Change and after (R26)
+========================
+
+Commit e41b2a0 splits the samples register into four groups of 30 bits,
+each behind its own clock gate whose enable is ``fill_valid`` ANDed with
+a register copy of ``fill_ready`` of its own. The port then reaches each
+enable through one buffer and one AND gate. The filter unit bench
+checks each gate for a clock edge without a transfer, and its bad-input
+run, which holds one gate open, still fails.
+
+=============================== ============ ================
+Class                           R25          R26
+=============================== ============ ================
+``fill_valid`` to gate enables  -19.5 ps, 7  +11.4 ps, 3
+``fill_valid`` to ``fill_row``  +4.7 ps, 12  +4.2 ps, 8
+``fill_valid`` to ready copies  --           +7.1 ps, 7
+``fill_valid`` to ``fill_beat`` +35.1 ps, 9  +7.5 ps, 6
+Failing endpoints               4            0
+Endpoints under 60 ps           576          851
+SLVT share by count             22.0%        21.3%
+Hold buffers, tree and route    2,342, 172   2,165, 193
+=============================== ============ ================
+
+In R26 no endpoint fails at global routing. The port paths from
+``fill_valid`` to the fill position and to the ready copies are the
+closest, at +4 to +8 ps. Every register-to-register class sits at the
+repair margin, at +13.4 ps and above, with the setup unit's solver,
+the shared multiplier and the lanes' coefficient paths in front. Their
+order changes from one run to the next, since repair stops at the same
+margin for all of them.
