@@ -60,30 +60,53 @@ module wmp_refwin #(
 
   logic [1:0]  released;
   logic [1:0]  taken_next;
-  logic        fill_set_next;
 
   assign transfer    = fill_valid & fill_ready;
   assign window_done = transfer & fill_data[121];
 
-  // Beat position
-  always_ff @(posedge clk) begin
-    if (!group_reset_n[0]) begin
-      fill_set  <= 1'b0;
-      fill_row  <= '0;
-      fill_beat <= '0;
-    end else if (transfer) begin
-      if (fill_data[121]) begin
-        fill_set  <= ~fill_set;
-        fill_row  <= '0;
-        fill_beat <= '0;
-      end else if (fill_data[120]) begin
-        fill_row  <= fill_row + 6'd1;
-        fill_beat <= '0;
-      end else begin
-        fill_beat <= fill_beat + 3'd1;
-      end
-    end
-  end
+  // Beat position. fill_valid and the marker bits come late, so they
+  // only gate the load and clear the value; the increments come from
+  // the registers alone. Each position register is a copy register,
+  // whose module boundary keeps synthesis from moving the load
+  // multiplexer in front of the increment.
+  logic [5:0] row_increment;
+  logic [2:0] beat_increment;
+
+  assign row_increment  = fill_row + 6'd1;
+  assign beat_increment = fill_beat + 3'd1;
+
+  wmp_copy_reg #(
+    .WIDTH (1),
+    .RESET (1'b1)
+  ) u_fill_set (
+    .clk    (clk),
+    .rst_n  (group_reset_n[0]),
+    .enable (window_done),
+    .d      (~fill_set),
+    .q      (fill_set)
+  );
+
+  wmp_copy_reg #(
+    .WIDTH (6),
+    .RESET (1'b1)
+  ) u_fill_row (
+    .clk    (clk),
+    .rst_n  (group_reset_n[0]),
+    .enable (transfer & (fill_data[121] | fill_data[120])),
+    .d      ({6{~fill_data[121]}} & row_increment),
+    .q      (fill_row)
+  );
+
+  wmp_copy_reg #(
+    .WIDTH (3),
+    .RESET (1'b1)
+  ) u_fill_beat (
+    .clk    (clk),
+    .rst_n  (group_reset_n[0]),
+    .enable (transfer),
+    .d      ({3{~(fill_data[121] | fill_data[120])}} & beat_increment),
+    .q      (fill_beat)
+  );
 
   // Beat register: word columns 2b and 2b+1 at address 4y + b/2
   always_ff @(posedge clk) begin
@@ -153,11 +176,17 @@ module wmp_refwin #(
     taken_next = set_taken & ~released;
     if (window_done)
       taken_next[fill_set] = 1'b1;
-    fill_set_next = fill_set ^ window_done;
   end
 
-  // fill_ready and its copies take the same next value, reset included
-  assign ready_next = group_reset_n[0] & ~taken_next[fill_set_next];
+  // fill_ready and its copies take the same next value, reset included.
+  // The end of a window selects between two values formed from the
+  // registers, so that fill_valid passes only the final selection.
+  logic ready_after_end;
+  logic ready_otherwise;
+
+  assign ready_after_end = ~(set_taken[~fill_set] & ~released[~fill_set]);
+  assign ready_otherwise = ~(set_taken[fill_set] & ~released[fill_set]);
+  assign ready_next      = group_reset_n[0] & (window_done ? ready_after_end : ready_otherwise);
 
   always_ff @(posedge clk) begin
     fill_ready <= ready_next;
