@@ -6,7 +6,8 @@
 
 module wmp_coef (
   input  logic                  clk,
-  input  logic [7:0]            offset,
+  input  logic [12:0]           offset_high,
+  input  logic [15:0]           offset_low,
   output logic [7:0][3:0][2:0]  digit,
   output logic [8:0]            negations
 );
@@ -20,9 +21,18 @@ module wmp_coef (
     return 4;
   endfunction
 
-  logic signed [7:0] taps [8];
-  logic        [8:0] negation_count;
-  logic [7:0][3:0][2:0] digit_next;
+  function automatic int first_bit(input int tap);
+    int index;
+    index = 0;
+    for (int earlier = 0; earlier < tap; earlier++)
+      index += 2 * digits(earlier);
+    return index;
+  endfunction
+
+  logic [192:0] select;
+  logic  [51:0] table_taps;
+  logic   [6:0] table_negations;
+  logic  [51:0] taps;
 
   // Radix-4 digit as {negative, one, two}. A negative digit adds its +1
   // through the negation count, which the table holds for every row.
@@ -36,422 +46,110 @@ module wmp_coef (
     return {negative, one, two};
   endfunction
 
-  // Tap table
+  // Row selects
   always_comb begin
-    case (offset)
-      8'd0   : taps = '{  8'sd0,   8'sd0, 8'sd127,   8'sd1,   8'sd0,   8'sd0,   8'sd0,   8'sd0};
-      8'd1   : taps = '{  8'sd0,  -8'sd1, 8'sd127,   8'sd2,   8'sd0,   8'sd0,   8'sd0,   8'sd0};
-      8'd2   : taps = '{  8'sd1,  -8'sd3, 8'sd127,   8'sd4,  -8'sd1,   8'sd0,   8'sd0,   8'sd0};
-      8'd3   : taps = '{  8'sd1,  -8'sd4, 8'sd126,   8'sd6,  -8'sd2,   8'sd1,   8'sd0,   8'sd0};
-      8'd4   : taps = '{  8'sd1,  -8'sd5, 8'sd126,   8'sd8,  -8'sd3,   8'sd1,   8'sd0,   8'sd0};
-      8'd5   : taps = '{  8'sd1,  -8'sd6, 8'sd125,  8'sd11,  -8'sd4,   8'sd1,   8'sd0,   8'sd0};
-      8'd6   : taps = '{  8'sd1,  -8'sd7, 8'sd124,  8'sd13,  -8'sd4,   8'sd1,   8'sd0,   8'sd0};
-      8'd7   : taps = '{  8'sd2,  -8'sd8, 8'sd123,  8'sd15,  -8'sd5,   8'sd1,   8'sd0,   8'sd0};
-      8'd8   : taps = '{  8'sd2,  -8'sd9, 8'sd122,  8'sd18,  -8'sd6,   8'sd1,   8'sd0,   8'sd0};
-      8'd9   : taps = '{  8'sd2, -8'sd10, 8'sd121,  8'sd20,  -8'sd6,   8'sd1,   8'sd0,   8'sd0};
-      8'd10  : taps = '{  8'sd2, -8'sd11, 8'sd120,  8'sd22,  -8'sd7,   8'sd2,   8'sd0,   8'sd0};
-      8'd11  : taps = '{  8'sd2, -8'sd12, 8'sd119,  8'sd25,  -8'sd8,   8'sd2,   8'sd0,   8'sd0};
-      8'd12  : taps = '{  8'sd3, -8'sd13, 8'sd117,  8'sd27,  -8'sd8,   8'sd2,   8'sd0,   8'sd0};
-      8'd13  : taps = '{  8'sd3, -8'sd13, 8'sd116,  8'sd29,  -8'sd9,   8'sd2,   8'sd0,   8'sd0};
-      8'd14  : taps = '{  8'sd3, -8'sd14, 8'sd114,  8'sd32, -8'sd10,   8'sd3,   8'sd0,   8'sd0};
-      8'd15  : taps = '{  8'sd3, -8'sd15, 8'sd113,  8'sd35, -8'sd10,   8'sd2,   8'sd0,   8'sd0};
-      8'd16  : taps = '{  8'sd3, -8'sd15, 8'sd111,  8'sd37, -8'sd11,   8'sd3,   8'sd0,   8'sd0};
-      8'd17  : taps = '{  8'sd3, -8'sd16, 8'sd109,  8'sd40, -8'sd11,   8'sd3,   8'sd0,   8'sd0};
-      8'd18  : taps = '{  8'sd3, -8'sd16, 8'sd108,  8'sd42, -8'sd12,   8'sd3,   8'sd0,   8'sd0};
-      8'd19  : taps = '{  8'sd4, -8'sd17, 8'sd106,  8'sd45, -8'sd13,   8'sd3,   8'sd0,   8'sd0};
-      8'd20  : taps = '{  8'sd4, -8'sd17, 8'sd104,  8'sd47, -8'sd13,   8'sd3,   8'sd0,   8'sd0};
-      8'd21  : taps = '{  8'sd4, -8'sd17, 8'sd102,  8'sd50, -8'sd14,   8'sd3,   8'sd0,   8'sd0};
-      8'd22  : taps = '{  8'sd4, -8'sd17, 8'sd100,  8'sd52, -8'sd14,   8'sd3,   8'sd0,   8'sd0};
-      8'd23  : taps = '{  8'sd4, -8'sd18,  8'sd98,  8'sd55, -8'sd15,   8'sd4,   8'sd0,   8'sd0};
-      8'd24  : taps = '{  8'sd4, -8'sd18,  8'sd96,  8'sd58, -8'sd15,   8'sd3,   8'sd0,   8'sd0};
-      8'd25  : taps = '{  8'sd4, -8'sd18,  8'sd94,  8'sd60, -8'sd16,   8'sd4,   8'sd0,   8'sd0};
-      8'd26  : taps = '{  8'sd4, -8'sd18,  8'sd91,  8'sd63, -8'sd16,   8'sd4,   8'sd0,   8'sd0};
-      8'd27  : taps = '{  8'sd4, -8'sd18,  8'sd89,  8'sd65, -8'sd16,   8'sd4,   8'sd0,   8'sd0};
-      8'd28  : taps = '{  8'sd4, -8'sd18,  8'sd87,  8'sd68, -8'sd17,   8'sd4,   8'sd0,   8'sd0};
-      8'd29  : taps = '{  8'sd4, -8'sd18,  8'sd85,  8'sd70, -8'sd17,   8'sd4,   8'sd0,   8'sd0};
-      8'd30  : taps = '{  8'sd4, -8'sd18,  8'sd82,  8'sd73, -8'sd17,   8'sd4,   8'sd0,   8'sd0};
-      8'd31  : taps = '{  8'sd4, -8'sd18,  8'sd80,  8'sd75, -8'sd17,   8'sd4,   8'sd0,   8'sd0};
-      8'd32  : taps = '{  8'sd4, -8'sd18,  8'sd78,  8'sd78, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd33  : taps = '{  8'sd4, -8'sd17,  8'sd75,  8'sd80, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd34  : taps = '{  8'sd4, -8'sd17,  8'sd73,  8'sd82, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd35  : taps = '{  8'sd4, -8'sd17,  8'sd70,  8'sd85, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd36  : taps = '{  8'sd4, -8'sd17,  8'sd68,  8'sd87, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd37  : taps = '{  8'sd4, -8'sd16,  8'sd65,  8'sd89, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd38  : taps = '{  8'sd4, -8'sd16,  8'sd63,  8'sd91, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd39  : taps = '{  8'sd4, -8'sd16,  8'sd60,  8'sd94, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd40  : taps = '{  8'sd3, -8'sd15,  8'sd58,  8'sd96, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd41  : taps = '{  8'sd4, -8'sd15,  8'sd55,  8'sd98, -8'sd18,   8'sd4,   8'sd0,   8'sd0};
-      8'd42  : taps = '{  8'sd3, -8'sd14,  8'sd52, 8'sd100, -8'sd17,   8'sd4,   8'sd0,   8'sd0};
-      8'd43  : taps = '{  8'sd3, -8'sd14,  8'sd50, 8'sd102, -8'sd17,   8'sd4,   8'sd0,   8'sd0};
-      8'd44  : taps = '{  8'sd3, -8'sd13,  8'sd47, 8'sd104, -8'sd17,   8'sd4,   8'sd0,   8'sd0};
-      8'd45  : taps = '{  8'sd3, -8'sd13,  8'sd45, 8'sd106, -8'sd17,   8'sd4,   8'sd0,   8'sd0};
-      8'd46  : taps = '{  8'sd3, -8'sd12,  8'sd42, 8'sd108, -8'sd16,   8'sd3,   8'sd0,   8'sd0};
-      8'd47  : taps = '{  8'sd3, -8'sd11,  8'sd40, 8'sd109, -8'sd16,   8'sd3,   8'sd0,   8'sd0};
-      8'd48  : taps = '{  8'sd3, -8'sd11,  8'sd37, 8'sd111, -8'sd15,   8'sd3,   8'sd0,   8'sd0};
-      8'd49  : taps = '{  8'sd2, -8'sd10,  8'sd35, 8'sd113, -8'sd15,   8'sd3,   8'sd0,   8'sd0};
-      8'd50  : taps = '{  8'sd3, -8'sd10,  8'sd32, 8'sd114, -8'sd14,   8'sd3,   8'sd0,   8'sd0};
-      8'd51  : taps = '{  8'sd2,  -8'sd9,  8'sd29, 8'sd116, -8'sd13,   8'sd3,   8'sd0,   8'sd0};
-      8'd52  : taps = '{  8'sd2,  -8'sd8,  8'sd27, 8'sd117, -8'sd13,   8'sd3,   8'sd0,   8'sd0};
-      8'd53  : taps = '{  8'sd2,  -8'sd8,  8'sd25, 8'sd119, -8'sd12,   8'sd2,   8'sd0,   8'sd0};
-      8'd54  : taps = '{  8'sd2,  -8'sd7,  8'sd22, 8'sd120, -8'sd11,   8'sd2,   8'sd0,   8'sd0};
-      8'd55  : taps = '{  8'sd1,  -8'sd6,  8'sd20, 8'sd121, -8'sd10,   8'sd2,   8'sd0,   8'sd0};
-      8'd56  : taps = '{  8'sd1,  -8'sd6,  8'sd18, 8'sd122,  -8'sd9,   8'sd2,   8'sd0,   8'sd0};
-      8'd57  : taps = '{  8'sd1,  -8'sd5,  8'sd15, 8'sd123,  -8'sd8,   8'sd2,   8'sd0,   8'sd0};
-      8'd58  : taps = '{  8'sd1,  -8'sd4,  8'sd13, 8'sd124,  -8'sd7,   8'sd1,   8'sd0,   8'sd0};
-      8'd59  : taps = '{  8'sd1,  -8'sd4,  8'sd11, 8'sd125,  -8'sd6,   8'sd1,   8'sd0,   8'sd0};
-      8'd60  : taps = '{  8'sd1,  -8'sd3,   8'sd8, 8'sd126,  -8'sd5,   8'sd1,   8'sd0,   8'sd0};
-      8'd61  : taps = '{  8'sd1,  -8'sd2,   8'sd6, 8'sd126,  -8'sd4,   8'sd1,   8'sd0,   8'sd0};
-      8'd62  : taps = '{  8'sd0,  -8'sd1,   8'sd4, 8'sd127,  -8'sd3,   8'sd1,   8'sd0,   8'sd0};
-      8'd63  : taps = '{  8'sd0,   8'sd0,   8'sd2, 8'sd127,  -8'sd1,   8'sd0,   8'sd0,   8'sd0};
-      8'd64  : taps = '{  8'sd0,   8'sd0,   8'sd0, 8'sd127,   8'sd1,   8'sd0,   8'sd0,   8'sd0};
-      8'd65  : taps = '{  8'sd0,   8'sd0,  -8'sd1, 8'sd127,   8'sd2,   8'sd0,   8'sd0,   8'sd0};
-      8'd66  : taps = '{  8'sd0,   8'sd1,  -8'sd3, 8'sd127,   8'sd4,  -8'sd2,   8'sd1,   8'sd0};
-      8'd67  : taps = '{  8'sd0,   8'sd1,  -8'sd5, 8'sd127,   8'sd6,  -8'sd2,   8'sd1,   8'sd0};
-      8'd68  : taps = '{  8'sd0,   8'sd2,  -8'sd6, 8'sd126,   8'sd8,  -8'sd3,   8'sd1,   8'sd0};
-      8'd69  : taps = '{ -8'sd1,   8'sd2,  -8'sd7, 8'sd126,  8'sd11,  -8'sd4,   8'sd2,  -8'sd1};
-      8'd70  : taps = '{ -8'sd1,   8'sd3,  -8'sd8, 8'sd125,  8'sd13,  -8'sd5,   8'sd2,  -8'sd1};
-      8'd71  : taps = '{ -8'sd1,   8'sd3, -8'sd10, 8'sd124,  8'sd16,  -8'sd6,   8'sd3,  -8'sd1};
-      8'd72  : taps = '{ -8'sd1,   8'sd4, -8'sd11, 8'sd123,  8'sd18,  -8'sd7,   8'sd3,  -8'sd1};
-      8'd73  : taps = '{ -8'sd1,   8'sd4, -8'sd12, 8'sd122,  8'sd20,  -8'sd7,   8'sd3,  -8'sd1};
-      8'd74  : taps = '{ -8'sd1,   8'sd4, -8'sd13, 8'sd121,  8'sd23,  -8'sd8,   8'sd3,  -8'sd1};
-      8'd75  : taps = '{ -8'sd2,   8'sd5, -8'sd14, 8'sd120,  8'sd25,  -8'sd9,   8'sd4,  -8'sd1};
-      8'd76  : taps = '{ -8'sd1,   8'sd5, -8'sd15, 8'sd119,  8'sd27, -8'sd10,   8'sd4,  -8'sd1};
-      8'd77  : taps = '{ -8'sd1,   8'sd5, -8'sd16, 8'sd118,  8'sd30, -8'sd11,   8'sd4,  -8'sd1};
-      8'd78  : taps = '{ -8'sd2,   8'sd6, -8'sd17, 8'sd116,  8'sd33, -8'sd12,   8'sd5,  -8'sd1};
-      8'd79  : taps = '{ -8'sd2,   8'sd6, -8'sd17, 8'sd114,  8'sd35, -8'sd12,   8'sd5,  -8'sd1};
-      8'd80  : taps = '{ -8'sd2,   8'sd6, -8'sd18, 8'sd113,  8'sd38, -8'sd13,   8'sd5,  -8'sd1};
-      8'd81  : taps = '{ -8'sd2,   8'sd7, -8'sd19, 8'sd111,  8'sd41, -8'sd14,   8'sd6,  -8'sd2};
-      8'd82  : taps = '{ -8'sd2,   8'sd7, -8'sd19, 8'sd110,  8'sd43, -8'sd15,   8'sd6,  -8'sd2};
-      8'd83  : taps = '{ -8'sd2,   8'sd7, -8'sd20, 8'sd108,  8'sd46, -8'sd15,   8'sd6,  -8'sd2};
-      8'd84  : taps = '{ -8'sd2,   8'sd7, -8'sd20, 8'sd106,  8'sd49, -8'sd16,   8'sd6,  -8'sd2};
-      8'd85  : taps = '{ -8'sd2,   8'sd7, -8'sd21, 8'sd104,  8'sd51, -8'sd16,   8'sd7,  -8'sd2};
-      8'd86  : taps = '{ -8'sd2,   8'sd7, -8'sd21, 8'sd102,  8'sd54, -8'sd17,   8'sd7,  -8'sd2};
-      8'd87  : taps = '{ -8'sd2,   8'sd8, -8'sd21, 8'sd100,  8'sd56, -8'sd18,   8'sd7,  -8'sd2};
-      8'd88  : taps = '{ -8'sd2,   8'sd8, -8'sd22,  8'sd98,  8'sd59, -8'sd18,   8'sd7,  -8'sd2};
-      8'd89  : taps = '{ -8'sd2,   8'sd8, -8'sd22,  8'sd96,  8'sd62, -8'sd19,   8'sd7,  -8'sd2};
-      8'd90  : taps = '{ -8'sd2,   8'sd8, -8'sd22,  8'sd94,  8'sd64, -8'sd19,   8'sd7,  -8'sd2};
-      8'd91  : taps = '{ -8'sd2,   8'sd8, -8'sd22,  8'sd91,  8'sd67, -8'sd20,   8'sd8,  -8'sd2};
-      8'd92  : taps = '{ -8'sd2,   8'sd8, -8'sd22,  8'sd89,  8'sd69, -8'sd20,   8'sd8,  -8'sd2};
-      8'd93  : taps = '{ -8'sd2,   8'sd8, -8'sd22,  8'sd87,  8'sd72, -8'sd21,   8'sd8,  -8'sd2};
-      8'd94  : taps = '{ -8'sd2,   8'sd8, -8'sd21,  8'sd84,  8'sd74, -8'sd21,   8'sd8,  -8'sd2};
-      8'd95  : taps = '{ -8'sd2,   8'sd8, -8'sd22,  8'sd82,  8'sd77, -8'sd21,   8'sd8,  -8'sd2};
-      8'd96  : taps = '{ -8'sd2,   8'sd8, -8'sd21,  8'sd79,  8'sd79, -8'sd21,   8'sd8,  -8'sd2};
-      8'd97  : taps = '{ -8'sd2,   8'sd8, -8'sd21,  8'sd77,  8'sd82, -8'sd22,   8'sd8,  -8'sd2};
-      8'd98  : taps = '{ -8'sd2,   8'sd8, -8'sd21,  8'sd74,  8'sd84, -8'sd21,   8'sd8,  -8'sd2};
-      8'd99  : taps = '{ -8'sd2,   8'sd8, -8'sd21,  8'sd72,  8'sd87, -8'sd22,   8'sd8,  -8'sd2};
-      8'd100 : taps = '{ -8'sd2,   8'sd8, -8'sd20,  8'sd69,  8'sd89, -8'sd22,   8'sd8,  -8'sd2};
-      8'd101 : taps = '{ -8'sd2,   8'sd8, -8'sd20,  8'sd67,  8'sd91, -8'sd22,   8'sd8,  -8'sd2};
-      8'd102 : taps = '{ -8'sd2,   8'sd7, -8'sd19,  8'sd64,  8'sd94, -8'sd22,   8'sd8,  -8'sd2};
-      8'd103 : taps = '{ -8'sd2,   8'sd7, -8'sd19,  8'sd62,  8'sd96, -8'sd22,   8'sd8,  -8'sd2};
-      8'd104 : taps = '{ -8'sd2,   8'sd7, -8'sd18,  8'sd59,  8'sd98, -8'sd22,   8'sd8,  -8'sd2};
-      8'd105 : taps = '{ -8'sd2,   8'sd7, -8'sd18,  8'sd56, 8'sd100, -8'sd21,   8'sd8,  -8'sd2};
-      8'd106 : taps = '{ -8'sd2,   8'sd7, -8'sd17,  8'sd54, 8'sd102, -8'sd21,   8'sd7,  -8'sd2};
-      8'd107 : taps = '{ -8'sd2,   8'sd7, -8'sd16,  8'sd51, 8'sd104, -8'sd21,   8'sd7,  -8'sd2};
-      8'd108 : taps = '{ -8'sd2,   8'sd6, -8'sd16,  8'sd49, 8'sd106, -8'sd20,   8'sd7,  -8'sd2};
-      8'd109 : taps = '{ -8'sd2,   8'sd6, -8'sd15,  8'sd46, 8'sd108, -8'sd20,   8'sd7,  -8'sd2};
-      8'd110 : taps = '{ -8'sd2,   8'sd6, -8'sd15,  8'sd43, 8'sd110, -8'sd19,   8'sd7,  -8'sd2};
-      8'd111 : taps = '{ -8'sd2,   8'sd6, -8'sd14,  8'sd41, 8'sd111, -8'sd19,   8'sd7,  -8'sd2};
-      8'd112 : taps = '{ -8'sd1,   8'sd5, -8'sd13,  8'sd38, 8'sd113, -8'sd18,   8'sd6,  -8'sd2};
-      8'd113 : taps = '{ -8'sd1,   8'sd5, -8'sd12,  8'sd35, 8'sd114, -8'sd17,   8'sd6,  -8'sd2};
-      8'd114 : taps = '{ -8'sd1,   8'sd5, -8'sd12,  8'sd33, 8'sd116, -8'sd17,   8'sd6,  -8'sd2};
-      8'd115 : taps = '{ -8'sd1,   8'sd4, -8'sd11,  8'sd30, 8'sd118, -8'sd16,   8'sd5,  -8'sd1};
-      8'd116 : taps = '{ -8'sd1,   8'sd4, -8'sd10,  8'sd27, 8'sd119, -8'sd15,   8'sd5,  -8'sd1};
-      8'd117 : taps = '{ -8'sd1,   8'sd4,  -8'sd9,  8'sd25, 8'sd120, -8'sd14,   8'sd5,  -8'sd2};
-      8'd118 : taps = '{ -8'sd1,   8'sd3,  -8'sd8,  8'sd23, 8'sd121, -8'sd13,   8'sd4,  -8'sd1};
-      8'd119 : taps = '{ -8'sd1,   8'sd3,  -8'sd7,  8'sd20, 8'sd122, -8'sd12,   8'sd4,  -8'sd1};
-      8'd120 : taps = '{ -8'sd1,   8'sd3,  -8'sd7,  8'sd18, 8'sd123, -8'sd11,   8'sd4,  -8'sd1};
-      8'd121 : taps = '{ -8'sd1,   8'sd3,  -8'sd6,  8'sd16, 8'sd124, -8'sd10,   8'sd3,  -8'sd1};
-      8'd122 : taps = '{ -8'sd1,   8'sd2,  -8'sd5,  8'sd13, 8'sd125,  -8'sd8,   8'sd3,  -8'sd1};
-      8'd123 : taps = '{ -8'sd1,   8'sd2,  -8'sd4,  8'sd11, 8'sd126,  -8'sd7,   8'sd2,  -8'sd1};
-      8'd124 : taps = '{  8'sd0,   8'sd1,  -8'sd3,   8'sd8, 8'sd126,  -8'sd6,   8'sd2,   8'sd0};
-      8'd125 : taps = '{  8'sd0,   8'sd1,  -8'sd2,   8'sd6, 8'sd127,  -8'sd5,   8'sd1,   8'sd0};
-      8'd126 : taps = '{  8'sd0,   8'sd1,  -8'sd2,   8'sd4, 8'sd127,  -8'sd3,   8'sd1,   8'sd0};
-      8'd127 : taps = '{  8'sd0,   8'sd0,   8'sd0,   8'sd2, 8'sd127,  -8'sd1,   8'sd0,   8'sd0};
-      8'd128 : taps = '{  8'sd0,   8'sd0,   8'sd0,   8'sd1, 8'sd127,   8'sd0,   8'sd0,   8'sd0};
-      8'd129 : taps = '{  8'sd0,   8'sd0,   8'sd0,  -8'sd1, 8'sd127,   8'sd2,   8'sd0,   8'sd0};
-      8'd130 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd3, 8'sd127,   8'sd4,  -8'sd1,   8'sd0};
-      8'd131 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd4, 8'sd126,   8'sd6,  -8'sd2,   8'sd1};
-      8'd132 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd5, 8'sd126,   8'sd8,  -8'sd3,   8'sd1};
-      8'd133 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd6, 8'sd125,  8'sd11,  -8'sd4,   8'sd1};
-      8'd134 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd7, 8'sd124,  8'sd13,  -8'sd4,   8'sd1};
-      8'd135 : taps = '{  8'sd0,   8'sd0,   8'sd2,  -8'sd8, 8'sd123,  8'sd15,  -8'sd5,   8'sd1};
-      8'd136 : taps = '{  8'sd0,   8'sd0,   8'sd2,  -8'sd9, 8'sd122,  8'sd18,  -8'sd6,   8'sd1};
-      8'd137 : taps = '{  8'sd0,   8'sd0,   8'sd2, -8'sd10, 8'sd121,  8'sd20,  -8'sd6,   8'sd1};
-      8'd138 : taps = '{  8'sd0,   8'sd0,   8'sd2, -8'sd11, 8'sd120,  8'sd22,  -8'sd7,   8'sd2};
-      8'd139 : taps = '{  8'sd0,   8'sd0,   8'sd2, -8'sd12, 8'sd119,  8'sd25,  -8'sd8,   8'sd2};
-      8'd140 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd13, 8'sd117,  8'sd27,  -8'sd8,   8'sd2};
-      8'd141 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd13, 8'sd116,  8'sd29,  -8'sd9,   8'sd2};
-      8'd142 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd14, 8'sd114,  8'sd32, -8'sd10,   8'sd3};
-      8'd143 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd15, 8'sd113,  8'sd35, -8'sd10,   8'sd2};
-      8'd144 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd15, 8'sd111,  8'sd37, -8'sd11,   8'sd3};
-      8'd145 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd16, 8'sd109,  8'sd40, -8'sd11,   8'sd3};
-      8'd146 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd16, 8'sd108,  8'sd42, -8'sd12,   8'sd3};
-      8'd147 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd17, 8'sd106,  8'sd45, -8'sd13,   8'sd3};
-      8'd148 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd17, 8'sd104,  8'sd47, -8'sd13,   8'sd3};
-      8'd149 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd17, 8'sd102,  8'sd50, -8'sd14,   8'sd3};
-      8'd150 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd17, 8'sd100,  8'sd52, -8'sd14,   8'sd3};
-      8'd151 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd98,  8'sd55, -8'sd15,   8'sd4};
-      8'd152 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd96,  8'sd58, -8'sd15,   8'sd3};
-      8'd153 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd94,  8'sd60, -8'sd16,   8'sd4};
-      8'd154 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd91,  8'sd63, -8'sd16,   8'sd4};
-      8'd155 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd89,  8'sd65, -8'sd16,   8'sd4};
-      8'd156 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd87,  8'sd68, -8'sd17,   8'sd4};
-      8'd157 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd85,  8'sd70, -8'sd17,   8'sd4};
-      8'd158 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd82,  8'sd73, -8'sd17,   8'sd4};
-      8'd159 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd80,  8'sd75, -8'sd17,   8'sd4};
-      8'd160 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd18,  8'sd78,  8'sd78, -8'sd18,   8'sd4};
-      8'd161 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd17,  8'sd75,  8'sd80, -8'sd18,   8'sd4};
-      8'd162 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd17,  8'sd73,  8'sd82, -8'sd18,   8'sd4};
-      8'd163 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd17,  8'sd70,  8'sd85, -8'sd18,   8'sd4};
-      8'd164 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd17,  8'sd68,  8'sd87, -8'sd18,   8'sd4};
-      8'd165 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd16,  8'sd65,  8'sd89, -8'sd18,   8'sd4};
-      8'd166 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd16,  8'sd63,  8'sd91, -8'sd18,   8'sd4};
-      8'd167 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd16,  8'sd60,  8'sd94, -8'sd18,   8'sd4};
-      8'd168 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd15,  8'sd58,  8'sd96, -8'sd18,   8'sd4};
-      8'd169 : taps = '{  8'sd0,   8'sd0,   8'sd4, -8'sd15,  8'sd55,  8'sd98, -8'sd18,   8'sd4};
-      8'd170 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd14,  8'sd52, 8'sd100, -8'sd17,   8'sd4};
-      8'd171 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd14,  8'sd50, 8'sd102, -8'sd17,   8'sd4};
-      8'd172 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd13,  8'sd47, 8'sd104, -8'sd17,   8'sd4};
-      8'd173 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd13,  8'sd45, 8'sd106, -8'sd17,   8'sd4};
-      8'd174 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd12,  8'sd42, 8'sd108, -8'sd16,   8'sd3};
-      8'd175 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd11,  8'sd40, 8'sd109, -8'sd16,   8'sd3};
-      8'd176 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd11,  8'sd37, 8'sd111, -8'sd15,   8'sd3};
-      8'd177 : taps = '{  8'sd0,   8'sd0,   8'sd2, -8'sd10,  8'sd35, 8'sd113, -8'sd15,   8'sd3};
-      8'd178 : taps = '{  8'sd0,   8'sd0,   8'sd3, -8'sd10,  8'sd32, 8'sd114, -8'sd14,   8'sd3};
-      8'd179 : taps = '{  8'sd0,   8'sd0,   8'sd2,  -8'sd9,  8'sd29, 8'sd116, -8'sd13,   8'sd3};
-      8'd180 : taps = '{  8'sd0,   8'sd0,   8'sd2,  -8'sd8,  8'sd27, 8'sd117, -8'sd13,   8'sd3};
-      8'd181 : taps = '{  8'sd0,   8'sd0,   8'sd2,  -8'sd8,  8'sd25, 8'sd119, -8'sd12,   8'sd2};
-      8'd182 : taps = '{  8'sd0,   8'sd0,   8'sd2,  -8'sd7,  8'sd22, 8'sd120, -8'sd11,   8'sd2};
-      8'd183 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd6,  8'sd20, 8'sd121, -8'sd10,   8'sd2};
-      8'd184 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd6,  8'sd18, 8'sd122,  -8'sd9,   8'sd2};
-      8'd185 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd5,  8'sd15, 8'sd123,  -8'sd8,   8'sd2};
-      8'd186 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd4,  8'sd13, 8'sd124,  -8'sd7,   8'sd1};
-      8'd187 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd4,  8'sd11, 8'sd125,  -8'sd6,   8'sd1};
-      8'd188 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd3,   8'sd8, 8'sd126,  -8'sd5,   8'sd1};
-      8'd189 : taps = '{  8'sd0,   8'sd0,   8'sd1,  -8'sd2,   8'sd6, 8'sd126,  -8'sd4,   8'sd1};
-      8'd190 : taps = '{  8'sd0,   8'sd0,   8'sd0,  -8'sd1,   8'sd4, 8'sd127,  -8'sd3,   8'sd1};
-      8'd191 : taps = '{  8'sd0,   8'sd0,   8'sd0,   8'sd0,   8'sd2, 8'sd127,  -8'sd1,   8'sd0};
-      8'd192 : taps = '{  8'sd0,   8'sd0,   8'sd0,   8'sd0,   8'sd2, 8'sd127,  -8'sd1,   8'sd0};
-      default : taps = '{8'sd0, 8'sd0, 8'sd0, 8'sd0, 8'sd0, 8'sd0, 8'sd0, 8'sd0};
-    endcase
+    for (int row = 0; row < 193; row++) begin
+      select[row] = offset_high[row / 16] && offset_low[row % 16];
+    end
   end
 
-  // Negative digits of each row, weighted by position
-  always_comb begin
-    case (offset)
-      8'd0   : negation_count = 9'd1;
-      8'd1   : negation_count = 9'd3;
-      8'd2   : negation_count = 9'd6;
-      8'd3   : negation_count = 9'd7;
-      8'd4   : negation_count = 9'd14;
-      8'd5   : negation_count = 9'd18;
-      8'd6   : negation_count = 9'd16;
-      8'd7   : negation_count = 9'd16;
-      8'd8   : negation_count = 9'd29;
-      8'd9   : negation_count = 9'd27;
-      8'd10  : negation_count = 9'd27;
-      8'd11  : negation_count = 9'd43;
-      8'd12  : negation_count = 9'd44;
-      8'd13  : negation_count = 9'd56;
-      8'd14  : negation_count = 9'd69;
-      8'd15  : negation_count = 9'd68;
-      8'd16  : negation_count = 9'd67;
-      8'd17  : negation_count = 9'd74;
-      8'd18  : negation_count = 9'd75;
-      8'd19  : negation_count = 9'd76;
-      8'd20  : negation_count = 9'd72;
-      8'd21  : negation_count = 9'd69;
-      8'd22  : negation_count = 9'd67;
-      8'd23  : negation_count = 9'd67;
-      8'd24  : negation_count = 9'd55;
-      8'd25  : negation_count = 9'd38;
-      8'd26  : negation_count = 9'd39;
-      8'd27  : negation_count = 9'd37;
-      8'd28  : negation_count = 9'd35;
-      8'd29  : negation_count = 9'd35;
-      8'd30  : negation_count = 9'd39;
-      8'd31  : negation_count = 9'd39;
-      8'd32  : negation_count = 9'd36;
-      8'd33  : negation_count = 9'd39;
-      8'd34  : negation_count = 9'd39;
-      8'd35  : negation_count = 9'd35;
-      8'd36  : negation_count = 9'd35;
-      8'd37  : negation_count = 9'd37;
-      8'd38  : negation_count = 9'd39;
-      8'd39  : negation_count = 9'd38;
-      8'd40  : negation_count = 9'd55;
-      8'd41  : negation_count = 9'd67;
-      8'd42  : negation_count = 9'd67;
-      8'd43  : negation_count = 9'd69;
-      8'd44  : negation_count = 9'd72;
-      8'd45  : negation_count = 9'd76;
-      8'd46  : negation_count = 9'd75;
-      8'd47  : negation_count = 9'd74;
-      8'd48  : negation_count = 9'd67;
-      8'd49  : negation_count = 9'd68;
-      8'd50  : negation_count = 9'd69;
-      8'd51  : negation_count = 9'd56;
-      8'd52  : negation_count = 9'd44;
-      8'd53  : negation_count = 9'd43;
-      8'd54  : negation_count = 9'd27;
-      8'd55  : negation_count = 9'd27;
-      8'd56  : negation_count = 9'd29;
-      8'd57  : negation_count = 9'd16;
-      8'd58  : negation_count = 9'd16;
-      8'd59  : negation_count = 9'd18;
-      8'd60  : negation_count = 9'd14;
-      8'd61  : negation_count = 9'd7;
-      8'd62  : negation_count = 9'd6;
-      8'd63  : negation_count = 9'd3;
-      8'd64  : negation_count = 9'd1;
-      8'd65  : negation_count = 9'd3;
-      8'd66  : negation_count = 9'd6;
-      8'd67  : negation_count = 9'd8;
-      8'd68  : negation_count = 9'd15;
-      8'd69  : negation_count = 9'd18;
-      8'd70  : negation_count = 9'd21;
-      8'd71  : negation_count = 9'd30;
-      8'd72  : negation_count = 9'd29;
-      8'd73  : negation_count = 9'd28;
-      8'd74  : negation_count = 9'd29;
-      8'd75  : negation_count = 9'd44;
-      8'd76  : negation_count = 9'd57;
-      8'd77  : negation_count = 9'd52;
-      8'd78  : negation_count = 9'd68;
-      8'd79  : negation_count = 9'd70;
-      8'd80  : negation_count = 9'd70;
-      8'd81  : negation_count = 9'd78;
-      8'd82  : negation_count = 9'd78;
-      8'd83  : negation_count = 9'd77;
-      8'd84  : negation_count = 9'd77;
-      8'd85  : negation_count = 9'd78;
-      8'd86  : negation_count = 9'd76;
-      8'd87  : negation_count = 9'd65;
-      8'd88  : negation_count = 9'd67;
-      8'd89  : negation_count = 9'd65;
-      8'd90  : negation_count = 9'd49;
-      8'd91  : negation_count = 9'd57;
-      8'd92  : negation_count = 9'd55;
-      8'd93  : negation_count = 9'd57;
-      8'd94  : negation_count = 9'd57;
-      8'd95  : negation_count = 9'd57;
-      8'd96  : negation_count = 9'd54;
-      8'd97  : negation_count = 9'd57;
-      8'd98  : negation_count = 9'd57;
-      8'd99  : negation_count = 9'd57;
-      8'd100 : negation_count = 9'd55;
-      8'd101 : negation_count = 9'd57;
-      8'd102 : negation_count = 9'd49;
-      8'd103 : negation_count = 9'd65;
-      8'd104 : negation_count = 9'd67;
-      8'd105 : negation_count = 9'd65;
-      8'd106 : negation_count = 9'd76;
-      8'd107 : negation_count = 9'd78;
-      8'd108 : negation_count = 9'd77;
-      8'd109 : negation_count = 9'd77;
-      8'd110 : negation_count = 9'd78;
-      8'd111 : negation_count = 9'd78;
-      8'd112 : negation_count = 9'd70;
-      8'd113 : negation_count = 9'd70;
-      8'd114 : negation_count = 9'd68;
-      8'd115 : negation_count = 9'd52;
-      8'd116 : negation_count = 9'd57;
-      8'd117 : negation_count = 9'd44;
-      8'd118 : negation_count = 9'd29;
-      8'd119 : negation_count = 9'd28;
-      8'd120 : negation_count = 9'd29;
-      8'd121 : negation_count = 9'd30;
-      8'd122 : negation_count = 9'd21;
-      8'd123 : negation_count = 9'd18;
-      8'd124 : negation_count = 9'd15;
-      8'd125 : negation_count = 9'd8;
-      8'd126 : negation_count = 9'd6;
-      8'd127 : negation_count = 9'd3;
-      8'd128 : negation_count = 9'd1;
-      8'd129 : negation_count = 9'd3;
-      8'd130 : negation_count = 9'd6;
-      8'd131 : negation_count = 9'd7;
-      8'd132 : negation_count = 9'd14;
-      8'd133 : negation_count = 9'd18;
-      8'd134 : negation_count = 9'd16;
-      8'd135 : negation_count = 9'd16;
-      8'd136 : negation_count = 9'd29;
-      8'd137 : negation_count = 9'd27;
-      8'd138 : negation_count = 9'd27;
-      8'd139 : negation_count = 9'd43;
-      8'd140 : negation_count = 9'd44;
-      8'd141 : negation_count = 9'd56;
-      8'd142 : negation_count = 9'd69;
-      8'd143 : negation_count = 9'd68;
-      8'd144 : negation_count = 9'd67;
-      8'd145 : negation_count = 9'd74;
-      8'd146 : negation_count = 9'd75;
-      8'd147 : negation_count = 9'd76;
-      8'd148 : negation_count = 9'd72;
-      8'd149 : negation_count = 9'd69;
-      8'd150 : negation_count = 9'd67;
-      8'd151 : negation_count = 9'd67;
-      8'd152 : negation_count = 9'd55;
-      8'd153 : negation_count = 9'd38;
-      8'd154 : negation_count = 9'd39;
-      8'd155 : negation_count = 9'd37;
-      8'd156 : negation_count = 9'd35;
-      8'd157 : negation_count = 9'd35;
-      8'd158 : negation_count = 9'd39;
-      8'd159 : negation_count = 9'd39;
-      8'd160 : negation_count = 9'd36;
-      8'd161 : negation_count = 9'd39;
-      8'd162 : negation_count = 9'd39;
-      8'd163 : negation_count = 9'd35;
-      8'd164 : negation_count = 9'd35;
-      8'd165 : negation_count = 9'd37;
-      8'd166 : negation_count = 9'd39;
-      8'd167 : negation_count = 9'd38;
-      8'd168 : negation_count = 9'd55;
-      8'd169 : negation_count = 9'd67;
-      8'd170 : negation_count = 9'd67;
-      8'd171 : negation_count = 9'd69;
-      8'd172 : negation_count = 9'd72;
-      8'd173 : negation_count = 9'd76;
-      8'd174 : negation_count = 9'd75;
-      8'd175 : negation_count = 9'd74;
-      8'd176 : negation_count = 9'd67;
-      8'd177 : negation_count = 9'd68;
-      8'd178 : negation_count = 9'd69;
-      8'd179 : negation_count = 9'd56;
-      8'd180 : negation_count = 9'd44;
-      8'd181 : negation_count = 9'd43;
-      8'd182 : negation_count = 9'd27;
-      8'd183 : negation_count = 9'd27;
-      8'd184 : negation_count = 9'd29;
-      8'd185 : negation_count = 9'd16;
-      8'd186 : negation_count = 9'd16;
-      8'd187 : negation_count = 9'd18;
-      8'd188 : negation_count = 9'd14;
-      8'd189 : negation_count = 9'd7;
-      8'd190 : negation_count = 9'd6;
-      8'd191 : negation_count = 9'd3;
-      8'd192 : negation_count = 9'd3;
-      default : negation_count = 9'd0;
-    endcase
+  wmp_coef_table u_table (
+    .select    (select),
+    .taps      (table_taps),
+    .negations (table_negations)
+  );
+
+  // Coefficient register, ahead of the recoding
+  always_ff @(posedge clk) begin
+    taps      <= table_taps;
+    negations <= 9'(table_negations);
   end
 
   // Tap encoding
   for (genvar tap = 0; tap < 8; tap++) begin : g_tap
+    localparam int FIRST = first_bit(tap);
+
     for (genvar index = 0; index < 4; index++) begin : g_digit
       if (index >= digits(tap)) begin : g_unused
-        assign digit_next[tap][index] = 3'b000;
+        assign digit[tap][index] = 3'b000;
       end else if (index == 0) begin : g_lowest
-        assign digit_next[tap][index] = encode({taps[tap][1:0], 1'b0});
+        assign digit[tap][index] = encode({taps[FIRST+1:FIRST], 1'b0});
       end else begin : g_upper
-        assign digit_next[tap][index] = encode(taps[tap][2*index+1:2*index-1]);
+        assign digit[tap][index] = encode(taps[FIRST+2*index+1:FIRST+2*index-1]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    digit     <= digit_next;
-    negations <= negation_count;
-  end
+endmodule
+
+// Tap bits of each row, low 2 x digits bits of each tap from tap 0 up,
+// and the negative digits of each row weighted by position. Each output
+// bit is an OR over the selects of the rows that set it.
+module wmp_coef_table (
+  input  logic [192:0] select,
+  output logic  [51:0] taps,
+  output logic   [6:0] negations
+);
+
+  assign taps[0]  = |(select & 193'h000000000000000000fff0000000037e03f85fd000007f07c);
+  assign taps[1]  = |(select & 193'h000000000000000000fffffffffffffe0007ffd000007ff80);
+  assign taps[2]  = |(select & 193'h000000000000000000fffffffffffffe0000002fffff80000);
+  assign taps[3]  = |(select & 193'h000000000000000000fffffffffffffe00000000000000000);
+  assign taps[4]  = |(select & 193'h0000000000000000073c70fc0007e38cc5249b31e0079b556);
+  assign taps[5]  = |(select & 193'h000000000000000000fc0ffc0007fc0f0638e3c1ffff87332);
+  assign taps[6]  = |(select & 193'h00000000000000000003fffc0007fff007c0fc01ffff80f0e);
+  assign taps[7]  = |(select & 193'h000000000000000000000003fff8000007ff0001ffff800fe);
+  assign taps[8]  = |(select & 193'h0000000000000000000000000000000007fffffe00007fffe);
+  assign taps[9]  = |(select & 193'h0000000000000000000000000000000007ffffffffffffffe);
+  assign taps[10] = |(select & 193'h03f85fd000007f07c15a964cf40e6d52e0e3b32663c039aa7);
+  assign taps[11] = |(select & 193'h0007ffd000007ff806631870fffe1cc9aab525b4b56a9499f);
+  assign taps[12] = |(select & 193'h0000002fffff80000783e07f0001fc38666c936d93267387f);
+  assign taps[13] = |(select & 193'h000000000000000007fc007ffffffc07e1e38f1c70e1f07ff);
+  assign taps[14] = |(select & 193'h000000000000000007ffff80000003ffe01f80fc0fe00ffff);
+  assign taps[15] = |(select & 193'h000000000000000007ffffffffffffffe0007ffc001ffffff);
+  assign taps[16] = |(select & 193'h000000000000000007ffffffffffffffe0000003fffffffff);
+  assign taps[17] = |(select & 193'h000000000000000007ffffffffffffffe0000000000000000);
+  assign taps[18] = |(select & 193'h05249b31e0079b5570c76d9333803154fcab38078cc99b8e1);
+  assign taps[19] = |(select & 193'h0638e3c1ffff87332a95b6da5ad56b33ff3252ad5a5b495aa);
+  assign taps[20] = |(select & 193'h07c0fc01ffff80f0e64c9249364ce70fffc39cc9936d926cc);
+  assign taps[21] = |(select & 193'h07ff0001ffff800fe1c38e38f1c3e0fffffc1f0e1c71e38f0);
+  assign taps[22] = |(select & 193'h07fffffe00007fffe03f81f80fc01fffffffe00fe07e03f00);
+  assign taps[23] = |(select & 193'h07ffffffffffffffe0007ff8003ffffffffffff0007ffc000);
+  assign taps[24] = |(select & 193'h07ffffffffffffffe0000007ffffffffffffffffff8000000);
+  assign taps[25] = |(select & 193'h07ffffffffffffffe00000000000000000000000000000000);
+  assign taps[26] = |(select & 193'h00e3b32663c039aa7e55180399936dc61d55b3c00f19b2494);
+  assign taps[27] = |(select & 193'h1ab525b4b56a9499ff99ad56b4b6db52a999c3ffff078e38c);
+  assign taps[28] = |(select & 193'h066c936d93267387ffe1ce64d9249264ce1e03ffff007e07c);
+  assign taps[29] = |(select & 193'h01e38f1c70e1f07ffffe0f871e38e3870fe003ffff0001ffc);
+  assign taps[30] = |(select & 193'h001f80fc0fe00ffffffff007e03f03f80ffffc0000ffffffc);
+  assign taps[31] = |(select & 193'h00007ffc001ffffffffffff8003ffc000fffffffffffffffc);
+  assign taps[32] = |(select & 193'h00000003ffffffffffffffffffc000000fffffffffffffffc);
+  assign taps[33] = |(select & 193'h000000000000000000000000000000000fffffffffffffffc);
+  assign taps[34] = |(select & 193'h1cab38078cc99b8e0e956ce05e64d2b507c1fc000017f43f8);
+  assign taps[35] = |(select & 193'h1f3252ad5a5b495aab2670fffe1c318cc03ffc000017ffc00);
+  assign taps[36] = |(select & 193'h1fc39cc9936d926ccc387f0001fc0f83c00003ffffe800000);
+  assign taps[37] = |(select & 193'h1ffc1f0e1c71e38f0fc07ffffffc007fc0000000000000000);
+  assign taps[38] = |(select & 193'h1fffe00fe07e03f00fff80000003ffffc0000000000000000);
+  assign taps[39] = |(select & 193'h1ffffff0007ffc000fffffffffffffffc0000000000000000);
+  assign taps[40] = |(select & 193'h1fffffffff8000000fffffffffffffffc0000000000000000);
+  assign taps[41] = |(select & 193'h00000000000000000fffffffffffffffc0000000000000000);
+  assign taps[42] = |(select & 193'h1d55b3c00f19b24946638fc0007e1c79c0000000000000000);
+  assign taps[43] = |(select & 193'h1999c3ffff078e38c1e07fc0007fe07e00000000000000000);
+  assign taps[44] = |(select & 193'h1e1e03ffff007e07c01fffc0007fff8000000000000000000);
+  assign taps[45] = |(select & 193'h1fe003ffff0001ffc000003fff80000000000000000000000);
+  assign taps[46] = |(select & 193'h1ffffc0000ffffffc00000000000000000000000000000000);
+  assign taps[47] = |(select & 193'h1fffffffffffffffc00000000000000000000000000000000);
+  assign taps[48] = |(select & 193'h07c1fc000017f43f80fd800000001ffe00000000000000000);
+  assign taps[49] = |(select & 193'h003ffc000017ffc000fffffffffffffe00000000000000000);
+  assign taps[50] = |(select & 193'h000003ffffe8000000fffffffffffffe00000000000000000);
+  assign taps[51] = |(select & 193'h000000000000000000fffffffffffffe00000000000000000);
+
+  assign negations[0] = |(select & 193'h1a1e54f7efde54f0b955033feff981553a1e54f7efde54f0b);
+  assign negations[1] = |(select & 193'h1f8e1c7def7c70e3eda03c911112780b6f8e1c7def7c70e3e);
+  assign negations[2] = |(select & 193'h0711629e7cf28d11c57effc11107fefd4711629e7cf28d11c);
+  assign negations[3] = |(select & 193'h011f8f000001e3f1033f0fc2ee87e1f9811f8f000001e3f10);
+  assign negations[4] = |(select & 193'h00fc80100010027e00fd8007ffc0037e00fc80100010027e0);
+  assign negations[5] = |(select & 193'h0003801ffff0038000038007ffc003800003801ffff003800);
+  assign negations[6] = |(select & 193'h00007fe0000ffc0000007ff8003ffc0000007fe0000ffc000);
 
 endmodule

@@ -43,7 +43,7 @@ module wmp_filter #(
 
   // Edges after the one that samples sb_start (edge 0, row 0 read at 3)
   localparam int H_PREPARE   = 0;
-  localparam int H_RUN       = 2;
+  localparam int H_RUN       = 1;
   localparam int OP_BEGIN    = 3;
   localparam int V_PREPARE   = 16;
   localparam int OP_HANDOFF  = 29;
@@ -222,7 +222,8 @@ module wmp_filter #(
     end
   end
 
-  assign v_run = back_valid && back_first && !back_status;
+  // Vertical run, a cycle before the first output
+  assign v_run = op_handoff && !op_status;
 
   // Sample tags: select, tap register, products, rows, px
   logic [5:1] stage_valid;
@@ -338,6 +339,10 @@ module wmp_filter #(
   logic [6:0] v_busy;
   logic       h_enable;
   logic       v_enable;
+  logic [6:0] h_phase_busy;
+  logic [6:0] v_phase_busy;
+  logic       h_phase_enable;
+  logic       v_phase_enable;
 
   always_ff @(posedge clk) begin
     if (!group_reset_n[6]) begin
@@ -356,6 +361,26 @@ module wmp_filter #(
 
   assign h_enable = lane_load || (h_busy != 7'd0);
   assign v_enable = lane_load || (v_busy != 7'd0);
+
+  // Phase gates, open from the run to the last coefficient
+  always_ff @(posedge clk) begin
+    if (!group_reset_n[6]) begin
+      h_phase_busy <= '0;
+      v_phase_busy <= '0;
+    end else begin
+      if (h_run)
+        h_phase_busy <= 7'(OPERATIONS + 1);
+      else if (h_phase_busy != 7'd0)
+        h_phase_busy <= h_phase_busy - 7'd1;
+      if (v_run)
+        v_phase_busy <= 7'(OUTPUTS + 1);
+      else if (v_phase_busy != 7'd0)
+        v_phase_busy <= v_phase_busy - 7'd1;
+    end
+  end
+
+  assign h_phase_enable = h_run || (h_phase_busy != 7'd0);
+  assign v_phase_enable = v_run || (v_phase_busy != 7'd0);
 
   // One gate for the sub-block terms of every lane and their copies
   logic term_clock;
@@ -419,17 +444,18 @@ module wmp_filter #(
       .LANE  (lane),
       .LANES (H_LANES)
     ) u_hlane (
-      .clk         (clk),
-      .scan_en     (scan_en),
-      .enable      (h_enable),
-      .term_clk    (term_clock),
-      .prepare     (h_prepare),
-      .run         (h_run),
-      .position    (sb_sx4),
-      .column_term (sb_alpha),
-      .row_term    (sb_beta),
-      .samples     (segment[lane/2][lane +: 8]),
-      .result      (intermediate[lane])
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .enable       (h_enable),
+      .phase_enable (h_phase_enable),
+      .term_clk     (term_clock),
+      .prepare      (h_prepare),
+      .run          (h_run),
+      .position     (sb_sx4),
+      .column_term  (sb_alpha),
+      .row_term     (sb_beta),
+      .samples      (segment[lane/2][lane +: 8]),
+      .result       (intermediate[lane])
     );
   end
 
@@ -458,6 +484,7 @@ module wmp_filter #(
       .clk           (clk),
       .scan_en       (scan_en),
       .enable        (v_enable),
+      .phase_enable  (v_phase_enable),
       .term_clk      (term_clock),
       .prepare       (v_prepare),
       .run           (v_run),

@@ -9,6 +9,7 @@ module wmp_hlane #(
   input  logic                clk,
   input  logic                scan_en,
   input  logic                enable,
+  input  logic                phase_enable,
   input  logic                term_clk,
   input  logic                prepare,
   input  logic                run,
@@ -71,7 +72,9 @@ module wmp_hlane #(
   localparam logic [WIDTH-1:0] BIAS   = tree_bias();
 
   logic                  lane_clock;
-  logic            [7:0] offset;
+  logic                  phase_clock;
+  logic           [12:0] offset_high;
+  logic           [15:0] offset_low;
   logic [7:0][3:0][2:0]  digit;
   logic            [8:0] negations;
   logic      [WIDTH-1:0] leaf [OPERANDS];
@@ -86,26 +89,37 @@ module wmp_hlane #(
     .gated_clk   (lane_clock)
   );
 
+  // Phase and coefficient gate
+  wmp_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_enable),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clock)
+  );
+
   wmp_phase #(
     .LANE       (LANE),
     .STRIDE     (LANES),
     .ROW_ORIGIN (7)
   ) u_phase (
     .clk         (lane_clock),
+    .phase_clk   (phase_clock),
     .term_clk    (term_clk),
     .prepare     (prepare),
     .run         (run),
     .position    (position),
     .column_term (column_term),
     .row_term    (row_term),
-    .offset      (offset)
+    .offset_high (offset_high),
+    .offset_low  (offset_low)
   );
 
   wmp_coef u_coef (
-    .clk       (lane_clock),
-    .offset    (offset),
-    .digit     (digit),
-    .negations (negations)
+    .clk         (phase_clock),
+    .offset_high (offset_high),
+    .offset_low  (offset_low),
+    .digit       (digit),
+    .negations   (negations)
   );
 
   // Radix-4 products of the samples, offset to be positive

@@ -8,13 +8,15 @@ module wmp_phase #(
   parameter int ROW_ORIGIN = 7
 ) (
   input  logic               clk,
+  input  logic               phase_clk,
   input  logic               term_clk,
   input  logic               prepare,
   input  logic               run,
   input  logic        [15:0] position,
   input  logic signed [15:0] column_term,
   input  logic signed [15:0] row_term,
-  output logic         [7:0] offset
+  output logic        [12:0] offset_high,
+  output logic        [15:0] offset_low
 );
 
   localparam int COLUMNS    = 8 / STRIDE;
@@ -157,17 +159,16 @@ module wmp_phase #(
     row_step_pending    <= row_step_part;
   end
 
-  // Phase accumulator. The tables read its next value, so that no
-  // register drives them: the accumulator runs a cycle behind the
-  // original schedule and the table output register keeps its timing.
-  // Each offset bit takes its own copy of the late run and the high half
-  // its own copy of the column count, because synthesis folds the
-  // selects into the tables.
+  // Phase accumulator. It runs a cycle ahead of the sample path, so that
+  // the coefficient register behind the table loads at the same edge as
+  // the samples it multiplies. Each offset bit takes its own copy of the
+  // late run and the high half its own copy of the column count, because
+  // synthesis folds the selects into the offset decode.
   assign row_wrap      = (column == 3'(COLUMNS - 1));
   assign row_wrap_high = (column_copy_high == 3'(COLUMNS - 1));
   assign column_next   = (run_late || row_wrap) ? 3'd0 : column + 3'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase_clk) begin
     run_late <= run;
   end
 
@@ -175,7 +176,7 @@ module wmp_phase #(
     wmp_copy_reg #(
       .USE_ENABLE (1'b0)
     ) u_run_late (
-      .clk    (clk),
+      .clk    (phase_clk),
       .rst_n  (1'b1),
       .enable (1'b1),
       .d      (run),
@@ -187,7 +188,7 @@ module wmp_phase #(
     .WIDTH      (3),
     .USE_ENABLE (1'b0)
   ) u_column_copy (
-    .clk    (clk),
+    .clk    (phase_clk),
     .rst_n  (1'b1),
     .enable (1'b1),
     .d      (column_next),
@@ -215,7 +216,7 @@ module wmp_phase #(
   end
 
   // run copies 10 to 13 load the halves of the two steps
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase_clk) begin
     accumulator <= accumulator_next;
     column      <= column_next;
     if (run_copy[10]) begin
@@ -232,6 +233,17 @@ module wmp_phase #(
     end
   end
 
-  assign offset = accumulator_next[17:10];
+  // The coefficient table reads the offset as two one-hot halves, upper
+  // and lower four bits, registered with the accumulator. A binary offset
+  // register would drive the whole table decode, where a half bit drives
+  // at most 16 row selects.
+  always_ff @(posedge phase_clk) begin
+    for (int i = 0; i < 13; i++) begin
+      offset_high[i] <= accumulator_next[17:14] == 4'(i);
+    end
+    for (int i = 0; i < 16; i++) begin
+      offset_low[i] <= accumulator_next[13:10] == 4'(i);
+    end
+  end
 
 endmodule

@@ -9,6 +9,7 @@ module wmp_vlane #(
   input  logic                 clk,
   input  logic                 scan_en,
   input  logic                 enable,
+  input  logic                 phase_enable,
   input  logic                 term_clk,
   input  logic                 prepare,
   input  logic                 run,
@@ -74,7 +75,9 @@ module wmp_vlane #(
   localparam logic [WIDTH-1:0] BIAS_COMPOUND = tree_bias(WIDTH'(64 + 24576 * 128));
 
   logic                  lane_clock;
-  logic            [7:0] offset;
+  logic                  phase_clock;
+  logic           [12:0] offset_high;
+  logic           [15:0] offset_low;
   logic [7:0][3:0][2:0]  digit;
   logic            [8:0] negations;
   logic   [7:0][15:0]    selected;
@@ -94,26 +97,37 @@ module wmp_vlane #(
     .gated_clk   (lane_clock)
   );
 
+  // Phase and coefficient gate
+  wmp_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_enable),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clock)
+  );
+
   wmp_phase #(
     .LANE       (LANE),
     .STRIDE     (LANES),
     .ROW_ORIGIN (4)
   ) u_phase (
     .clk         (lane_clock),
+    .phase_clk   (phase_clock),
     .term_clk    (term_clk),
     .prepare     (prepare),
     .run         (run),
     .position    (position),
     .column_term (column_term),
     .row_term    (row_term),
-    .offset      (offset)
+    .offset_high (offset_high),
+    .offset_low  (offset_low)
   );
 
   wmp_coef u_coef (
-    .clk       (lane_clock),
-    .offset    (offset),
-    .digit     (digit),
-    .negations (negations)
+    .clk         (phase_clock),
+    .offset_high (offset_high),
+    .offset_low  (offset_low),
+    .digit       (digit),
+    .negations   (negations)
   );
 
   // Tap select register
