@@ -21,12 +21,21 @@ UNIT_FLAGS    := --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(UNIT_THRE
 
 # A run is named bench or bench-variant. Variants rebuild with other
 # parameters or pass other plusargs.
-UNIT_RUNS := $(UNIT_BENCHES) filter-lanes4 out-lanes4 seq-delay setup-gaps
+UNIT_RUNS := $(UNIT_BENCHES) filter-lanes4 out-lanes4 seq-delay setup-gaps \
+  filter-back_to_back filter-job_boundary filter-credit_delay filter-lane_gate
 
 UNIT_PARAMS_filter-lanes4 := -GH_LANES=4
 UNIT_PARAMS_out-lanes4    := -GH_LANES=4
 UNIT_ARGS_seq-delay       := +delay=1
 UNIT_ARGS_setup-gaps      := +gaps=1
+
+# Filter start schedules. Job boundaries need windows that fill within a
+# slot, and the lane_gate run puts the phase registers on the lane gates.
+UNIT_ARGS_filter-back_to_back        := +schedule=back_to_back
+UNIT_ARGS_filter-job_boundary        := +schedule=job_boundary
+UNIT_ARGS_filter-credit_delay        := +schedule=credit_delay
+UNIT_ARGS_filter-lane_gate           := +phase_gate=lane
+UNIT_VECTOR_ARGS_filter-job_boundary := --style small
 
 unit_bench  = $(firstword $(subst -, ,$1))
 unit_build  = $(if $(UNIT_PARAMS_$1),$1,$(call unit_bench,$1))
@@ -34,7 +43,7 @@ unit_binary = $(UNIT_DIR)/obj/$(call unit_build,$1)/V$(call unit_bench,$1)_tb
 unit_script = $(wildcard tests/unit/$(call unit_bench,$1)_vectors.py)
 
 # Text inside $(if) must hold no comma.
-unit_vectors = $(if $(call unit_script,$1),$(PYTHON) $(call unit_script,$1) $2 > $3 2>&1 \
+unit_vectors = $(if $(call unit_script,$1),$(PYTHON) $(call unit_script,$1) $2 $(UNIT_VECTOR_ARGS_$1) > $3 2>&1 \
   || { echo "FAIL unit $1: vector script failed (see $3)"; exit 1; };)
 
 # A run passes only with a PASS line, a clean exit and no line of failure.
@@ -119,8 +128,16 @@ UNIT_BAD_ARGS_filter-write     := +corrupt=write
 UNIT_BAD_ARGS_filter-samples   := +corrupt=samples
 UNIT_BAD_ARGS_filter-bank_data := +corrupt=bank_data
 
+# Each start schedule must also fail with the phase gates opening a cycle
+# late, after the run that the lookahead registers must take.
+UNIT_BAD_ARGS_filter-lookahead-back_to_back   := +schedule=back_to_back +corrupt=lookahead
+UNIT_BAD_ARGS_filter-lookahead-job_boundary   := +schedule=job_boundary +corrupt=lookahead
+UNIT_BAD_ARGS_filter-lookahead-credit_delay   := +schedule=credit_delay +corrupt=lookahead
+UNIT_VECTOR_ARGS_filter-lookahead-job_boundary := --style small
+
 UNIT_BAD := $(foreach bench,$(UNIT_BENCHES),$(if $(UNIT_CORRUPT_$(bench)),$(bench))) \
-  ring-transfer ring-stray filter-slots filter-write filter-samples filter-bank_data
+  ring-transfer ring-stray filter-slots filter-write filter-samples filter-bank_data \
+  filter-lookahead-back_to_back filter-lookahead-job_boundary filter-lookahead-credit_delay
 
 define unit_bad_rule
 unit-bad-$1: $(call unit_binary,$1) FORCE

@@ -142,8 +142,13 @@ module filter_tb;
   int  slot_edge [MAX_SLOTS];
   int  slot_read_edge [MAX_SLOTS];
   int  slot_reads [MAX_SLOTS];
+  int  slot_spacing [MAX_SLOTS];
+  bit  slot_boundary [MAX_SLOTS];
+  int  slot_errors [MAX_SLOTS];
   int  started = 0;
   int  back_to_back = 0;
+  int  boundaries = 0;
+  int  delayed = 0;
   int  reading_slot = -1;
 
   int  windows_done = 0;
@@ -163,9 +168,18 @@ module filter_tb;
   int  tp_last_reads = 0;
 
   // Bad input: +corrupt=slots starts one slot an edge early,
-  // +corrupt=write writes one transpose row before its last read, and
-  // +corrupt=samples or +corrupt=bank_data opens a gate on every edge
+  // +corrupt=write writes one transpose row before its last read,
+  // +corrupt=samples or +corrupt=bank_data opens a gate on every edge, and
+  // +corrupt=lookahead opens the phase gates a cycle late
   string corrupt = "";
+
+  // Start schedule, random gaps unless given. back_to_back and
+  // job_boundary start each slot SPACING edges after the last, and
+  // credit_delay one edge later, as after a wait for an output credit.
+  string schedule = "";
+
+  // Phase gates on the lane gates instead (+phase_gate=lane)
+  string phase_gate = "";
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -247,7 +261,12 @@ module filter_tb;
     wait (running);
     for (int slot = 0; slot < slot_count; slot++) begin
       word = slot_memory[slot];
-      gap = ($urandom_range(99) < 20) ? $urandom_range(40) : 0;
+      if (schedule == "credit_delay")
+        gap = 1;
+      else if (schedule == "back_to_back" || schedule == "job_boundary")
+        gap = 0;
+      else
+        gap = ($urandom_range(99) < 20) ? $urandom_range(40) : 0;
       spacing = (corrupt == "slots" && !shortened) ? SPACING - 1 : SPACING;
       do begin
         @(posedge clk);
@@ -268,8 +287,15 @@ module filter_tb;
       sb_beta     = word[95:80];
       sb_gamma    = word[111:96];
       sb_delta    = word[127:112];
+      slot_spacing[slot] = cycle + 1 - last_start;
+      slot_boundary[slot] = (slot > 0) && slot_last(slot - 1);
+      slot_errors[slot] = 0;
       if (cycle + 1 - last_start == SPACING)
         back_to_back++;
+      if (cycle + 1 - last_start == SPACING && slot_boundary[slot])
+        boundaries++;
+      if (cycle + 1 - last_start == SPACING + 1)
+        delayed++;
       if (cycle + 1 - last_start < SPACING)
         shortened = 1'b1;
       last_start  = cycle + 1;
@@ -475,6 +501,47 @@ module filter_tb;
       force dut.u_refwin.u_bank_data_gate.enable = 1'b1;
   end
 
+  // Bad input: +corrupt=lookahead gives each phase gate its enable of the
+  // cycle before, so that the lookahead registers open an edge after the
+  // run. With +phase_gate=lane the phase gates follow the lane gates,
+  // which open at the sub-block start. Each gate takes one force of a
+  // bench variable, because Verilator mishandles several force
+  // statements on one net.
+  logic h_phase_forced = 1'b0;
+  logic v_phase_forced = 1'b0;
+  logic h_phase_previous = 1'b0;
+  logic v_phase_previous = 1'b0;
+
+  // Values for the cycle, once the inputs have settled
+  always @(posedge clk) begin
+    #0.3;
+    if (phase_gate == "lane") begin
+      h_phase_forced = dut.h_enable;
+      v_phase_forced = dut.v_enable;
+    end else begin
+      h_phase_forced = h_phase_previous;
+      v_phase_forced = v_phase_previous;
+    end
+    h_phase_previous = dut.h_phase_enable;
+    v_phase_previous = dut.v_phase_enable;
+  end
+
+  for (genvar lane = 0; lane < H_LANES; lane++) begin : g_hlane_gate
+    initial begin
+      wait (running);
+      if (corrupt == "lookahead" || phase_gate == "lane")
+        force dut.g_hlane[lane].u_hlane.phase_enable = h_phase_forced;
+    end
+  end
+
+  for (genvar lane = 0; lane < V_LANES; lane++) begin : g_vlane_gate
+    initial begin
+      wait (running);
+      if (corrupt == "lookahead" || phase_gate == "lane")
+        force dut.g_vlane[lane].u_vlane.phase_enable = v_phase_forced;
+    end
+  end
+
   // Output samples, in slot order
   always @(negedge clk) begin
     if (running && px_valid) begin
@@ -501,9 +568,11 @@ module filter_tb;
             column   = V_LANES * (output_index % (8 / V_LANES)) + lane;
             expected = expect_memory[64 * output_slot + 8 * row + column];
             checked++;
-            if (px_data[16*lane +: 16] !== expected)
+            if (px_data[16*lane +: 16] !== expected) begin
+              slot_errors[output_slot]++;
               fail($sformatf("slot %0d sample (%0d,%0d): %0d, expected %0d", output_slot, row,
                              column, px_data[16*lane +: 16], expected));
+            end
           end
         end
         if (output_slot < started && !slot_status(output_slot)
@@ -519,6 +588,52 @@ module filter_tb;
   end
 
   // ===================================================================
+  // Schedule coverage
+  // ===================================================================
+
+  // Each schedule must reach its case on at least a quarter of the slots,
+  // or a sixteenth for job boundaries. Slots with wrong samples are
+  // counted by the spacing of their start.
+  task automatic report_schedule();
+    int wanted;
+    int reached;
+    int failed [4];
+    for (int index = 0; index < 4; index++)
+      failed[index] = 0;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      if (slot_errors[slot] != 0) begin
+        failed[0]++;
+        if (slot_spacing[slot] == SPACING)
+          failed[1]++;
+        if (slot_spacing[slot] == SPACING && slot_boundary[slot])
+          failed[2]++;
+        if (slot_spacing[slot] == SPACING + 1)
+          failed[3]++;
+      end
+    end
+    $display("filter_tb H_LANES=%0d: schedule '%s', %0d job boundaries back to back, %0d starts an edge late",
+             H_LANES, schedule, boundaries, delayed);
+    $display("filter_tb H_LANES=%0d: slots with wrong samples %0d (back to back %0d, job boundary %0d, an edge late %0d)",
+             H_LANES, failed[0], failed[1], failed[2], failed[3]);
+    wanted  = 0;
+    reached = 0;
+    if (schedule == "back_to_back") begin
+      wanted  = slot_count / 4;
+      reached = back_to_back;
+    end else if (schedule == "job_boundary") begin
+      wanted  = slot_count / 16;
+      reached = boundaries;
+    end else if (schedule == "credit_delay") begin
+      wanted  = slot_count / 4;
+      reached = delayed;
+    end else if (schedule != "") begin
+      fail($sformatf("unknown schedule '%s'", schedule));
+    end
+    if (reached < wanted)
+      fail($sformatf("schedule '%s' reached its case %0d times, fewer than %0d", schedule, reached, wanted));
+  endtask
+
+  // ===================================================================
   // Sequence
   // ===================================================================
 
@@ -529,6 +644,10 @@ module filter_tb;
       directory = "build/rtl-filter/vectors";
     if (!$value$plusargs("corrupt=%s", corrupt))
       corrupt = "";
+    if (!$value$plusargs("schedule=%s", schedule))
+      schedule = "";
+    if (!$value$plusargs("phase_gate=%s", phase_gate))
+      phase_gate = "";
     $readmemh({directory, "/counts.hex"}, counts);
     beat_count = counts[0];
     slot_count = counts[1];
@@ -580,6 +699,7 @@ module filter_tb;
              H_LANES, slot_count, back_to_back, checked, beat_count, errors);
     $display("filter_tb H_LANES=%0d: transpose entries written %0d, last reads %0d",
              H_LANES, tp_writes, tp_last_reads);
+    report_schedule();
     if (errors != 0)
       $fatal(1, "FAIL");
     $display("PASS");

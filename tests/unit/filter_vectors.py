@@ -147,6 +147,13 @@ def random_job(rng):
     return window, slots
 
 
+def small_job(rng):
+    # A window of 30 beats fills while the job before runs a single slot
+    window = random_window(rng, 15, 2)
+    slots = [random_slot(rng, 15, 2) for _ in range(rng.randint(1, 3))]
+    return window, slots
+
+
 def beats_of(window):
     rows = len(window)
     count = len(window[0]) // 12
@@ -181,13 +188,19 @@ def main():
     parser.add_argument("outdir")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=80)
+    parser.add_argument("--style", choices=("mixed", "small"), default="mixed")
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
-    jobs = [extreme_job(), corner_job(rng), phase_job(rng), status_job(rng), status_job(rng), status_job(rng)]
-    while len(jobs) < args.jobs:
-        choice = rng.random()
-        jobs.append(status_job(rng) if choice < 0.15 else random_job(rng))
+    if args.style == "small":
+        jobs = [extreme_job()]
+        while len(jobs) < args.jobs:
+            jobs.append(small_job(rng))
+    else:
+        jobs = [extreme_job(), corner_job(rng), phase_job(rng), status_job(rng), status_job(rng), status_job(rng)]
+        while len(jobs) < args.jobs:
+            choice = rng.random()
+            jobs.append(status_job(rng) if choice < 0.15 else random_job(rng))
 
     fill, slots, expected = [], [], []
     for index, (window, job_slots) in enumerate(jobs):
