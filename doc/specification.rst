@@ -69,10 +69,11 @@ The SRAM, clock gate and synchronizer cells are reached only through
 their wrappers. Clock gates are instantiated in the RTL on the clock of
 each SRAM, each written group of the transpose buffer, each entry of the
 output FIFO, the status queue, the command buffer and the job queue,
-each lane, the sub-block terms of the lanes, the fill samples and bank
-data of the reference window, and the setup datapath, with the test
-enable on ``scan_en``, so that every gated flip-flop shifts in shift
-mode. Synthesis infers no clock gates.
+each lane and its phase and coefficient registers, the sub-block terms
+of the lanes, the fill samples and bank data of the reference window,
+and the setup datapath, with the test enable on ``scan_en``, so that
+every gated flip-flop shifts in shift mode. Synthesis infers no clock
+gates.
 
 Each SRAM's gate is enabled by the registered access enable that also
 drives the SRAM's ``ce_in``. The enable is set at edge N - 1, the gate's
@@ -194,12 +195,20 @@ The table below gives the schedule for two lanes.
 ================================================================= ==========
 Step                                                              Edge
 ================================================================= ==========
+Sub-block terms into the term copies of each lane                 -3
+Horizontal start value and steps prepared                         -2
+Horizontal run into the phase units, phase gates open             -1
 Row 0 address captured by the SRAMs                               0
+Phase of column j of row r into the horizontal accumulator        4r + j / 2
 SRAM data, set select, rotate, field select into segment register 1
+Taps of column j of row r into the coefficient register           1 + 4r + j / 2
 Horizontal multiply, sum, round (3 stages)                        2 to 4
 Column j of row r written into the transpose buffer               4 + 4r + j / 2
+Vertical start value and steps prepared                           14
+Vertical run into the phase unit, phase gate open                 31
 Column 0 of row 7 written                                         32
-Vertical output (r, j) enters the tap select                      33 + 8r + j
+Phase of output (r, j) into the vertical accumulator              32 + 8r + j
+Vertical output (r, j) and its taps enter the tap select          33 + 8r + j
 Tap select, multiply, sum, round and clip (4 stages)              33 to 36
 Sample (0, 0) valid on px                                         36
 Sample (0, 7) valid on px                                         43
@@ -231,8 +240,29 @@ The path from SRAM data through set select, rotate and field select ends
 in the segment register, and the multiply and sum trees start from it.
 Neither path may take another register stage, because the latency is a
 contract with reconstruction. The phase offsets and coefficients do not
-depend on the samples, so they are computed ahead of the segment and are
-ready at edge 1.
+depend on the samples, so they run a cycle ahead of them. A lane's phase
+accumulator holds the phase of an operation one edge before the segment
+or tap select register takes the operation's samples, and the
+coefficient table reads its offset bits as registered one-hot halves
+(section 5.2). The register behind the table holds the raw taps and the
+negation count and loads at the same edge as the samples, and the
+radix-4 recoding lies between it and the partial-product selects. The
+sub-block's terms reach each lane's copies at edge -3, and the start
+value and steps are prepared from them before the run.
+
+The phase and coefficient registers of a lane have a clock gate of their
+own. It opens at the run and closes after the last coefficient, at edges
+-1 to 60 for the horizontal lanes and 31 to 96 for the vertical lane.
+The lane gates open at the sub-block start, edge -3, and close at 62 and
+99, so they would cover the early edges as well, and the filter unit
+bench passes with the phase registers moved onto them. The bench runs
+back-to-back sub-blocks, job boundaries without a gap and starts one
+edge late, and each of these runs fails with the phase gates opening a
+cycle late. Back-to-back sub-blocks fail there only through the
+horizontal lanes, whose phase gate closes for two edges between
+sub-blocks while the vertical lane's stays open. With four lanes both
+phase gates stay open between back-to-back sub-blocks, and only a
+sub-block after an idle edge fails.
 
 5.2 Phases
 ----------
@@ -284,13 +314,14 @@ wmp_out                   one-hot FIFO read pointer, status queue read pointer,
 wmp_ring                  register address of the read data
 ========================= ==========================================================
 
-The coefficient tables of a lane read the phase accumulator's next
-value, and the accumulator runs a cycle behind, so the table output
-register keeps its edge and no register drives a whole table. The
-Div_Lut index is registered as two one-hot halves, 17 bits for its upper
-five bits and 16 bits for its lower four, and each of the 257 table
-selects is the AND of one bit of each half, so a half bit drives at most
-17 selects and the table itself lies between two registers. The output
+The coefficient table of a lane reads the phase offset as two one-hot
+halves, 13 bits for its upper four bits and 16 bits for its lower four,
+registered beside the accumulator. Each of the 193 row selects is the
+AND of one bit of each half, so a half bit drives at most 16 selects,
+and the table lies between these registers and the coefficient
+register. The Div_Lut index is registered the same way, 17 bits for its
+upper five bits and 16 bits for its lower four, and a half bit drives at
+most 17 of the 257 table selects. The output
 FIFO is read through an AND-OR of one-hot pointer copies, so a pointer
 bit drives one input for each entry bit. The multipliers are built from
 tiles of at most 5 x 4 bits, each with its own operand copies, and
@@ -767,7 +798,8 @@ copies share one gate. The gates are listed below.
    Fill samples          1      120              fill transfer
    Bank write data       1      120              ``write_valid``
    Lane sub-block terms  1      432              ``lane_load`` (start of a filtered sub-block)
-   Lanes                 3      500 to 700 each  lane busy
+   Lanes                 3      350 to 530 each  lane busy
+   Lane phases           3      169 each         run until the last coefficient
    Setup datapath        1      3,362            setup step in progress
    ====================  =====  ===============  =============================================
 
