@@ -128,8 +128,10 @@ UNIT_BAD_ARGS_filter-write     := +corrupt=write
 UNIT_BAD_ARGS_filter-samples   := +corrupt=samples
 UNIT_BAD_ARGS_filter-bank_data := +corrupt=bank_data
 
-# Each start schedule must also fail with the phase gates opening a cycle
-# late, after the run that the lookahead registers must take.
+# Phase gates held open must fail, and each start schedule must also fail
+# with the phase gates opening a cycle late, after the run that the
+# lookahead registers must take.
+UNIT_BAD_ARGS_filter-phase_open := +corrupt=phase_open
 UNIT_BAD_ARGS_filter-lookahead-back_to_back   := +schedule=back_to_back +corrupt=lookahead
 UNIT_BAD_ARGS_filter-lookahead-job_boundary   := +schedule=job_boundary +corrupt=lookahead
 UNIT_BAD_ARGS_filter-lookahead-credit_delay   := +schedule=credit_delay +corrupt=lookahead
@@ -137,6 +139,7 @@ UNIT_VECTOR_ARGS_filter-lookahead-job_boundary := --style small
 
 UNIT_BAD := $(foreach bench,$(UNIT_BENCHES),$(if $(UNIT_CORRUPT_$(bench)),$(bench))) \
   ring-transfer ring-stray filter-slots filter-write filter-samples filter-bank_data \
+  filter-phase_open \
   filter-lookahead-back_to_back filter-lookahead-job_boundary filter-lookahead-credit_delay
 
 define unit_bad_rule

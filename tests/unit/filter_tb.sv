@@ -169,8 +169,9 @@ module filter_tb;
 
   // Bad input: +corrupt=slots starts one slot an edge early,
   // +corrupt=write writes one transpose row before its last read,
-  // +corrupt=samples or +corrupt=bank_data opens a gate on every edge, and
-  // +corrupt=lookahead opens the phase gates a cycle late
+  // +corrupt=samples or +corrupt=bank_data opens a gate on every edge,
+  // +corrupt=lookahead opens the phase gates a cycle late, and
+  // +corrupt=phase_open holds them open
   string corrupt = "";
 
   // Start schedule, random gaps unless given. back_to_back and
@@ -501,12 +502,62 @@ module filter_tb;
       force dut.u_refwin.u_bank_data_gate.enable = 1'b1;
   end
 
+  // Phase gates: each lane's phase clock rises at every edge from the run
+  // to the last coefficient of a filtered slot and at no other edge. The
+  // horizontal run is taken at edge 2 after the start and the vertical
+  // one at edge 34, a cycle ahead of the samples. The lane gates of
+  // +phase_gate=lane open wider and are not judged.
+  localparam int H_PHASE_FIRST = 2;
+  localparam int H_PHASE_LAST  = H_PHASE_FIRST + 15 * ROW_CYCLES + 1;
+  localparam int V_PHASE_FIRST = 34;
+  localparam int V_PHASE_LAST  = V_PHASE_FIRST + OUTPUTS + 1;
+
+  function automatic bit phase_due(input int edge_number, input int first, input int last);
+    for (int slot = (started > 4) ? started - 4 : 0; slot < started; slot++)
+      if (!slot_status(slot) && edge_number >= slot_edge[slot] + first
+          && edge_number <= slot_edge[slot] + last)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  for (genvar lane = 0; lane < H_LANES + V_LANES; lane++) begin : g_phase_clock
+    localparam bit VERTICAL = (lane >= H_LANES);
+    localparam int INDEX    = VERTICAL ? lane - H_LANES : lane;
+    int ticks = 0;
+    int seen = 0;
+    bit due = 1'b0;
+
+    if (VERTICAL) begin : g_vertical
+      always @(posedge dut.g_vlane[INDEX].u_vlane.phase_clock)
+        ticks++;
+    end else begin : g_horizontal
+      always @(posedge dut.g_hlane[lane].u_hlane.phase_clock)
+        ticks++;
+    end
+
+    always @(negedge clk) begin
+      string kind;
+      kind = VERTICAL ? "vertical" : "horizontal";
+      if (running && phase_gate != "lane") begin
+        if (ticks != seen && !due)
+          fail($sformatf("%s lane %0d: phase clock at edge %0d, outside its window",
+                         kind, INDEX, cycle));
+        if (ticks == seen && due)
+          fail($sformatf("%s lane %0d: phase gate closed at edge %0d, inside its window",
+                         kind, INDEX, cycle));
+      end
+      seen = ticks;
+      due  = VERTICAL ? phase_due(cycle + 1, V_PHASE_FIRST, V_PHASE_LAST)
+                      : phase_due(cycle + 1, H_PHASE_FIRST, H_PHASE_LAST);
+    end
+  end
+
   // Bad input: +corrupt=lookahead gives each phase gate its enable of the
   // cycle before, so that the lookahead registers open an edge after the
-  // run. With +phase_gate=lane the phase gates follow the lane gates,
-  // which open at the sub-block start. Each gate takes one force of a
-  // bench variable, because Verilator mishandles several force
-  // statements on one net.
+  // run, and +corrupt=phase_open holds the phase gates open. With
+  // +phase_gate=lane the phase gates follow the lane gates, which open at
+  // the sub-block start. Each gate takes one force of a bench variable,
+  // because Verilator mishandles several force statements on one net.
   logic h_phase_forced = 1'b0;
   logic v_phase_forced = 1'b0;
   logic h_phase_previous = 1'b0;
@@ -515,7 +566,10 @@ module filter_tb;
   // Values for the cycle, once the inputs have settled
   always @(posedge clk) begin
     #0.3;
-    if (phase_gate == "lane") begin
+    if (corrupt == "phase_open") begin
+      h_phase_forced = 1'b1;
+      v_phase_forced = 1'b1;
+    end else if (phase_gate == "lane") begin
       h_phase_forced = dut.h_enable;
       v_phase_forced = dut.v_enable;
     end else begin
@@ -529,7 +583,7 @@ module filter_tb;
   for (genvar lane = 0; lane < H_LANES; lane++) begin : g_hlane_gate
     initial begin
       wait (running);
-      if (corrupt == "lookahead" || phase_gate == "lane")
+      if (corrupt == "lookahead" || corrupt == "phase_open" || phase_gate == "lane")
         force dut.g_hlane[lane].u_hlane.phase_enable = h_phase_forced;
     end
   end
@@ -537,7 +591,7 @@ module filter_tb;
   for (genvar lane = 0; lane < V_LANES; lane++) begin : g_vlane_gate
     initial begin
       wait (running);
-      if (corrupt == "lookahead" || phase_gate == "lane")
+      if (corrupt == "lookahead" || corrupt == "phase_open" || phase_gate == "lane")
         force dut.g_vlane[lane].u_vlane.phase_enable = v_phase_forced;
     end
   end
