@@ -255,14 +255,15 @@ own. It opens at the run and closes after the last coefficient, at edges
 -1 to 60 for the horizontal lanes and 31 to 96 for the vertical lane.
 The lane gates open at the sub-block start, edge -3, and close at 62 and
 99, so they would cover the early edges as well, and the filter unit
-bench passes with the phase registers moved onto them. The bench runs
-back-to-back sub-blocks, job boundaries without a gap and starts one
-edge late, and each of these runs fails with the phase gates opening a
-cycle late. Back-to-back sub-blocks fail there only through the
-horizontal lanes, whose phase gate closes for two edges between
-sub-blocks while the vertical lane's stays open. With four lanes both
-phase gates stay open between back-to-back sub-blocks, and only a
-sub-block after an idle edge fails.
+bench passes with the phase registers moved onto them. The bench checks
+that each phase clock rises at every edge of its window and at no other.
+It runs back-to-back sub-blocks, job boundaries without a gap and starts
+one edge late, and each of these runs fails when the phase gates open a
+cycle late. Between two filtered back-to-back sub-blocks the vertical
+lane's phase gate stays open, so there the wrong samples come from the
+horizontal lanes, whose gate closes for two edges. With four lanes both
+phase gates stay open between back-to-back sub-blocks, so a late gate
+shows only where a run of them begins or ends.
 
 5.2 Phases
 ----------
@@ -318,23 +319,23 @@ The coefficient table of a lane reads the phase offset as two one-hot
 halves, 13 bits for its upper four bits and 16 bits for its lower four,
 registered beside the accumulator. Each of the 193 row selects is the
 AND of one bit of each half, so a half bit drives at most 16 selects,
-and the table lies between these registers and the coefficient
-register. The Div_Lut index is registered the same way, 17 bits for its
-upper five bits and 16 bits for its lower four, and a half bit drives at
-most 17 of the 257 table selects. The output
-FIFO is read through an AND-OR of one-hot pointer copies, so a pointer
-bit drives one input for each entry bit. The multipliers are built from
-tiles of at most 5 x 4 bits, each with its own operand copies, and
-constant factors are applied as shifted copies so that no product by a
-negative constant is mapped. The reference window's column word is the
-slot column times 43, shifted right by 8, which equals the column
-divided by 6 for every 7-bit column and puts fewer loads on each bit
-than a divider. The four terms of 43 (1, 2, 8 and 32) each read their
-own copy of the column, so that synthesis keeps an adder, and one column
-word serves the rotate and all four banks. The signs of the cross spans
-in the sequencer have one copy for each four bits of a corner term and
-one for each two bits of its sign extension, where every adder bit reads
-the sign. Cycle behaviour at every port is unchanged.
+and the table lies between these registers and the coefficient register.
+The Div_Lut index is registered the same way, 17 bits for its upper five
+bits and 16 bits for its lower four, and a half bit drives at most 17 of
+the 257 table selects. The output FIFO is read through an AND-OR of
+one-hot pointer copies, so a pointer bit drives one input for each entry
+bit. The multipliers are built from tiles of at most 5 x 4 bits, each
+with its own operand copies, and constant factors are applied as shifted
+copies so that no product by a negative constant is mapped. The
+reference window's column word is the slot column times 43, shifted
+right by 8, which equals the column divided by 6 for every 7-bit column
+and puts fewer loads on each bit than a divider. The four terms of 43
+(1, 2, 8 and 32) each read their own copy of the column, so that
+synthesis keeps an adder, and one column word serves the rotate and all
+four banks. The signs of the cross spans in the sequencer have one copy
+for each four bits of a corner term and one for each two bits of its
+sign extension, where every adder bit reads the sign. Cycle behaviour at
+every port is unchanged.
 
 One register of the placed netlist drives more than 24 loads. The
 ring-domain synchronizer of the core reset (``core_ready`` in
