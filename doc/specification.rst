@@ -799,8 +799,8 @@ copies share one gate. The gates are listed below.
    Fill samples          1      120              fill transfer
    Bank write data       1      120              ``write_valid``
    Lane sub-block terms  1      432              ``lane_load`` (start of a filtered sub-block)
-   Lanes                 3      350 to 530 each  lane busy
-   Lane phases           3      169 each         run until the last coefficient
+   Lanes                 3      290 to 490 each  lane busy
+   Lane phases           3      160 each         run until the last coefficient
    Setup datapath        1      3,362            setup step in progress
    ====================  =====  ===============  =============================================
 
