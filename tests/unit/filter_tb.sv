@@ -142,8 +142,13 @@ module filter_tb;
   int  slot_edge [MAX_SLOTS];
   int  slot_read_edge [MAX_SLOTS];
   int  slot_reads [MAX_SLOTS];
+  int  slot_spacing [MAX_SLOTS];
+  bit  slot_boundary [MAX_SLOTS];
+  int  slot_errors [MAX_SLOTS];
   int  started = 0;
   int  back_to_back = 0;
+  int  boundaries = 0;
+  int  delayed = 0;
   int  reading_slot = -1;
 
   int  windows_done = 0;
@@ -163,9 +168,19 @@ module filter_tb;
   int  tp_last_reads = 0;
 
   // Bad input: +corrupt=slots starts one slot an edge early,
-  // +corrupt=write writes one transpose row before its last read, and
-  // +corrupt=samples or +corrupt=bank_data opens a gate on every edge
+  // +corrupt=write writes one transpose row before its last read,
+  // +corrupt=samples or +corrupt=bank_data opens a gate on every edge,
+  // +corrupt=lookahead opens the phase gates a cycle late, and
+  // +corrupt=phase_open holds them open
   string corrupt = "";
+
+  // Start schedule, random gaps unless given. back_to_back and
+  // job_boundary start each slot SPACING edges after the last, and
+  // credit_delay one edge later, as after a wait for an output credit.
+  string schedule = "";
+
+  // Phase gates on the lane gates instead (+phase_gate=lane)
+  string phase_gate = "";
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -247,7 +262,12 @@ module filter_tb;
     wait (running);
     for (int slot = 0; slot < slot_count; slot++) begin
       word = slot_memory[slot];
-      gap = ($urandom_range(99) < 20) ? $urandom_range(40) : 0;
+      if (schedule == "credit_delay")
+        gap = 1;
+      else if (schedule == "back_to_back" || schedule == "job_boundary")
+        gap = 0;
+      else
+        gap = ($urandom_range(99) < 20) ? $urandom_range(40) : 0;
       spacing = (corrupt == "slots" && !shortened) ? SPACING - 1 : SPACING;
       do begin
         @(posedge clk);
@@ -268,8 +288,15 @@ module filter_tb;
       sb_beta     = word[95:80];
       sb_gamma    = word[111:96];
       sb_delta    = word[127:112];
+      slot_spacing[slot] = cycle + 1 - last_start;
+      slot_boundary[slot] = (slot > 0) && slot_last(slot - 1);
+      slot_errors[slot] = 0;
       if (cycle + 1 - last_start == SPACING)
         back_to_back++;
+      if (cycle + 1 - last_start == SPACING && slot_boundary[slot])
+        boundaries++;
+      if (cycle + 1 - last_start == SPACING + 1)
+        delayed++;
       if (cycle + 1 - last_start < SPACING)
         shortened = 1'b1;
       last_start  = cycle + 1;
@@ -477,6 +504,100 @@ module filter_tb;
       force dut.u_refwin.u_bank_data_gate.enable = 1'b1;
   end
 
+  // Phase gates: each lane's phase clock rises at every edge from the run
+  // to the last coefficient of a filtered slot and at no other edge. The
+  // horizontal run is taken at edge 2 after the start and the vertical
+  // one at edge 34, a cycle ahead of the samples. The lane gates of
+  // +phase_gate=lane open wider and are not judged.
+  localparam int H_PHASE_FIRST = 2;
+  localparam int H_PHASE_LAST  = H_PHASE_FIRST + 15 * ROW_CYCLES + 1;
+  localparam int V_PHASE_FIRST = 34;
+  localparam int V_PHASE_LAST  = V_PHASE_FIRST + OUTPUTS + 1;
+
+  function automatic bit phase_due(input int edge_number, input int first, input int last);
+    for (int slot = (started > 4) ? started - 4 : 0; slot < started; slot++)
+      if (!slot_status(slot) && edge_number >= slot_edge[slot] + first
+          && edge_number <= slot_edge[slot] + last)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  for (genvar lane = 0; lane < H_LANES + V_LANES; lane++) begin : g_phase_clock
+    localparam bit VERTICAL = (lane >= H_LANES);
+    localparam int INDEX    = VERTICAL ? lane - H_LANES : lane;
+    int ticks = 0;
+    int seen = 0;
+    bit due = 1'b0;
+
+    if (VERTICAL) begin : g_vertical
+      always @(posedge dut.g_vlane[INDEX].u_vlane.phase_clock)
+        ticks++;
+    end else begin : g_horizontal
+      always @(posedge dut.g_hlane[lane].u_hlane.phase_clock)
+        ticks++;
+    end
+
+    always @(negedge clk) begin
+      string kind;
+      kind = VERTICAL ? "vertical" : "horizontal";
+      if (running && phase_gate != "lane") begin
+        if (ticks != seen && !due)
+          fail($sformatf("%s lane %0d: phase clock at edge %0d, outside its window",
+                         kind, INDEX, cycle));
+        if (ticks == seen && due)
+          fail($sformatf("%s lane %0d: phase gate closed at edge %0d, inside its window",
+                         kind, INDEX, cycle));
+      end
+      seen = ticks;
+      due  = VERTICAL ? phase_due(cycle + 1, V_PHASE_FIRST, V_PHASE_LAST)
+                      : phase_due(cycle + 1, H_PHASE_FIRST, H_PHASE_LAST);
+    end
+  end
+
+  // Bad input: +corrupt=lookahead gives each phase gate its enable of the
+  // cycle before, so that the lookahead registers open an edge after the
+  // run, and +corrupt=phase_open holds the phase gates open. With
+  // +phase_gate=lane the phase gates follow the lane gates, which open at
+  // the sub-block start. Each gate takes one force of a bench variable,
+  // because Verilator mishandles several force statements on one net.
+  logic h_phase_forced = 1'b0;
+  logic v_phase_forced = 1'b0;
+  logic h_phase_previous = 1'b0;
+  logic v_phase_previous = 1'b0;
+
+  // Values for the cycle, once the inputs have settled
+  always @(posedge clk) begin
+    #0.3;
+    if (corrupt == "phase_open") begin
+      h_phase_forced = 1'b1;
+      v_phase_forced = 1'b1;
+    end else if (phase_gate == "lane") begin
+      h_phase_forced = dut.h_enable;
+      v_phase_forced = dut.v_enable;
+    end else begin
+      h_phase_forced = h_phase_previous;
+      v_phase_forced = v_phase_previous;
+    end
+    h_phase_previous = dut.h_phase_enable;
+    v_phase_previous = dut.v_phase_enable;
+  end
+
+  for (genvar lane = 0; lane < H_LANES; lane++) begin : g_hlane_gate
+    initial begin
+      wait (running);
+      if (corrupt == "lookahead" || corrupt == "phase_open" || phase_gate == "lane")
+        force dut.g_hlane[lane].u_hlane.phase_enable = h_phase_forced;
+    end
+  end
+
+  for (genvar lane = 0; lane < V_LANES; lane++) begin : g_vlane_gate
+    initial begin
+      wait (running);
+      if (corrupt == "lookahead" || corrupt == "phase_open" || phase_gate == "lane")
+        force dut.g_vlane[lane].u_vlane.phase_enable = v_phase_forced;
+    end
+  end
+
   // Output samples, in slot order
   always @(negedge clk) begin
     if (running && px_valid) begin
@@ -503,9 +624,11 @@ module filter_tb;
             column   = V_LANES * (output_index % (8 / V_LANES)) + lane;
             expected = expect_memory[64 * output_slot + 8 * row + column];
             checked++;
-            if (px_data[16*lane +: 16] !== expected)
+            if (px_data[16*lane +: 16] !== expected) begin
+              slot_errors[output_slot]++;
               fail($sformatf("slot %0d sample (%0d,%0d): %0d, expected %0d", output_slot, row,
                              column, px_data[16*lane +: 16], expected));
+            end
           end
         end
         if (output_slot < started && !slot_status(output_slot)
@@ -521,6 +644,52 @@ module filter_tb;
   end
 
   // ===================================================================
+  // Schedule coverage
+  // ===================================================================
+
+  // Each schedule must reach its case on at least a quarter of the slots,
+  // or a sixteenth for job boundaries. Slots with wrong samples are
+  // counted by the spacing of their start.
+  task automatic report_schedule();
+    int wanted;
+    int reached;
+    int failed [4];
+    for (int index = 0; index < 4; index++)
+      failed[index] = 0;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      if (slot_errors[slot] != 0) begin
+        failed[0]++;
+        if (slot_spacing[slot] == SPACING)
+          failed[1]++;
+        if (slot_spacing[slot] == SPACING && slot_boundary[slot])
+          failed[2]++;
+        if (slot_spacing[slot] == SPACING + 1)
+          failed[3]++;
+      end
+    end
+    $display("filter_tb H_LANES=%0d: schedule '%s', %0d job boundaries back to back, %0d starts an edge late",
+             H_LANES, schedule, boundaries, delayed);
+    $display("filter_tb H_LANES=%0d: slots with wrong samples %0d (back to back %0d, job boundary %0d, an edge late %0d)",
+             H_LANES, failed[0], failed[1], failed[2], failed[3]);
+    wanted  = 0;
+    reached = 0;
+    if (schedule == "back_to_back") begin
+      wanted  = slot_count / 4;
+      reached = back_to_back;
+    end else if (schedule == "job_boundary") begin
+      wanted  = slot_count / 16;
+      reached = boundaries;
+    end else if (schedule == "credit_delay") begin
+      wanted  = slot_count / 4;
+      reached = delayed;
+    end else if (schedule != "") begin
+      fail($sformatf("unknown schedule '%s'", schedule));
+    end
+    if (reached < wanted)
+      fail($sformatf("schedule '%s' reached its case %0d times, fewer than %0d", schedule, reached, wanted));
+  endtask
+
+  // ===================================================================
   // Sequence
   // ===================================================================
 
@@ -531,6 +700,10 @@ module filter_tb;
       directory = "build/rtl-filter/vectors";
     if (!$value$plusargs("corrupt=%s", corrupt))
       corrupt = "";
+    if (!$value$plusargs("schedule=%s", schedule))
+      schedule = "";
+    if (!$value$plusargs("phase_gate=%s", phase_gate))
+      phase_gate = "";
     $readmemh({directory, "/counts.hex"}, counts);
     beat_count = counts[0];
     slot_count = counts[1];
@@ -582,6 +755,7 @@ module filter_tb;
              H_LANES, slot_count, back_to_back, checked, beat_count, errors);
     $display("filter_tb H_LANES=%0d: transpose entries written %0d, last reads %0d",
              H_LANES, tp_writes, tp_last_reads);
+    report_schedule();
     if (errors != 0)
       $fatal(1, "FAIL");
     $display("PASS");
