@@ -807,7 +807,7 @@ copies share one gate. The gates are listed below.
    Status queue          4      64 each          push at the entry
    Command buffer        2      64 each          push at the entry
    Job queue             2      89 each          dispatch at the entry
-   Fill samples          1      120              fill transfer
+   Fill samples          4      30 each          fill transfer
    Bank write data       1      120              ``write_valid``
    Lane sub-block terms  1      432              ``lane_load`` (start of a filtered sub-block)
    Lanes                 3      290 to 490 each  lane busy
