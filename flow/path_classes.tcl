@@ -20,10 +20,6 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(WMP_CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set ::clock_tree_built 1
-unset -nocomplain ::env(WMP_SCAN_FREE)
-read_sdc $::env(WMP_ROOT)/constraints/func.sdc
-
 if {[info exists ::env(WMP_SPEF)] && $::env(WMP_SPEF) ne ""} {
   read_spef $::env(WMP_SPEF)
   set parasitics "extracted"
@@ -40,6 +36,13 @@ if {[info exists ::env(WMP_SPEF)] && $::env(WMP_SPEF) ne ""} {
     set parasitics "placement estimate"
   }
 }
+
+# The SDC comes after the parasitics, so that its port budgets count from
+# the mean clock arrival with these wires, as sign-off's do.
+set ::clock_tree_built 1
+unset -nocomplain ::env(WMP_SCAN_FREE)
+read_sdc $::env(WMP_ROOT)/constraints/func.sdc
+set mean [format "%.1f" [mean_clock_arrival clk]]
 
 # Arrival of the rising clock edge at a register's clock pin, in ps,
 # latest (max) or earliest (min); empty for a port.
@@ -70,7 +73,7 @@ set ends [find_timing_paths -path_delay max -group_path_count 1000000 \
             -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack]
 
 set out [open $::env(WMP_PATHS) w]
-puts $out "# setup endpoints under $slack_max ps of slack at the $corner corner, wires from $parasitics"
+puts $out "# setup endpoints under $slack_max ps of slack at the $corner corner, wires from $parasitics, mean clk arrival $mean ps"
 puts $out "# slack\tlaunch\tcapture\tdepth\tstartpoint\tendpoint\tcapture_clock"
 set count 0
 foreach end $ends {
