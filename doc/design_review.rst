@@ -277,3 +277,67 @@ fix and the test or run that covers each.
      - low
      - The swap threshold is 41 ps. Every before figure is R14's.
      - ``flow/eco.mk``; ``runs/r14_power.json``
+
+4 Release 1.2 review
+====================
+
+The plan for the 1.1 GHz grade (``clk`` at 909 ps) was reviewed in the
+same way, by one reviewer who had only the requirements and the plan,
+hunting faults in ordinary operation, at limits and mode changes, and
+against the budgets. The plan was changed as stated. The first step of
+release 1.2 was then a measurement of release 1.1 at 909 ps through
+global routing (run R25), and the table below gives for each finding
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan let the filter take a stage between SRAM data and the
+       segment register (latency 47) if an early SRAM clock and decoded
+       controls fell short of the 67 ps it expected to miss. The
+       requirements forbid a stage on that path, and 47 breaks the
+       filter latency of 46.
+     - high
+     - No stage is added. An early SRAM clock is bounded by the setup
+       of the SRAM's input paths, the gate enable path and the segment
+       register's hold at FF, and beyond that the segment register would
+       take a planned late arrival. The measurement showed neither to be
+       needed: the selects were already registered a cycle early in
+       decoded form, with copies of 20 loads.
+     - bank read path in ``make clock-report``: +224.5 ps of setup at
+       SS on R23's extracted layout under the 909 ps constraints,
+       SRAM inputs +391.6 ps, segment hold +39.2 ps at FF; +267 ps at
+       global routing in run R25; filter latency 46 on every sub-block
+       (``make latency``)
+   * - G3
+     - Lookahead registers left behind a lane's clock gate miss their
+       load when the gate opens with the sample registers: the first
+       sample of a sub-block then takes the previous coefficient, after
+       any idle cycle.
+     - medium
+     - The phase and coefficient registers of each lane have a gate of
+       their own, opened at the run, one edge before the first sample
+       registers take their operation, and the lane's term copies load
+       at the sub-block start, two edges before the run. In this design
+       the lane gates open at the start, so they cover the early edge
+       too.
+     - filter unit bench, schedules ``back_to_back``, ``job_boundary``
+       and ``credit_delay``, each failing when the phase gates open a
+       cycle late (bad runs ``filter-lookahead-*``), the phase clock
+       check and its bad run ``filter-phase_open``, and the run with the
+       phase registers on the lane gates (passes)
+   * - G4
+     - "Every limit of 1.1" kept 10 ps of setup slack, while the targets
+       ask for 0 ps with an aim of 10, so a sign-off at +5 ps passed one
+       and failed the other. The leakage margin was given as 40 ps.
+     - low
+     - Release 1.2 signs off at 0 ps or more at SS, and 10 ps is an aim.
+       The leakage ECO keeps its absolute 41 ps margin.
+     - sign-off slack of the release build; ``flow/eco.mk``

@@ -2,9 +2,9 @@
 .. r25_speed_grade_trials.rst  release 1.2 trials at 909 ps
 .. =====================================================================
 
-==================================
-R25 and R26 Trials at 909 ps
-==================================
+=========================================
+R25 to R28 Trials at 909 ps
+=========================================
 
 Release 1.2 runs ``clk`` at 909 ps in ``func``. R25 took the RTL and
 flow of release 1.1 with only the clock changed (commit 1c011bb) from an
@@ -26,6 +26,16 @@ and sorts every setup endpoint under the given slack into classes by
 launching and capturing unit and register group. Launch and capture are
 the late and early clock arrivals of the worst path, before the
 reconvergence credit.
+
+The port budgets count from the register nearest the mean clock
+arrival, chosen when the constraints are read. In R25 and in the first
+table of R26 the constraints were read before the wires were estimated,
+so the register was chosen on cell delays alone. It sat at 378.9 ps in
+R25 and about 5 ps after the mean of 380.3 ps in R26, and 45 ps after
+the mean in R28. From commit fc5380a on, the tool reads the constraints
+after the parasitics, as sign-off does, and prints the mean. R25's
+database was not kept, so its port figures stay those of its own
+reference register.
 
 1 Before: release 1.1 at 909 ps (R25)
 =====================================
@@ -92,23 +102,49 @@ enable through one buffer and one AND gate. The filter unit bench
 checks each gate for a clock edge without a transfer, and its bad-input
 run, which holds one gate open, still fails.
 
-=============================== ============ ================
-Class                           R25          R26
-=============================== ============ ================
-``fill_valid`` to gate enables  -19.5 ps, 7  +11.4 ps, 3
-``fill_valid`` to ``fill_row``  +4.7 ps, 12  +4.2 ps, 8
-``fill_valid`` to ready copies  --           +7.1 ps, 7
-``fill_valid`` to ``fill_beat`` +35.1 ps, 9  +7.5 ps, 6
-Failing endpoints               4            0
-Endpoints under 60 ps           576          851
-SLVT share by count             22.0%        21.3%
-Hold buffers, tree and route    2,342, 172   2,165, 193
-=============================== ============ ================
+=============================== ============ ============ ============
+Class                           R25          R26          R26, mean
+=============================== ============ ============ ============
+``fill_valid`` to gate enables  -19.5 ps, 7  +11.4 ps, 3  +16.7 ps, 3
+``fill_valid`` to ``fill_row``  +4.7 ps, 12  +4.2 ps, 8   +9.5 ps, 8
+``fill_valid`` to ready copies  --           +7.1 ps, 7   +12.4 ps, 7
+``fill_valid`` to ``fill_beat`` +35.1 ps, 9  +7.5 ps, 6   +12.8 ps, 6
+Failing endpoints               4            0            0
+SLVT share by count             22.0%        21.3%        21.3%
+Hold buffers, tree and route    2,342, 172   2,165, 193   2,165, 193
+=============================== ============ ============ ============
 
 In R26 no endpoint fails at global routing. The port paths from
 ``fill_valid`` to the fill position and to the ready copies are the
-closest, at +4 to +8 ps. Every register-to-register class sits at the
-repair margin, at +13.4 ps and above, with the setup unit's solver,
-the shared multiplier and the lanes' coefficient paths in front. Their
-order changes from one run to the next, since repair stops at the same
-margin for all of them.
+closest. Every register-to-register class sits at the repair margin, at
++13.4 ps and above, with the setup unit's solver, the shared multiplier
+and the lanes' coefficient paths in front. Their order changes from one
+run to the next, since repair stops at the same margin for all of them.
+R27, the full build of commit e41b2a0 at 12 threads, gave the same
+table at global routing as R26 at 8.
+
+3 Fill position (R28)
+=====================
+
+Commit 114412d makes ``fill_valid`` and the window markers enter the
+fill position, the fill set and the ready copies only at their final
+load select. The increments and both candidate ready values come from
+registers, and each position register is a copy register, whose module
+boundary keeps synthesis from moving the load multiplexer in front of
+the increment. R28 took the commit through global routing at 4 threads.
+
+=============================== ============ ============
+Class (mean reference)          R26          R28
+=============================== ============ ============
+``fill_valid`` to ready copies  +12.4 ps, 7  +16.8 ps, 8
+``fill_valid`` to gate enables  +16.7 ps, 3  +20.4 ps, 5
+``fill_valid`` to ``fill_row``  +9.5 ps, 8   +26.7 ps, 8
+``fill_valid`` to ``fill_beat`` +12.8 ps, 6  +37.9 ps, 7
+Worst endpoint                  +9.5 ps      +14.1 ps
+SLVT share by count             21.3%        21.6%
+Hold buffers, tree and route    2,165, 193   2,381, 158
+=============================== ============ ============
+
+Every port class of R28 is above the repair margin, and the worst
+endpoint is the setup unit's ``hold_low`` to ``trans`` path at
++14.1 ps.

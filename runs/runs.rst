@@ -51,7 +51,8 @@ R22   f34e887  global routing     +15.1     0      +9.7     0        n/r   n/m
 R23   a842ccb  GDS, sign-off      +19.4     0      +4.6     0        0     12,143
 R24   ef191fa  GDS, release       +19.4     0      +4.6     0        0     12,143
 R25   1c011bb  global routing     -19.5     -66.1  n/m      0        n/r   n/m
-R26   e41b2a0  global routing     +4.2      0      n/m      0        n/r   n/m
+R26   e41b2a0  global routing     +9.5      0      n/m      0        n/r   n/m
+R28   114412d  global routing     +14.1     0      n/m      0        n/r   n/m
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -138,4 +139,4 @@ Records:
 - R20, second full pass of the release 1.1 design (``r20_release_11_pass2.rst``)
 - R23, first build of release 1.1, with its views committed (``r23_release_11_build.rst``)
 - R24, release 1.1 (``r24_release_11.rst``)
-- R25 and R26, release 1.2 trials at 909 ps to global routing (``r25_speed_grade_trials.rst``)
+- R25 to R28, release 1.2 trials at 909 ps (``r25_speed_grade_trials.rst``)
