@@ -1,5 +1,5 @@
 // =====================================================================
-// wmp_pipe_multiplier.sv  three-stage signed multiplier
+// wmp_pipe_multiplier.sv  pipelined signed multiplier
 // =====================================================================
 
 module wmp_pipe_multiplier #(
@@ -7,7 +7,8 @@ module wmp_pipe_multiplier #(
   parameter int B_WIDTH = 25,
   parameter int CHUNK   = 7,
   parameter int SLICE   = 5,
-  parameter int COPIES  = 1
+  parameter int COPIES  = 1,
+  parameter int STAGES  = 3
 ) (
   input  logic                                   clk,
   input  logic                                   load,
@@ -23,6 +24,17 @@ module wmp_pipe_multiplier #(
   localparam int PAIR_WIDTH  = PART_WIDTH + CHUNK + 1;
   localparam int WIDTH       = A_WIDTH + B_WIDTH;
   localparam int SIGN_COPIES = 5;
+
+  // With four stages, the first sums the low and the high slices of a
+  // apart and the second joins them
+  localparam int LOW_SLICES  = SLICES / 2;
+  localparam int SPLIT       = LOW_SLICES * SLICE;
+  localparam int LOW_WIDTH   = SPLIT + CHUNK + 1;
+  localparam int HIGH_WIDTH  = PART_WIDTH - SPLIT;
+
+  if (STAGES != 3 && STAGES != 4) begin : g_stages_check
+    $error("wmp_pipe_multiplier: STAGES must be 3 or 4");
+  end
 
   logic signed [PART_WIDTH-1:0] part [CHUNKS];
   logic signed [PAIR_WIDTH-1:0] pair [PAIRS];
@@ -100,11 +112,39 @@ module wmp_pipe_multiplier #(
       assign tile_product[s] = slice_product <<< A_LOW;
     end
 
-    // stage 1: operand a times the chunk, the sum of its tiles
-    always_comb begin
-      part_sum = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        part_sum = part_sum + tile_product[s];
+    if (STAGES == 4) begin : g_halves
+      logic signed [LOW_WIDTH-1:0]  low_sum;
+      logic signed [HIGH_WIDTH-1:0] high_sum;
+      logic signed [LOW_WIDTH-1:0]  low;
+      logic signed [HIGH_WIDTH-1:0] high;
+
+      // stage 1: each half of a times the chunk
+      always_comb begin
+        low_sum  = '0;
+        high_sum = '0;
+        for (int s = 0; s < SLICES; s++) begin
+          if (s < LOW_SLICES) begin
+            low_sum = low_sum + LOW_WIDTH'(tile_product[s]);
+          end else begin
+            high_sum = high_sum + HIGH_WIDTH'(tile_product[s] >>> SPLIT);
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        low  <= low_sum;
+        high <= high_sum;
+      end
+
+      // stage 2: operand a times the chunk, the sum of its halves
+      assign part_sum = PART_WIDTH'(low) + (PART_WIDTH'(high) <<< SPLIT);
+    end else begin : g_whole
+      // stage 1: operand a times the chunk, the sum of its tiles
+      always_comb begin
+        part_sum = '0;
+        for (int s = 0; s < SLICES; s++) begin
+          part_sum = part_sum + tile_product[s];
+        end
       end
     end
 
@@ -113,8 +153,8 @@ module wmp_pipe_multiplier #(
     end
   end
 
-  // stage 2: neighbouring chunks, with copies of each sign bit for its
-  // extension in the final sum
+  // next to last stage: neighbouring chunks, with copies of each sign
+  // bit for its extension in the final sum
   for (genvar j = 0; j < PAIRS; j++) begin : g_pair
     logic signed [PAIR_WIDTH-1:0] pair_next;
 
@@ -145,7 +185,7 @@ module wmp_pipe_multiplier #(
     end
   end
 
-  // stage 3: final sum, each third of a sign extension from its own copy
+  // last stage: final sum, each third of a sign extension from its own copy
   function automatic logic [WIDTH-1:0] extended(input logic [PAIR_WIDTH-1:0]  value,
                                                 input logic [SIGN_COPIES-1:0] sign);
     logic [WIDTH-1:0] result;
