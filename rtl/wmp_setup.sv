@@ -620,7 +620,7 @@ module wmp_setup #(
   // Solve control
   // =====================================================================
 
-  localparam logic [5:0] LAST_STEP = 6'd41;
+  localparam logic [5:0] LAST_STEP = 6'd40;
 
   logic       solving_next;
   logic [5:0] step_next;
@@ -649,7 +649,7 @@ module wmp_setup #(
 
   // Copies of the solve state, one for each decoded step,
   // loaded with its next value
-  localparam int AT_COPIES = 42;
+  localparam int AT_COPIES = 41;
 
   logic [AT_COPIES-1:0][6:0] state_copy;
 
@@ -830,8 +830,8 @@ module wmp_setup #(
 
 
   // Copies of slot: 0 to 7 select the halves of wp2 to wp5, 8 to 27
-  // steer the parts of the slot writes up to step 40, and slot itself the
-  // status and the marks.
+  // steer the parts of the slot writes, and slot itself the status and
+  // the marks.
   localparam int SLOT_COPIES = 28;
 
   logic [SLOT_COPIES-1:0] slot_copy;
@@ -879,9 +879,11 @@ module wmp_setup #(
   // Shared 27 x 25 multiplier
   // =====================================================================
 
-  // The product of a 50-bit numerator and divFactor takes two passes, the
-  // low 25 bits first, then the high part. The sign of each product
-  // travels beside the multiplier for the rounding constant.
+  // A product issued in step k is taken in step k + 5, after the operand
+  // registers and four stages. The product of a 50-bit numerator and
+  // divFactor takes two passes, the low 25 bits first, then the high
+  // part. The sign of each product travels beside the multiplier for the
+  // rounding constant.
   logic signed [49:0] num;
   logic signed [17:0] df;
   logic [14:0]        df_shear;
@@ -891,12 +893,12 @@ module wmp_setup #(
   logic [2:0][51:0]   m1_product;
   logic signed [51:0] m1_p_round;
   logic signed [31:0] m1_p_other;
-  logic [3:0]         m1_neg;
+  logic [4:0]         m1_neg;
   logic               pass_low;
   logic               pass_high;
 
-  assign pass_low  = at[12] | at[16] | at[20] | at[24];
-  assign pass_high = at[13] | at[17] | at[21] | at[25];
+  assign pass_low  = at[12] | at[14] | at[16] | at[24];
+  assign pass_high = at[13] | at[15] | at[17] | at[26];
 
   // The steps are one-hot, so the operands are an AND-OR over them
   // rather than a priority chain
@@ -909,23 +911,23 @@ module wmp_setup #(
   always_comb begin
     m1_select[0]  = at[1];     m1_a_choice[0]  = 27'(a00);                 m1_b_choice[0]  = a11;
     m1_select[1]  = at[2];     m1_a_choice[1]  = 27'(a01);                 m1_b_choice[1]  = a01;
-    m1_select[2]  = at[6];     m1_a_choice[2]  = 27'(a11);                 m1_b_choice[2]  = bx0;
-    m1_select[3]  = at[7];     m1_a_choice[3]  = 27'(a01);                 m1_b_choice[3]  = bx1;
-    m1_select[4]  = at[10];    m1_a_choice[4]  = 27'(a01);                 m1_b_choice[4]  = bx0;
-    m1_select[5]  = at[11];    m1_a_choice[5]  = 27'(a00);                 m1_b_choice[5]  = bx1;
-    m1_select[6]  = at[14];    m1_a_choice[6]  = 27'(a11);                 m1_b_choice[6]  = by0;
-    m1_select[7]  = at[15];    m1_a_choice[7]  = 27'(a01);                 m1_b_choice[7]  = by1;
-    m1_select[8]  = at[18];    m1_a_choice[8]  = 27'(a01);                 m1_b_choice[8]  = by0;
-    m1_select[9]  = at[19];    m1_a_choice[9]  = 27'(a00);                 m1_b_choice[9]  = by1;
+    m1_select[2]  = at[5];     m1_a_choice[2]  = 27'(a11);                 m1_b_choice[2]  = bx0;
+    m1_select[3]  = at[6];     m1_a_choice[3]  = 27'(a01);                 m1_b_choice[3]  = bx1;
+    m1_select[4]  = at[7];     m1_a_choice[4]  = 27'(a01);                 m1_b_choice[4]  = bx0;
+    m1_select[5]  = at[8];     m1_a_choice[5]  = 27'(a00);                 m1_b_choice[5]  = bx1;
+    m1_select[6]  = at[9];     m1_a_choice[6]  = 27'(a11);                 m1_b_choice[6]  = by0;
+    m1_select[7]  = at[10];    m1_a_choice[7]  = 27'(a01);                 m1_b_choice[7]  = by1;
+    m1_select[8]  = at[11];    m1_a_choice[8]  = 27'(a01);                 m1_b_choice[8]  = by0;
+    m1_select[9]  = at[18];    m1_a_choice[9]  = 27'(a00);                 m1_b_choice[9]  = by1;
     m1_select[10] = pass_low;  m1_a_choice[10] = {2'b00, num[24:0]};       m1_b_choice[10] = 25'(df);
     m1_select[11] = pass_high; m1_a_choice[11] = 27'(signed'(num[49:25])); m1_b_choice[11] = 25'(df);
-    m1_select[12] = at[22];    m1_a_choice[12] = {12'd0, mid_x, 1'b1};     m1_b_choice[12] = 25'(wp2_less_one);
-    m1_select[13] = at[26];    m1_a_choice[13] = {12'd0, mid_y, 1'b1};     m1_b_choice[13] = 25'(wp3);
-    m1_select[14] = at[28];    m1_a_choice[14] = 27'(wp3);                 m1_b_choice[14] = 25'(wp4);
-    m1_select[15] = at[29];    m1_a_choice[15] = 27'(wp4);                 m1_b_choice[15] = {10'd0, df_shear};
-    m1_select[16] = at[30];    m1_a_choice[16] = {12'd0, mid_x, 1'b1};     m1_b_choice[16] = 25'(wp4);
-    m1_select[17] = at[32];    m1_a_choice[17] = m1_p_other[26:0];         m1_b_choice[17] = {10'd0, df_shear};
-    m1_select[18] = at[33];    m1_a_choice[18] = {12'd0, mid_y, 1'b1};     m1_b_choice[18] = 25'(wp5_less_one);
+    m1_select[12] = at[21];    m1_a_choice[12] = {12'd0, mid_x, 1'b1};     m1_b_choice[12] = 25'(wp2_less_one);
+    m1_select[13] = at[23];    m1_a_choice[13] = {12'd0, mid_y, 1'b1};     m1_b_choice[13] = 25'(wp3);
+    m1_select[14] = at[25];    m1_a_choice[14] = 27'(wp3);                 m1_b_choice[14] = 25'(wp4);
+    m1_select[15] = at[27];    m1_a_choice[15] = 27'(wp4);                 m1_b_choice[15] = {10'd0, df_shear};
+    m1_select[16] = at[29];    m1_a_choice[16] = {12'd0, mid_x, 1'b1};     m1_b_choice[16] = 25'(wp4);
+    m1_select[17] = at[30];    m1_a_choice[17] = m1_p_other[26:0];         m1_b_choice[17] = {10'd0, df_shear};
+    m1_select[18] = at[34];    m1_a_choice[18] = {12'd0, mid_y, 1'b1};     m1_b_choice[18] = 25'(wp5_less_one);
   end
 
   always_comb begin
@@ -942,14 +944,14 @@ module wmp_setup #(
   always_ff @(posedge datapath_clk) begin
     if (pass_low) begin
       m1_neg[0] <= num[49] ^ df[17];
-    end else if (at[29]) begin
+    end else if (at[27]) begin
       m1_neg[0] <= wp4[13];
-    end else if (at[32]) begin
+    end else if (at[30]) begin
       m1_neg[0] <= m1_p_other[26];
     end else begin
       m1_neg[0] <= 1'b0;
     end
-    m1_neg[3:1] <= m1_neg[2:0];
+    m1_neg[4:1] <= m1_neg[3:0];
   end
 
   // Product copies: determinant and numerators, rounding, the rest
@@ -958,7 +960,8 @@ module wmp_setup #(
     .B_WIDTH (25),
     .CHUNK   (4),
     .SLICE   (5),
-    .COPIES  (3)
+    .COPIES  (3),
+    .STAGES  (4)
   ) u_m1 (
     .clk     (datapath_clk),
     .load    (m1_load),
@@ -985,19 +988,19 @@ module wmp_setup #(
   assign product      = signed'(m1_product[0][49:0]);
   assign hold_less    = hold - product;
   assign product_less = product - hold;
-  assign hold_load    = at[5] || at[10] || at[14] || at[18] || at[22] || at[26] || at[34];
+  assign hold_load    = at[6] || at[10] || at[12] || at[14] || at[16] || at[26] || at[34];
 
   always_ff @(posedge datapath_clk) begin
     if (hold_load) begin
       hold <= product;
     end
-    if (at[6]) begin
+    if (at[7]) begin
       det_zero <= hold == product;
     end
-    if (at[11] || at[19]) begin
+    if (at[11] || at[15]) begin
       num <= hold_less;
     end
-    if (at[15] || at[23]) begin
+    if (at[13] || at[23]) begin
       num <= product_less;
     end
   end
@@ -1039,9 +1042,9 @@ module wmp_setup #(
   logic [13:0]        rd_offset;
   logic [5:0]         rd_zeros3;
 
-  // det = hold - product at step 6, warpParams[2] at step 20
+  // det = hold - product at step 7, warpParams[2] at step 21
   always_ff @(posedge datapath_clk) begin
-    if (at[20]) begin
+    if (at[21]) begin
       rd_mag <= {32'd0, wp2};
       rd_neg <= 1'b0;
     end else begin
@@ -1178,7 +1181,7 @@ module wmp_setup #(
   assign ds_value = shift_of(rd_zeros3);
 
   always_ff @(posedge datapath_clk) begin
-    if (at[10]) begin
+    if (at[11]) begin
       df         <= factor_scaled;
       ds         <= ds_value;
       ds_nonzero <= ds_value != 6'd0;
@@ -1186,7 +1189,7 @@ module wmp_setup #(
         round_low[i] <= (i + 1) < int'(shift_of(zeros_round[i / 26]));
       end
     end
-    if (at[24]) begin
+    if (at[25]) begin
       df_shear       <= factor;
       shear_shift_30 <= rd_zeros3 == 6'd47;
     end
@@ -1212,9 +1215,9 @@ module wmp_setup #(
   logic signed [67:0] r2;
 
   assign shear_round   = {39'd0, shear_shift_30, 28'hfffffff};
-  assign carry_low     = ~m1_neg[3] & ds_nonzero;
-  assign carry_shear   = ~m1_neg[3];
-  assign low_pass_load = at[16] || at[20] || at[24] || at[28];
+  assign carry_low     = ~m1_neg[4] & ds_nonzero;
+  assign carry_shear   = ~m1_neg[4];
+  assign low_pass_load = at[17] || at[19] || at[21] || at[29];
   assign low_pass_next = m1_p_round + signed'(round_low) + 52'(carry_low);
 
   always_ff @(posedge datapath_clk) begin
@@ -1245,13 +1248,13 @@ module wmp_setup #(
 
   always_comb begin
     r1_next = r1;
-    if (at[17] || at[21] || at[25] || at[29]) begin
+    if (at[18] || at[20] || at[22] || at[31]) begin
       r1_next = (68'(m1_p_round) <<< 25) + {low_pass_extension, low_pass};
     end
-    if (at[33]) begin
+    if (at[32]) begin
       r1_next = (68'(m1_p_round) <<< 16) + signed'(shear_round) + 68'(carry_shear);
     end
-    if (at[36]) begin
+    if (at[35]) begin
       r1_next = 68'(m1_p_round) + signed'(shear_round) + 68'(carry_shear);
     end
   end
@@ -1273,7 +1276,7 @@ module wmp_setup #(
     );
   end
 
-  // r2 is r1 shifted by ds, or by the shear shift after step 31. The
+  // r2 is r1 shifted by ds, or by the shear shift after step 32. The
   // amount is a register loaded with its next value, in one copy for
   // each group of eight bits of the shifter.
   localparam int SHIFT_COPIES = 9;
@@ -1285,9 +1288,9 @@ module wmp_setup #(
   logic signed [67:0]          shifted;
   logic signed [67:0]          shift_stage;
 
-  assign ds_next     = at[10] ? ds_value : ds;
-  assign shear_next  = at[24] ? (rd_zeros3 == 6'd47) : shear_shift_30;
-  assign amount_next = (step_next > 6'd31) ? (shear_next ? 6'd30 : 6'd29) : ds_next;
+  assign ds_next     = at[11] ? ds_value : ds;
+  assign shear_next  = at[25] ? (rd_zeros3 == 6'd47) : shear_shift_30;
+  assign amount_next = (step_next > 6'd32) ? (shear_next ? 6'd30 : 6'd29) : ds_next;
 
   for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_amount
     wmp_copy_reg #(
@@ -1385,10 +1388,10 @@ module wmp_setup #(
   assign mv_col_scaled = {mv_col_sign[1], mv_col_sign[1], mv_col_sign[0], mv_col, 13'd0};
 
   always_ff @(posedge datapath_clk) begin
-    if (at[30]) begin
+    if (at[28]) begin
       trans <= mv_col_scaled - hold_low - m1_p_other[31:0];
     end
-    if (at[37]) begin
+    if (at[39]) begin
       trans <= mv_row_scaled - hold_low - m1_p_other[31:0];
     end
   end
@@ -1435,28 +1438,28 @@ module wmp_setup #(
       mag_a <= reduced_magnitude(wp2_less_one);
       neg_a <= wp2_less_one[17];
     end
-    if (at[24]) begin
+    if (at[23]) begin
       mag_b <= reduced_magnitude(beta0);
       neg_b <= beta0[17];
     end
-    if (at[25]) begin
+    if (at[24]) begin
       shear_bad_ab <= ({2'd0, mag_a, 2'd0} + {1'b0, mag_b, 3'd0} - {4'd0, mag_b}) >= 14'd1024;
     end
-    if (at[35]) begin
+    if (at[34]) begin
       gamma0 <= r2[17:0];
     end
-    if (at[36]) begin
+    if (at[35]) begin
       mag_g <= reduced_magnitude(gamma0);
       neg_g <= gamma0[17];
     end
-    if (at[38]) begin
+    if (at[37]) begin
       delta0 <= signed'({1'b0, wp5}) - r2[17:0] - 18'sd65536;
     end
-    if (at[39]) begin
+    if (at[38]) begin
       mag_d <= reduced_magnitude(delta0);
       neg_d <= delta0[17];
     end
-    if (at[40]) begin
+    if (at[39]) begin
       shear_bad_gd <= ({1'b0, mag_g} + {1'b0, mag_d}) >= 11'd256;
     end
   end
@@ -1466,43 +1469,43 @@ module wmp_setup #(
   // =====================================================================
 
   always_ff @(posedge datapath_clk) begin
-    if (at[19]) begin
+    if (at[20]) begin
       slot_wp2[slot_copy[8]][7:0]  <= diag[7:0];
       slot_wp2[slot_copy[9]][16:8] <= diag[16:8];
     end
-    if (at[23]) begin
+    if (at[22]) begin
       slot_wp3[slot_copy[10]][6:0]  <= nondiag[6:0];
       slot_wp3[slot_copy[11]][13:7] <= nondiag[13:7];
+    end
+    if (at[24]) begin
+      slot_wp4[slot_copy[14]][6:0]  <= nondiag[6:0];
+      slot_wp4[slot_copy[15]][13:7] <= nondiag[13:7];
     end
     if (at[25]) begin
       slot_alpha[slot_copy[12]] <= neg_a ? -mag_a : mag_a;
       slot_beta[slot_copy[13]]  <= neg_b ? -mag_b : mag_b;
     end
-    if (at[27]) begin
-      slot_wp4[slot_copy[14]][6:0]  <= nondiag[6:0];
-      slot_wp4[slot_copy[15]][13:7] <= nondiag[13:7];
-    end
-    if (at[31]) begin
-      slot_wp5[slot_copy[16]][7:0]   <= diag[7:0];
-      slot_wp5[slot_copy[17]][16:8]  <= diag[16:8];
+    if (at[29]) begin
       slot_wp0[slot_copy[18]][5:0]   <= trans_clamped[5:0];
       slot_wp0[slot_copy[19]][11:6]  <= trans_clamped[11:6];
       slot_wp0[slot_copy[20]][17:12] <= trans_clamped[17:12];
       slot_wp0[slot_copy[21]][23:18] <= trans_clamped[23:18];
     end
-    if (at[37]) begin
+    if (at[33]) begin
+      slot_wp5[slot_copy[16]][7:0]   <= diag[7:0];
+      slot_wp5[slot_copy[17]][16:8]  <= diag[16:8];
+    end
+    if (at[36]) begin
       slot_gamma[slot_copy[22]] <= neg_g ? -mag_g : mag_g;
     end
-    if (at[38]) begin
+    if (at[39]) begin
+      slot_delta[slot_copy[27]] <= neg_d ? -mag_d : mag_d;
+    end
+    if (at[40]) begin
       slot_wp1[slot_copy[23]][5:0]   <= trans_clamped[5:0];
       slot_wp1[slot_copy[24]][11:6]  <= trans_clamped[11:6];
       slot_wp1[slot_copy[25]][17:12] <= trans_clamped[17:12];
       slot_wp1[slot_copy[26]][23:18] <= trans_clamped[23:18];
-    end
-    if (at[40]) begin
-      slot_delta[slot_copy[27]] <= neg_d ? -mag_d : mag_d;
-    end
-    if (at[41]) begin
       if (det_zero) begin
         slot_status[slot] <= 2'd1;
       end else if (shear_bad_ab || shear_bad_gd) begin
