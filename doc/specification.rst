@@ -39,31 +39,33 @@ one sample a cycle.
 Each unit below is one module in ``rtl/``. The cell figures are planning
 estimates for two lanes.
 
-============== ============================================================ ======
-Unit           Function                                                     Cells
-============== ============================================================ ======
-wmp            top level, clock gates, unit wiring                          --
-wmp_cmd        command port, header decode, pair queue, parameter slots     1,500
-wmp_setup      threshold, least-squares sums, determinant, Div_Lut,         12,000
-               parameters, shear terms, validity
-wmp_seq        job order, window check, sub-block positions, credits        2,000
-wmp_refwin     fill port, bank addressing, set state, eight wmp_sram        1,500
-               with their clock gates
-wmp_align      set select, bank rotate, 15-sample row segment               2,500
-wmp_phase      phase offsets of one lane                                    600
-wmp_coef       Warped_Filters table of one lane (193 x 8)                   1,500
-wmp_hlane      8-tap horizontal filter, Round2 by InterRound0               5,000
-wmp_transpose  15 x 8 x 16-bit buffer in 60 gated groups, vertical tap       4,000
-               select
-wmp_vlane      8-tap vertical filter, Round2 by InterRound1, Clip1          7,000
-wmp_out        beat packing, 32-entry output FIFO, status queue, pred port  4,500
-wmp_ring       ring node, CONTROL, status handshakes, counts                1,000
-wmp_sram       wrapper of one fakeram_256x64                                --
-wmp_copy_reg   register copy kept apart from its twins                      --
-wmp_clock_gate wrapper of the integrated clock gate                         --
-wmp_sync       two-flop synchronizer                                        --
-wmp_reset_sync reset synchronizer with two synchronous stages               --
-============== ============================================================ ======
+=================== ============================================================ ======
+Unit                Function                                                     Cells
+=================== ============================================================ ======
+wmp                 top level, clock gates, unit wiring                          --
+wmp_cmd             command port, header decode, pair queue, parameter slots     1,500
+wmp_setup           threshold, least-squares sums, determinant, Div_Lut,         12,000
+                    parameters, shear terms, validity
+wmp_seq             job order, window check, sub-block positions, credits        2,000
+wmp_refwin          fill port, bank addressing, set state, eight wmp_sram        1,500
+                    with their clock gates
+wmp_align           set select, bank rotate, 15-sample row segment               2,500
+wmp_phase           phase offsets of one lane                                    600
+wmp_coef            Warped_Filters table of one lane (193 x 8)                   1,500
+wmp_hlane           8-tap horizontal filter, Round2 by InterRound0               5,000
+wmp_transpose       15 x 8 x 16-bit buffer in 60 gated groups, vertical tap       4,000
+                    select
+wmp_vlane           8-tap vertical filter, Round2 by InterRound1, Clip1          7,000
+wmp_out             beat packing, 32-entry output FIFO, status queue, pred port  4,500
+wmp_ring            ring node, CONTROL, status handshakes, counts                1,000
+wmp_pipe_multiplier tiled signed multiplier, three stages in wmp_seq, four in    --
+                    wmp_setup
+wmp_sram            wrapper of one fakeram_256x64                                --
+wmp_copy_reg        register copy kept apart from its twins                      --
+wmp_clock_gate      wrapper of the integrated clock gate                         --
+wmp_sync            two-flop synchronizer                                        --
+wmp_reset_sync      reset synchronizer with two synchronous stages               --
+=================== ============================================================ ======
 
 The SRAM, clock gate and synchronizer cells are reached only through
 their wrappers. Clock gates are instantiated in the RTL on the clock of
@@ -359,8 +361,45 @@ setup shear process. ``Div_Lut`` holds values from 8192 to 16384, which
 need 15 bits, so the table stores each value less 8192 in 14 bits and
 adds 8192 back. Its index is registered one-hot (section 5.2), so the
 lookup takes the cycle between the index and offset registers.
-Multipliers are shared in time, and their operands are an AND-OR over
-the one-hot solve steps.
+
+The solve shares one 27 x 25 ``wmp_pipe_multiplier`` of four stages.
+For each chunk of b, the first stage sums the tiles of the low and of
+the high half of a apart, and the second joins the two halves, so that
+no stage holds a whole chunk's tile sum. The sequencer's multiplier
+keeps three stages. A product issued in step k is taken in step k + 5,
+after the operand copies and the four stages. The operands are an
+AND-OR over the one-hot solve steps, and the product by divFactor takes
+two passes, the low 25 bits of the numerator first. The solve issues
+its products as follows.
+
+====== ======================================== ====== =================================
+Step   Product                                  Taken  Use
+====== ======================================== ====== =================================
+1, 2   A[0][0] A[1][1], A[0][1] A[0][1]         6, 7   det
+5, 6   A[1][1] Bx[0], A[0][1] Bx[1]             10, 11 numerator of warpParams[2]
+7, 8   A[0][1] Bx[0], A[0][0] Bx[1]             12, 13 numerator of warpParams[3]
+9, 10  A[1][1] By[0], A[0][1] By[1]             14, 15 numerator of warpParams[4]
+11, 18 A[0][1] By[0], A[0][0] By[1]             16, 23 numerator of warpParams[5]
+12, 13 numerator of warpParams[2] by divFactor  17, 18 warpParams[2], written in step 20
+14, 15 numerator of warpParams[3] by divFactor  19, 20 warpParams[3], written in step 22
+16, 17 numerator of warpParams[4] by divFactor  21, 22 warpParams[4], written in step 24
+21     centre x by warpParams[2] - 65536        26     warpParams[0]
+23     centre y by warpParams[3]                28     warpParams[0], written in step 29
+24, 26 numerator of warpParams[5] by divFactor  29, 31 warpParams[5], written in step 33
+25     warpParams[3] by warpParams[4]           30     delta
+27     warpParams[4] by divFactor               32     gamma, written in step 36
+29     centre x by warpParams[4]                34     warpParams[1]
+30     warpParams[3] warpParams[4] by divFactor 35     delta, written in step 39
+34     centre y by warpParams[5] - 65536        39     warpParams[1], written in step 40
+====== ======================================== ====== =================================
+
+det enters the divisor resolution in step 7 and gives divFactor and
+divShift in step 11. The shear terms resolve warpParams[2] in steps 21
+to 25. Step 40 writes the status and marks the slot solved. With three
+multiplier stages in release 1.1 the solve ended in step 41. Release 1.2
+issues the numerator products in steps that were idle and runs the first
+three parameters' passes back to back, which more than makes up for the
+added stage.
 
 Two parameter slots hold the results, so that the setup of the next
 block overlaps the filtering of the current one. A continuation job uses
@@ -377,8 +416,9 @@ ls_product is then below 2^21, and each sum of up to eight is a signed
 The product by divFactor needs 50 + 17 bits, because divFactor is shifted
 left by up to 2 when det is below 4. Round2Signed shifts by up to 62
 bits and is followed by the clamp. This multiply, round and shift is the
-deepest arithmetic in the block and is pipelined over at least three
-stages.
+deepest arithmetic in the block. The product takes the four multiplier
+stages in two passes, and the rounding sum and the shift take a
+register each.
 
 6.3 Latency
 -----------
@@ -387,17 +427,24 @@ The setup latency is counted from the transfer of the last pair beat to
 E0 of the job's first sub-block, for a job whose window is complete and
 whose filter is free. The limit is 96 cycles, budgeted as follows.
 
-============================================================= =======
-Step                                                          Cycles
-============================================================= =======
-Accumulate the last pair                                      8
-Determinant and resolve divisor                               12
+============================================================= =========== ===========
+Step                                                          Release 1.1 Release 1.2
+============================================================= =========== ===========
+Accumulate the last pair                                      8           8
+Determinant and resolve divisor                               12          13
 Four parameters, divFactor product, Round2Signed, clamp;
-translations                                                  36
-Setup shear, rounding to 64, validity                         20
-First sub-block position, window check, first read address    10
-Total                                                         86
-============================================================= =======
+translations                                                  36          37
+Setup shear, rounding to 64, validity                         20          21
+First sub-block position, window check, first read address    10          10
+Total                                                         86          89
+============================================================= =========== ===========
+
+Release 1.2 adds a fourth multiplier stage, which delays every product
+by one cycle. The budget gives that cycle to each of the three rows that
+wait on the multiplier, for the determinant, the parameters and the
+shear terms. The re-packed solve ends a step earlier all the same
+(section 6.1), and the latency bench measures at most 65 cycles on the
+RTL, against 66 for release 1.1.
 
 7 Clocks, resets and modes
 ==========================
