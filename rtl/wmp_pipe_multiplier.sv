@@ -25,12 +25,7 @@ module wmp_pipe_multiplier #(
   localparam int WIDTH       = A_WIDTH + B_WIDTH;
   localparam int SIGN_COPIES = 5;
 
-  // With four stages, the first sums the low and the high slices of a
-  // apart and the second joins them
-  localparam int LOW_SLICES  = SLICES / 2;
-  localparam int SPLIT       = LOW_SLICES * SLICE;
-  localparam int LOW_WIDTH   = SPLIT + CHUNK + 1;
-  localparam int HIGH_WIDTH  = PART_WIDTH - SPLIT;
+  localparam int TILE_WIDTH  = SLICE + CHUNK + 2;
 
   if (STAGES != 3 && STAGES != 4) begin : g_stages_check
     $error("wmp_pipe_multiplier: STAGES must be 3 or 4");
@@ -109,42 +104,25 @@ module wmp_pipe_multiplier #(
         assign slice_product = slice * digit;
       end
 
-      assign tile_product[s] = slice_product <<< A_LOW;
+      // With four stages, stage 1 holds the tile products
+      if (STAGES == 4) begin : g_staged
+        logic signed [TILE_WIDTH-1:0] tile;
+
+        always_ff @(posedge clk) begin
+          tile <= TILE_WIDTH'(slice_product);
+        end
+
+        assign tile_product[s] = PART_WIDTH'(tile) <<< A_LOW;
+      end else begin : g_direct
+        assign tile_product[s] = slice_product <<< A_LOW;
+      end
     end
 
-    if (STAGES == 4) begin : g_halves
-      logic signed [LOW_WIDTH-1:0]  low_sum;
-      logic signed [HIGH_WIDTH-1:0] high_sum;
-      logic signed [LOW_WIDTH-1:0]  low;
-      logic signed [HIGH_WIDTH-1:0] high;
-
-      // stage 1: each half of a times the chunk
-      always_comb begin
-        low_sum  = '0;
-        high_sum = '0;
-        for (int s = 0; s < SLICES; s++) begin
-          if (s < LOW_SLICES) begin
-            low_sum = low_sum + LOW_WIDTH'(tile_product[s]);
-          end else begin
-            high_sum = high_sum + HIGH_WIDTH'(tile_product[s] >>> SPLIT);
-          end
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        low  <= low_sum;
-        high <= high_sum;
-      end
-
-      // stage 2: operand a times the chunk, the sum of its halves
-      assign part_sum = PART_WIDTH'(low) + (PART_WIDTH'(high) <<< SPLIT);
-    end else begin : g_whole
-      // stage 1: operand a times the chunk, the sum of its tiles
-      always_comb begin
-        part_sum = '0;
-        for (int s = 0; s < SLICES; s++) begin
-          part_sum = part_sum + tile_product[s];
-        end
+    // next stage: operand a times the chunk, the sum of its tiles
+    always_comb begin
+      part_sum = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        part_sum = part_sum + tile_product[s];
       end
     end
 
