@@ -363,10 +363,10 @@ adds 8192 back. Its index is registered one-hot (section 5.2), so the
 lookup takes the cycle between the index and offset registers.
 
 The solve shares one 27 x 25 ``wmp_pipe_multiplier`` of four stages.
-For each chunk of b, the first stage sums the tiles of the low and of
-the high half of a apart, and the second joins the two halves, so that
-no stage holds a whole chunk's tile sum. The sequencer's multiplier
-keeps three stages. A product issued in step k is taken in step k + 5,
+Its first stage holds each tile product in a register of its own, and
+the second sums the tiles of each chunk of b, so that no stage both
+forms the tiles and adds them. The sequencer's multiplier keeps three
+stages. A product issued in step k is taken in step k + 5,
 after the operand copies and the four stages. The operands are an
 AND-OR over the one-hot solve steps, and the product by divFactor takes
 two passes, the low 25 bits of the numerator first. The solve issues
