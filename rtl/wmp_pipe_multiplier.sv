@@ -1,5 +1,5 @@
 // =====================================================================
-// wmp_pipe_multiplier.sv  three-stage signed multiplier
+// wmp_pipe_multiplier.sv  pipelined signed multiplier
 // =====================================================================
 
 module wmp_pipe_multiplier #(
@@ -7,7 +7,8 @@ module wmp_pipe_multiplier #(
   parameter int B_WIDTH = 25,
   parameter int CHUNK   = 7,
   parameter int SLICE   = 5,
-  parameter int COPIES  = 1
+  parameter int COPIES  = 1,
+  parameter int STAGES  = 3
 ) (
   input  logic                                   clk,
   input  logic                                   load,
@@ -23,6 +24,12 @@ module wmp_pipe_multiplier #(
   localparam int PAIR_WIDTH  = PART_WIDTH + CHUNK + 1;
   localparam int WIDTH       = A_WIDTH + B_WIDTH;
   localparam int SIGN_COPIES = 5;
+
+  localparam int TILE_WIDTH  = SLICE + CHUNK + 2;
+
+  if (STAGES != 3 && STAGES != 4) begin : g_stages_check
+    $error("wmp_pipe_multiplier: STAGES must be 3 or 4");
+  end
 
   logic signed [PART_WIDTH-1:0] part [CHUNKS];
   logic signed [PAIR_WIDTH-1:0] pair [PAIRS];
@@ -97,10 +104,21 @@ module wmp_pipe_multiplier #(
         assign slice_product = slice * digit;
       end
 
-      assign tile_product[s] = slice_product <<< A_LOW;
+      // With four stages, stage 1 holds the tile products
+      if (STAGES == 4) begin : g_staged
+        logic signed [TILE_WIDTH-1:0] tile;
+
+        always_ff @(posedge clk) begin
+          tile <= TILE_WIDTH'(slice_product);
+        end
+
+        assign tile_product[s] = PART_WIDTH'(tile) <<< A_LOW;
+      end else begin : g_direct
+        assign tile_product[s] = slice_product <<< A_LOW;
+      end
     end
 
-    // stage 1: operand a times the chunk, the sum of its tiles
+    // next stage: operand a times the chunk, the sum of its tiles
     always_comb begin
       part_sum = '0;
       for (int s = 0; s < SLICES; s++) begin
@@ -113,8 +131,8 @@ module wmp_pipe_multiplier #(
     end
   end
 
-  // stage 2: neighbouring chunks, with copies of each sign bit for its
-  // extension in the final sum
+  // next to last stage: neighbouring chunks, with copies of each sign
+  // bit for its extension in the final sum
   for (genvar j = 0; j < PAIRS; j++) begin : g_pair
     logic signed [PAIR_WIDTH-1:0] pair_next;
 
@@ -145,7 +163,7 @@ module wmp_pipe_multiplier #(
     end
   end
 
-  // stage 3: final sum, each third of a sign extension from its own copy
+  // last stage: final sum, each third of a sign extension from its own copy
   function automatic logic [WIDTH-1:0] extended(input logic [PAIR_WIDTH-1:0]  value,
                                                 input logic [SIGN_COPIES-1:0] sign);
     logic [WIDTH-1:0] result;
