@@ -148,3 +148,40 @@ Hold buffers, tree and route    2,165, 193   2,381, 158
 Every port class of R28 is above the repair margin, and the worst
 endpoint is the setup unit's ``hold_low`` to ``trans`` path at
 +14.1 ps.
+
+4 Lookahead and four-stage multiplier (R30)
+============================================
+
+The coefficient lookahead (commit a914980 and its bench and
+specification commits) and the four-stage setup multiplier (commit
+199607b and the solve re-planned in fb6857c) were each judged at global
+routing at 4 threads on top of commit 1c011bb, and then merged with the
+fill changes (commit 675ae8f). R30 built the merged commit from a clean
+clone and an empty build folder through global routing at 12 threads.
+
+The lookahead removed the accumulator's adder and run select from the
+coefficient path. The table reads a register pair of one-hot offset
+halves, and the raw taps are registered before the recoding. On its own
+it left no filter-lane endpoint under 60 ps, where R25 had 47 coefficient
+endpoints under 15 ps at depth 21. The fourth multiplier stage registers
+each tile product, and on its own it left no class inside the multiplier
+under 60 ps (depth 13 to 15, against 19 to 22 in R25).
+
+=============================== ============ ============ ============
+Figure                          R25          R28          R30
+=============================== ============ ============ ============
+Worst endpoint                  -19.5 ps     +14.1 ps     +15.0 ps
+Failing endpoints               4            0            0
+Endpoints under 60 ps           576          895          605
+Coefficient classes, worst      +14.4 ps     +14.5 ps     over 60 ps
+Multiplier classes, worst       +14.2 ps     +15.1 ps     over 60 ps
+``fill_valid`` classes, worst   -19.5 ps     +16.8 ps     +15.6 ps
+SLVT share by count             22.0%        21.6%        21.5%
+Hold buffers, tree and route    2,342, 172   2,381, 158   2,324, 249
+Cells after synthesis (stat)    78,449       --           77,675
+=============================== ============ ============ ============
+
+The worst classes of R30 sit at the repair margin in the sequencer's
+window arithmetic (``sub_y`` to ``window_x``, +15.0 ps, depth 17), the
+setup unit's solver and the ``fill_valid`` gate enables, none of them
+failing. The full pass of R30 continues from this database.
