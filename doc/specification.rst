@@ -933,13 +933,15 @@ four tests          one run, ``test=reset_core_first,reset_ring_first,reset_swee
 10.2 Mutants
 ------------
 
-Every mutant of the current draw is caught, 30 of 30 in the full draw
-and 20 of 20 in the control draw, where the sign-off proves two more
-equivalent and sets one aside by its rule. The case ``solver`` catches
-the two that the other cases let through, a clear of one bit of sum_yy
-and a low bit of the rounding constant for divShift 16 and 17.
+The draw of release 1.2's RTL (commit 675ae8f) is caught 29 of 30 in
+the full draw and 19 of 20 in the control draw. The case ``solver``
+catches two that the other cases let through, a clear of one bit of
+sum_yy and a low bit of the rounding constant for divShift 16 and 17.
+Release 1.1's draw was caught 29 of 30 and 20 of 20 (run R23).
 
-Three control mutants of earlier draws change no output under any input.
+The survivors of the current draw and control mutants of earlier draws
+change no output under any input. Each is listed below with the unit
+bench that fails it, where one does.
 
 - ``wmp_seq`` calc_step cleared in the wait state instead of the idle
   state. The wait state is entered only from idle, so the calculation
@@ -954,7 +956,13 @@ Three control mutants of earlier draws change no output under any input.
   before reading them, and each write comes at least three edges after
   the previous slot's last read of that entry, so one half serves every
   slot. Release 1.1 keeps one buffer at two lanes for that reason.
-- ``wmp_transpose`` row 14 write enable with ``write_row[2]`` stuck at 1.
+- ``wmp_filter`` ``h_phase_busy`` reset to 8 (release 1.2, control
+  draw). The horizontal phase gates then open for eight edges after a
+  reset, when no phase register is read, so no output changes. The
+  filter unit bench fails it, since a phase clock rises outside its
+  window.
+- ``wmp_transpose`` row 14 write enable with ``write_row[2]`` stuck at 1
+  (full draw of releases 1.1 and 1.2).
   Row 14's group then also takes row 10's results at edge 44 of a slot,
   and its own at edge 60, before its first read at edge 89, so no output
   changes. The filter unit bench fails it, since an entry is written
