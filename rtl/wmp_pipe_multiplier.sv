@@ -104,23 +104,37 @@ module wmp_pipe_multiplier #(
         assign slice_product = slice * digit;
       end
 
-      // With four stages, stage 1 holds the tile products
+      // With four stages, stage 1 holds the tile products. A tile enters
+      // the sum with its top bit inverted and unextended, and the chunk's
+      // bias takes the weight of every top bit back, so that no tile
+      // register drives a sign extension across the part.
       if (STAGES == 4) begin : g_staged
-        logic signed [TILE_WIDTH-1:0] tile;
+        logic [TILE_WIDTH-1:0] tile;
 
         always_ff @(posedge clk) begin
           tile <= TILE_WIDTH'(slice_product);
         end
 
-        assign tile_product[s] = PART_WIDTH'(tile) <<< A_LOW;
+        assign tile_product[s] = PART_WIDTH'({~tile[TILE_WIDTH-1], tile[TILE_WIDTH-2:0]}) << A_LOW;
       end else begin : g_direct
         assign tile_product[s] = slice_product <<< A_LOW;
       end
     end
 
     // next stage: operand a times the chunk, the sum of its tiles
+    function automatic logic [PART_WIDTH-1:0] tile_bias();
+      logic [PART_WIDTH-1:0] total;
+      total = '0;
+      if (STAGES == 4) begin
+        for (int s = 0; s < SLICES; s++) begin
+          total = total - (PART_WIDTH'(1) << (TILE_WIDTH - 1 + s * SLICE));
+        end
+      end
+      return total;
+    endfunction
+
     always_comb begin
-      part_sum = '0;
+      part_sum = signed'(tile_bias());
       for (int s = 0; s < SLICES; s++) begin
         part_sum = part_sum + tile_product[s];
       end

@@ -890,9 +890,11 @@ module wmp_setup #(
   logic               m1_load;
   logic signed [26:0] m1_a;
   logic signed [24:0] m1_b;
-  logic [2:0][51:0]   m1_product;
+  logic [4:0][51:0]   m1_product;
   logic signed [51:0] m1_p_round;
   logic signed [31:0] m1_p_other;
+  logic signed [51:0] m1_p_round_shear;
+  logic signed [51:0] m1_p_round_low;
   logic [4:0]         m1_neg;
   logic               pass_low;
   logic               pass_high;
@@ -960,7 +962,7 @@ module wmp_setup #(
     .B_WIDTH (25),
     .CHUNK   (4),
     .SLICE   (5),
-    .COPIES  (3),
+    .COPIES  (5),
     .STAGES  (4)
   ) u_m1 (
     .clk     (datapath_clk),
@@ -970,8 +972,13 @@ module wmp_setup #(
     .product (m1_product)
   );
 
-  assign m1_p_round = signed'(m1_product[1]);
-  assign m1_p_other = signed'(m1_product[2][31:0]);
+  // low_pass, r1 shifted by 25 and r1 shifted by 16 or 0 read separate
+  // copies of the rounded product, so that every bit stays within 24
+  // loads
+  assign m1_p_round       = signed'(m1_product[1]);
+  assign m1_p_other       = signed'(m1_product[2][31:0]);
+  assign m1_p_round_shear = signed'(m1_product[3]);
+  assign m1_p_round_low   = signed'(m1_product[4]);
 
   // =====================================================================
   // Determinant and numerators
@@ -1218,7 +1225,7 @@ module wmp_setup #(
   assign carry_low     = ~m1_neg[4] & ds_nonzero;
   assign carry_shear   = ~m1_neg[4];
   assign low_pass_load = at[17] || at[19] || at[21] || at[29];
-  assign low_pass_next = m1_p_round + signed'(round_low) + 52'(carry_low);
+  assign low_pass_next = m1_p_round_low + signed'(round_low) + 52'(carry_low);
 
   always_ff @(posedge datapath_clk) begin
     if (low_pass_load) begin
@@ -1252,10 +1259,10 @@ module wmp_setup #(
       r1_next = (68'(m1_p_round) <<< 25) + {low_pass_extension, low_pass};
     end
     if (at[32]) begin
-      r1_next = (68'(m1_p_round) <<< 16) + signed'(shear_round) + 68'(carry_shear);
+      r1_next = (68'(m1_p_round_shear) <<< 16) + signed'(shear_round) + 68'(carry_shear);
     end
     if (at[35]) begin
-      r1_next = 68'(m1_p_round) + signed'(shear_round) + 68'(carry_shear);
+      r1_next = 68'(m1_p_round_shear) + signed'(shear_round) + 68'(carry_shear);
     end
   end
 
