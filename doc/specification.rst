@@ -398,8 +398,13 @@ lookup takes the cycle between the index and offset registers.
 The solve shares one 27 x 25 ``wmp_pipe_multiplier`` of four stages.
 Its first stage holds each tile product in a register of its own, and
 the second sums the tiles of each chunk of b, so that no stage both
-forms the tiles and adds them. The sequencer's multiplier keeps three
-stages. A product issued in step k is taken in step k + 5,
+forms the tiles and adds them. A tile enters that sum with its top bit
+inverted and without sign extension, and a constant per chunk takes the
+top bits' weight back, so that no tile register drives an extension
+across the chunk. The product leaves in five copies, one each for the
+determinant and numerators, the translations and shear operands,
+``low_pass``, and r1 at its two shifts, which keeps every bit within 24
+loads. The sequencer's multiplier keeps three stages. A product issued in step k is taken in step k + 5,
 after the operand copies and the four stages. The operands are an
 AND-OR over the one-hot solve steps, and the product by divFactor takes
 two passes, the low 25 bits of the numerator first. The solve issues
