@@ -185,3 +185,38 @@ The worst classes of R30 sit at the repair margin in the sequencer's
 window arithmetic (``sub_y`` to ``window_x``, +15.0 ps, depth 17), the
 setup unit's solver and the ``fill_valid`` gate enables, none of them
 failing. The full pass of R30 continues from this database.
+
+5 Fanout of the setup multiplier (R31)
+======================================
+
+The fanout check on R30's global-routed database found two registers
+over 24 logical loads, both new with the four-stage multiplier: a tile
+register of the top chunk at 53 (synthesis had merged the sign bits of
+the tile, so one flip-flop drove the sign extension across the part)
+and bit 32 of the product copy that serves ``low_pass`` and three
+shifts of r1, at 25. Commit 4ceb857 adds each tile with its top bit
+inverted and no extension, with a constant per chunk that restores the
+top bits' weight, and gives ``low_pass`` and r1's two shift groups
+product copies of their own. A throwaway bench compared 200,000 random
+and extreme products of the 27 x 25 instance with a x b and found no
+difference. R31 took the commit through global routing at 4 threads in
+the working build folder.
+
+=============================== ============ ============
+Figure                          R30          R31
+=============================== ============ ============
+Worst endpoint                  +15.0 ps     +11.8 ps
+Failing endpoints               0            0
+Endpoints under 60 ps           605          498
+Registers over 24 loads         2            0
+Largest logical fanout, unwaived 53          24
+SLVT share by count             21.5%        22.7%
+Hold buffers, tree and route    2,324, 249   2,220, 223
+Cells after synthesis (stat)    77,675       78,132
+=============================== ============ ============
+
+The worst class of R31 is ``fill_valid`` to the samples gate enables,
+at +11.8 ps with depth 4, and then the fill position and the setup
+unit's r1 at about +15 ps. One register stands at exactly 24 loads, a
+bit of the segment register (``segment[59]``), as four did in release
+1.1.

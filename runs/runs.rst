@@ -54,6 +54,7 @@ R25   1c011bb  global routing     -19.5     -66.1  n/m      0        n/r   n/m
 R26   e41b2a0  global routing     +9.5      0      n/m      0        n/r   n/m
 R28   114412d  global routing     +14.1     0      n/m      0        n/r   n/m
 R30   675ae8f  global routing     +15.0     0      n/m      0        n/r   n/m
+R31   4ceb857  global routing     +11.8     0      n/m      0        n/r   n/m
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -140,4 +141,4 @@ Records:
 - R20, second full pass of the release 1.1 design (``r20_release_11_pass2.rst``)
 - R23, first build of release 1.1, with its views committed (``r23_release_11_build.rst``)
 - R24, release 1.1 (``r24_release_11.rst``)
-- R25 to R30, release 1.2 trials at 909 ps (``r25_speed_grade_trials.rst``)
+- R25 to R31, release 1.2 trials at 909 ps (``r25_speed_grade_trials.rst``)
