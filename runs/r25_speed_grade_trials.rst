@@ -49,21 +49,21 @@ the same stage, before its leakage ECO). Four endpoints failed, all in
 one class. The table below gives the failing class and the nearest
 others.
 
-================================ ================================ ===== ====== ===== ========= ==========
-Launch                           Capture                          Count Worst  Depth Launch    Capture
-                                                                        (ps)         clock (ps) clock (ps)
-================================ ================================ ===== ====== ===== ========= ==========
-port ``fill_valid``              refwin samples gates (4)         4     -19.5  7     --        259 to 271
-port ``fill_valid``              refwin ``fill_row``              6     +4.7   12    --        346.3
-setup ``m1/a``                   setup ``m1/part``                32    +14.2  21    397.8     348.6
-hlane[0] ``phase/column``        hlane[0] ``coef/digit``          47    +14.4  21    395.7     328.7
-setup ``m1/digit``               setup ``m1/part``                19    +14.9  19    386.8     331.2
-vlane[0] ``phase/column_step``   vlane[0] ``coef/digit``          14    +15.1  22    385.7     336.1
-seq ``sub_x``                    seq ``window_x``                 12    +15.2  16    385.3     336.2
-setup ``m1/part``                setup ``m1/pair``                12    +15.3  20    397.2     331.9
-vlane[0] ``phase/column``        vlane[0] ``coef/digit``          39    +15.3  24    386.4     340.3
-setup ``slot_wp3``               seq ``row_x_sign``               10    +15.7  18    388.1     329.2
-================================ ================================ ===== ====== ===== ========= ==========
+================================ ================================ ===== ======= ===== ========== ===========
+Launch                           Capture                          Count Worst   Depth Launch     Capture
+                                                                        (ps)          clock (ps) clock (ps)
+================================ ================================ ===== ======= ===== ========== ===========
+port ``fill_valid``              refwin samples gates (4)         4     -19.5   7     --         259 to 271
+port ``fill_valid``              refwin ``fill_row``              6     +4.7    12    --         346.3
+setup ``m1/a``                   setup ``m1/part``                32    +14.2   21    397.8      348.6
+hlane[0] ``phase/column``        hlane[0] ``coef/digit``          47    +14.4   21    395.7      328.7
+setup ``m1/digit``               setup ``m1/part``                19    +14.9   19    386.8      331.2
+vlane[0] ``phase/column_step``   vlane[0] ``coef/digit``          14    +15.1   22    385.7      336.1
+seq ``sub_x``                    seq ``window_x``                 12    +15.2   16    385.3      336.2
+setup ``m1/part``                setup ``m1/pair``                12    +15.3   20    397.2      331.9
+vlane[0] ``phase/column``        vlane[0] ``coef/digit``          39    +15.3   24    386.4      340.3
+setup ``slot_wp3``               seq ``row_x_sign``               10    +15.7   18    388.1      329.2
+================================ ================================ ===== ======= ===== ========== ===========
 
 The failing path runs from the ``fill_valid`` pin through two input
 buffers, the NAND and inverter of ``transfer`` and three buffers of its
@@ -209,7 +209,7 @@ Worst endpoint                  +15.0 ps     +11.8 ps
 Failing endpoints               0            0
 Endpoints under 60 ps           605          498
 Registers over 24 loads         2            0
-Largest logical fanout, unwaived 53          24
+Largest unwaived fanout         53           24
 SLVT share by count             21.5%        22.7%
 Hold buffers, tree and route    2,324, 249   2,220, 223
 Cells after synthesis (stat)    77,675       78,132
