@@ -52,8 +52,9 @@ R23   a842ccb  GDS, sign-off      +19.4     0      +4.6     0        0     12,14
 R24   ef191fa  GDS, release       +19.4     0      +4.6     0        0     12,143
 R25   1c011bb  global routing     -19.5     -66.1  n/m      0        n/r   n/m
 R26   e41b2a0  global routing     +9.5      0      n/m      0        n/r   n/m
+R27   e41b2a0  GDS, sign-off      +23.4     0      +0.7     0        0     12,152
 R28   114412d  global routing     +14.1     0      n/m      0        n/r   n/m
-R30   675ae8f  global routing     +15.0     0      n/m      0        n/r   n/m
+R30   675ae8f  GDS, sign-off      +26.5     0      +3.3     0        0     12,189
 R31   4ceb857  global routing     +11.8     0      n/m      0        n/r   n/m
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
@@ -118,7 +119,11 @@ with an empty build folder at 12 threads, equal to R23 in every stage,
 and signed it off with ``make signoff`` and the release run
 (``r24_release_11.rst``). From R25 on, ``clk`` runs at 909 ps, and
 the global-routing figures come from ``make path-classes``, with the
-slow corner alone and wires from the route guides.
+slow corner alone and wires from the route guides. R27 and R30 also
+went on to GDS and sign-off, and their rows give the sign-off figures;
+R30's figures at global routing are in the record of R25 to R31. R29,
+the lookahead and fill changes without the multiplier, was stopped in
+placement once the multiplier joined them, and decided nothing.
 
 Records:
 
@@ -142,3 +147,4 @@ Records:
 - R23, first build of release 1.1, with its views committed (``r23_release_11_build.rst``)
 - R24, release 1.1 (``r24_release_11.rst``)
 - R25 to R31, release 1.2 trials at 909 ps (``r25_speed_grade_trials.rst``)
+- R27 and R30, first full passes at 909 ps (``r27_r30_full_passes.rst``)
