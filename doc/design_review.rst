@@ -316,6 +316,20 @@ the test or run that covers it.
        SRAM inputs +391.6 ps, segment hold +39.2 ps at FF; +267 ps at
        global routing in run R25; filter latency 46 on every sub-block
        (``make latency``)
+   * - G2
+     - The plan took the setup latency as 66 of 96 cycles and let the
+       solver add multiply stages freely. The budget of the setup table
+       is 86 cycles, and the shared multiplier issues six products in
+       series, so each added stage costs about one cycle a round, and
+       two stages give 98 in the budget.
+     - medium
+     - One stage is added to the shared multiplier, which registers each
+       tile product, and the solve is planned again so that products
+       issue in steps that were idle. The setup table of the block
+       specification, section 6.3, is budgeted again at 89 cycles.
+     - ``make latency``: setup latency at most 65 cycles on the RTL and
+       on the routed netlist of run R30 (66 in release 1.1); setup unit
+       bench, 300 blocks
    * - G3
      - Lookahead registers left behind a lane's clock gate miss their
        load when the gate opens with the sample registers: the first

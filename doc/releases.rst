@@ -30,8 +30,9 @@ below.
      - none yet
      - none
      - none
-     - In progress with ``clk`` at 909 ps, not yet measured at
-       sign-off.
+     - In progress with ``clk`` at 909 ps. The full pass R30 met every
+       layout and timing check, and its one miss, the fanout rule, is
+       mended in commit 4ceb857, whose build is still to come.
    * - 1.1
      - ef191fa
      - v1.1
@@ -57,9 +58,23 @@ The records of release 1.1 and of its release run R24 are in commit
 
 Release 1.2 is the 1.1 GHz grade of the block. The sign-off limits hold
 its goal, a period of at most 0.909 ns for ``clk``, and the head of the
-main branch sets ``clk`` to 909 ps in the ``func`` constraints. No run
-of release 1.2 is recorded yet, and every measured figure in this
-document belongs to an earlier release.
+main branch sets ``clk`` to 909 ps in the ``func`` constraints.
+
+Release 1.1 with only the new clock failed one class at global routing
+(run R25), the enables of the fill samples' clock gate from the
+``fill_valid`` pin, by 19.5 ps. The bank read path that the plan
+expected to miss had +267 ps. The samples now have four gates with
+their own copies of ``fill_ready`` (commit e41b2a0), the fill position
+takes ``fill_valid`` only at its final select (114412d), the filter
+lanes compute the phase a cycle ahead and register the raw coefficient
+(a914980), and the setup multiplier has four stages (199607b and
+4ceb857). The full pass R30 of commit 675ae8f met the 909 ps clock with
++26.5 ps of setup slack at SS and +3.3 ps of hold at FF, at 46.23 mW
+and 77,667 synthesized cells, and passed every check of the layout. It
+failed the fanout rule in the setup multiplier, which commit 4ceb857
+mends (run R31 at global routing). The records of R25 to R31 and of the
+full passes R27 and R30 give the detail. The first build of the release
+candidate and its release run are still to come.
 
 Since the head no longer builds release 1.1, a release is built from
 its commit. A fresh clone is checked out at the release's tag
@@ -466,8 +481,11 @@ of the project is listed below.
      - State
      - Run
    * - Release 1.2, ``clk`` at 909 ps
-     - in progress, not yet measured at sign-off
-     - none
+     - in progress: every layout and timing check passed in the full
+       pass R30 (+26.5 ps setup at SS, +3.3 ps hold at FF, 46.23 mW),
+       whose fanout miss is mended in commit 4ceb857; the release
+       candidate's build, the views and the release run are open
+     - R30, R31
    * - RTL, testbench, mutants, coverage
      - closed, 29 of 30 mutants killed (the survivor is given in the
        Minotaur-WMP block specification, section 10.2)
@@ -511,7 +529,12 @@ of the project is listed below.
 ============
 
 Releases 1.0.1 and 1.1 have no open sign-off item. Release 1.2 is in
-progress (section 1). Release 1.1 leaves one aim of its work open.
+progress (section 1): the release candidate (commit 4ceb857 or later)
+still needs its first build from an empty folder, its views and
+figures committed with ``--record``, its release run with
+``--release`` and ``compare-builds``, and its tag. Release 1.1 leaves
+one aim of its work open, and R30 measured it at 401.2 ps of insertion
+and 76.4 ps of skew at SS and 2,573 hold buffers.
 
 The clock tree aims of release 1.1 (insertion under 300 ps, skew under
 50 ps, fewer than 1,000 hold buffers) are not met. R23 measured 355 ps,
@@ -536,6 +559,33 @@ to 2,440 in R23.
 
 4 Known weaknesses
 ==================
+
+The flow and tests of release 1.2 so far have the weaknesses listed
+below, before those of release 1.1.
+
+- The locked top-level testbench toggles its clock every half period,
+  rounded to 1 ps, so at 909 ps its clock runs at 910 ps, while it
+  places asynchronous resets clear of the edges with the nominal
+  period. After some thousand cycles a reset can fall exactly on an
+  edge. In run R27 a core reset did, and the gate-level run of
+  ``test=reset_both`` with seed 2 failed on the order of the two
+  events. The same runs pass on R30's netlists. The bench is part of
+  the locked specification and is not changed in this project.
+- Hold at FF ended at +0.7 ps in R27, on a link from ``u_seq``
+  ``st_word`` into the output unit's status queue, and at +3.3 ps in
+  R30, from the ``fill_data`` pins into the gated samples registers.
+  Both are under the routed ECO's 5 ps hold margin, with no cell left on
+  the path that the ECO could swap.
+- One register stands at exactly 24 logical loads at global routing in
+  R31 (``u_align`` ``segment[59]``), as in release 1.1.
+- ``make path-classes`` printed the port classes of R25 and of the
+  first table of R26 against a reference register chosen before the
+  wires were estimated (record of R25 to R31). From commit fc5380a it
+  reads the constraints after the parasitics.
+- One drawn control mutant survives the top-level testbench in
+  release 1.2's draw: ``h_phase_busy`` reset to 8, which opens the
+  horizontal phase gates for eight edges after a reset and changes no
+  output. The filter unit bench kills it.
 
 The flow and tests of release 1.1 have the weaknesses listed below.
 
