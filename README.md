@@ -1,7 +1,8 @@
 # Minotaur-WMP
 
 Minotaur-WMP (`wmp`) is the AV1 local warped-motion predictor of one decoder
-core, hardened as a flat ASAP7 macro at 1.0 GHz. It takes prediction jobs
+core, hardened as a flat ASAP7 macro, signed off at 1.0 GHz in release 1.1
+and on its way to 1.1 GHz (909 ps) in release 1.2. It takes prediction jobs
 with up to eight neighbor motion-vector pairs on a 64-bit command stream,
 fits the local warp model and its shear terms, loads a ping-pong reference
 window from a 128-bit fill stream into eight `fakeram_256x64` SRAMs, and
@@ -11,34 +12,37 @@ and Decoding Process Specification, sections 7.10.4 and 7.11.3.5 to
 7.11.3.8, bit for bit. Configuration and status use a daisy-chained
 register ring on its own 100 MHz clock.
 
-<img src="runs/img/routed_r23.png" alt="routed layout of run R23" width="450">
+<img src="runs/img/routed_r30.png" alt="routed layout of run R30" width="450">
 
-The routed layout of run R23 (release 1.1) has the eight SRAMs along the
-north edge, the streams on the south edge, and the ring and scan ports on
-the west and east edges.
+The routed layout of run R30 (release 1.2's first full pass, commit
+675ae8f) has the eight SRAMs along the north edge, the streams on the
+south edge, and the ring and scan ports on the west and east edges.
 
 ## Targets and results
 
 The targets below are those of the sign-off limits
-(`signoff/wmp.limits.toml`). The figures are those of release 1.1
-(commit ef191fa), measured by its release run R24 and equal to those of
-its first build R23. The records of both runs are in commit 8f5f4fb.
-Release 1.2 (`clk` at 909 ps) is in progress and has not yet been
-measured at sign-off.
+(`signoff/wmp.limits.toml`). The release 1.1 figures are those of its
+release run R24 (commit ef191fa), equal to those of its first build R23;
+their records are in commit 8f5f4fb. Release 1.2 (`clk` at 909 ps) is
+not yet signed off. Its column gives the full pass R30 (commit 675ae8f),
+whose only miss, the fanout rule, is mended in commit 4ceb857.
 
-| Target | Limit | Release 1.1 | Run |
+| Target | Limit | Release 1.1 (R24) | Release 1.2 so far (R30) |
 |---|---|---|---|
-| `clk` period, `func` | 1.0 ns, release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS, open for 1.2 | R24 |
-| Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | R24 |
-| Cycles a sub-block | at most 64 | 64 | R24 |
-| Die area | 37,328 to 37,329 um², frozen | 37,329 um² | R24 |
-| Power over the workload, TT | at most 52.0 mW | 43.68 mW | R24 |
-| Cells after synthesis | at most 85,000 | 78,441 | R24 |
-| Static IR drop | at most 2% a rail | 0.63% VSS, 0.62% VDD | R24 |
-| Signal layers | M1 to M7 | none above M7 | R23 |
+| `clk` period, `func` | 1.0 ns; release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +26.5 ps at SS |
+| Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.3 ps at FF, +7.9 ps at SS |
+| Cycles a sub-block | at most 64 | 64 | 64 |
+| Filter and setup latency | 46 cycles, setup at most 96 | 46, 66 | 46, 65 |
+| Die area | 37,328 to 37,329 um², frozen | 37,329 um² | 37,329 um² |
+| Power over the workload, TT | at most 52.0 mW | 43.68 mW | 46.23 mW |
+| Cells after synthesis | at most 85,000 | 78,441 | 77,667 |
+| Static IR drop | at most 2% a rail | 0.63% VSS, 0.62% VDD | 0.73% VSS, 0.81% VDD |
+| Loads of a register | at most 24 | 24 at most | 53 (two registers over, mended in 4ceb857) |
+| Signal layers | M1 to M7 | none above M7 (R23) | routing check passed |
 
 [Minotaur-WMP releases](doc/releases.rst), section 1.1.5, gives every
-target with its measured figure.
+target of release 1.1 with its measured figure, and section 1 the state
+of release 1.2.
 
 ## Releases
 
@@ -59,7 +63,7 @@ detail.
 
 | Item | State | Run |
 |---|---|---|
-| Release 1.2, `clk` at 909 ps | open, in progress | none |
+| Release 1.2, `clk` at 909 ps | open: full pass R30 met every layout and timing check; its fanout miss is mended in 4ceb857 (R31 at global routing); the candidate's build, views, record and release run are still to come | R30, R31 |
 | Release 1.1 sign-off and `--release` | closed, every stage equal to R23 | R24 |
 | Release 1.1 clock tree aims (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 355 ps, 68 ps and 2,440, a project row in `signoff/pending` | R23 |
 | Release 1.0.1 | closed | R14 |
