@@ -113,9 +113,11 @@ latency bench on the RTL and the bad-input run of the path class table.
 Each check target has a `-bad` twin that passes only if the check fails
 on a bad input. A stage is redone when the content of its inputs changes.
 Build output goes to `build/`. Builds repeat at a fixed thread count.
-Release 1.1 builds at `NUM_CORES=12` (2 h 15 min in R23) and release
-1.0.1 at `NUM_CORES=8` (2 h 28 min in R14), and the machine needs about
-40 GB of memory free.
+The head builds at `NUM_CORES=12` (R30: about 2 h to the GDS and 20 min
+more for the sign-off run and the project's checks, detailed routing
+1 h 12 min at 33.5 GB). Release 1.1 builds at `NUM_CORES=12` (2 h 15 min
+in R23) and release 1.0.1 at `NUM_CORES=8` (2 h 28 min in R14). The
+machine needs about 40 GB of memory free, so detailed routing runs alone.
 
 ## Repository and views
 
