@@ -244,13 +244,35 @@ proc ::wmp::slower {master} {
 
 # A swap stands if it raises the endpoint's hold slack and leaves every
 # path through the cell at least 1 ps above the setup WNS of the block.
+#
+# The capturing flip-flop comes last, after every cell of the path. A
+# path with no cell left to slow down is then mended by the flip-flop's
+# slower twin, whose hold time is about 4 ps shorter at FF. In R32 the
+# input path from fill_data[83] held only its input buffer, already
+# RVT, and sign-off read -0.5 ps of hold at FF; with its samples
+# register moved from LVT to RVT this stage read +3.2 ps, and the
+# register's own setup paths lost 28 ps of some 660 ps. A flip-flop's
+# swap is judged on the setup slack at all of its pins, since its
+# setup time and its clock-to-output both change.
+proc ::wmp::capture {endpoint} {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    return {}
+  }
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq "" || ![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+    return {}
+  }
+  return [list [[sta::sta_to_db_inst $cell] getName]]
+}
+
 set swaps 0
 for {set round 0} {$round < 10} {incr round} {
   set paths {}
   foreach entry [::wmp::path_cells [find_timing_paths -path_delay min -slack_max $margin \
                                       -group_path_count 1000 -endpoint_path_count 1]] {
     lassign $entry endpoint cells
-    lappend paths [list $endpoint [lreverse $cells]]
+    lappend paths [list $endpoint [concat [lreverse $cells] [::wmp::capture $endpoint]]]
   }
   if {![llength $paths]} break
 
@@ -266,7 +288,11 @@ for {set round 0} {$round < 10} {incr round} {
       set target [::wmp::slower $master]
       if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} continue
       replace_cell $cell [lindex [get_lib_cells */$target] 0]
-      set setup [get_property [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] slack_max]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        set setup [::wmp::worst [get_pins -of_objects $cell] slack_max]
+      } else {
+        set setup [get_property [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] slack_max]
+      }
       if {[get_property $endpoint slack_min] > $slack && $setup >= $setup_before + 1} {
         dict set swapped $name $target
         incr swaps
