@@ -124,9 +124,26 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 # Report
 # ---------------------------------------------------------------------
 
+# After some 16,000 replacements worst_slack read -413 ps at SS where
+# report_checks, a fresh session and sign-off found no path under +2.1 ps
+# (R17), so the report takes the worst path that a path search finds.
+proc ::wmp::path_slack {corner min_max} {
+  set paths [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  if {$worst eq ""} { error "no $min_max path found at the $corner corner" }
+  return $worst
+}
+
+# In R32a, with capturing flip-flops swapped, worst_slack -max read
+# -847.5 ps right after worst_slack -min, where the path search and a
+# second worst_slack read +29.3 ps, so this report searches paths too.
 proc ::wmp::eco_report {label} {
   puts [format "WMP eco hold: %-6s hold WNS %7.1f ps, setup WNS %7.1f ps" \
-    $label [worst_slack -min] [worst_slack -max]]
+    $label [::wmp::path_slack fast min] [::wmp::path_slack slow max]]
 
   # Input ports nearest to their hold limit
   set ports {}
@@ -322,20 +339,6 @@ puts "WMP eco hold: $swaps cells moved to a slower threshold voltage"
 set leakage_margin $::env(WMP_ECO_LEAKAGE_MARGIN)
 set started        [clock seconds]
 
-
-# After some 16,000 replacements worst_slack read -413 ps at SS where
-# report_checks, a fresh session and sign-off found no path under +2.1 ps
-# (R17), so the report takes the worst path that a path search finds.
-proc ::wmp::path_slack {corner min_max} {
-  set paths [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1]
-  set worst ""
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
-  }
-  if {$worst eq ""} { error "no $min_max path found at the $corner corner" }
-  return $worst
-}
 
 proc ::wmp::leakage_report {label} {
   set leakage [expr {[lindex [sta::design_power [sta::find_scene slow]] 2] * 1e6}]
