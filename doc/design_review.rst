@@ -314,8 +314,10 @@ the test or run that covers it.
      - bank read path in ``make clock-report``: +224.5 ps of setup at
        SS on R23's extracted layout under the 909 ps constraints,
        SRAM inputs +391.6 ps, segment hold +39.2 ps at FF; +267 ps at
-       global routing in run R25; filter latency 46 on every sub-block
-       (``make latency``)
+       global routing in run R25; +247.1 ps at SS, segment hold
+       +36.5 ps and SRAM input hold +16.9 ps at FF on release 1.2's
+       first build R32b; filter latency 46 on every sub-block
+       (``make latency``, R32b)
    * - G2
      - The plan took the setup latency as 66 of 96 cycles and let the
        solver add multiply stages freely. The budget of the setup table
@@ -328,8 +330,8 @@ the test or run that covers it.
        issue in steps that were idle. The setup table of the block
        specification, section 6.3, is budgeted again at 89 cycles.
      - ``make latency``: setup latency at most 65 cycles on the RTL and
-       on the routed netlist of run R30 (66 in release 1.1); setup unit
-       bench, 300 blocks
+       on the routed netlists of runs R30 and R32b (66 in release 1.1);
+       setup unit bench, 300 blocks
    * - G3
      - Lookahead registers left behind a lane's clock gate miss their
        load when the gate opens with the sample registers: the first
@@ -354,4 +356,5 @@ the test or run that covers it.
      - low
      - Release 1.2 signs off at 0 ps or more at SS, and 10 ps is an aim.
        The leakage ECO keeps its absolute 41 ps margin.
-     - sign-off slack of the release build; ``flow/eco.mk``
+     - sign-off slack of the release build: +29.6 ps at SS in R32b,
+       the first build of release 1.2; ``flow/eco.mk``

@@ -18,13 +18,15 @@ specification. This datasheet gives what the chip needs to place, feed,
 route around and time the block.
 
 Every measured figure names the run that produced it. The current
-figures are from run R23, the first build of release 1.1 from an empty
-build folder, whose views are committed; the release run R24 of release
-1.1 (tag v1.1) rebuilt it from a clean checkout, equal in every stage,
-signed it off (SIGNOFF PASS) and rebuilt views equal to these. Release 1.1 is a drop-in for
-release 1.0.1 (run R12, tag v1.0.1): the outline and every pin with its
-position are the same (``make check-pins``), and the port timing
-differs as the tables of section 8 show. The tables of pins, supply pins, feed points,
+figures are from run R32b, the first build of release 1.2 (``clk`` at
+909 ps): commit 298279b built from an empty build folder, with the
+routed ECO stage and every later one redone at commit 9516864. Its
+views are committed, and ``--record`` on its build ended SIGNOFF PASS;
+the release run from a clean checkout is still to come. Release 1.2 is
+a drop-in for release 1.1 (runs R23 and R24, tag v1.1): the outline and
+every pin with its position are the same (``make check-pins``), the
+port budgets are the same absolute times, and the port timing differs
+as the tables of section 8 show. The tables of pins, supply pins, feed points,
 obstructions, clock insertion, scan chains and port timing are generated
 from the views by ``scripts/view_tables.py``, as described in
 section 10.
@@ -83,7 +85,7 @@ outline, which is taken from the abstract.
 
 The abstract gives the outline below.
 
-.. table:: Outline in the abstract (R23)
+.. table:: Outline in the abstract (R32b)
 
    =============  =======
    Figure         Value
@@ -93,7 +95,7 @@ The abstract gives the outline below.
    =============  =======
 
 The core is 230.256 x 153.360 um and starts at (3.240, 2.160) um in die
-coordinates (R23). The outline is frozen with the RTL.
+coordinates (R23 and R32b). The outline is frozen with the RTL.
 
 3.2 Pin edges and layers
 ------------------------
@@ -102,7 +104,7 @@ Signal pins lie on three edges, as the table below shows. The north
 edge holds the SRAM row and no pins. Each pin is a rectangle on its
 layer's track that reaches inward from the die edge.
 
-.. table:: Signal pins by edge (R23)
+.. table:: Signal pins by edge (R32b)
 
    =====  ====  =====  ========  ========  ========  =======
    Edge   Pins  Layer  Width um  Depth um  First um  Last um
@@ -122,7 +124,7 @@ tracks of the edge, so neighbouring pins of a bus stand either 17 or 18
 tracks apart. The pitch column gives the mean and the two steps. The
 positions are pin centres in die coordinates.
 
-.. table:: South edge, west to east, pin centres in x (R23)
+.. table:: South edge, west to east, pin centres in x (R32b)
 
    ===============  =============================  =====  ==========  =========  ======================
    Group            Pins                           Count  First x um  Last x um  Pitch um
@@ -149,7 +151,7 @@ The register ring and the scan ports leave the west and east edges,
 south to north, below the SRAM row. Their positions are given in the
 two tables below.
 
-.. table:: West edge, south to north, pin centres in y (R23)
+.. table:: West edge, south to north, pin centres in y (R32b)
 
    ====================  ===============================  =====  ==========  =========  ======================
    Group                 Pins                             Count  First y um  Last y um  Pitch um
@@ -162,7 +164,7 @@ two tables below.
    scan                  ``scan_in[0]`` to ``[15]``       16     64.38       109.5      3.008 (2.976 or 3.024)
    ====================  ===============================  =====  ==========  =========  ======================
 
-.. table:: East edge, south to north, pin centres in y (R23)
+.. table:: East edge, south to north, pin centres in y (R32b)
 
    =====  ================================  =====  ==========  =========  ======================
    Group  Pins                              Count  First y um  Last y um  Pitch um
@@ -181,7 +183,7 @@ two tables below.
 ``VDD`` and ``VSS`` are pins on the M9 straps of the block's grid, listed
 below. Each strap is one pin shape.
 
-.. table:: Supply pins, vertical straps (R23)
+.. table:: Supply pins, vertical straps (R32b)
 
    ===  ======  =====  ======  ========  ==========  =========  ========  ================
    Pin  Use     Layer  Straps  Width um  First x um  Last x um  Pitch um  y span um
@@ -201,7 +203,7 @@ by points 1.6 um apart along each strap. The feed points that the
 analysis used are summarized below, by strap column and by the rows of
 pads.
 
-.. table:: Supply feed points of the drop analysis (R23)
+.. table:: Supply feed points of the drop analysis (R32b)
 
    ===  =====  ======  ====  ======================================================  ===========================================================
    Net  Layer  Points  Pads  Strap x um                                              Feed y um
@@ -222,17 +224,18 @@ the workload's steady state, taken from the top-level testbench's
 ``test=workload`` run, and with each SRAM counted at 2 mW. The results
 are given below.
 
-.. table:: Static drop and power (R23)
+.. table:: Static drop and power (R32b)
 
    ===========================  ===============  ======
    Figure                       Value            Limit
    ===========================  ===============  ======
-   Power, workload, TT          43.7 mW          52.0
-   Worst static drop, VDD       0.62% (4.3 mV)   2%
-   Worst static drop, VSS       0.63% (4.4 mV)   2%
+   Power, workload, TT          46.5 mW          52.0
+   Worst static drop, VDD       0.75% (5.3 mV)   2%
+   Worst static drop, VSS       0.75% (5.2 mV)   2%
    ===========================  ===============  ======
 
-Release 1.0.1 drew 65.9 mW, with drops of 0.65% and 0.68% (R12).
+Release 1.1 drew 43.7 mW at 1.0 GHz, with drops of 0.62% and 0.63%
+(R23), and release 1.0.1 65.9 mW, with drops of 0.65% and 0.68% (R12).
 
 5 Routing over the block
 ========================
@@ -242,16 +245,16 @@ shown below. The chip must route no signal over the block and should
 keep its own routing clear of the whole outline, because the
 obstruction stops just short of the north die edge.
 
-.. table:: Obstructions in the abstract (R23)
+.. table:: Obstructions in the abstract (R32b)
 
    ==============================================  =====  =======  ============================
    Layers                                          Boxes  Share %  Extent um
    ==============================================  =====  =======  ============================
-   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.7     (0, 0) to (236.736, 157.154)
+   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.7     (0, 0) to (236.736, 157.235)
    ==============================================  =====  =======  ============================
 
 The block uses the layers below. Signal routing stays on M1 to M7
-(290 um of signal wire on M7 and none above in R23), and the M8 and M9
+(284 um of signal wire on M7 and none above in R32b), and the M8 and M9
 straps carry only the supply.
 
 .. table:: Layer use of the block
@@ -298,7 +301,7 @@ and 8 ps of hold uncertainty on both clocks.
    ============  =======  ==========  ==============
    Clock         func     shift       Pin
    ============  =======  ==========  ==============
-   ``clk``       1.0 GHz  100 MHz     south edge
+   ``clk``       1.1 GHz  100 MHz     south edge
    ``ring_clk``  100 MHz  100 MHz     west edge
    ============  =======  ==========  ==============
 
@@ -307,15 +310,15 @@ registers as below. The register mean and the two reference columns
 are measured in the models' conditions by
 ``scripts/clock_reference.tcl`` (section 8.2).
 
-.. table:: Clock insertion, ps from the clock pin (R23)
+.. table:: Clock insertion, ps from the clock pin (R32b)
 
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
    Corner  V     C    Clock     Pin fF  Earliest  Latest  Register mean  func reference  shift reference
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
-   SS      0.63  100  clk       15.1    275.9     380.9   306.0          306.0           300.6
-   SS      0.63  100  ring_clk  15.4    140.7     268.9   164.6          152.2           152.2
-   FF      0.77  0    clk       15.6    172.7     227.1   192.2          192.2           188.5
-   FF      0.77  0    ring_clk  15.7    94.6      182.8   111.2          104.9           104.9
+   SS      0.63  100  clk       15.2    278.1     377.4   302.0          302.2           298.2
+   SS      0.63  100  ring_clk  14.9    139.3     241.4   152.6          150.9           150.9
+   FF      0.77  0    clk       15.7    172.2     224.0   189.0          189.1           187.1
+   FF      0.77  0    ring_clk  15.1    93.5      157.9   103.8          103.4           103.4
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
 
 6.2 Resets
@@ -358,16 +361,16 @@ shifts and every clock gate is held open by its test enable. Chain
 ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are given
 below.
 
-.. table:: Scan chains (R23)
+.. table:: Scan chains (R32b)
 
-   ====================================  ========  ==========  =========
-   Chains                                Clock     Flip-flops  Inverting
-   ====================================  ========  ==========  =========
-   0                                     ring_clk  151         yes
-   1, 4, 8, 12                           clk       890         no
-   2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15  clk       891         yes
-   all 16                                          13512
-   ====================================  ========  ==========  =========
+   ================================  ========  ==========  =========
+   Chains                            Clock     Flip-flops  Inverting
+   ================================  ========  ==========  =========
+   0                                 ring_clk  151         yes
+   1, 2, 4, 5, 7, 8, 10, 11, 13, 14  clk       923         yes
+   3, 6, 9, 12, 15                   clk       924         no
+   all 16                                      14001
+   ================================  ========  ==========  =========
 
 Chain 0 holds the ``ring_clk`` flip-flops. The ``clk`` flip-flops fill
 chains 1 to 15 in bands of equal count from south to north, matching
@@ -390,38 +393,38 @@ The models' arcs are measured from the rising edge at the clock pin.
 The worst constraint of each input group is given below, at both
 corners.
 
-.. table:: Input constraints, worst of each group, ps from the clock pin (R23)
+.. table:: Input constraints, worst of each group, ps from the clock pin (R32b)
 
    ===================  ====  ========  ========  ========  =======  =======  ===============
    Group                Pins  Clock     Setup SS  Setup FF  Hold SS  Hold FF  Worst FF hold
    ===================  ====  ========  ========  ========  =======  =======  ===============
-   command in           65    clk       -14.8     -44.2     202.4    148.8    cmd_data[26]
-   fill in              129   clk       62.3      53.3      252.7    156.0    fill_data[0]
-   output in            1     clk       144.5     65.5      196.9    134.7
-   ring in              17    ring_clk  77.7      22.2      85.5     68.2     ring_in_data[3]
-   scan chain 0 in      1     ring_clk  65.2      -25.4     -10.3    48.8
-   scan chains 1-15 in  15    clk       -89.5     -92.1     183.2    138.1    scan_in[13]
-   scan enable          1     clk       3170.3    1940.5    271.8    178.9
-   scan enable          1     ring_clk  3057.2    1842.8    150.2    109.0
-   core reset           1     clk       -296.8    -186.3    --       --
-   ring reset           1     ring_clk  -224.0    -151.6    --       --
+   command in           65    clk       -9.9      -28.7     214.8    144.4    cmd_valid
+   fill in              129   clk       -12.5     3.5       247.6    154.9    fill_data[83]
+   output in            1     clk       71.3      28.3      196.1    137.5
+   ring in              17    ring_clk  68.1      16.7      62.6     66.3     ring_in_data[5]
+   scan chain 0 in      1     ring_clk  50.7      -20.1     -5.8     44.2
+   scan chains 1-15 in  15    clk       -95.5     -88.7     192.5    137.9    scan_in[1]
+   scan enable          1     clk       3349.1    2027.5    258.8    169.3
+   scan enable          1     ring_clk  2856.1    1740.2    156.0    105.8
+   core reset           1     clk       -307.7    -193.2    --       --
+   ring reset           1     ring_clk  -219.6    -146.4    --       --
    ===================  ====  ========  ========  ========  =======  =======  ===============
 
 The clock-to-output delays of each output group are given below at the
 load that the block's constraints assume for it. The models' tables
 cover other loads.
 
-.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R23)
+.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R32b)
 
    ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
    Group                 Pins  Clock     Load fF  Latest SS  Earliest SS  Latest FF  Earliest FF  Earliest pin
    ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
-   command out           1     clk       4        429.4      426.2        256.5      256.4
-   fill out              1     clk       10       595.8      568.1        340.3      339.3
-   output out            67    clk       4        499.6      423.6        285.4      252.7        pred_data[62]
-   ring out              17    ring_clk  4        342.0      277.1        197.3      167.8        ring_out_data[8]
-   scan chain 0 out      1     ring_clk  10       274.0      272.3        166.4      165.6
-   scan chains 1-15 out  15    clk       10       464.8      404.8        272.0      246.0        scan_out[15]
+   command out           1     clk       4        445.1      441.6        264.1      264.0
+   fill out              1     clk       10       535.3      527.7        320.3      317.2
+   output out            67    clk       4        488.2      431.1        280.0      256.9        pred_data[30]
+   ring out              17    ring_clk  4        340.5      282.1        196.2      170.3        ring_out_data[9]
+   scan chain 0 out      1     ring_clk  10       260.7      258.4        161.3      160.2
+   scan chains 1-15 out  15    clk       10       439.2      414.7        262.3      250.6        scan_out[10]
    ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
 
 8.2 Margins against the port budgets
@@ -443,43 +446,44 @@ the reference arrival plus the minimum budget, less the hold constraint
 and the uncertainty (or, at an output, the clock-to-output delay less
 the reference arrival, the minimum budget and the uncertainty).
 
-.. table:: Margins of the models against the SDC budgets, ps (R23)
+.. table:: Margins of the models against the SDC budgets, ps (R32b)
 
    ====================  =====  ========  ======  =========  ============  ===========
    Group                 Mode   Clock     Period  Budget     Setup margin  Hold margin
    ====================  =====  ========  ======  =========  ============  ===========
-   command in            func   clk       1000    0 to 400   278.8 (SS)    35.4 (FF)
-   command in            shift  clk       10000   0 to 400   9284.2 (SS)   31.7 (FF)
-   command out           func   clk       1000    0 to 400   446.6 (SS)    56.2 (FF)
-   command out           shift  clk       10000   0 to 400   9441.2 (SS)   59.9 (FF)
-   fill in               func   clk       1000    0 to 500   101.7 (SS)    28.2 (FF)
-   fill in               shift  clk       10000   0 to 500   9107.1 (SS)   24.5 (FF)
-   fill out              func   clk       1000    0 to 500   180.2 (SS)    139.1 (FF)
-   fill out              shift  clk       10000   0 to 500   9174.8 (SS)   142.8 (FF)
-   output in             func   clk       1000    0 to 400   119.5 (SS)    49.5 (FF)
-   output in             shift  clk       10000   0 to 400   9124.9 (SS)   45.8 (FF)
-   output out            func   clk       1000    0 to 400   376.4 (SS)    52.5 (FF)
-   output out            shift  clk       10000   0 to 400   9371.0 (SS)   56.2 (FF)
-   ring in               func   ring_clk  10000   0 to 5000  4740.1 (SS)   28.7 (FF)
-   ring in               shift  ring_clk  10000   0 to 5000  4740.1 (SS)   28.7 (FF)
-   ring out              func   ring_clk  10000   0 to 5000  4780.2 (SS)   54.9 (FF)
-   ring out              shift  ring_clk  10000   0 to 5000  4780.2 (SS)   54.9 (FF)
-   scan chain 0 in       func   ring_clk  10000   0 to 2000  7752.6 (SS)   48.1 (FF)
-   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7752.6 (SS)   48.1 (FF)
-   scan chain 0 out      func   ring_clk  10000   0 to 2000  7848.2 (SS)   52.7 (FF)
-   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7848.2 (SS)   52.7 (FF)
-   scan chains 1-15 in   func   clk       1000    0 to 400   353.5 (SS)    46.1 (FF)
-   scan chains 1-15 in   shift  clk       10000   0 to 2000  7758.9 (SS)   42.4 (FF)
-   scan chains 1-15 out  func   clk       1000    0 to 400   411.2 (SS)    45.8 (FF)
-   scan chains 1-15 out  shift  clk       10000   0 to 2000  7805.8 (SS)   49.5 (FF)
+   command in            func   clk       909     0 to 400   186.7 (SS)    36.7 (FF)
+   command in            shift  clk       10000   0 to 400   9281.7 (SS)   34.7 (FF)
+   command out           func   clk       909     0 to 400   336.1 (SS)    66.9 (FF)
+   command out           shift  clk       10000   0 to 400   9423.1 (SS)   68.9 (FF)
+   fill in               func   clk       909     0 to 500   89.3 (SS)     26.2 (FF)
+   fill in               shift  clk       10000   0 to 500   9184.3 (SS)   24.2 (FF)
+   fill out              func   clk       909     0 to 500   145.9 (SS)    120.1 (FF)
+   fill out              shift  clk       10000   0 to 500   9232.9 (SS)   122.1 (FF)
+   output in             func   clk       909     0 to 400   105.5 (SS)    43.6 (FF)
+   output in             shift  clk       10000   0 to 400   9200.5 (SS)   41.6 (FF)
+   output out            func   clk       909     0 to 400   293.0 (SS)    59.8 (FF)
+   output out            shift  clk       10000   0 to 400   9380.0 (SS)   61.8 (FF)
+   ring in               func   ring_clk  10000   0 to 5000  4751.0 (SS)   29.1 (FF)
+   ring in               shift  ring_clk  10000   0 to 5000  4751.0 (SS)   29.1 (FF)
+   ring out              func   ring_clk  10000   0 to 5000  4780.4 (SS)   58.9 (FF)
+   ring out              shift  ring_clk  10000   0 to 5000  4780.4 (SS)   58.9 (FF)
+   scan chain 0 in       func   ring_clk  10000   0 to 2000  7768.4 (SS)   51.2 (FF)
+   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7768.4 (SS)   51.2 (FF)
+   scan chain 0 out      func   ring_clk  10000   0 to 2000  7860.2 (SS)   48.8 (FF)
+   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7860.2 (SS)   48.8 (FF)
+   scan chains 1-15 in   func   clk       909     0 to 400   272.3 (SS)    43.2 (FF)
+   scan chains 1-15 in   shift  clk       10000   0 to 2000  7767.3 (SS)   41.2 (FF)
+   scan chains 1-15 out  func   clk       909     0 to 400   342.0 (SS)    53.5 (FF)
+   scan chains 1-15 out  shift  clk       10000   0 to 2000  7829.0 (SS)   55.5 (FF)
    ====================  =====  ========  ======  =========  ============  ===========
 
 The margins contain no on-chip variation, so the chip's timer must
 apply its own derates to the block's ports. The block's own sign-off
 applies 5% derates and the assumed input drivers. There the least hold
-slack at the inputs lies on the fill data: +7.4 ps at ``fill_data[0]``
-at SS by sign-off, and +5.7 ps at FF in the routed ECO stage's timing,
-with four more ``fill_data`` bits under 7.5 ps (R23). A chip that gives
+slack at the inputs lies on the fill data: +4.1 ps at ``fill_data[83]``
+at FF and +6.9 ps at ``fill_data[44]`` at SS by sign-off, with four
+more ``fill_data`` bits under 6.1 ps at FF in the routed ECO stage's
+timing (R32b). A chip that gives
 the ports less minimum delay than the budgets, or larger derates, can
 therefore miss hold at the fill data inputs first.
 
@@ -521,7 +525,7 @@ title. The script fails if a table is missing from the datasheet.
        WORK_HOME=$SCRATCH run RUN_SCRIPT=$PWD/scripts/clock_reference.tcl \
        RUN_LOG_NAME_STEM=reference_$corner WMP_VIEWS=$PWD/build/views WMP_CORNER=$corner
    done
-   python3 scripts/view_tables.py --run R23 --update doc/integration.rst \
+   python3 scripts/view_tables.py --run R32b --update doc/integration.rst \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_slow.log \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_fast.log \
      --bumps signoff/wmp_bumps.toml \

@@ -27,12 +27,12 @@ below.
      - Release run
      - Verdict
    * - 1.2
+     - candidate at the head of the main branch
      - none yet
-     - none
-     - none
-     - In progress with ``clk`` at 909 ps. The full pass R30 met every
-       layout and timing check, and its one miss, the fanout rule, is
-       mended in commit 4ceb857, whose build is still to come.
+     - none yet
+     - ``clk`` at 909 ps. Its first build R32b passed every check, its
+       views are committed, and ``--record`` on its build ended SIGNOFF
+       PASS. The release run from a clean checkout is still to come.
    * - 1.1
      - ef191fa
      - v1.1
@@ -51,7 +51,7 @@ below.
      - R10
      - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
        checks passed, none open. It rebuilds only from a build cache
-       (section 1.3).
+       (section 1.4).
 
 The records of release 1.1 and of its release run R24 are in commit
 8f5f4fb, which follows the release commit.
@@ -68,13 +68,12 @@ their own copies of ``fill_ready`` (commit e41b2a0), the fill position
 takes ``fill_valid`` only at its final select (114412d), the filter
 lanes compute the phase a cycle ahead and register the raw coefficient
 (a914980), and the setup multiplier has four stages (199607b and
-4ceb857). The full pass R30 of commit 675ae8f met the 909 ps clock with
-+26.5 ps of setup slack at SS and +3.3 ps of hold at FF, at 46.23 mW
-and 77,667 synthesized cells, and passed every check of the layout. It
-failed the fanout rule in the setup multiplier, which commit 4ceb857
-mends (run R31 at global routing). The records of R25 to R31 and of the
-full passes R27 and R30 give the detail. The first build of the release
-candidate and its release run are still to come.
+4ceb857). The full pass R30 of commit 675ae8f met the 909 ps clock and
+missed only the fanout rule, which commit 4ceb857 mends (run R31 at
+global routing). The first build R32 of the candidate missed hold at
+FF by 0.5 ps on one fill input; the routed ECO now also swaps the
+capturing flip-flop (commits ea8880e and 9516864), and R32b, with that
+stage redone, passed every check (section 1.1).
 
 Since the head no longer builds release 1.1, a release is built from
 its commit. A fresh clone is checked out at the release's tag
@@ -92,6 +91,11 @@ commit hash is checked out instead (``git checkout ef191fa`` or
      - Checkout
      - Build command
      - Run time of the build
+   * - 1.2
+     - the head of the main branch
+     - ``NUM_CORES=12 make signoff``
+     - 2 h 1 min in R32, detailed routing 1 h 4 min of it at a peak of
+       33.3 GB.
    * - 1.1
      - v1.1 (ef191fa)
      - ``NUM_CORES=12 make signoff``
@@ -103,10 +107,292 @@ commit hash is checked out instead (``git checkout ef191fa`` or
      - 2 h 28 min in R14 at a peak of 38.4 GB.
 
 The machine needs about 40 GB of free memory. A build repeats only at
-the thread count of its release, since the views of release 1.1 come
-from 12 threads and those of release 1.0.1 from 8 (section 5).
+the thread count of its release, since the views of release 1.2 and
+of release 1.1 come from 12 threads and those of release 1.0.1 from 8
+(section 5).
 
-1.1 Release 1.1
+1.1 Release 1.2
+---------------
+
+Release 1.2 is the 1.1 GHz grade of release 1.1 and a drop-in for it:
+``clk`` runs at 909 ps in ``func`` at SS, and the frozen outline, every
+pin and its position, the port budgets in absolute time, the
+``ring_clk`` and ``shift`` clocks, the 64 cycles a sub-block, the filter
+latency of 46 cycles and the bit-exact function are those of the
+release before. The sign-off limits add the goal ``period_ns`` of at most 0.909,
+and the goals of at most 52.0 mW and 85,000 synthesized cells hold at
+the new clock.
+
+1.1.1 Release run
+~~~~~~~~~~~~~~~~~
+
+The release run, from a clean checkout of the release commit with an
+empty build folder, ``make signoff``, ``--release`` and
+``make compare-builds`` against R32b, is still to come.
+
+1.1.2 Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the RTL, the constraints and the flow as follows.
+Each change names the path class of ``make path-classes`` that gave its
+reason (record of runs R25 to R31).
+
+- ``clk`` is 909 ps in ``func``, and synthesis maps for 909 ps. The
+  port budgets, uncertainties, derates, the ``ring_clk`` and the
+  ``shift`` mode are those of release 1.1.
+- The fill samples sit behind four clock gates, each enabled by
+  ``fill_valid`` and its own copy of ``fill_ready`` (class
+  ``fill_valid`` to the samples gate enables, -19.5 ps in R25).
+- The fill position and the ready copies take ``fill_valid`` only at
+  their final load select.
+- Coefficient lookahead: the lanes' phase accumulators run one cycle
+  ahead of the sample path, the phase offset is split into one-hot
+  halves, the raw coefficient taps are registered before the digit
+  recoding, and the lookahead registers have phase clock gates of
+  their own (worst class of release 1.1, the phase column to
+  ``u_coef/digit``). The sample path and the filter latency of 46
+  cycles are unchanged.
+- The setup multiplier has four stages, the first holding the tile
+  products and the second summing each chunk, and the solve is re-packed
+  into the multiplier's idle steps. Setup latency is at most 65 cycles,
+  against 66 in release 1.1. The tiles enter the chunk sums with a bias
+  in place of a sign extension, and the rounded product has five copies,
+  so that no register drives more than 24 loads.
+- The routed hold ECO takes the capturing flip-flop as the last
+  candidate of a hold path, after every cell on it (commit ea8880e,
+  section 1.1.3), and reports its WNS from a path search (9516864).
+- New tools: ``make path-classes``, the bank read path in
+  ``make clock-report``, ``make check-pins`` against release 1.1's
+  abstract and ``make power-report`` against R23.
+
+1.1.3 First build, runs R32 and R32b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R32 built commit 298279b, whose RTL, constraints and flow are those
+of commit 4ceb857, with ``make signoff`` from an empty build folder at 12
+threads, in 2 h 1 min. Its sign-off run failed hold at FF by 0.5 ps on
+the path from ``fill_data[83]`` to its samples register, which holds
+only an input buffer already at RVT, and ``rebuilt`` and ``record``,
+which still held release 1.1's views and figures. Every project check
+passed.
+
+The routed ECO stage then took the capturing flip-flop as the last
+candidate of a hold path (commit ea8880e): the RVT twin of the samples
+register has a hold time about 4 ps shorter at FF. Run R32a ran the
+changed stage on R32's databases and was stopped when the stage's
+report read a setup WNS of -847.5 ps, which a path search and a second
+call did not confirm (+29.3 ps); the report now searches paths (commit
+9516864). Run R32b redid the ECO stage and every later one on R32's
+databases. Its sign-off run failed only ``rebuilt`` and ``record``, and
+every project check passed. The views of R32b are committed under
+``views/``, and with them ``signoff run signoff/wmp.toml --record`` on
+its build wrote ``runs/signoff.csv`` and ended SIGNOFF PASS. A hold
+buffer with an incremental detailed route was also tried on R32's
+database and stopped, since the router worked over the whole block
+(record of run R32).
+
+1.1.4 Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.2 are compared below with those of
+release 1.1 and of R30, the full pass at 909 ps before the fanout fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Release 1.1 (R23, R24)
+     - R30
+     - Release 1.2 (R32b)
+   * - ``clk`` period
+     - 1000 ps
+     - 909 ps
+     - 909 ps (goal at most 909 ps)
+   * - Setup slack, SS
+     - +19.4 ps
+     - +26.5 ps
+     - +29.6 ps (aim 10 ps)
+   * - Hold slack, FF and SS
+     - +4.6 and +7.4 ps
+     - +3.3 and +7.9 ps
+     - +3.4 and +6.9 ps
+   * - Power over the workload, TT
+     - 43.68 mW
+     - 46.23 mW
+     - 46.51 mW (goal 52.0 mW)
+   * - Registers, clock, logic, SRAMs and leakage
+     - 9.3, 7.1, 6.1, 20.0 and 1.1 mW
+     - --
+     - 10.5, 8.4, 6.1, 20.4 and 1.1 mW
+   * - Cells after synthesis
+     - 78,441
+     - 77,667
+     - 78,124 (goal 85,000)
+   * - Utilization of the frozen core
+     - 50.3%
+     - --
+     - 50.6%
+   * - Slew, SS (limit 320 ps)
+     - 270 ps at most
+     - met
+     - 264 ps at most
+   * - Register fanout (limit 24)
+     - none over (four at 24)
+     - two registers over, a miss
+     - none over (one at 24)
+   * - Clock port skew, SS (limit 50 ps, 45.45 ps at 909 ps)
+     - 13.5 ps
+     - 14.4 ps
+     - 13.6 ps
+   * - Clock-pin slew, TT (limit 60 ps)
+     - 33.8 ps
+     - 41.2 ps
+     - 39.6 ps
+   * - Static drop, VSS and VDD
+     - 0.63% and 0.62%
+     - 0.73% and 0.81%
+     - 0.75% and 0.75%
+   * - ``clk`` insertion and skew, SS (clock report)
+     - 355 and 68 ps
+     - 401 and 76 ps
+     - 351 and 61 ps
+   * - Hold buffers in the final database
+     - 2,440
+     - 2,573
+     - 2,443
+   * - SLVT share
+     - 1.3%
+     - 2.0%
+     - 1.8%
+   * - Filter and setup latency
+     - 46, at most 66
+     - 46, at most 65
+     - 46, at most 65
+   * - Scan flip-flops
+     - 13,512
+     - 13,906
+     - 14,001
+
+1.1.5 Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of release 1.2 from run R32b (commit 298279b
+with the ECO stage of 9516864, its views committed). The run table lists
+every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Core clock, ``func``, SS
+     - setup slack of at least 0 at 909 ps, with 10 ps as an aim
+     - +29.6 ps, ``fill_valid`` to a samples gate enable
+     - R32b sign-off
+   * - Hold, every mode and corner
+     - at least 0
+     - +3.4 ps at FF, +6.9 ps at SS
+     - R32b sign-off
+   * - Throughput
+     - at most 64 cycles a sub-block
+     - 64 (``bench_subblock_cycles``)
+     - R32b bench
+   * - Filter latency
+     - at most 48 cycles, the same for every sub-block; 46 kept
+     - 46 on every sub-block of the routed netlist
+     - R32b, ``make latency``
+   * - Setup latency
+     - at most 96 cycles
+     - at most 65 on the routed netlist
+     - R32b, ``make latency``
+   * - Register fanout
+     - at most 24 loads
+     - none over 24, counted through inverters and buffers with scan
+       links included (one control register waived)
+     - R32b, ``make metrics``
+   * - Slew, every mode and corner
+     - at most 320 ps
+     - 264 ps at most (SS)
+     - R32b sign-off
+   * - Static IR drop
+     - at most 2% a rail, SRAMs at 2 mW
+     - 0.75% (5.26 mV) on VDD, 0.75% (5.22 mV) on VSS at 46.5 mW
+     - R32b sign-off
+   * - DRC
+     - no class beyond those of a stock block
+     - none
+     - R32b sign-off
+   * - Routing
+     - no marker, open or short
+     - none
+     - R32b sign-off
+   * - LVS
+     - no open or short
+     - clean
+     - R32b sign-off
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 39.6 ps at most
+     - R32b sign-off
+   * - Port skew, ``clk`` at SS
+     - at most 5% of the period, 45.45 ps
+     - 13.6 ps
+     - R32b sign-off
+   * - Routing layers
+     - signals on M1 to M7, power on M8 and M9
+     - 284 um of signal wire on M7, none above
+     - R32b sign-off
+   * - SLVT share
+     - at most 35% of cells
+     - 1.8%
+     - R32b, ``make metrics``
+   * - Standard cells
+     - about 50,000, ceiling 100,000, goal 85,000 after synthesis
+     - 78,124 after synthesis, 81,393 in the final database
+     - R32b
+   * - Outline
+     - 3:2, long edge south, frozen
+     - core 230.256 x 153.360 um, 50.6% of it in cells and SRAMs
+     - R32b
+   * - Power
+     - goal 52.0 mW
+     - 46.51 mW at TT over the steady state of the workload
+     - R32b sign-off
+   * - Coverage
+     - 90% of lines and of branches
+     - 99.7% of lines, 99.5% of branches
+     - R32b sign-off
+   * - Mutants
+     - 85% of 30, 70% of the 20 in control
+     - 96.7% (29 of 30), 95% (19 of 20) of those in control
+     - R32b sign-off
+   * - Scan
+     - every chain shifts
+     - 16 chains of 14,001 flip-flops shift zeros, ones and alternating
+       bits
+     - R32b, ``make netsim-scan``
+   * - Reset
+     - no control output unknown after reset
+     - 1,430 checks pass in a four-state simulation
+     - R32b, ``make netsim-reset``
+   * - Pins
+     - every pin of release 1.1 in place
+     - 335 signal pins and the supply pins equal
+     - R32b, ``make check-pins``
+
+1.1.6 Clock tree aims
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps the clock tree aims of release 1.1, an insertion under
+300 ps, a skew under 50 ps and fewer than 1,000 hold buffers. They are
+not met, at 351 ps, 61 ps and 2,443 in R32b, and stay in
+``signoff/pending`` as a project row, which enters no sign-off verdict.
+
+1.2 Release 1.1
 ---------------
 
 Release 1.1 is commit ef191fa, tagged v1.1. It replaces release 1.0.1
@@ -117,7 +403,7 @@ function are those of release 1.0.1. The specification adds two goals,
 at most 52.0 mW of power over the workload and at most 85,000 cells
 after synthesis.
 
-1.1.1 Release run R24
+1.2.1 Release run R24
 ~~~~~~~~~~~~~~~~~~~~~
 
 Run R24 cloned commit ef191fa afresh, linked ``build/`` to an empty
@@ -133,7 +419,7 @@ The record of run R24 gives the detail, with the excerpt
 ``runs/r24_release_excerpt.txt`` and the comparison
 ``runs/r24_compare.txt``.
 
-1.1.2 Changes from release 1.0.1
+1.2.2 Changes from release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 changes the RTL and the flow as follows:
@@ -161,7 +447,7 @@ Release 1.1 changes the RTL and the flow as follows:
   1.0.1's, and ``make check-pins`` checks that the abstract keeps the
   pins of release 1.0.1.
 
-1.1.3 First build, run R23
+1.2.3 First build, run R23
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R23 is the first build of release 1.1. It built commit a842ccb,
@@ -180,7 +466,7 @@ committed under ``views/``. With them committed,
 ``runs/signoff.csv`` and ended SIGNOFF PASS with 29 checks passed. The
 release run R24 repeated the build from the release commit.
 
-1.1.4 Figures against release 1.0.1
+1.2.4 Figures against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.1 are compared below with those of release
@@ -260,13 +546,13 @@ level of the hierarchy. The figures given earlier for R20 (2,416) and
 R12 (1,960) counted only those at the top level (record of run R23,
 section 4).
 
-1.1.5 Targets and measured figures
+1.2.5 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.1 from run R23 (commit
 a842ccb, with its views committed). The release run R24 (commit
 ef191fa) rebuilt that layout and measured the same figures. Release
-1.0.1's figures are in section 1.2 and in the record of run R14, and
+1.0.1's figures are in section 1.3 and in the record of run R14, and
 the run table lists every run.
 
 .. list-table::
@@ -378,7 +664,7 @@ the run table lists every run.
      - 335 signal pins and the supply pins equal
      - R23, ``make check-pins``
 
-1.1.6 Clock tree aims
+1.2.6 Clock tree aims
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 also aimed at a ``clk`` tree with an insertion under 300 ps,
@@ -390,7 +676,7 @@ by region and span (R17, R17b), the balance of gated subtrees (R17b,
 R19, R20) and the scan order by clock arrival (R21a, R23). Section 3
 gives what limits them.
 
-1.2 Release 1.0.1
+1.3 Release 1.0.1
 -----------------
 
 Release 1.0.1 is commit ae3f974, tagged v1.0.1. Its release run R14
@@ -447,7 +733,7 @@ The figures of the release run R14 are listed below.
        24.5%, 1,430 reset checks in ``netsim-reset``, 16 chains of
        15,545 flip-flops in ``netsim-scan``, all passed
 
-1.3 Release 1.0
+1.4 Release 1.0
 ---------------
 
 Release 1.0 is commit 4dcab07. Its release run R10 ran ``make signoff``
@@ -470,8 +756,9 @@ committed files do not rebuild.
 ========
 
 Release 1.1 is signed off by its release run R24, and release 1.0.1 by
-R14. Release 1.0.1 stays buildable from its tag. The state of each item
-of the project is listed below.
+R14; both stay buildable from their tags. Release 1.2's first build
+R32b is signed off with ``--record``, and its release run is to come.
+The state of each item of the project is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -480,27 +767,34 @@ of the project is listed below.
    * - Item
      - State
      - Run
-   * - Release 1.2, ``clk`` at 909 ps
-     - in progress: every layout and timing check passed in the full
-       pass R30 (+26.5 ps setup at SS, +3.3 ps hold at FF, 46.23 mW),
-       whose fanout miss is mended in commit 4ceb857; the release
-       candidate's build, the views and the release run are open
-     - R30, R31
+   * - Release 1.2, ``clk`` at 909 ps, first build
+     - closed: R32 missed hold at FF by 0.5 ps on ``fill_data[83]``,
+       mended in the routed ECO; R32b passed every check (+29.6 ps
+       setup at SS, +3.4 ps hold at FF, 46.51 mW, 78,124 cells), its
+       views are committed, and ``--record`` ended SIGNOFF PASS
+     - R32, R32b
+   * - Release 1.2 release run from a clean checkout, ``--release``,
+       ``compare-builds``, tag v1.2
+     - open
+     - --
    * - RTL, testbench, mutants, coverage
-     - closed, 29 of 30 mutants killed (the survivor is given in the
-       Minotaur-WMP block specification, section 10.2)
-     - R23
+     - closed, 29 of 30 mutants killed and 19 of 20 in control (the
+       survivors are given in the Minotaur-WMP block specification,
+       section 10.2)
+     - R32b
    * - Layout, timing, drop, DRC, LVS, routing, clocks, ``rtl``
-     - closed on the layout of R23
-     - R23
+     - closed on the layout of R32b
+     - R32b
    * - Project checks on the routed netlist
-     - closed, all pass (the power report with the clock names of the
-       release commit)
-     - R23
+     - closed, all pass
+     - R32b
    * - Hand-off views and integration datasheet
-     - closed for the layout of R23, views committed and tables
+     - closed for the layout of R32b, views committed and tables
        regenerated
-     - R23
+     - R32b
+   * - Release 1.2 clock tree aims (those of release 1.1)
+     - open at 351 ps, 61 ps and 2,443
+     - R32b
    * - Release 1.1 power and cell goals
      - met (43.7 mW, 78,441 cells)
      - R23
@@ -528,13 +822,13 @@ of the project is listed below.
 3 Open items
 ============
 
-Releases 1.0.1 and 1.1 have no open sign-off item. Release 1.2 is in
-progress (section 1): the release candidate (commit 4ceb857 or later)
-still needs its first build from an empty folder, its views and
-figures committed with ``--record``, its release run with
-``--release`` and ``compare-builds``, and its tag. Release 1.1 leaves
-one aim of its work open, and R30 measured it at 401.2 ps of insertion
-and 76.4 ps of skew at SS and 2,573 hold buffers.
+Releases 1.0.1 and 1.1 have no open sign-off item. Release 1.2 has
+its first build R32b signed off with ``--record`` and its views
+committed; its release run from a clean checkout of the release commit,
+with ``--release``, ``make compare-builds`` against R32b and the tag
+v1.2, is still to come (section 1.1.1). Release 1.2 keeps the clock
+tree aims of release 1.1 open, at 351 ps of insertion, 61 ps of skew
+at SS and 2,443 hold buffers in R32b.
 
 The clock tree aims of release 1.1 (insertion under 300 ps, skew under
 50 ps, fewer than 1,000 hold buffers) are not met. R23 measured 355 ps,
@@ -572,12 +866,23 @@ below, before those of release 1.1.
   events. The same runs pass on R30's netlists. The bench is part of
   the locked specification and is not changed in this project.
 - Hold at FF ended at +0.7 ps in R27, on a link from ``u_seq``
-  ``st_word`` into the output unit's status queue, and at +3.3 ps in
-  R30, from the ``fill_data`` pins into the gated samples registers.
-  Both are under the routed ECO's 5 ps hold margin, with no cell left on
-  the path that the ECO could swap.
-- One register stands at exactly 24 logical loads at global routing in
-  R31 (``u_align`` ``segment[59]``), as in release 1.1.
+  ``st_word`` into the output unit's status queue, at +3.3 ps in R30,
+  from the ``fill_data`` pins into the gated samples registers, and at
+  -0.5 ps in R32 on ``fill_data[83]``, where the path held only an RVT
+  input buffer. With the capturing flip-flop's swap, R32b has +3.4 ps at
+  FF on a scan link from the setup multiplier into the output FIFO and
+  +4.1 ps on ``fill_data[83]``. Both are under the routed ECO's 5 ps
+  hold margin; the samples registers' clocks arrive about 23 ps after
+  the port budget's reference register, behind their own gates, and
+  the ECO has no cell left to swap on these paths.
+- In R32a, with capturing flip-flops swapped, ``worst_slack -max``
+  read -847.5 ps right after ``worst_slack -min``, where a second call
+  and a path search read +29.3 ps. The ECO's reports now search paths,
+  but its judgement of each swap still reads pin slacks from the same
+  timer, and has not been compared pin by pin with a fresh session;
+  sign-off found no path under +29.6 ps in R32b.
+- One register stands at exactly 24 logical loads in R32b
+  (``u_align`` ``segment[59]``), as in R31 and release 1.1.
 - ``make path-classes`` printed the port classes of R25 and of the
   first table of R26 against a reference register chosen before the
   wires were estimated (record of R25 to R31). From commit fc5380a it

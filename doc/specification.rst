@@ -637,8 +637,10 @@ M9 strap. The grid above,
 analysed with OpenROAD's analyze_power_grid on the same placement and
 power, drops 0.65% on VDD and 0.74% on VSS. The signed-off layout
 of release 1.0.1 (run R12) drops 0.65% (4.5 mV) on VDD and 0.68%
-(4.8 mV) on VSS at 65.9 mW, and that of release 1.1 (run R23) 0.62%
-(4.3 mV) on VDD and 0.63% (4.4 mV) on VSS at 43.7 mW.
+(4.8 mV) on VSS at 65.9 mW, that of release 1.1 (run R23) 0.62%
+(4.3 mV) on VDD and 0.63% (4.4 mV) on VSS at 43.7 mW, and that of
+release 1.2 (run R32b) 0.75% (5.3 mV) on VDD and 0.75% (5.2 mV) on VSS
+at 46.5 mW.
 
 9.2 Clock tree
 --------------
@@ -693,29 +695,35 @@ cell that the routed ECO could swap, and such a path met the flow's
 margin and missed sign-off hold by 3.9 ps in run R17. These
 uncertainties are in the flow's constraints only.
 
-The layouts of release 1.1 (run R23) and release 1.0.1 (run R12) give
-the clock figures below, from the sign-off run and, for the arrivals,
-from ``make clock-report`` on the extracted final database.
+The layouts of release 1.2 (run R32b), release 1.1 (run R23) and
+release 1.0.1 (run R12) give the clock figures below, from the sign-off
+run and, for the arrivals, from ``make clock-report`` on the extracted
+final database.
 
-.. table:: Clock tree figures of release 1.1 (R23) and release 1.0.1 (R12)
+.. table:: Clock tree figures of releases 1.2 (R32b), 1.1 (R23) and 1.0.1 (R12)
 
-   ====================================  ========  ========  =========================================
-   Figure                                R23       R12       Where
-   ====================================  ========  ========  =========================================
-   Clock-pin slew, TT                    33.8 ps   37.3 ps   limit 60 ps
-   ``clk`` register arrival, SS          355.0 ps  385.2 ps  mean of the late arrivals
-   ``clk`` skew, SS                      68.1 ps   72.1 ps   late arrivals
-   SRAM clock arrival, SS                352.3 ps  --        mean of the eight SRAM clock pins
-   Segment register arrival, SS          354.1 ps  --        mean of the 150 segment registers
-   ``ring_clk`` skew, SS                 103.9 ps  98.9 ps   late arrivals
-   Port skew, ``clk``, SS                13.5 ps   30.6 ps   R23: ``u_transpose`` entry on ``scan_out[15]``
-   Port skew, ``ring_clk``, SS           75.9 ps   83.0 ps   ``in_data[3]`` of the ring
-   Hold buffers, final database          2,440     --        every instance named ``holdN``
-   ====================================  ========  ========  =========================================
+   ====================================  ========  ========  ========  ==============================================
+   Figure                                R32b      R23       R12       Where
+   ====================================  ========  ========  ========  ==============================================
+   Clock-pin slew, TT                    39.6 ps   33.8 ps   37.3 ps   limit 60 ps
+   ``clk`` register arrival, SS          351.2 ps  355.0 ps  385.2 ps  mean of the late arrivals
+   ``clk`` skew, SS                      61.3 ps   68.1 ps   72.1 ps   late arrivals
+   SRAM clock arrival, SS                346.8 ps  352.3 ps  --        mean of the eight SRAM clock pins
+   Segment register arrival, SS          345.7 ps  354.1 ps  --        mean of the 150 segment registers
+   ``ring_clk`` skew, SS                 81.1 ps   103.9 ps  98.9 ps   late arrivals
+   Port skew, ``clk``, SS                13.6 ps   13.5 ps   30.6 ps   R32b: a ``u_setup`` factor copy; limit 45.45 ps
+   Port skew, ``ring_clk``, SS           65.4 ps   75.9 ps   83.0 ps   ``in_data[4]`` (R32b) of the ring
+   Hold buffers, final database          2,443     2,440     --        every instance named ``holdN``
+   ====================================  ========  ========  ========  ==============================================
 
-Release 1.1 aims at an insertion under 300 ps, a skew under 50 ps at SS
-by the clock report and fewer than 1,000 hold buffers, and misses all
-three; the block's pending list carries them with these figures.
+The limit of the ``clk`` port skew is 5% of the period, 45.45 ps at
+909 ps. Release 1.1 aimed at an insertion under 300 ps, a skew under
+50 ps at SS by the clock report and fewer than 1,000 hold buffers, and
+release 1.2 keeps those aims. Both miss all three; the block's pending
+list carries them with R32b's figures. In R32b the bank read path from
+SRAM data to the segment registers has +247.1 ps of setup slack at SS,
+and the segment registers +36.5 ps and the SRAM inputs +16.9 ps of hold
+at FF, so the SRAM clocks need no planned skew at 909 ps.
 
 The ``ring_clk`` figures are set by the ring's input registers near the
 west edge (``in_data[3]`` to ``in_data[5]``), which hang behind sink
@@ -774,6 +782,22 @@ leakage swaps moved 16,590 of 17,689 SLVT cells to LVT with setup at
 +19.4 ps at SS; sign-off read +19.4 ps of setup at SS and +4.6 ps of
 hold at FF.
 
+Release 1.2's first build R32 left the input path from ``fill_data[83]``
+to its samples register at -0.5 ps of hold at FF, at sign-off and in the
+stage's own view: the path holds only its input buffer, already RVT,
+and the samples registers sit behind their own clock gates, about 23 ps
+after the port budget's reference register. The hold step therefore
+takes the capturing flip-flop as the last candidate of a path, after
+every cell on it. Its RVT twin has a hold time about 4 ps shorter at
+FF, and its swap stands only if the setup slack at all of its pins
+stays 1 ps above the block's WNS. With the stage redone (run R32b), 15
+swaps, four of them samples registers, took the worst hold at FF in
+the stage's view from -3.9 to +3.2 ps; sign-off read +29.6 ps of setup
+at SS and +3.4 ps of hold at FF. A hold buffer with a partial detailed
+route was also tried on R32's database: the router's first pass over
+the block took 14 min 40 s and its second left 1,154 of 1,162 markers,
+so the trial was stopped and the buffer ECO is not part of the flow.
+
 9.4 Scan
 --------
 
@@ -798,15 +822,15 @@ is driven by a BUFx4 of its own from the last flip-flop, so that the
 port's load stays off the flip-flop's functional net. The chain lengths
 and polarities are written to scan_chains.tsv beside the database.
 
-The layout of release 1.1 (run R23) has 13,512 scan flip-flops in 16
-chains, 151 in chain 0 and 890 or 891 in each ``clk`` chain (release
-1.0.1, run R12: 15,545). ``make netsim-scan`` shifts zeros, ones and
+The layout of release 1.2 (run R32b) has 14,001 scan flip-flops in 16
+chains, 151 in chain 0 and 923 or 924 in each ``clk`` chain (release
+1.1, run R23: 13,512; release 1.0.1, run R12: 15,545). ``make netsim-scan`` shifts zeros, ones and
 alternating bits through every chain of its routed netlist, and every
 chain passes.
 
-SLVT cells are at most 35% of all cells. The layout of release 1.1 has
-1.3% (run R23, ``make metrics``), that of release 1.0.1 24.5% (run
-R12).
+SLVT cells are at most 35% of all cells. The layout of release 1.2 has
+1.8% (run R32b, ``make metrics``), that of release 1.1 1.3% (run R23)
+and that of release 1.0.1 24.5% (run R12).
 
 9.5 Repeatable builds
 ---------------------
@@ -877,23 +901,26 @@ run at TT on the extracted final layout, with each SRAM counted at the
 2 mW that the specification states on top of its Liberty power. ``make
 power-report`` splits the run's instance power by class (register,
 clock network, combinational, SRAM, leakage) and by unit, and sets it
-beside release 1.0.1's (run R14, ``runs/r14_power.json``). A cell
+beside release 1.1's (run R23, ``runs/r23_power.json``). A cell
 counts as clock network by its name: the tree's buffers, the gates,
 the sink and SRAM clock buffers and the delay buffers that balance the
 gated subtrees.
 
 .. table:: Power over the workload at TT by class, mW
 
-   =============  =======================  ===================
-   Class          Release 1.0.1 (R14)      Release 1.1 (R23)
-   =============  =======================  ===================
-   Register       12.386                   9.322
-   Clock          7.275                    7.130
-   Combinational  7.236                    6.111
-   SRAM           37.645                   20.003
-   Leakage        1.331                    1.118
-   Total          65.872                   43.684
-   =============  =======================  ===================
+   =============  =======================  ===================  ===================
+   Class          Release 1.0.1 (R14)      Release 1.1 (R23)    Release 1.2 (R32b)
+   =============  =======================  ===================  ===================
+   Register       12.386                   9.322                10.521
+   Clock          7.275                    7.130                8.397
+   Combinational  7.236                    6.111                6.068
+   SRAM           37.645                   20.003               20.401
+   Leakage        1.331                    1.118                1.124
+   Total          65.872                   43.684               46.511
+   =============  =======================  ===================  ===================
+
+Release 1.2 runs ``clk`` 10% faster than release 1.1 on the same
+workload, and draws 6.5% more (``make power-report`` against R23).
 
 10 Verification
 ===============
@@ -938,8 +965,9 @@ four tests          one run, ``test=reset_core_first,reset_ring_first,reset_swee
 10.2 Mutants
 ------------
 
-The draw of release 1.2's RTL (commit 675ae8f) is caught 29 of 30 in
-the full draw and 19 of 20 in the control draw. The case ``solver``
+The draw of release 1.2's RTL (commit 675ae8f, and again in run R32b
+of commit 298279b) is caught 29 of 30 in the full draw and 19 of 20 in
+the control draw. The case ``solver``
 catches two that the other cases let through, a clear of one bit of
 sum_yy and a low bit of the rounding constant for divShift 16 and 17.
 Release 1.1's draw was caught 29 of 30 and 20 of 20 (run R23).

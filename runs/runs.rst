@@ -56,6 +56,9 @@ R27   e41b2a0  GDS, sign-off      +23.4     0      +0.7     0        0     12,15
 R28   114412d  global routing     +14.1     0      n/m      0        n/r   n/m
 R30   675ae8f  GDS, sign-off      +26.5     0      +3.3     0        0     12,189
 R31   4ceb857  global routing     +11.8     0      n/m      0        n/r   n/m
+R32   298279b  GDS, sign-off      +29.6     0      -0.5     0        0     12,246
+R32a  ea8880e  routed ECO         n/m       n/m    n/m      0        0     n/m
+R32b  9516864  GDS, sign-off      +29.6     0      +3.4     0        0     12,246
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -123,7 +126,11 @@ slow corner alone and wires from the route guides. R27 and R30 also
 went on to GDS and sign-off, and their rows give the sign-off figures;
 R30's figures at global routing are in the record of R25 to R31. R29,
 the lookahead and fill changes without the multiplier, was stopped in
-placement once the multiplier joined them, and decided nothing.
+placement once the multiplier joined them, and decided nothing. R32
+built commit 298279b from an empty build folder. R32a and R32b redid its
+routed ECO stage and every later one on R32's databases with the flows
+of commits ea8880e and 9516864; R32a was stopped inside that stage, and
+R32b's views are those of release 1.2.
 
 Records:
 
@@ -148,3 +155,4 @@ Records:
 - R24, release 1.1 (``r24_release_11.rst``)
 - R25 to R31, release 1.2 trials at 909 ps (``r25_speed_grade_trials.rst``)
 - R27 and R30, first full passes at 909 ps (``r27_r30_full_passes.rst``)
+- R32, R32a and R32b, first build of release 1.2, with its views committed (``r32_release_12_build.rst``)

@@ -1,8 +1,8 @@
 # Minotaur-WMP
 
 Minotaur-WMP (`wmp`) is the AV1 local warped-motion predictor of one decoder
-core, hardened as a flat ASAP7 macro, signed off at 1.0 GHz in release 1.1
-and on its way to 1.1 GHz (909 ps) in release 1.2. It takes prediction jobs
+core, hardened as a flat ASAP7 macro, signed off at 1.0 GHz in release 1.1,
+with its 1.1 GHz grade (909 ps) as release 1.2. It takes prediction jobs
 with up to eight neighbor motion-vector pairs on a 64-bit command stream,
 fits the local warp model and its shear terms, loads a ping-pong reference
 window from a 128-bit fill stream into eight `fakeram_256x64` SRAMs, and
@@ -12,37 +12,38 @@ and Decoding Process Specification, sections 7.10.4 and 7.11.3.5 to
 7.11.3.8, bit for bit. Configuration and status use a daisy-chained
 register ring on its own 100 MHz clock.
 
-<img src="runs/img/routed_r30.png" alt="routed layout of run R30" width="450">
+<img src="runs/img/routed_r32b.png" alt="routed layout of run R32b" width="450">
 
-The routed layout of run R30 (release 1.2's first full pass, commit
-675ae8f) has the eight SRAMs along the north edge, the streams on the
-south edge, and the ring and scan ports on the west and east edges.
+The routed layout of run R32b (release 1.2's first build, commit
+298279b with the hold ECO of commit 9516864) has the eight SRAMs along
+the north edge, the streams on the south edge, and the ring and scan
+ports on the west and east edges.
 
 ## Targets and results
 
 The targets below are those of the sign-off limits
 (`signoff/wmp.limits.toml`). The release 1.1 figures are those of its
 release run R24 (commit ef191fa), equal to those of its first build R23;
-their records are in commit 8f5f4fb. Release 1.2 (`clk` at 909 ps) is
-not yet signed off. Its column gives the full pass R30 (commit 675ae8f),
-whose only miss, the fanout rule, is mended in commit 4ceb857.
+their records are in commit 8f5f4fb. The release 1.2 figures are those
+of R32b, the first build of release 1.2, whose views and recorded
+figures this commit holds; its release run from a clean checkout is
+still to come.
 
-| Target | Limit | Release 1.1 (R24) | Release 1.2 so far (R30) |
+| Target | Limit | Release 1.1 (R24) | Release 1.2 (R32b) |
 |---|---|---|---|
-| `clk` period, `func` | 1.0 ns; release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +26.5 ps at SS |
-| Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.3 ps at FF, +7.9 ps at SS |
+| `clk` period, `func` | 1.0 ns; release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +29.6 ps at SS |
+| Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.4 ps at FF, +6.9 ps at SS |
 | Cycles a sub-block | at most 64 | 64 | 64 |
 | Filter and setup latency | 46 cycles, setup at most 96 | 46, 66 | 46, 65 |
 | Die area | 37,328 to 37,329 um², frozen | 37,329 um² | 37,329 um² |
-| Power over the workload, TT | at most 52.0 mW | 43.68 mW | 46.23 mW |
-| Cells after synthesis | at most 85,000 | 78,441 | 77,667 |
-| Static IR drop | at most 2% a rail | 0.63% VSS, 0.62% VDD | 0.73% VSS, 0.81% VDD |
-| Loads of a register | at most 24 | 24 at most | 53 (two registers over, mended in 4ceb857) |
-| Signal layers | M1 to M7 | none above M7 (R23) | routing check passed |
+| Power over the workload, TT | at most 52.0 mW | 43.68 mW | 46.51 mW |
+| Cells after synthesis | at most 85,000 | 78,441 | 78,124 |
+| Static IR drop | at most 2% a rail | 0.63% VSS, 0.62% VDD | 0.75% VSS, 0.75% VDD |
+| Loads of a register | at most 24 | 24 at most | 24 at most |
+| Signal layers | M1 to M7 | none above M7 (R23) | 284 um on M7, none above |
 
-[Minotaur-WMP releases](doc/releases.rst), section 1.1.5, gives every
-target of release 1.1 with its measured figure, and section 1 the state
-of release 1.2.
+[Minotaur-WMP releases](doc/releases.rst), sections 1.1.5 and 1.2.5,
+gives every target of releases 1.2 and 1.1 with its measured figure.
 
 ## Releases
 
@@ -50,7 +51,7 @@ The releases are listed below.
 
 | Release | Commit | Tag | Release run | Verdict |
 |---|---|---|---|---|
-| 1.2 | none | none | none | in progress |
+| 1.2 | candidate at the head of `main` | none yet | none yet | first build R32b: SIGNOFF PASS with `--record`; release run to come |
 | 1.1 | ef191fa | v1.1 | R24 | SIGNOFF PASS |
 | 1.0.1 | ae3f974 | v1.0.1 | R14 | SIGNOFF PASS |
 | 1.0 | 4dcab07 | none | R10 | SIGNOFF PASS, rebuilds only from a build cache |
@@ -63,12 +64,13 @@ detail.
 
 | Item | State | Run |
 |---|---|---|
-| Release 1.2, `clk` at 909 ps | open: full pass R30 met every layout and timing check; its fanout miss is mended in 4ceb857 (R31 at global routing); the candidate's build, views, record and release run are still to come | R30, R31 |
+| Release 1.2, `clk` at 909 ps, first build | closed: R32 missed hold at FF by 0.5 ps on `fill_data[83]`, mended by the routed ECO (commits ea8880e, 9516864); R32b passed every check, its views are committed and `--record` ended SIGNOFF PASS | R32, R32b |
+| Release 1.2 release run from a clean checkout, `--release`, `compare-builds`, tag v1.2 | open | none yet |
+| Clock tree aims of releases 1.1 and 1.2 (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 351 ps, 61 ps and 2,443 (R23: 355 ps, 68 ps and 2,440), a project row in `signoff/pending` | R32b, R23 |
 | Release 1.1 sign-off and `--release` | closed, every stage equal to R23 | R24 |
-| Release 1.1 clock tree aims (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 355 ps, 68 ps and 2,440, a project row in `signoff/pending` | R23 |
 | Release 1.0.1 | closed | R14 |
 
-The head of `main` is moving to release 1.2, with a `clk` period of
+The head of `main` is release 1.2's candidate, with a `clk` period of
 909 ps in `constraints/func.sdc`, so it no longer builds release 1.1.
 Releases 1.1 and 1.0.1 are built from a fresh clone checked out at their
 tags (`git checkout v1.1` or `git checkout v1.0.1`) with the build
@@ -113,9 +115,9 @@ latency bench on the RTL and the bad-input run of the path class table.
 Each check target has a `-bad` twin that passes only if the check fails
 on a bad input. A stage is redone when the content of its inputs changes.
 Build output goes to `build/`. Builds repeat at a fixed thread count.
-The head builds at `NUM_CORES=12` (R30: about 2 h to the GDS and 20 min
-more for the sign-off run and the project's checks, detailed routing
-1 h 12 min at 33.5 GB). Release 1.1 builds at `NUM_CORES=12` (2 h 15 min
+The head builds at `NUM_CORES=12` (R32: 2 h 1 min from an empty build
+folder through the sign-off run and the project's checks, detailed
+routing 1 h 4 min at 33.3 GB). Release 1.1 builds at `NUM_CORES=12` (2 h 15 min
 in R23) and release 1.0.1 at `NUM_CORES=8` (2 h 28 min in R14). The
 machine needs about 40 GB of memory free, so detailed routing runs alone.
 
