@@ -21,8 +21,10 @@ Every measured figure names the run that produced it. The current
 figures are from run R32b, the first build of release 1.2 (``clk`` at
 909 ps): commit 298279b built from an empty build folder, with the
 routed ECO stage and every later one redone at commit 9516864. Its
-views are committed, and ``--record`` on its build ended SIGNOFF PASS;
-the release run from a clean checkout is still to come. Release 1.2 is
+views are committed, and ``--record`` on its build ended SIGNOFF PASS.
+The release run R33 of release 1.2 (tag v1.2) rebuilt it from a clean
+checkout, equal in every stage, signed it off (SIGNOFF PASS) and
+rebuilt views equal to these. Release 1.2 is
 a drop-in for release 1.1 (runs R23 and R24, tag v1.1): the outline and
 every pin with its position are the same (``make check-pins``), the
 port budgets are the same absolute times, and the port timing differs

@@ -27,12 +27,11 @@ below.
      - Release run
      - Verdict
    * - 1.2
-     - candidate at the head of the main branch
-     - none yet
-     - none yet
-     - ``clk`` at 909 ps. Its first build R32b passed every check, its
-       views are committed, and ``--record`` on its build ended SIGNOFF
-       PASS. The release run from a clean checkout is still to come.
+     - 4c25f05
+     - v1.2
+     - R33
+     - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
+       checks passed, none open. Every stage is equal to that of R32b.
    * - 1.1
      - ef191fa
      - v1.1
@@ -53,8 +52,9 @@ below.
        checks passed, none open. It rebuilds only from a build cache
        (section 1.4).
 
-The records of release 1.1 and of its release run R24 are in commit
-8f5f4fb, which follows the release commit.
+The records of release 1.2 and of its release run R33 are in the
+commit that follows its release commit 4c25f05, as those of release 1.1
+and of R24 are in commit 8f5f4fb.
 
 Release 1.2 is the 1.1 GHz grade of the block. The sign-off limits hold
 its goal, a period of at most 0.909 ns for ``clk``, and the head of the
@@ -73,15 +73,15 @@ missed only the fanout rule, which commit 4ceb857 mends (run R31 at
 global routing). The first build R32 of the candidate missed hold at
 FF by 0.5 ps on one fill input; the routed ECO now also swaps the
 capturing flip-flop (commits ea8880e and 9516864), and R32b, with that
-stage redone, passed every check (section 1.1).
+stage redone, passed every check. The release run R33 rebuilt the
+release commit from a clean checkout and signed it off (section 1.1).
 
-Since the head no longer builds release 1.1, a release is built from
-its commit. A fresh clone is checked out at the release's tag
-(``git checkout v1.1`` or ``git checkout v1.0.1``), ``build/`` is linked
-to an empty folder, and ``make signoff`` is run at the release's thread
-count, given in the table below. In a clone without the tags, the
-commit hash is checked out instead (``git checkout ef191fa`` or
-``git checkout ae3f974``).
+A release is built from its commit. A fresh clone is checked out at
+the release's tag (``git checkout v1.2``, ``v1.1`` or ``v1.0.1``),
+``build/`` is linked to an empty folder, and ``make signoff`` is run at
+the release's thread count, given in the table below. In a clone
+without the tags, the commit hash is checked out instead
+(``git checkout 4c25f05``, ``ef191fa`` or ``ae3f974``).
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +92,10 @@ commit hash is checked out instead (``git checkout ef191fa`` or
      - Build command
      - Run time of the build
    * - 1.2
-     - the head of the main branch
+     - v1.2 (4c25f05)
      - ``NUM_CORES=12 make signoff``
      - 2 h 1 min in R32, detailed routing 1 h 4 min of it at a peak of
-       33.3 GB.
+       33.3 GB. 2 h 9 min in R33.
    * - 1.1
      - v1.1 (ef191fa)
      - ``NUM_CORES=12 make signoff``
@@ -123,12 +123,23 @@ release before. The sign-off limits add the goal ``period_ns`` of at most 0.909,
 and the goals of at most 52.0 mW and 85,000 synthesized cells hold at
 the new clock.
 
-1.1.1 Release run
-~~~~~~~~~~~~~~~~~
+1.1.1 Release run R33
+~~~~~~~~~~~~~~~~~~~~~
 
-The release run, from a clean checkout of the release commit with an
-empty build folder, ``make signoff``, ``--release`` and
-``make compare-builds`` against R32b, is still to come.
+Release 1.2 is commit 4c25f05, tagged v1.2. Run R33 cloned it afresh,
+linked ``build/`` to an empty folder and ran
+``NUM_CORES=12 make signoff``, then
+``signoff run signoff/wmp.toml --release``. Both ended SIGNOFF PASS with
+30 checks passed and none open. The ``rebuilt`` check found the rebuilt
+LEF and the SS and FF Liberty models equal to the committed ones, and
+every one of the project's checks passed. ``make compare-builds``
+against R32b, the build whose views the commit holds, found every stage
+and view equal: the databases up to the clock tree byte for byte, and
+those from global routing on of the same text with other bytes. The
+build took 2 h 9 min, detailed routing 1 h 6 min of it at a peak of
+33.8 GB. The record of run R33 gives the detail, with
+the excerpt ``runs/r33_release_excerpt.txt`` and the comparison
+``runs/r33_compare.txt``.
 
 1.1.2 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,8 +289,9 @@ release 1.1 and of R30, the full pass at 909 ps before the fanout fix.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.2 from run R32b (commit 298279b
-with the ECO stage of 9516864, its views committed). The run table lists
-every run.
+with the ECO stage of 9516864, its views committed). The release run R33
+(commit 4c25f05) rebuilt that layout and measured the same figures. The
+run table lists every run.
 
 .. list-table::
    :header-rows: 1
@@ -755,9 +767,8 @@ committed files do not rebuild.
 2 Status
 ========
 
-Release 1.1 is signed off by its release run R24, and release 1.0.1 by
-R14; both stay buildable from their tags. Release 1.2's first build
-R32b is signed off with ``--record``, and its release run is to come.
+Release 1.2 is signed off by its release run R33, release 1.1 by R24
+and release 1.0.1 by R14; each stays buildable from its tag.
 The state of each item of the project is listed below.
 
 .. list-table::
@@ -775,8 +786,9 @@ The state of each item of the project is listed below.
      - R32, R32b
    * - Release 1.2 release run from a clean checkout, ``--release``,
        ``compare-builds``, tag v1.2
-     - open
-     - --
+     - closed with commit 4c25f05 and tag v1.2, SIGNOFF PASS from
+       ``make signoff`` and ``--release``, every stage equal to R32b
+     - R33
    * - RTL, testbench, mutants, coverage
      - closed, 29 of 30 mutants killed and 19 of 20 in control (the
        survivors are given in the Minotaur-WMP block specification,
@@ -822,13 +834,9 @@ The state of each item of the project is listed below.
 3 Open items
 ============
 
-Releases 1.0.1 and 1.1 have no open sign-off item. Release 1.2 has
-its first build R32b signed off with ``--record`` and its views
-committed; its release run from a clean checkout of the release commit,
-with ``--release``, ``make compare-builds`` against R32b and the tag
-v1.2, is still to come (section 1.1.1). Release 1.2 keeps the clock
-tree aims of release 1.1 open, at 351 ps of insertion, 61 ps of skew
-at SS and 2,443 hold buffers in R32b.
+Releases 1.0.1, 1.1 and 1.2 have no open sign-off item. Release 1.2
+keeps the clock tree aims of release 1.1 open, at 351 ps of insertion,
+61 ps of skew at SS and 2,443 hold buffers in R32b.
 
 The clock tree aims of release 1.1 (insertion under 300 ps, skew under
 50 ps, fewer than 1,000 hold buffers) are not met. R23 measured 355 ps,

@@ -857,6 +857,12 @@ clock tree are byte-equal to those of run R22 at 8 threads. Its release
 run R24 built the release commit from a clean checkout and an empty
 build folder at 12 threads: the databases up to the clock tree are
 byte for byte equal to R23's, the later ones of the same text, and the
+route guides, final DEF, netlist, SPEF, GDS and views equal. Release
+1.2's views come from run R32b at 12 threads, whose routed ECO stage
+and later ones were redone on the databases of R32. Its release run R33
+built the release commit from a clean checkout and an empty build
+folder at 12 threads: the databases up to the clock tree are byte for
+byte equal to R32's, the later ones of the same text as R32b's, and the
 route guides, final DEF, netlist, SPEF, GDS and views equal.
 
 9.6 Clock gates and power

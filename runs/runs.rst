@@ -59,6 +59,7 @@ R31   4ceb857  global routing     +11.8     0      n/m      0        n/r   n/m
 R32   298279b  GDS, sign-off      +29.6     0      -0.5     0        0     12,246
 R32a  ea8880e  routed ECO         n/m       n/m    n/m      0        0     n/m
 R32b  9516864  GDS, sign-off      +29.6     0      +3.4     0        0     12,246
+R33   4c25f05  GDS, release       +29.6     0      +3.4     0        0     12,246
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -156,3 +157,4 @@ Records:
 - R25 to R31, release 1.2 trials at 909 ps (``r25_speed_grade_trials.rst``)
 - R27 and R30, first full passes at 909 ps (``r27_r30_full_passes.rst``)
 - R32, R32a and R32b, first build of release 1.2, with its views committed (``r32_release_12_build.rst``)
+- R33, release 1.2 (``r33_release_12.rst``)

@@ -2,7 +2,7 @@
 
 Minotaur-WMP (`wmp`) is the AV1 local warped-motion predictor of one decoder
 core, hardened as a flat ASAP7 macro, signed off at 1.0 GHz in release 1.1,
-with its 1.1 GHz grade (909 ps) as release 1.2. It takes prediction jobs
+and at 1.1 GHz (909 ps) in release 1.2. It takes prediction jobs
 with up to eight neighbor motion-vector pairs on a 64-bit command stream,
 fits the local warp model and its shear terms, loads a ping-pong reference
 window from a 128-bit fill stream into eight `fakeram_256x64` SRAMs, and
@@ -25,11 +25,10 @@ The targets below are those of the sign-off limits
 (`signoff/wmp.limits.toml`). The release 1.1 figures are those of its
 release run R24 (commit ef191fa), equal to those of its first build R23;
 their records are in commit 8f5f4fb. The release 1.2 figures are those
-of R32b, the first build of release 1.2, whose views and recorded
-figures this commit holds; its release run from a clean checkout is
-still to come.
+of its release run R33 (commit 4c25f05), equal to those of its first
+build R32b, whose views and recorded figures the release commit holds.
 
-| Target | Limit | Release 1.1 (R24) | Release 1.2 (R32b) |
+| Target | Limit | Release 1.1 (R24) | Release 1.2 (R33) |
 |---|---|---|---|
 | `clk` period, `func` | 1.0 ns; release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +29.6 ps at SS |
 | Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.4 ps at FF, +6.9 ps at SS |
@@ -51,7 +50,7 @@ The releases are listed below.
 
 | Release | Commit | Tag | Release run | Verdict |
 |---|---|---|---|---|
-| 1.2 | candidate at the head of `main` | none yet | none yet | first build R32b: SIGNOFF PASS with `--record`; release run to come |
+| 1.2 | 4c25f05 | v1.2 | R33 | SIGNOFF PASS |
 | 1.1 | ef191fa | v1.1 | R24 | SIGNOFF PASS |
 | 1.0.1 | ae3f974 | v1.0.1 | R14 | SIGNOFF PASS |
 | 1.0 | 4dcab07 | none | R10 | SIGNOFF PASS, rebuilds only from a build cache |
@@ -65,17 +64,17 @@ detail.
 | Item | State | Run |
 |---|---|---|
 | Release 1.2, `clk` at 909 ps, first build | closed: R32 missed hold at FF by 0.5 ps on `fill_data[83]`, mended by the routed ECO (commits ea8880e, 9516864); R32b passed every check, its views are committed and `--record` ended SIGNOFF PASS | R32, R32b |
-| Release 1.2 release run from a clean checkout, `--release`, `compare-builds`, tag v1.2 | open | none yet |
+| Release 1.2 release run from a clean checkout, `--release`, `compare-builds`, tag v1.2 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage equal to R32b | R33 |
 | Clock tree aims of releases 1.1 and 1.2 (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 351 ps, 61 ps and 2,443 (R23: 355 ps, 68 ps and 2,440), a project row in `signoff/pending` | R32b, R23 |
 | Release 1.1 sign-off and `--release` | closed, every stage equal to R23 | R24 |
 | Release 1.0.1 | closed | R14 |
 
-The head of `main` is release 1.2's candidate, with a `clk` period of
-909 ps in `constraints/func.sdc`, so it no longer builds release 1.1.
-Releases 1.1 and 1.0.1 are built from a fresh clone checked out at their
-tags (`git checkout v1.1` or `git checkout v1.0.1`) with the build
-commands below. In a clone without the tags the commit works the same
-(`git checkout ef191fa` or `git checkout ae3f974`).
+The head of `main` builds release 1.2, with a `clk` period of 909 ps in
+`constraints/func.sdc`, so it no longer builds release 1.1. A release is
+built from a fresh clone checked out at its tag (`git checkout v1.2`,
+`v1.1` or `v1.0.1`) with the build commands below. In a clone without
+the tags the commit works the same (`git checkout 4c25f05`, `ef191fa`
+or `ae3f974`).
 
 ## Tools
 
@@ -115,9 +114,9 @@ latency bench on the RTL and the bad-input run of the path class table.
 Each check target has a `-bad` twin that passes only if the check fails
 on a bad input. A stage is redone when the content of its inputs changes.
 Build output goes to `build/`. Builds repeat at a fixed thread count.
-The head builds at `NUM_CORES=12` (R32: 2 h 1 min from an empty build
-folder through the sign-off run and the project's checks, detailed
-routing 1 h 4 min at 33.3 GB). Release 1.1 builds at `NUM_CORES=12` (2 h 15 min
+Release 1.2, the head, builds at `NUM_CORES=12` (2 h 1 min in R32 and
+2 h 9 min in R33 from an empty build folder through the sign-off run and
+the project's checks, detailed routing about 1 h 5 min at up to 33.8 GB). Release 1.1 builds at `NUM_CORES=12` (2 h 15 min
 in R23) and release 1.0.1 at `NUM_CORES=8` (2 h 28 min in R14). The
 machine needs about 40 GB of memory free, so detailed routing runs alone.
 
