@@ -5,6 +5,7 @@
 # read as sign-off reads it, with scan_en held by case analysis.
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(WMP_ROOT)/flow/wmp_util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WMP_CHECK_ODB)
@@ -36,8 +37,13 @@ design = json.load(open(sys.argv[1]))
 print(" ".join(entry["port"] for entry in [design["reset"]] + design.get("more_resets", [])))
 } $::env(WMP_ROOT)/design.json]
 
+# The spare flip-flops' clocks are tied low on purpose (flow/spares.tcl):
+# they are registers without a clock, and their pins are unconstrained
+# endpoints, until a metal-only change uses them. Those two findings
+# leave out the spare cells by name; any other flip-flop still fails.
 check_setup -verbose
 set waiting 0
+set spare_findings 0
 foreach {kind flags} {
   "input without delay"  {1 0 0 0 0 0 0}
   "output without delay" {0 1 0 0 0 0 0}
@@ -52,11 +58,16 @@ foreach {kind flags} {
         continue
       }
       if {$kind eq "input without delay" && $name in $resets} continue
+      if {$kind in {"register without clock" "unconstrained endpoint"} && [::wmp::is_spare $name]} {
+        incr spare_findings
+        continue
+      }
       lappend failures "$kind: $name"
     }
   }
 }
 puts "CI check: $waiting open scan inputs wait for the chains"
+puts "CI check: $spare_findings findings on spare cells left out (unclocked spare flip-flops)"
 
 # ---------------------------------------------------------------------
 # Macros

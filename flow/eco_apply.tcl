@@ -17,6 +17,10 @@ while {[gets $file line] >= 0} {
   if {$inst eq "NULL" || $target eq "NULL"} {
     error "swap $name to $master: no such instance or master"
   }
+  # Spare cells are kept as placed (flow/spares.tcl).
+  if {[$inst isDoNotTouch] || [regexp {^spare_c\d+_r\d+_} $name]} {
+    error "swap $name to $master: a spare or dont_touch cell"
+  }
   $inst swapMaster $target
   incr swaps
 }

@@ -12,6 +12,18 @@ export IO_CONSTRAINTS      = $(WMP_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(WMP_ROOT)/flow/macros.tcl
 export PDN_TCL             = $(WMP_ROOT)/flow/pdn.tcl
 
+# Spare cell groups for metal-only changes, placed after the tap cells
+# and before the power grid and global placement (flow/spares.tcl).
+# 12 columns of 19.2 um and 7 rows of 15.6 um over the standard-cell
+# area, alternate rows offset by half a column, kept 5 um inside the
+# pin edges: 88 groups, and 6 in the gaps between SRAM pairs.
+export POST_TAPCELL_TCL    = $(WMP_ROOT)/flow/spares.tcl
+export WMP_SPARE_GROUP     = $(WMP_ROOT)/flow/spare_group.txt
+export WMP_SPARE_COLUMNS   = 12
+export WMP_SPARE_ROWS      = 7
+export WMP_SPARE_EDGE_UM   = 5
+export WMP_SPARE_GROUPS    = 94
+
 export WMP_UTILIZATION  = 0.54
 
 # The outline is release 1.0's, frozen so that later releases drop into

@@ -11,50 +11,9 @@ set unit  [$block getDbUnitsPerMicron]
 # Scan flip-flops by clock
 # ---------------------------------------------------------------------
 
-# The walk passes clock buffers and inverters of the tree, and clock
-# gates from CLK to GCLK. Synchronizers are plain flip-flops and never
-# reached as SDFH.
-proc ::wmp::clock_sinks {net} {
-  set sinks {}
-  set pending [list $net]
-  set seen [dict create]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin    [[$iterm getMTerm] getName]
-      if {[::wmp::is_scan $master] && $pin eq "CLK"} {
-        lappend sinks $inst
-      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-        set out [[$inst findITerm GCLK] getNet]
-        if {$out ne "NULL"} { lappend pending $out }
-      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-set by_clock [dict create]
-foreach clock {ring_clk clk} {
-  dict set by_clock $clock [::wmp::clock_sinks [[$block findBTerm $clock] getNet]]
-}
-
-set total 0
-foreach inst [$block getInsts] {
-  if {[::wmp::is_scan [[$inst getMaster] getName]]} { incr total }
-}
-set found [expr {[llength [dict get $by_clock ring_clk]] + [llength [dict get $by_clock clk]]}]
-if {$found != $total} {
-  error "$total scan flip-flops, but only $found are reached from clk and ring_clk"
-}
+set by_clock [::wmp::scan_by_clock $block]
+set unreached [::wmp::scan_unreached $block $by_clock]
+if {$unreached ne ""} { error $unreached }
 
 # ---------------------------------------------------------------------
 # Order

@@ -256,15 +256,24 @@ def source_port(net):
     return None
 
 
+# Spare cells (flow/spares.tcl) by name: their flip-flops hold SE, SI
+# and CLK at the group's tie-low net until a metal-only change uses
+# them, so the scan rule leaves them out.
+SPARE = re.compile(r"spare_c\d+_r\d+_")
+
+
 def check_scan(report, block, syncs):
     sources = {}
-    swapped = kept = 0
+    swapped = kept = spares = 0
     wrong = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if not re.match(r"(DFF|SDF|ASYNC_DFF)", master):
             continue
         name = plain(inst.getName())
+        if SPARE.match(name):
+            spares += 1
+            continue
         synchronizer = any(name.startswith(path + "/") for path in syncs)
         scan = master.startswith("SDFH")
         if synchronizer:
@@ -282,7 +291,8 @@ def check_scan(report, block, syncs):
             if sources[key] != "scan_en":
                 wrong.append(f"{name} SE not driven from scan_en")
     report.expect(not wrong and swapped > 0, "every flip-flop but the synchronizers' is an SDFH on scan_en",
-                  f"{swapped} scan, {kept} synchronizer flip-flops" + ("; " + ", ".join(wrong[:4]) if wrong else ""))
+                  f"{swapped} scan, {kept} synchronizer flip-flops, {spares} spare flip-flops left out"
+                  + ("; " + ", ".join(wrong[:4]) if wrong else ""))
 
 
 def check_layers(report, block, config):
