@@ -39,7 +39,7 @@ RTL := $(if $(WMP_RTL_FILES),$(WMP_RTL_FILES),$(shell $(PYTHON) -c 'import json;
 
 SYNTH_INPUTS     := $(RTL) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/wmp_util.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                    flow/pins.tcl flow/macros.tcl flow/spares.tcl flow/spare_group.txt flow/pdn.tcl
+                    flow/pins.tcl flow/macros.tcl flow/spares.tcl flow/spare_group.txt flow/spares_hold.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/place.mk flow/global_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_cts.tcl \
                     flow/post_cts.tcl constraints/func.sdc
@@ -203,7 +203,7 @@ bumps: $(RESULTS)/2_floorplan.odb
 
 # The sign-off command first, then the project's own checks on the same
 # layout. Every step runs, and the target fails at the end if any did.
-OWN_CHECKS := latency metrics netsim-reset netsim-scan check-pins power-report
+OWN_CHECKS := latency metrics netsim-reset netsim-scan check-pins power-report spares
 
 signoff: views bumps
 	@failed=""; \

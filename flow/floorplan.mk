@@ -18,6 +18,7 @@ export PDN_TCL             = $(WMP_ROOT)/flow/pdn.tcl
 # area, alternate rows offset by half a column, kept 5 um inside the
 # pin edges: 88 groups, and 6 in the gaps between SRAM pairs.
 export POST_TAPCELL_TCL    = $(WMP_ROOT)/flow/spares.tcl
+export POST_PDN_TCL        = $(WMP_ROOT)/flow/spares_hold.tcl
 export WMP_SPARE_GROUP     = $(WMP_ROOT)/flow/spare_group.txt
 export WMP_SPARE_COLUMNS   = 12
 export WMP_SPARE_ROWS      = 7

@@ -24,11 +24,8 @@
 # rows, c01, c03, ..., c23 on odd rows), row R (0 at the south, 7 and 8
 # for the groups between the SRAMs) and the cell of spare_group.txt;
 # the group's tie nets are spare_cCC_rR_hi and _lo. Every cell is FIRM.
-# The combinational cells and the ties are dont_touch, so that no repair,
-# threshold or leakage swap or buffer removal changes them; the two
-# flip-flops are not, because the tree builder stops on a dont_touch
-# flip-flop. The spare report (make spares) checks after each stage
-# that every spare is still there, in its place, with its ties.
+# flow/spares_hold.tcl marks them dont_touch once the power grid has
+# joined their supply pins.
 
 source $::env(WMP_ROOT)/flow/wmp_util.tcl
 
@@ -232,11 +229,8 @@ foreach target [lsort -index 1 -integer [lsort -index 0 -integer $targets]] {
         default { error "spare $name has input [$mterm getName] but no tie" }
       }
     }
-    if {![::wmp::is_register $master]} { $inst setDoNotTouch 1 }
     incr placed
   }
-  $hi setDoNotTouch 1
-  $lo setDoNotTouch 1
 }
 
 set groups [expr {$placed / [llength $group_cells]}]

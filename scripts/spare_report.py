@@ -11,7 +11,7 @@ spare of the reference database (the floorplan, where flow/spares.tcl
 placed them) is in the checked database, of the same master, in the
 same place and orientation and FIRM; that every input is on its group's
 tie net of the group file's polarity, driven by the group's tie cell
-alone; that no output is loaded; that no spare is in a scan chain or a
+alone; that the supply pins are on VDD and VSS; that no output is loaded; that no spare is in a scan chain or a
 clock tree; and that the combinational spares are dont_touch and the
 flip-flops are not. Exits 1 with a FAIL line for each broken rule.
 """
@@ -132,6 +132,10 @@ def main():
         for iterm in inst.getITerms():
             mterm = iterm.getMTerm()
             if mterm.getSigType() in ("POWER", "GROUND"):
+                supply = iterm.getNet()
+                want = "VDD" if mterm.getSigType() == "POWER" else "VSS"
+                if supply is None or supply.getName() != want:
+                    fail("supply", f"{name}/{mterm.getName()} is on {supply.getName() if supply else 'no net'}, not {want}")
                 continue
             net = iterm.getNet()
             pin = mterm.getName()
@@ -234,7 +238,7 @@ def main():
             print(f"spares: largest distance (x plus y) from a placed standard cell to {label}: "
                   f"{distance:.1f} um, {where[0]} at ({where[1]:.1f}, {where[2]:.1f}) um")
     print(f"spares: {placed} placed standard cells measured")
-    rules = ["groups", "present", "master", "place", "fixed", "dont_touch", "ties", "open outputs", "chains", "distance"]
+    rules = ["groups", "present", "master", "place", "fixed", "dont_touch", "supply", "ties", "open outputs", "chains", "distance"]
     for rule in rules:
         found = [d for r, d in failures if r == rule]
         if found:
