@@ -73,3 +73,11 @@ rules-bad: scan-count
 	  || failed="$$failed; the scan count did not fail"; \
 	if [ -n "$$failed" ]; then echo "rules-bad: FAIL$${failed#;}; logs in $(SPARES)/bad"; exit 1; fi; \
 	echo "rules-bad: PASS ci-flow, check-floorplan and the scan count each fail on $$name, tied as a spare"
+
+# The inventory table of the specification, from the final database of
+# the run named: make spare-inventory SPARES_RUN=R34
+.PHONY: spare-inventory
+spare-inventory:
+	@[ -n "$(SPARES_RUN)" ] || { echo "spare-inventory: name the run, SPARES_RUN=..."; exit 1; }
+	@openroad -threads 1 -python -exit scripts/spare_inventory.py --odb $(SPARES_ODB) \
+	  --group flow/spare_group.txt --run $(SPARES_RUN) --out doc/spare_inventory.rst 2>&1 | grep '^spare_inventory: '

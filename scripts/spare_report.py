@@ -201,6 +201,22 @@ def main():
     def nearest(points, x, y):
         return min(abs(px - x) + abs(py - y) for px, py in points) if points else float("inf")
 
+    # Regions of the standard cells: below the SRAM row, in a gap between
+    # two SRAM pairs, or in the SRAM row otherwise (a pair's channel, an
+    # edge strip).
+    macros = sorted((i.getBBox().xMin() / unit, i.getBBox().xMax() / unit, i.getBBox().yMin() / unit)
+                    for i in block.getInsts() if i.getMaster().isBlock())
+    row_ly = min((m[2] for m in macros), default=float("inf"))
+
+    def region_of(x, y):
+        if y < row_ly:
+            return "below the SRAM row"
+        for index in range(1, len(macros)):
+            if macros[index - 1][1] <= x <= macros[index][0]:
+                return "between SRAM pairs" if index % 2 == 0 else "in an SRAM pair's channel"
+        return "in the SRAM row's edge strips"
+
+    by_region = {}
     worst_ff = (0.0, None)
     worst_nand = (0.0, None)
     over = 0
@@ -214,6 +230,11 @@ def main():
         x, y = (box.xMin() + box.xMax()) / 2 / unit, (box.yMin() + box.yMax()) / 2 / unit
         d_ff = nearest(ff_groups, x, y)
         d_nand = nearest(free_nand, x, y)
+        region = by_region.setdefault(region_of(x, y), {"cells": 0, "ff": 0.0, "nand": 0.0, "over": 0})
+        region["cells"] += 1
+        region["ff"] = max(region["ff"], d_ff)
+        region["nand"] = max(region["nand"], d_nand)
+        region["over"] += d_ff > 18.0
         if d_ff > worst_ff[0]:
             worst_ff = (d_ff, (inst.getName(), x, y))
         if d_nand > worst_nand[0]:
@@ -238,6 +259,9 @@ def main():
             print(f"spares: largest distance (x plus y) from a placed standard cell to {label}: "
                   f"{distance:.1f} um, {where[0]} at ({where[1]:.1f}, {where[2]:.1f}) um")
     print(f"spares: {placed} placed standard cells measured")
+    for name, region in sorted(by_region.items()):
+        print(f"spares: region {name}: {region['cells']} cells, largest distance {region['ff']:.1f} um to two free "
+              f"flip-flops and {region['nand']:.1f} um to a free NAND2, {region['over']} cells over 18 um")
     rules = ["groups", "present", "master", "place", "fixed", "dont_touch", "supply", "ties", "open outputs", "chains", "distance"]
     for rule in rules:
         found = [d for r, d in failures if r == rule]
