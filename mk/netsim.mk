@@ -72,7 +72,8 @@ netsim-scan: $(NETSIM_CELLS)
 # Each case must fail with its own verdict line. The bad inputs are made
 # from NETLIST and CHAINS: resets never asserted, chain 1 one flip-flop
 # longer in the table, line 3 of the table unparsable, no table, and the
-# scan input of the middle scan flip-flop of the netlist left open.
+# scan input of the middle scan flip-flop of the netlist left open (spare
+# flip-flops, whose scan input is tied, are not counted).
 NETSIM_SUBMAKE := $(MAKE) --no-print-directory
 
 netsim-bad: $(NETSIM_CELLS)
@@ -80,8 +81,8 @@ netsim-bad: $(NETSIM_CELLS)
 	[ -f "$(NETLIST)" ] && [ -f "$(CHAINS)" ] || { echo "netsim-bad: FAIL needs $(NETLIST) and $(CHAINS)"; exit 1; }; \
 	awk -F '\t' -v OFS='\t' 'NR > 1 && $$1 == 1 { $$3 += 1 } { print }' $(CHAINS) > $$bad/long_chain.tsv; \
 	awk -F '\t' -v OFS='\t' 'NR == 3 { $$3 = "x" $$3 } { print }' $(CHAINS) > $$bad/unparsed.tsv; \
-	cut=$$(( ($$(grep -c '\.SI(' $(NETLIST)) + 1) / 2 )); \
-	awk -v cut=$$cut '/\.SI\(/ && ++seen == cut { sub(/\.SI\([^)]*\)/, ".SI()") } { print }' $(NETLIST) > $$bad/cut_link.v; \
+	cut=$$(( ($$(grep '\.SI(' $(NETLIST) | grep -vc '\.SI(spare_c') + 1) / 2 )); \
+	awk -v cut=$$cut '/\.SI\(/ && !/\.SI\(spare_c/ && ++seen == cut { sub(/\.SI\([^)]*\)/, ".SI()") } { print }' $(NETLIST) > $$bad/cut_link.v; \
 	expect() { \
 	  label=$$1; verdict=$$2; shift 2; \
 	  if "$$@" > $$bad/$$label.log 2>&1; then echo "netsim-bad: FAIL $$label was accepted, $$bad/$$label.log"; return 1; fi; \

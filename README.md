@@ -90,7 +90,9 @@ signed off.
 
 `.ci/run` runs this command, the flow through global placement with its
 checks, the early constraint run on the placed database, the floorplan
-check, the bad-input run of the build comparison, the unit benches with
+check, the spare report on the placed database with its bad-input run,
+the bad-input run of the checks that leave the spares out, the bad-input
+run of the build comparison, the unit benches with
 their bad-input run, the self test of the gate-level benches, the
 latency bench on the RTL and the bad-input run of the path class table.
 
@@ -107,6 +109,7 @@ latency bench on the RTL and the bad-input run of the path class table.
 | `make unit` | unit benches |
 | `make clock-report` | clock arrivals and skew of each clock at both corners, and the bank read path's worst slacks, on the final database or on `CLOCK_ODB` |
 | `make path-classes` | the setup endpoints under `PATHS_SLACK` ps at SS by path class, on the globally routed database or on `PATHS_ODB` |
+| `make spares` | the spare cell report on the final database or on `SPARES_ODB`: groups and cells by type, distances, ties, open outputs, chains (`spares-bad`, and `rules-bad` for the checks that leave spares out) |
 | `make check-pins` | the abstract's outline and every signal pin, with its direction, use and shapes, against release 1.1's LEF |
 | `make power-report` | the sign-off run's power by class and by unit, against release 1.1's (`runs/r23_power.json`) |
 | `make compare-builds OTHER=<results folder>` | every stage database, the route guides and the views of this build against another build of the same commit (`-bad` twin: a changed stage must fail) |
