@@ -43,7 +43,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/wmp_util.tcl flow/floorplan.tcl flow/
 PLACE_INPUTS     := flow/place.mk flow/global_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_cts.tcl \
                     flow/post_cts.tcl constraints/func.sdc
-ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl
+ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl
 DRT_INPUTS       := flow/pre_drt.tcl flow/eco_route.tcl
 ECO_INPUTS       := flow/eco.mk flow/check_route.tcl flow/eco_hold.tcl flow/eco_apply.tcl constraints/func.sdc
 FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl

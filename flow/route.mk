@@ -8,4 +8,5 @@
 
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(WMP_ROOT)/flow/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(WMP_ROOT)/flow/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(WMP_ROOT)/flow/pre_drt.tcl

@@ -3,7 +3,7 @@
 # =====================================================================
 
 POWER_INSTANCES ?= build/signoff/wmp/power/instances.tsv
-POWER_BEFORE    ?= runs/r23_power.json
+POWER_BEFORE    ?= runs/r32b_power.json
 POWER_REPORT    := build/power_report.txt
 POWER_BAD       := build/power_bad
 POWER_RUN        = $(PYTHON) scripts/power_report.py
