@@ -12,27 +12,36 @@ global_connect
 # repair_design alone.
 set ::env(SLEW_MARGIN) 20
 
-# Hold of the fill_data inputs at FF fell from the global-route estimate
-# to the extracted routing by 6.9 ps on average and by up to 14.6 ps
-# (R34: fill_data[3] from +10.8 to -0.9 ps after the routed ECO, which
-# has no cell left to swap on such a path; R32 ended at -0.5 ps on
-# fill_data[83]). Their setup slack at SS is about 180 ps. For this
-# stage's repair alone, their minimum input delay is 15 ps earlier, so
-# that the hold repair leaves them 25 ps at this stage's estimate;
-# post_grt.tcl puts the clock tree stage's value back before the stage
-# writes its SDC. Sign-off reads constraints/func.sdc unchanged.
+# The fill samples registers (u_filter/u_refwin/write_samples) clock
+# behind their own gates, about 34 ps after the flip-flops that launch
+# their scan links and 23 ps after the port budgets' reference, and
+# their hold at FF fell from this stage's estimate to the extracted
+# routing: by up to 14.6 ps on the fill_data inputs in R34 (fill_data[3]
+# from +10.8 to -0.8 ps at sign-off), which also missed on a scan link
+# into them (column_offset[2] to write_samples[10]/SI, -1.1 ps), and R32
+# missed on fill_data[83] (-0.5 ps). The routed ECO has no cell left to
+# swap on such paths. Their D paths have about 180 ps of setup slack at
+# SS. For this stage's repair alone, their clock pins take 15 ps more
+# hold uncertainty (23 ps against the SDC's 8), so that the repair
+# leaves their hold paths 25 ps at this stage's estimate. post_grt.tcl
+# takes it off before the stage writes its SDC; sign-off reads
+# constraints/func.sdc unchanged.
 namespace eval ::wmp {}
-proc ::wmp::fill_data_min_delay {offset} {
+# A pin that the clock tree stage's SDC already gives a hold uncertainty
+# of its own (a scan chain head) keeps it.
+proc ::wmp::samples_clock_pins {} {
+  set own {}
   set file [open $::env(RESULTS_DIR)/4_cts.sdc r]
-  set count 0
   while {[gets $file line] >= 0} {
-    if {![regexp {^set_input_delay (\S+) -clock (\[get_clocks \{clk\}\]) -min -add_delay (-reference_pin \[get_pins \{[^\}]+\}\]) (\[get_ports \{fill_data\[\d+\]\}\])$} \
-            $line -> delay clock reference port]} continue
-    eval set_input_delay [expr {$delay + $offset}] -clock $clock -min $reference $port
-    incr count
+    if {[regexp {^set_clock_uncertainty -hold \S+ \[get_pins \{([^\}]+)\}\]$} $line -> pin]} { lappend own $pin }
   }
   close $file
-  if {$count != 128} { error "fill_data minimum input delays: $count found in 4_cts.sdc, 128 expected" }
-  puts "WMP grt: minimum input delay of the 128 fill_data inputs at [expr {$offset >= 0 ? "+" : ""}]$offset ps from the clock tree stage's"
+  set pins {}
+  foreach pin [get_pins -quiet {u_filter/u_refwin/write_samples*/CLK}] {
+    if {[get_full_name $pin] ni $own} { lappend pins $pin }
+  }
+  if {[llength $pins] == 0} { error "no clock pins of u_filter/u_refwin/write_samples*" }
+  return $pins
 }
-::wmp::fill_data_min_delay -15
+set_clock_uncertainty -hold 23 [::wmp::samples_clock_pins]
+puts "WMP grt: hold uncertainty 23 ps at [llength [::wmp::samples_clock_pins]] samples register clock pins for this stage's repair"
