@@ -358,3 +358,102 @@ the test or run that covers it.
        The leakage ECO keeps its absolute 41 ps margin.
      - sign-off slack of the release build: +29.6 ps at SS in R32b,
        the first build of release 1.2; ``flow/eco.mk``
+
+5 Release 1.3 review
+====================
+
+The plan for release 1.3, a drop-in for release 1.2 with spare cells
+for metal-only changes, was reviewed once, by one reviewer who had the
+requirements, the plan, the sign-off limits and the released scripts,
+hunting faults in ordinary operation, at limits and mode changes, and
+against the budgets. The plan was changed as stated, and the table
+below gives for each finding the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The spare flip-flops as planned stop the build. With their clocks
+       tied, the CI check of unclocked registers fails on each of them;
+       with their scan enables tied, the floorplan check that every
+       SDFH has its SE on ``scan_en`` fails; the scan stitch counts
+       every SDFH and stops when the spares are not reached from a
+       clock; and a dont_touch flip-flop stops the tree builder. The
+       plan's fallback to a pending row covered only the sign-off
+       command, not the project's own scripts.
+     - high
+     - The spare flip-flops are FIRM but not dont_touch
+       (``flow/spares_hold.tcl``), and the spare report checks after a
+       stage that every spare is still there, in its place, with its
+       ties. The three project checks leave out the spares by their
+       name pattern ``spare_cCC_rR_``, with the reason written beside
+       the code, and each is seen to fail on an ordinary scan flip-flop
+       tied as a spare is.
+     - ``make rules-bad`` (in CI, on the placed database): the CI check
+       names the flip-flop's CLK unclocked, the floorplan check names
+       its SE, and the scan count stops; ``make spares-bad``: the report
+       fails on each of seven broken rules; ``make spares`` on the final
+       databases of runs R34 and R34b passes, the tree was built with the
+       188 spare flip-flops in place, and the stitch counted 14,001 of
+       14,001 scan flip-flops with the spares left out
+   * - H2
+     - The planned change (CONTROL bit 2) was sized at two flip-flops
+       and ten gates in three places. Bit 0 passes through the ring
+       register, a held copy loaded by the handshake and the core copy;
+       loading the core copy from the live ring register adds an
+       unlisted crossing and breaks the rule that a transfer in flight
+       carries the value loaded when it began.
+     - medium
+     - The change is sized at three flip-flops (two on ``ring_clk``, one
+       on ``clk``) and about 20 gates in five places, with inverters for
+       the QN-only SDFH. Each group holds two flip-flops, four
+       inverters and nine other gates, and the spare report gives the
+       distance to the nearest group with two free flip-flops.
+     - ``make spares`` on the final database of run R34b: 94 groups with
+       two free flip-flops, the largest distance from a placed cell to
+       one 17.2 um in x plus y; the block specification, section 9.7
+   * - H3
+     - The locked top-level testbench never writes CONTROL bit 2, so a
+       1.3.1 patch whose core copy never loads passes every bench run,
+       gate-level run, equivalence against equally wrong RTL, coverage
+       and most mutant draws.
+     - medium
+     - The test patch of release 1.3.1 adds a run that sets the bit in
+       mid-traffic and checks the status reason, tag and count,
+       continuation jobs, read-back, a ring reset, a core reset and the
+       12-cycle arrival.
+     - not covered in release 1.3, which changes no function: covered
+       by the test patch of the release 1.3.1 change, as recorded in
+       the block specification, section 9.7
+   * - H4
+     - ASAP7 has no NOR2xp5, and the flow bars every xp cell, so six of
+       the eleven combinational kinds could not be found or would never
+       match a patch that the flow synthesizes.
+     - low
+     - Groups use the x1 kinds that synthesis maps to: INVx1, BUFx2,
+       NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, XOR2x1, XNOR2x1,
+       SDFHx1, TIEHIx1 and TIELOx1, in LVT, 21 cells and 2.435 um2 a
+       group.
+     - ``flow/spare_group.txt``; the floorplan stage stops if a master
+       is missing; ``make spares`` counts the cells by type (run
+       R34b); the spare cell inventory
+   * - H5
+     - One group at mid-height of each 16.1 um by 44 um gap between SRAM
+       pairs leaves its top corner 23 um away, and the 13 um distance
+       of the plan is a straight-line half diagonal, 17.5 um in x plus
+       y. A 12-column grid also puts four columns on the SRAM channel
+       centres, so top-row groups sit in the channel mouths.
+     - low
+     - Two groups in each gap at a quarter and three quarters of the
+       SRAM height, alternate grid rows (the top one among them) offset
+       by half a column, and the distance stated in x plus y.
+     - ``make spares`` on the final database of run R34b: largest
+       distance in x plus y 17.2 um below the SRAM row and 16.4 um
+       between SRAM pairs, no cell over 18 um; the layout picture of
+       R34b with the groups marked (``runs/img/routed_r34b.png``)

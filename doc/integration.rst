@@ -18,20 +18,19 @@ specification. This datasheet gives what the chip needs to place, feed,
 route around and time the block.
 
 Every measured figure names the run that produced it. The current
-figures are from run R32b, the first build of release 1.2 (``clk`` at
-909 ps): commit 298279b built from an empty build folder, with the
-routed ECO stage and every later one redone at commit 9516864. Its
-views are committed, and ``--record`` on its build ended SIGNOFF PASS.
-The release run R33 of release 1.2 (tag v1.2) rebuilt it from a clean
-checkout, equal in every stage, signed it off (SIGNOFF PASS) and
-rebuilt views equal to these. Release 1.2 is
-a drop-in for release 1.1 (runs R23 and R24, tag v1.1): the outline and
-every pin with its position are the same (``make check-pins``), the
-port budgets are the same absolute times, and the port timing differs
-as the tables of section 8 show. The tables of pins, supply pins, feed points,
+figures are from run R34b, the first build of release 1.3 (``clk`` at
+909 ps, with spare cells, section 10): the flow of commit 9759431 on
+release 1.2's synthesis and run R34's placement and clock tree, with
+global routing and every later stage redone. Its views are committed,
+and ``--record`` on its build ended SIGNOFF PASS. Release 1.3 is a
+drop-in for release 1.2 (runs R32b and R33, tag v1.2), and release 1.2
+for release 1.1 (runs R23 and R24, tag v1.1): the outline and every pin
+with its position are the same (``make check-pins``), the port budgets
+are the same absolute times, and the port timing differs as the tables
+of section 8 show. The tables of pins, supply pins, feed points,
 obstructions, clock insertion, scan chains and port timing are generated
 from the views by ``scripts/view_tables.py``, as described in
-section 10.
+section 11.
 
 2 Views
 =======
@@ -87,7 +86,7 @@ outline, which is taken from the abstract.
 
 The abstract gives the outline below.
 
-.. table:: Outline in the abstract (R32b)
+.. table:: Outline in the abstract (R34b)
 
    =============  =======
    Figure         Value
@@ -97,7 +96,7 @@ The abstract gives the outline below.
    =============  =======
 
 The core is 230.256 x 153.360 um and starts at (3.240, 2.160) um in die
-coordinates (R23 and R32b). The outline is frozen with the RTL.
+coordinates (R23, R32b and R34b). The outline is frozen with the RTL.
 
 3.2 Pin edges and layers
 ------------------------
@@ -106,7 +105,7 @@ Signal pins lie on three edges, as the table below shows. The north
 edge holds the SRAM row and no pins. Each pin is a rectangle on its
 layer's track that reaches inward from the die edge.
 
-.. table:: Signal pins by edge (R32b)
+.. table:: Signal pins by edge (R34b)
 
    =====  ====  =====  ========  ========  ========  =======
    Edge   Pins  Layer  Width um  Depth um  First um  Last um
@@ -126,7 +125,7 @@ tracks of the edge, so neighbouring pins of a bus stand either 17 or 18
 tracks apart. The pitch column gives the mean and the two steps. The
 positions are pin centres in die coordinates.
 
-.. table:: South edge, west to east, pin centres in x (R32b)
+.. table:: South edge, west to east, pin centres in x (R34b)
 
    ===============  =============================  =====  ==========  =========  ======================
    Group            Pins                           Count  First x um  Last x um  Pitch um
@@ -153,7 +152,7 @@ The register ring and the scan ports leave the west and east edges,
 south to north, below the SRAM row. Their positions are given in the
 two tables below.
 
-.. table:: West edge, south to north, pin centres in y (R32b)
+.. table:: West edge, south to north, pin centres in y (R34b)
 
    ====================  ===============================  =====  ==========  =========  ======================
    Group                 Pins                             Count  First y um  Last y um  Pitch um
@@ -166,7 +165,7 @@ two tables below.
    scan                  ``scan_in[0]`` to ``[15]``       16     64.38       109.5      3.008 (2.976 or 3.024)
    ====================  ===============================  =====  ==========  =========  ======================
 
-.. table:: East edge, south to north, pin centres in y (R32b)
+.. table:: East edge, south to north, pin centres in y (R34b)
 
    =====  ================================  =====  ==========  =========  ======================
    Group  Pins                              Count  First y um  Last y um  Pitch um
@@ -185,7 +184,7 @@ two tables below.
 ``VDD`` and ``VSS`` are pins on the M9 straps of the block's grid, listed
 below. Each strap is one pin shape.
 
-.. table:: Supply pins, vertical straps (R32b)
+.. table:: Supply pins, vertical straps (R34b)
 
    ===  ======  =====  ======  ========  ==========  =========  ========  ================
    Pin  Use     Layer  Straps  Width um  First x um  Last x um  Pitch um  y span um
@@ -205,7 +204,7 @@ by points 1.6 um apart along each strap. The feed points that the
 analysis used are summarized below, by strap column and by the rows of
 pads.
 
-.. table:: Supply feed points of the drop analysis (R32b)
+.. table:: Supply feed points of the drop analysis (R34b)
 
    ===  =====  ======  ====  ======================================================  ===========================================================
    Net  Layer  Points  Pads  Strap x um                                              Feed y um
@@ -226,16 +225,17 @@ the workload's steady state, taken from the top-level testbench's
 ``test=workload`` run, and with each SRAM counted at 2 mW. The results
 are given below.
 
-.. table:: Static drop and power (R32b)
+.. table:: Static drop and power (R34b)
 
    ===========================  ===============  ======
    Figure                       Value            Limit
    ===========================  ===============  ======
-   Power, workload, TT          46.5 mW          52.0
-   Worst static drop, VDD       0.75% (5.3 mV)   2%
-   Worst static drop, VSS       0.75% (5.2 mV)   2%
+   Power, workload, TT          46.3 mW          52.0
+   Worst static drop, VDD       0.73% (5.1 mV)   2%
+   Worst static drop, VSS       0.76% (5.3 mV)   2%
    ===========================  ===============  ======
 
+Release 1.2 drew 46.5 mW, with drops of 0.75% on each rail (R32b).
 Release 1.1 drew 43.7 mW at 1.0 GHz, with drops of 0.62% and 0.63%
 (R23), and release 1.0.1 65.9 mW, with drops of 0.65% and 0.68% (R12).
 
@@ -247,16 +247,16 @@ shown below. The chip must route no signal over the block and should
 keep its own routing clear of the whole outline, because the
 obstruction stops just short of the north die edge.
 
-.. table:: Obstructions in the abstract (R32b)
+.. table:: Obstructions in the abstract (R34b)
 
    ==============================================  =====  =======  ============================
    Layers                                          Boxes  Share %  Extent um
    ==============================================  =====  =======  ============================
-   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.7     (0, 0) to (236.736, 157.235)
+   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.7     (0, 0) to (236.736, 157.271)
    ==============================================  =====  =======  ============================
 
 The block uses the layers below. Signal routing stays on M1 to M7
-(284 um of signal wire on M7 and none above in R32b), and the M8 and M9
+(193 um of signal wire on M7 and none above in R34b), and the M8 and M9
 straps carry only the supply.
 
 .. table:: Layer use of the block
@@ -312,15 +312,15 @@ registers as below. The register mean and the two reference columns
 are measured in the models' conditions by
 ``scripts/clock_reference.tcl`` (section 8.2).
 
-.. table:: Clock insertion, ps from the clock pin (R32b)
+.. table:: Clock insertion, ps from the clock pin (R34b)
 
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
    Corner  V     C    Clock     Pin fF  Earliest  Latest  Register mean  func reference  shift reference
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
-   SS      0.63  100  clk       15.2    278.1     377.4   302.0          302.2           298.2
-   SS      0.63  100  ring_clk  14.9    139.3     241.4   152.6          150.9           150.9
-   FF      0.77  0    clk       15.7    172.2     224.0   189.0          189.1           187.1
-   FF      0.77  0    ring_clk  15.1    93.5      157.9   103.8          103.4           103.4
+   SS      0.63  100  clk       14.6    264.7     363.6   285.2          285.2           283.0
+   SS      0.63  100  ring_clk  14.4    139.2     244.1   155.2          150.7           150.7
+   FF      0.77  0    clk       15.0    166.7     222.0   179.8          179.7           179.1
+   FF      0.77  0    ring_clk  14.6    93.5      159.0   104.9          102.9           102.9
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
 
 6.2 Resets
@@ -363,7 +363,7 @@ shifts and every clock gate is held open by its test enable. Chain
 ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are given
 below.
 
-.. table:: Scan chains (R32b)
+.. table:: Scan chains (R34b)
 
    ================================  ========  ==========  =========
    Chains                            Clock     Flip-flops  Inverting
@@ -395,39 +395,39 @@ The models' arcs are measured from the rising edge at the clock pin.
 The worst constraint of each input group is given below, at both
 corners.
 
-.. table:: Input constraints, worst of each group, ps from the clock pin (R32b)
+.. table:: Input constraints, worst of each group, ps from the clock pin (R34b)
 
-   ===================  ====  ========  ========  ========  =======  =======  ===============
+   ===================  ====  ========  ========  ========  =======  =======  ================
    Group                Pins  Clock     Setup SS  Setup FF  Hold SS  Hold FF  Worst FF hold
-   ===================  ====  ========  ========  ========  =======  =======  ===============
-   command in           65    clk       -9.9      -28.7     214.8    144.4    cmd_valid
-   fill in              129   clk       -12.5     3.5       247.6    154.9    fill_data[83]
-   output in            1     clk       71.3      28.3      196.1    137.5
-   ring in              17    ring_clk  68.1      16.7      62.6     66.3     ring_in_data[5]
-   scan chain 0 in      1     ring_clk  50.7      -20.1     -5.8     44.2
-   scan chains 1-15 in  15    clk       -95.5     -88.7     192.5    137.9    scan_in[1]
-   scan enable          1     clk       3349.1    2027.5    258.8    169.3
-   scan enable          1     ring_clk  2856.1    1740.2    156.0    105.8
-   core reset           1     clk       -307.7    -193.2    --       --
-   ring reset           1     ring_clk  -219.6    -146.4    --       --
-   ===================  ====  ========  ========  ========  =======  =======  ===============
+   ===================  ====  ========  ========  ========  =======  =======  ================
+   command in           65    clk       16.3      -14.8     212.5    147.2    cmd_data[31]
+   fill in              129   clk       -7.4      -2.0      207.5    140.8    fill_data[22]
+   output in            1     clk       79.6      50.1      177.9    127.4
+   ring in              17    ring_clk  71.9      21.6      93.2     67.0     ring_in_data[10]
+   scan chain 0 in      1     ring_clk  36.2      -27.6     8.6      50.6
+   scan chains 1-15 in  15    clk       -72.2     -81.5     175.1    126.5    scan_in[9]
+   scan enable          1     clk       3658.6    2221.8    245.6    156.0
+   scan enable          1     ring_clk  3004.7    1896.7    155.3    105.8
+   core reset           1     clk       -280.2    -178.4    --       --
+   ring reset           1     ring_clk  -217.3    -145.0    --       --
+   ===================  ====  ========  ========  ========  =======  =======  ================
 
 The clock-to-output delays of each output group are given below at the
 load that the block's constraints assume for it. The models' tables
 cover other loads.
 
-.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R32b)
+.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R34b)
 
-   ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
+   ====================  ====  ========  =======  =========  ===========  =========  ===========  =================
    Group                 Pins  Clock     Load fF  Latest SS  Earliest SS  Latest FF  Earliest FF  Earliest pin
-   ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
-   command out           1     clk       4        445.1      441.6        264.1      264.0
-   fill out              1     clk       10       535.3      527.7        320.3      317.2
-   output out            67    clk       4        488.2      431.1        280.0      256.9        pred_data[30]
-   ring out              17    ring_clk  4        340.5      282.1        196.2      170.3        ring_out_data[9]
-   scan chain 0 out      1     ring_clk  10       260.7      258.4        161.3      160.2
-   scan chains 1-15 out  15    clk       10       439.2      414.7        262.3      250.6        scan_out[10]
-   ====================  ====  ========  =======  =========  ===========  =========  ===========  ================
+   ====================  ====  ========  =======  =========  ===========  =========  ===========  =================
+   command out           1     clk       4        417.4      414.4        250.1      249.9
+   fill out              1     clk       10       505.6      497.6        305.5      303.2
+   output out            67    clk       4        483.4      409.9        277.8      244.1        pred_data[33]
+   ring out              17    ring_clk  4        357.5      291.4        201.0      173.3        ring_out_data[14]
+   scan chain 0 out      1     ring_clk  10       271.6      269.2        168.6      167.7
+   scan chains 1-15 out  15    clk       10       430.5      391.9        259.0      236.5        scan_out[2]
+   ====================  ====  ========  =======  =========  ===========  =========  ===========  =================
 
 8.2 Margins against the port budgets
 ------------------------------------
@@ -448,46 +448,47 @@ the reference arrival plus the minimum budget, less the hold constraint
 and the uncertainty (or, at an output, the clock-to-output delay less
 the reference arrival, the minimum budget and the uncertainty).
 
-.. table:: Margins of the models against the SDC budgets, ps (R32b)
+.. table:: Margins of the models against the SDC budgets, ps (R34b)
 
    ====================  =====  ========  ======  =========  ============  ===========
    Group                 Mode   Clock     Period  Budget     Setup margin  Hold margin
    ====================  =====  ========  ======  =========  ============  ===========
-   command in            func   clk       909     0 to 400   186.7 (SS)    36.7 (FF)
-   command in            shift  clk       10000   0 to 400   9281.7 (SS)   34.7 (FF)
-   command out           func   clk       909     0 to 400   336.1 (SS)    66.9 (FF)
-   command out           shift  clk       10000   0 to 400   9423.1 (SS)   68.9 (FF)
-   fill in               func   clk       909     0 to 500   89.3 (SS)     26.2 (FF)
-   fill in               shift  clk       10000   0 to 500   9184.3 (SS)   24.2 (FF)
-   fill out              func   clk       909     0 to 500   145.9 (SS)    120.1 (FF)
-   fill out              shift  clk       10000   0 to 500   9232.9 (SS)   122.1 (FF)
-   output in             func   clk       909     0 to 400   105.5 (SS)    43.6 (FF)
-   output in             shift  clk       10000   0 to 400   9200.5 (SS)   41.6 (FF)
-   output out            func   clk       909     0 to 400   293.0 (SS)    59.8 (FF)
-   output out            shift  clk       10000   0 to 400   9380.0 (SS)   61.8 (FF)
-   ring in               func   ring_clk  10000   0 to 5000  4751.0 (SS)   29.1 (FF)
-   ring in               shift  ring_clk  10000   0 to 5000  4751.0 (SS)   29.1 (FF)
-   ring out              func   ring_clk  10000   0 to 5000  4780.4 (SS)   58.9 (FF)
-   ring out              shift  ring_clk  10000   0 to 5000  4780.4 (SS)   58.9 (FF)
-   scan chain 0 in       func   ring_clk  10000   0 to 2000  7768.4 (SS)   51.2 (FF)
-   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7768.4 (SS)   51.2 (FF)
-   scan chain 0 out      func   ring_clk  10000   0 to 2000  7860.2 (SS)   48.8 (FF)
-   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7860.2 (SS)   48.8 (FF)
-   scan chains 1-15 in   func   clk       909     0 to 400   272.3 (SS)    43.2 (FF)
-   scan chains 1-15 in   shift  clk       10000   0 to 2000  7767.3 (SS)   41.2 (FF)
-   scan chains 1-15 out  func   clk       909     0 to 400   342.0 (SS)    53.5 (FF)
-   scan chains 1-15 out  shift  clk       10000   0 to 2000  7829.0 (SS)   55.5 (FF)
+   command in            func   clk       909     0 to 400   177.5 (SS)    24.5 (FF)
+   command in            shift  clk       10000   0 to 400   9270.7 (SS)   23.9 (FF)
+   command out           func   clk       909     0 to 400   346.8 (SS)    62.2 (FF)
+   command out           shift  clk       10000   0 to 400   9435.6 (SS)   62.8 (FF)
+   fill in               func   clk       909     0 to 500   101.2 (SS)    30.9 (FF)
+   fill in               shift  clk       10000   0 to 500   9194.4 (SS)   30.3 (FF)
+   fill out              func   clk       909     0 to 500   158.6 (SS)    115.5 (FF)
+   fill out              shift  clk       10000   0 to 500   9247.4 (SS)   116.1 (FF)
+   output in             func   clk       909     0 to 400   114.2 (SS)    44.3 (FF)
+   output in             shift  clk       10000   0 to 400   9207.4 (SS)   43.7 (FF)
+   output out            func   clk       909     0 to 400   280.8 (SS)    56.4 (FF)
+   output out            shift  clk       10000   0 to 400   9369.6 (SS)   57.0 (FF)
+   ring in               func   ring_clk  10000   0 to 5000  4747.4 (SS)   27.9 (FF)
+   ring in               shift  ring_clk  10000   0 to 5000  4747.4 (SS)   27.9 (FF)
+   ring out              func   ring_clk  10000   0 to 5000  4763.2 (SS)   62.4 (FF)
+   ring out              shift  ring_clk  10000   0 to 5000  4763.2 (SS)   62.4 (FF)
+   scan chain 0 in       func   ring_clk  10000   0 to 2000  7783.1 (SS)   44.3 (FF)
+   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7783.1 (SS)   44.3 (FF)
+   scan chain 0 out      func   ring_clk  10000   0 to 2000  7849.1 (SS)   56.8 (FF)
+   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7849.1 (SS)   56.8 (FF)
+   scan chains 1-15 in   func   clk       909     0 to 400   266.0 (SS)    45.2 (FF)
+   scan chains 1-15 in   shift  clk       10000   0 to 2000  7759.2 (SS)   44.6 (FF)
+   scan chains 1-15 out  func   clk       909     0 to 400   333.7 (SS)    48.8 (FF)
+   scan chains 1-15 out  shift  clk       10000   0 to 2000  7822.5 (SS)   49.4 (FF)
    ====================  =====  ========  ======  =========  ============  ===========
 
 The margins contain no on-chip variation, so the chip's timer must
 apply its own derates to the block's ports. The block's own sign-off
 applies 5% derates and the assumed input drivers. There the least hold
-slack at the inputs lies on the fill data: +4.1 ps at ``fill_data[83]``
-at FF and +6.9 ps at ``fill_data[44]`` at SS by sign-off, with four
-more ``fill_data`` bits under 6.1 ps at FF in the routed ECO stage's
-timing (R32b). A chip that gives
-the ports less minimum delay than the budgets, or larger derates, can
-therefore miss hold at the fill data inputs first.
+slack at the inputs lies on the command and fill data: +5.3 ps at
+``cmd_data[31]`` and +7.0 ps at ``fill_data[22]`` at FF in the routed
+ECO stage's timing (R34b), while sign-off's ten worst hold paths at FF
+hold no ``clk`` input. Release 1.2 had +4.1 ps at ``fill_data[83]``
+(R32b). A chip that gives the ports less minimum delay than the
+budgets, or larger derates, can therefore miss hold at the command and
+fill data inputs first.
 
 9 Estimates from the SRAM model
 ===============================
@@ -511,7 +512,45 @@ are estimates.
 Every port is sampled or driven by a flip-flop, so no arc of section 8
 passes through an SRAM.
 
-10 Regenerating the tables
+10 Spare cells
+==============
+
+From release 1.3 the block holds 94 groups of 21 spare cells for
+metal-only changes, 1,974 cells in LVT, each group with its own TIEHI
+and TIELO cell holding every input, and every output open (Minotaur-WMP
+block specification, section 9.7; the spare cell inventory lists every
+group with its place). They stand fixed on a grid over the
+standard-cell area below the SRAM row and in the gaps between SRAM
+pairs, and take up no pin, port or clock. A change that uses them
+changes wiring in the metal layers only, and keeps the outline, the
+pins and every base layer of this release.
+
+.. table:: Spare cells (run R34b)
+
+   ================================  =====================================
+   Item                              Figure
+   ================================  =====================================
+   Groups                            94: 88 on the grid, 6 between SRAMs
+   Cells                             1,974 (21 a group), in LVT
+   Flip-flops                        188 SDFHx1
+   Area                              228.9 um2, 0.65% of the core
+   Leakage at TT                     2.24 uW (0.0022 mW) in the tied state
+   Cells and SRAMs in the core       51.2%, 49.7% at the floorplan
+   Largest distance (x plus y)       17.2 um to two free flip-flops
+   ================================  =====================================
+
+The leakage is the Liberty figure of each cell in the state its ties
+hold it in; the sign-off power run counts it within the block's
+leakage.
+
+The spare flip-flops are SDFHx1 with CLK, SE, SI and D tied low: they
+are not clocked, in no scan chain, and without arcs in the timing
+models. A chip-level check of unclocked registers finds them; their
+names match ``spare_c*_r*_sdfh_*``, the pattern by which the block's
+own checks leave them out.
+
+
+11 Regenerating the tables
 ==========================
 
 The generated tables are rebuilt after ``make views`` in three steps.
@@ -527,7 +566,7 @@ title. The script fails if a table is missing from the datasheet.
        WORK_HOME=$SCRATCH run RUN_SCRIPT=$PWD/scripts/clock_reference.tcl \
        RUN_LOG_NAME_STEM=reference_$corner WMP_VIEWS=$PWD/build/views WMP_CORNER=$corner
    done
-   python3 scripts/view_tables.py --run R32b --update doc/integration.rst \
+   python3 scripts/view_tables.py --run R34b --update doc/integration.rst \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_slow.log \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_fast.log \
      --bumps signoff/wmp_bumps.toml \

@@ -50,7 +50,7 @@ below.
      - R10
      - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
        checks passed, none open. It rebuilds only from a build cache
-       (section 1.4).
+       (section 1.5).
 
 The records of release 1.2 and of its release run R33 are in the
 commit that follows its release commit 4c25f05, as those of release 1.1
@@ -74,7 +74,7 @@ global routing). The first build R32 of the candidate missed hold at
 FF by 0.5 ps on one fill input; the routed ECO now also swaps the
 capturing flip-flop (commits ea8880e and 9516864), and R32b, with that
 stage redone, passed every check. The release run R33 rebuilt the
-release commit from a clean checkout and signed it off (section 1.1).
+release commit from a clean checkout and signed it off (section 1.2).
 
 A release is built from its commit. A fresh clone is checked out at
 the release's tag (``git checkout v1.2``, ``v1.1`` or ``v1.0.1``),
@@ -111,7 +111,271 @@ the thread count of its release, since the views of release 1.2 and
 of release 1.1 come from 12 threads and those of release 1.0.1 from 8
 (section 5).
 
-1.1 Release 1.2
+1.1 Release 1.3
+---------------
+
+Release 1.3 is a drop-in for release 1.2 that adds spare cells for
+metal-only changes: 94 groups of 21 LVT cells, fixed on a grid over the
+standard-cell area and in the gaps between SRAM pairs, each group tied
+by its own tie cells, with every output open (Minotaur-WMP block
+specification, section 9.7). The RTL, the function, the outline, every
+pin and its position, the clocks and port budgets, the filter latency
+of 46 and setup latency of 65 cycles, and every limit and goal are
+those of release 1.2. The next change, CONTROL bit 2 (``translate``)
+in release 1.3.1, is to be made with these spares in the metal layers
+alone.
+
+1.1.1 Release run R35
+~~~~~~~~~~~~~~~~~~~~~
+
+The release commit is the one that holds the views and the recorded
+figures of run R34b. Its release run R35 builds it from a clean
+checkout with an empty build folder (``NUM_CORES=12 make signoff``),
+then runs ``signoff run signoff/wmp.toml --release`` and ``make
+compare-builds`` against R34b's results; the run's record and the tag
+v1.3 follow in the commit after the release commit.
+
+1.1.2 Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the flow and the project's checks only.
+
+- The floorplan stage places the spare groups after the tap cells
+  (``flow/spares.tcl``, the group in ``flow/spare_group.txt``) and
+  marks the combinational spares, the ties and the tie nets dont_touch
+  after the power grid (``flow/spares_hold.tcl``). The spare
+  flip-flops are FIRM but not dont_touch (design review, item H1).
+- The CI check of unclocked registers and unconstrained endpoints, the
+  floorplan check of the scan flip-flops and the scan stitch's count
+  leave out the spares by name, and ``make rules-bad`` shows each of
+  them failing on an ordinary flip-flop tied as a spare.
+- ``make spares`` reports and checks the spares (``make signoff`` on
+  the final database, CI on the placed one), with ``make spares-bad``;
+  ``make spare-inventory`` writes the spare cell inventory.
+- The routed ECO stops if a swap names a spare or dont_touch cell.
+- Global routing repairs hold into the fill samples registers with
+  15 ps more uncertainty at their clock pins (commit 9759431), since
+  R34 missed hold at FF there by 1.1 ps (section 1.1.3).
+- ``make power-report`` compares with release 1.2's R32b
+  (``runs/r32b_power.json``); ``make netsim-bad`` cuts a scan link
+  among ordinary flip-flops only.
+
+1.1.3 First build, runs R34 and R34b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R34 built the spares (commit 840335f) from release 1.2's synthesis
+database, which has the same inputs, at 12 threads. At global routing
+it had 148 setup endpoints under 40 ps at SS against R32's 150, the
+worst at +15.2 ps against +11.8 ps, and no class under 10 ps
+(``runs/r34_grt_classes.txt``). Its sign-off run, on the first routed
+database with spares, passed every check but ``slack`` and ``rebuilt``:
+the logic, structure, crossing, constraint, gate-level and power
+checks needed no entry for the spares, and no pending row. Hold at FF
+missed by 1.1 ps on a scan link into a fill samples register and by
+0.8 ps from ``fill_data[3]`` into another, after the routed ECO had no
+cell left to swap. Every project check passed, ``make spares`` among
+them.
+
+Commit 9759431 gave the samples registers' clock pins 15 ps more hold
+uncertainty for the repair of global routing alone, and run R34b redid
+global routing and every later stage on R34's clock tree database.
+Its sign-off run, with the views copied into ``views/`` and
+``--record``, ended SIGNOFF PASS with 29 checks passed, and every
+project check passed on its layout: setup +28.9 ps at SS, hold +3.2 ps
+at FF and +20.2 ps at SS, 46.30 mW, and ``make spares`` with every
+spare in place, tied and free (record of run R34).
+
+1.1.4 Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.3 are compared below with those of
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.2 (R32b, R33)
+     - Release 1.3 (R34b)
+   * - Setup slack, SS
+     - +29.6 ps
+     - +28.9 ps (aim 10 ps)
+   * - Hold slack, FF and SS
+     - +3.4 and +6.9 ps
+     - +3.2 and +20.2 ps
+   * - Power over the workload, TT
+     - 46.51 mW
+     - 46.30 mW (goal 52.0 mW)
+   * - Registers, clock, logic, SRAMs and leakage
+     - 10.5, 8.4, 6.1, 20.4 and 1.1 mW
+     - 10.5, 8.1, 6.1, 20.4 and 1.1 mW
+   * - Cells after synthesis
+     - 78,124
+     - 78,124 (goal 85,000)
+   * - Cells in the final database
+     - 81,393
+     - 83,439, of which 1,974 spares
+   * - Standard-cell area
+     - 12,246 um2
+     - 12,477 um2, of which 228.9 um2 spares
+   * - Utilization of the frozen core
+     - 50.6%
+     - 51.2%
+   * - Slew, SS (limit 320 ps)
+     - 264 ps at most
+     - 285 ps at most
+   * - Register fanout (limit 24)
+     - none over (one at 24)
+     - none over (one at 24)
+   * - Clock port skew, SS (limit 45.45 ps at 909 ps)
+     - 13.6 ps
+     - 16.7 ps
+   * - Clock-pin slew, TT (limit 60 ps)
+     - 39.6 ps
+     - 47.5 ps
+   * - Static drop, VDD and VSS
+     - 0.75% and 0.75%
+     - 0.73% and 0.76%
+   * - ``clk`` insertion and skew, SS (clock report)
+     - 351 and 61 ps
+     - 332 and 68 ps
+   * - Hold buffers in the final database
+     - 2,443
+     - 2,626
+   * - SLVT share
+     - 1.8%
+     - 1.8%
+   * - Filter and setup latency
+     - 46, at most 65
+     - 46, at most 65
+   * - Scan flip-flops
+     - 14,001
+     - 14,001, and 188 spare flip-flops in no chain
+   * - Spare groups and largest distance (x plus y)
+     - none
+     - 94; 17.2 um to two free flip-flops, 16.6 um to a free NAND2
+   * - Bank read path, setup at SS
+     - +247.1 ps
+     - +238.8 ps
+
+1.1.5 Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of release 1.3 from run R34b (its views
+committed). The run table lists every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Core clock, ``func``, SS
+     - setup slack of at least 0 at 909 ps, with 10 ps as an aim
+     - +28.9 ps, ``u_setup/hold`` to ``rd_mag``
+     - R34b sign-off
+   * - Hold, every mode and corner
+     - at least 0
+     - +3.2 ps at FF, +20.2 ps at SS
+     - R34b sign-off
+   * - Throughput
+     - at most 64 cycles a sub-block
+     - 64 (``bench_subblock_cycles``)
+     - R34b bench
+   * - Filter latency
+     - at most 48 cycles, the same for every sub-block; 46 kept
+     - 46 on every sub-block of the routed netlist
+     - R34b, ``make latency``
+   * - Setup latency
+     - at most 96 cycles
+     - at most 65 on the routed netlist
+     - R34b, ``make latency``
+   * - Register fanout
+     - at most 24 loads
+     - none over 24 (one control register waived, as in release 1.2)
+     - R34b, ``make metrics``
+   * - Slew and capacitance, every mode and corner
+     - at most 320 ps, the Liberty limits
+     - 285 ps at most (SS), no pin over its capacitance limit
+     - R34b sign-off
+   * - Static IR drop
+     - at most 2% a rail, SRAMs at 2 mW
+     - 0.73% (5.1 mV) on VDD, 0.76% (5.3 mV) on VSS at 46.3 mW
+     - R34b sign-off
+   * - DRC, routing, LVS
+     - no class beyond a stock block's; no marker, open or short; clean
+     - none, none, clean
+     - R34b sign-off
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 47.5 ps at most
+     - R34b sign-off
+   * - Port skew, ``clk`` at SS
+     - at most 5% of the period, 45.45 ps
+     - 16.7 ps
+     - R34b sign-off
+   * - Routing layers
+     - signals on M1 to M7, power on M8 and M9
+     - 193 um of signal wire on M7, none above
+     - R34b sign-off
+   * - SLVT share
+     - at most 35% of cells
+     - 1.8%
+     - R34b, ``make metrics``
+   * - Standard cells
+     - about 50,000, ceiling 100,000, goal 85,000 after synthesis
+     - 78,124 after synthesis, 83,439 in the final database
+     - R34b
+   * - Outline
+     - 3:2, long edge south, frozen
+     - core 230.256 x 153.360 um, 51.2% of it in cells and SRAMs
+     - R34b
+   * - Power
+     - goal 52.0 mW
+     - 46.30 mW at TT over the steady state of the workload
+     - R34b sign-off
+   * - Coverage
+     - 90% of lines and of branches
+     - 99.7% of lines, 99.5% of branches
+     - R34b sign-off
+   * - Mutants
+     - 85% of 30, 70% of the 20 in control
+     - 96.7% (29 of 30), 95% (19 of 20) of those in control
+     - R34b sign-off
+   * - Scan
+     - every chain shifts
+     - 16 chains of 14,001 flip-flops shift zeros, ones and alternating
+       bits
+     - R34b, ``make netsim-scan``
+   * - Reset
+     - no control output unknown after reset
+     - 1,430 checks pass in a four-state simulation
+     - R34b, ``make netsim-reset``
+   * - Pins
+     - every pin of release 1.1 in place
+     - 335 signal pins and the supply pins equal
+     - R34b, ``make check-pins``
+   * - Spare cells
+     - every spare present, in place, tied, with open outputs and in no
+       chain, on the routed database
+     - 94 groups, 1,974 cells, every rule met; 17.2 um at most from a
+       placed cell to two free flip-flops, 16.6 um to a free NAND2
+     - R34b, ``make spares``
+
+1.1.6 Clock tree aims
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps the clock tree aims of releases 1.1 and 1.2, an
+insertion under 300 ps, a skew under 50 ps and fewer than 1,000 hold
+buffers. They are not met, at 332 ps, 68 ps and 2,626 in R34b (the
+2,192 hold buffers of the clock tree stage and 434 of global routing,
+of which about 260 are the samples registers' extra margin). They stay in ``signoff/pending`` as a project
+row, which enters no sign-off verdict.
+
+1.2 Release 1.2
 ---------------
 
 Release 1.2 is the 1.1 GHz grade of release 1.1 and a drop-in for it:
@@ -123,7 +387,7 @@ release before. The sign-off limits add the goal ``period_ns`` of at most 0.909,
 and the goals of at most 52.0 mW and 85,000 synthesized cells hold at
 the new clock.
 
-1.1.1 Release run R33
+1.2.1 Release run R33
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 is commit 4c25f05, tagged v1.2. Run R33 cloned it afresh,
@@ -141,7 +405,7 @@ build took 2 h 9 min, detailed routing 1 h 6 min of it at a peak of
 the excerpt ``runs/r33_release_excerpt.txt`` and the comparison
 ``runs/r33_compare.txt``.
 
-1.1.2 Changes from release 1.1
+1.2.2 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 changes the RTL, the constraints and the flow as follows.
@@ -171,12 +435,12 @@ reason (record of runs R25 to R31).
   so that no register drives more than 24 loads.
 - The routed hold ECO takes the capturing flip-flop as the last
   candidate of a hold path, after every cell on it (commit ea8880e,
-  section 1.1.3), and reports its WNS from a path search (9516864).
+  section 1.2.3), and reports its WNS from a path search (9516864).
 - New tools: ``make path-classes``, the bank read path in
   ``make clock-report``, ``make check-pins`` against release 1.1's
   abstract and ``make power-report`` against R23.
 
-1.1.3 First build, runs R32 and R32b
+1.2.3 First build, runs R32 and R32b
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R32 built commit 298279b, whose RTL, constraints and flow are those
@@ -202,7 +466,7 @@ buffer with an incremental detailed route was also tried on R32's
 database and stopped, since the router worked over the whole block
 (record of run R32).
 
-1.1.4 Figures against release 1.1
+1.2.4 Figures against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.2 are compared below with those of
@@ -285,7 +549,7 @@ release 1.1 and of R30, the full pass at 909 ps before the fanout fix.
      - 13,906
      - 14,001
 
-1.1.5 Targets and measured figures
+1.2.5 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.2 from run R32b (commit 298279b
@@ -396,7 +660,7 @@ run table lists every run.
      - 335 signal pins and the supply pins equal
      - R32b, ``make check-pins``
 
-1.1.6 Clock tree aims
+1.2.6 Clock tree aims
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 keeps the clock tree aims of release 1.1, an insertion under
@@ -404,7 +668,7 @@ Release 1.2 keeps the clock tree aims of release 1.1, an insertion under
 not met, at 351 ps, 61 ps and 2,443 in R32b, and stay in
 ``signoff/pending`` as a project row, which enters no sign-off verdict.
 
-1.2 Release 1.1
+1.3 Release 1.1
 ---------------
 
 Release 1.1 is commit ef191fa, tagged v1.1. It replaces release 1.0.1
@@ -415,7 +679,7 @@ function are those of release 1.0.1. The specification adds two goals,
 at most 52.0 mW of power over the workload and at most 85,000 cells
 after synthesis.
 
-1.2.1 Release run R24
+1.3.1 Release run R24
 ~~~~~~~~~~~~~~~~~~~~~
 
 Run R24 cloned commit ef191fa afresh, linked ``build/`` to an empty
@@ -431,7 +695,7 @@ The record of run R24 gives the detail, with the excerpt
 ``runs/r24_release_excerpt.txt`` and the comparison
 ``runs/r24_compare.txt``.
 
-1.2.2 Changes from release 1.0.1
+1.3.2 Changes from release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 changes the RTL and the flow as follows:
@@ -459,7 +723,7 @@ Release 1.1 changes the RTL and the flow as follows:
   1.0.1's, and ``make check-pins`` checks that the abstract keeps the
   pins of release 1.0.1.
 
-1.2.3 First build, run R23
+1.3.3 First build, run R23
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R23 is the first build of release 1.1. It built commit a842ccb,
@@ -478,7 +742,7 @@ committed under ``views/``. With them committed,
 ``runs/signoff.csv`` and ended SIGNOFF PASS with 29 checks passed. The
 release run R24 repeated the build from the release commit.
 
-1.2.4 Figures against release 1.0.1
+1.3.4 Figures against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.1 are compared below with those of release
@@ -558,13 +822,13 @@ level of the hierarchy. The figures given earlier for R20 (2,416) and
 R12 (1,960) counted only those at the top level (record of run R23,
 section 4).
 
-1.2.5 Targets and measured figures
+1.3.5 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.1 from run R23 (commit
 a842ccb, with its views committed). The release run R24 (commit
 ef191fa) rebuilt that layout and measured the same figures. Release
-1.0.1's figures are in section 1.3 and in the record of run R14, and
+1.0.1's figures are in section 1.4 and in the record of run R14, and
 the run table lists every run.
 
 .. list-table::
@@ -676,7 +940,7 @@ the run table lists every run.
      - 335 signal pins and the supply pins equal
      - R23, ``make check-pins``
 
-1.2.6 Clock tree aims
+1.3.6 Clock tree aims
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 also aimed at a ``clk`` tree with an insertion under 300 ps,
@@ -688,7 +952,7 @@ by region and span (R17, R17b), the balance of gated subtrees (R17b,
 R19, R20) and the scan order by clock arrival (R21a, R23). Section 3
 gives what limits them.
 
-1.3 Release 1.0.1
+1.4 Release 1.0.1
 -----------------
 
 Release 1.0.1 is commit ae3f974, tagged v1.0.1. Its release run R14
@@ -745,7 +1009,7 @@ The figures of the release run R14 are listed below.
        24.5%, 1,430 reset checks in ``netsim-reset``, 16 chains of
        15,545 flip-flops in ``netsim-scan``, all passed
 
-1.4 Release 1.0
+1.5 Release 1.0
 ---------------
 
 Release 1.0 is commit 4dcab07. Its release run R10 ran ``make signoff``
@@ -767,9 +1031,11 @@ committed files do not rebuild.
 2 Status
 ========
 
-Release 1.2 is signed off by its release run R33, release 1.1 by R24
-and release 1.0.1 by R14; each stays buildable from its tag.
-The state of each item of the project is listed below.
+Release 1.3's first build R34b is signed off and its views committed;
+its release run R35 is the open step. Release 1.2 is signed off by its
+release run R33, release 1.1 by R24 and release 1.0.1 by R14; each
+stays buildable from its tag. The state of each item of the project is
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -778,6 +1044,22 @@ The state of each item of the project is listed below.
    * - Item
      - State
      - Run
+   * - Release 1.3, spare cells, first build
+     - closed: R34 passed every check with the spares but hold at FF
+       (-1.1 ps into the fill samples registers) and ``rebuilt``; R34b,
+       with the samples registers' hold margin at global routing, passed
+       every check (+28.9 ps setup at SS, +3.2 ps hold at FF, 46.30 mW,
+       ``make spares``), its views are committed, and ``--record`` ended
+       SIGNOFF PASS
+     - R34, R34b
+   * - Release 1.3 release run from a clean checkout, ``--release``,
+       ``compare-builds``, tag v1.3
+     - open: run R35 builds the release commit
+     - R35
+   * - Sign-off checks on the first routed database with spares (logic,
+       structure, crossings, constraints, gate level, power)
+     - closed, all passed with no entry for the spares and no pending row
+     - R34, R34b
    * - Release 1.2, ``clk`` at 909 ps, first build
      - closed: R32 missed hold at FF by 0.5 ps on ``fill_data[83]``,
        mended in the routed ECO; R32b passed every check (+29.6 ps
@@ -804,9 +1086,10 @@ The state of each item of the project is listed below.
      - closed for the layout of R32b, views committed and tables
        regenerated
      - R32b
-   * - Release 1.2 clock tree aims (those of release 1.1)
-     - open at 351 ps, 61 ps and 2,443
-     - R32b
+   * - Release 1.3 and 1.2 clock tree aims (those of release 1.1)
+     - open at 332 ps, 68 ps and 2,626 (R34b); 351 ps, 61 ps and 2,443
+       (R32b)
+     - R34b, R32b
    * - Release 1.1 power and cell goals
      - met (43.7 mW, 78,441 cells)
      - R23
@@ -834,9 +1117,13 @@ The state of each item of the project is listed below.
 3 Open items
 ============
 
-Releases 1.0.1, 1.1 and 1.2 have no open sign-off item. Release 1.2
-keeps the clock tree aims of release 1.1 open, at 351 ps of insertion,
-61 ps of skew at SS and 2,443 hold buffers in R32b.
+Releases 1.0.1, 1.1 and 1.2 have no open sign-off item, and release
+1.3's first build R34b has none; its release run R35 is open. Releases
+1.3 and 1.2 keep the clock tree aims of release 1.1 open, at 332 ps of
+insertion, 68 ps of skew at SS and 2,626 hold buffers in R34b (351 ps,
+61 ps and 2,443 in R32b). Design review item H3 (the top-level
+testbench cannot show CONTROL bit 2) is left to the test patch of the
+release 1.3.1 change.
 
 The clock tree aims of release 1.1 (insertion under 300 ps, skew under
 50 ps, fewer than 1,000 hold buffers) are not met. R23 measured 355 ps,
@@ -862,8 +1149,38 @@ to 2,440 in R23.
 4 Known weaknesses
 ==================
 
-The flow and tests of release 1.2 so far have the weaknesses listed
-below, before those of release 1.1.
+The flow and tests of release 1.3 add the weaknesses listed first
+below; those of releases 1.2 and 1.1 follow.
+
+- The three project checks that leave out the spare flip-flops do so by
+  name. After a metal-only change, a used spare flip-flop whose clock
+  was left tied would be left out in the same way, so the change's own
+  spare report must tell used spares from free ones.
+- ``make spares`` judges a spare's place against the floorplan
+  database of the same build, so it shows that no later stage moved a
+  spare, not that ``flow/spares.tcl`` put the groups where the block
+  specification says; the grid is seen in the inventory, the distances
+  and the layout picture.
+- The spare report takes a spare as free when its output drives no net,
+  and measures from the centre of a placed cell to the centre of a
+  group; a group's cells stand up to about 2 um (x plus y) from its centre.
+- ``make rules-bad`` runs the floorplan check on a DEF of the globally
+  placed database, where the SRAM channel checks fail as well (cells
+  are not yet legalized). The target passes only if the scan rule's
+  FAIL line names the tied flip-flop, but that input fails the check
+  for other reasons too.
+- The repair of global routing gives the fill samples registers 15 ps
+  more hold margin because routing took up to 14.6 ps of their hold
+  (R34). Other registers behind gates with late clocks are repaired
+  with the common 10 ps margin, and the routed ECO can mend only paths
+  that have a cell left to swap. R34b's worst hold at FF is +3.2 ps, on
+a scan link into a horizontal lane's ``row_step`` register, under the
+ECO's 5 ps margin.
+- The samples registers' margin added 263 hold buffers at global routing
+  (434 against R34's 171), so release 1.3 has 2,626 hold buffers
+  against release 1.2's 2,443, further from the aim of 1,000.
+
+The flow and tests of release 1.2 have the weaknesses listed below.
 
 - The locked top-level testbench toggles its clock every half period,
   rounded to 1 ps, so at 909 ps its clock runs at 910 ps, while it

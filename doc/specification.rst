@@ -13,7 +13,9 @@ Minotaur-WMP (level and top module ``wmp``) is the AV1 local
 warped-motion predictor of one decoder core. It is hardened as one flat
 ASAP7 macro clocked at 1.1 GHz (909 ps) from release 1.2 and at 1.0 GHz
 in releases 1.0 to 1.1, with about 50,000 standard cells and
-eight ``fakeram_256x64`` SRAM macros. The ports, beat layouts, registers
+eight ``fakeram_256x64`` SRAM macros. From release 1.3 it also holds
+94 groups of spare cells for metal-only changes (section 9.7). The
+ports, beat layouts, registers
 and reset behaviour are given in the Minotaur-WMP interface
 specification. This document gives the internal organisation, the
 schedules, the number ranges, the floorplan and the clocking.
@@ -819,17 +821,22 @@ clock, so no lockup latch is needed, and no chain contains a
 synchronizer. Every stage inverts, so a chain of odd
 length inverts from ``scan_in`` to ``scan_out``. Each ``scan_out`` port
 is driven by a BUFx4 of its own from the last flip-flop, so that the
-port's load stays off the flip-flop's functional net. The chain lengths
+port's load stays off the flip-flop's functional net. The 188 spare
+flip-flops of release 1.3 (section 9.7) are SDFH cells too, but their
+clock, scan enable and scan input are tied low, and they join no
+chain. The chain lengths
 and polarities are written to scan_chains.tsv beside the database.
 
-The layout of release 1.2 (run R32b) has 14,001 scan flip-flops in 16
+The layouts of release 1.3 (run R34b) and release 1.2 (run R32b) have
+14,001 scan flip-flops in 16
 chains, 151 in chain 0 and 923 or 924 in each ``clk`` chain (release
 1.1, run R23: 13,512; release 1.0.1, run R12: 15,545). ``make netsim-scan`` shifts zeros, ones and
 alternating bits through every chain of its routed netlist, and every
 chain passes.
 
-SLVT cells are at most 35% of all cells. The layout of release 1.2 has
-1.8% (run R32b, ``make metrics``), that of release 1.1 1.3% (run R23)
+SLVT cells are at most 35% of all cells. The layout of release 1.3 has
+1.8% (run R34b, ``make metrics``), that of release 1.2
+1.8% (run R32b), that of release 1.1 1.3% (run R23)
 and that of release 1.0.1 24.5% (run R12).
 
 9.5 Repeatable builds
@@ -907,26 +914,181 @@ run at TT on the extracted final layout, with each SRAM counted at the
 2 mW that the specification states on top of its Liberty power. ``make
 power-report`` splits the run's instance power by class (register,
 clock network, combinational, SRAM, leakage) and by unit, and sets it
-beside release 1.1's (run R23, ``runs/r23_power.json``). A cell
+beside release 1.2's (run R32b, ``runs/r32b_power.json``; release 1.1's
+is ``runs/r23_power.json``). A cell
 counts as clock network by its name: the tree's buffers, the gates,
 the sink and SRAM clock buffers and the delay buffers that balance the
 gated subtrees.
 
 .. table:: Power over the workload at TT by class, mW
 
-   =============  =======================  ===================  ===================
-   Class          Release 1.0.1 (R14)      Release 1.1 (R23)    Release 1.2 (R32b)
-   =============  =======================  ===================  ===================
-   Register       12.386                   9.322                10.521
-   Clock          7.275                    7.130                8.397
-   Combinational  7.236                    6.111                6.068
-   SRAM           37.645                   20.003               20.401
-   Leakage        1.331                    1.118                1.124
-   Total          65.872                   43.684               46.511
-   =============  =======================  ===================  ===================
+   =============  =======================  ===================  ===================  ===================
+   Class          Release 1.0.1 (R14)      Release 1.1 (R23)    Release 1.2 (R32b)   Release 1.3 (R34b)
+   =============  =======================  ===================  ===================  ===================
+   Register       12.386                   9.322                10.521               10.527
+   Clock          7.275                    7.130                8.397                8.145
+   Combinational  7.236                    6.111                6.068                6.099
+   SRAM           37.645                   20.003               20.401               20.400
+   Leakage        1.331                    1.118                1.124                1.127
+   Total          65.872                   43.684               46.511               46.299
+   =============  =======================  ===================  ===================  ===================
 
 Release 1.2 runs ``clk`` 10% faster than release 1.1 on the same
 workload, and draws 6.5% more (``make power-report`` against R23).
+Release 1.3 adds only the spares' leakage, about 0.002 mW at TT, and
+draws 0.5% less than release 1.2, from a clock network 3% lighter
+after placement around the spares (``make power-report`` against
+R32b).
+
+9.7 Spare cells
+---------------
+
+From release 1.3 the block holds spare cells, so that a functional
+change found after the masks can be made in the metal layers alone.
+The set is sized for the first such change planned, CONTROL bit 2
+(``translate``) of release 1.3.1, and for changes of its kind: bit 2
+follows bit 0 through the ring register, the held copy that the
+CONTROL handshake loads and the core-domain copy, three flip-flops
+(two on ``ring_clk``, one on ``clk``) and about 20 gates in five places
+(write multiplexer and reset term, held-copy load, core capture and
+its reset term, read decode into ``read_data[2]``, status reason and
+INVALIDS count).
+
+**The group.** A spare group holds 21 LVT cells of the kinds that the
+flow's synthesis maps to, so that a patch synthesized by the flow maps
+onto them cell for cell (the flow bars every xp cell, and a metal-only
+change cannot change a threshold). The kinds and their uses are:
+
+- four INVx1: SDFHx1 gives only QN, so a new register needs an
+  inverter on its output, and inverted enables and selects;
+- two BUFx2: a repeater for a long patch wire, or a delay for hold;
+- three NAND2x1 and three NOR2x1: any small function, reset and load
+  terms;
+- one AOI22x1, one OAI22x1 and one AO22x1: a two-way multiplexer, such
+  as a register's write or load select, or an AND-OR decode term;
+- one XOR2x1 and one XNOR2x1: a compare or a toggle;
+- two SDFHx1: new state, scan-ready;
+- one TIEHIx1 and one TIELOx1, which hold the group's inputs.
+
+``flow/spare_group.txt`` lists the cells with their place in the group
+and the tie of their inputs: three cell rows of 3.0, 2.6 and 3.3 um,
+2.435 um2 in all, with the tie cells in the middle row.
+
+**Grid.** ``flow/spares.tcl`` places the groups after the SRAMs and the
+tap cells and before the power grid and global placement, so that
+every build puts them in the same places and the placer works around
+them. The standard-cell area below the SRAM row (230.3 x 109.4 um) is
+divided into 12 columns of 19.2 um and 7 rows of 15.6 um. Odd rows
+hold a group at the middle of each column (12 groups). Even rows, the
+top row among them, are offset by half a column: a group at each
+column edge (13 groups), the outer two held 5 um inside the west and
+east pin edges. The SRAM channels' mouths lie at column middles, so no
+group of the top row stands in one. Each of the three gaps between
+SRAM pairs (16.1 um wide, rows 12 um wide inside the SRAM halos) holds
+two more groups, at a quarter and three quarters of the SRAM height.
+That is 4 x 13 + 3 x 12 + 6 = 94 groups and 1,974 cells, 228.9 um2,
+0.65% of the core. With them the cells and SRAMs fill 49.7% of the core
+at the floorplan and 51.2% in the final layout (run R34b, ``make
+check-floorplan`` and ``make metrics``; release 1.2: 50.6%). A group goes to the free legal sites
+nearest its grid point in x plus y, on rows (so clear of the SRAM
+halos and the blocked strips), clear of the tap cells, and every spare
+is FIRM.
+
+The brick pattern keeps the distance from any point of the
+standard-cell area to a group under about 18 um in x plus y: a point
+midway between two groups of a row is 9.6 um from each, and one at the
+middle of the area's top or bottom edge 9.6 + 7.8 = 17.4 um from the
+nearest. The spare report measures it from the centre of every placed
+standard cell to the centre of the nearest group, by region:
+
+.. table:: Largest distance in x plus y from a placed standard cell to a spare (run R34b, final database)
+
+   ==========================  ========  ===========================  ===============
+   Region                      Cells     Group with two free          Free NAND2
+                                         flip-flops
+   ==========================  ========  ===========================  ===============
+   Below the SRAM row          79,170    17.2 um                      16.6 um
+   Between SRAM pairs          2,295     16.4 um                      16.1 um
+   All placed cells            81,465    17.2 um                      16.6 um
+   ==========================  ========  ===========================  ===============
+
+The largest distances lie at the core's south edge (a hold buffer at
+(31.8, 2.3) um), midway between two groups of row 0.
+
+The channels inside the SRAM pairs (8 um) and the strips beside the
+outer SRAMs are blocked, so no standard cell stands there.
+
+**Names.** Instances are named ``spare_cCC_rR_CELL``: column CC in half
+columns from the west core edge (c00, c02, ..., c24 on even rows, c01,
+c03, ..., c23 on odd rows), row R (0 at the south, 7 and 8 for the
+groups between the SRAMs, at a quarter and three quarters) and the
+cell of the group file, such as ``spare_c05_r3_nand2_1``. The tie nets
+are ``spare_cCC_rR_hi`` and ``spare_cCC_rR_lo``. The spare cell
+inventory (``doc/spare_inventory.rst``, written by
+``make spare-inventory`` from a final database) lists every group with
+its place and the cells with their area and leakage.
+
+**Ties.** Every spare input is held by its group's tie cells: TIEHI
+holds the 12 inputs of the three NAND2, the AOI22 and the XNOR2, and
+TIELO the other 30, among them the flip-flops' CLK, SE, SI and D. The
+tie cells' Liberty views set no capacitance or fanout limit and the
+SDC sets none; a tie net stays inside its group, about 3 um long.
+Spare outputs stay open. So no spare joins a scan chain or a clock
+tree, and a spare flip-flop never toggles.
+
+**What no stage may do.** Every spare is FIRM, so no placement,
+legalization or ECO moves it (the database refuses to move a FIRM
+cell). ``flow/spares_hold.tcl`` runs after the power grid, which
+joins the spares' supply pins (``global_connect`` skips a dont_touch
+cell), and marks the combinational spares, the tie cells and the tie
+nets dont_touch, so that no repair, threshold or leakage swap or buffer
+removal resizes or deletes them (the database refuses to delete a
+dont_touch cell). The flip-flops are not marked, because the tree
+builder stops on a dont_touch flip-flop; no stage has a reason to
+touch them, since they are on no timed path and their nets are held.
+The routed ECO's swap step stops if it names a spare
+(``flow/eco_apply.tcl``). ``make spares`` checks the result: every spare
+of the floorplan present, of its master, in its place and orientation,
+FIRM, dont_touch as above, its supply pins on VDD and VSS, every input
+on its group's tie net of the right level, no output loaded, and no
+spare in a chain or on a clock net. It gives the counts by type and
+the distances above, and fails on a bad input (``make spares-bad``).
+``make signoff`` runs it on the final database, and CI on the globally
+placed one.
+
+Three of the project's own checks would fail on the spare flip-flops,
+and each leaves out the spares by the name pattern ``spare_cCC_rR_``
+with the reason written beside it: the CI check of registers without a
+clock and unconstrained endpoints (``flow/ci_check.tcl``), the floorplan
+check that every flip-flop but the synchronizers' is an SDFH on
+``scan_en`` (``scripts/check_floorplan.py``), and the scan stitch's
+count of scan flip-flops reached from the clocks
+(``::wmp::scan_unreached`` in ``flow/wmp_util.tcl``). ``make rules-bad``
+ties an ordinary scan flip-flop as a spare is, and each of the three
+fails on it. The sign-off command needs no entry for spare cells.
+
+**A metal-only change.** A change such as CONTROL bit 2 is a script
+on the routed database of this release: the patch RTL and its tests
+are applied to a copy, the changed registers' fan-in cones are
+synthesized, and each new gate is mapped onto a free spare of the same
+kind in the nearest group (a kind that is missing is built from NAND2,
+NOR2 and inverters). The script takes each used spare's inputs off the
+tie nets and joins them and its output to the patch nets, gives a
+spare flip-flop's CLK a leaf net of its clock tree (a new sink) and its
+SE and SI to ``scan_en`` and a chain, or leaves them tied with the
+reason written down, and reroutes only the touched nets. The release
+1.3.1 sign-off configuration keeps the limits and adds a ``[frozen]``
+table that keeps the base layers (every cell in its place, fill
+included), the pins and the outline; the clock tree is left out of it,
+since the change adds sinks. The name-based exclusions above would
+also hide a used spare flip-flop whose clock was left tied, so the
+change's spare report must tell used spares from free ones. The locked
+top-level testbench never writes CONTROL bit 2, so it can show only
+that the changed block behaves as before with the bit clear; the
+change's test patch adds a run that sets the bit in mid-traffic and
+checks the status reason, tag and count, continuation jobs, read-back,
+a ring reset, a core reset and the 12-cycle arrival (design review,
+item H3).
 
 10 Verification
 ===============

@@ -60,6 +60,8 @@ R32   298279b  GDS, sign-off      +29.6     0      -0.5     0        0     12,24
 R32a  ea8880e  routed ECO         n/m       n/m    n/m      0        0     n/m
 R32b  9516864  GDS, sign-off      +29.6     0      +3.4     0        0     12,246
 R33   4c25f05  GDS, release       +29.6     0      +3.4     0        0     12,246
+R34   840335f  GDS, sign-off      +32.0     0      -1.1     0        0     12,458
+R34b  9759431  GDS, sign-off      +28.9     0      +3.2     0        0     12,477
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -131,7 +133,11 @@ placement once the multiplier joined them, and decided nothing. R32
 built commit 298279b from an empty build folder. R32a and R32b redid its
 routed ECO stage and every later one on R32's databases with the flows
 of commits ea8880e and 9516864; R32a was stopped inside that stage, and
-R32b's views are those of release 1.2.
+R32b's views are those of release 1.2. R34 took R33's synthesis
+database, whose inputs are the same, and built every later stage at
+commit 840335f (flow of abf9a9f); its area includes the 228.9 um^2 of
+spare cells. R34b redid global routing and every later stage on R34's
+databases with the flow of commit 9759431.
 
 Records:
 
@@ -158,3 +164,4 @@ Records:
 - R27 and R30, first full passes at 909 ps (``r27_r30_full_passes.rst``)
 - R32, R32a and R32b, first build of release 1.2, with its views committed (``r32_release_12_build.rst``)
 - R33, release 1.2 (``r33_release_12.rst``)
+- R34 and R34b, first build of release 1.3, with spare cells and its views committed (``r34_release_13_build.rst``)

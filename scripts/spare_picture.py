@@ -48,6 +48,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
+# Power straps above M7 hide the cells, so only lower layers are drawn.
 hidden = ("M8", "M9", "V7", "V8", "Pad")
 layer = view.begin_layers()
 while not layer.at_end():

@@ -2,7 +2,8 @@
 
 Minotaur-WMP (`wmp`) is the AV1 local warped-motion predictor of one decoder
 core, hardened as a flat ASAP7 macro, signed off at 1.0 GHz in release 1.1,
-and at 1.1 GHz (909 ps) in release 1.2. It takes prediction jobs
+and at 1.1 GHz (909 ps) in release 1.2 and in release 1.3, which adds
+94 groups of spare cells for metal-only changes. It takes prediction jobs
 with up to eight neighbor motion-vector pairs on a 64-bit command stream,
 fits the local warp model and its shear terms, loads a ping-pong reference
 window from a 128-bit fill stream into eight `fakeram_256x64` SRAMs, and
@@ -12,12 +13,13 @@ and Decoding Process Specification, sections 7.10.4 and 7.11.3.5 to
 7.11.3.8, bit for bit. Configuration and status use a daisy-chained
 register ring on its own 100 MHz clock.
 
-<img src="runs/img/routed_r32b.png" alt="routed layout of run R32b" width="450">
+<img src="runs/img/routed_r34b.png" alt="routed layout of run R34b with the spare groups in red" width="450">
 
-The routed layout of run R32b (release 1.2's first build, commit
-298279b with the hold ECO of commit 9516864) has the eight SRAMs along
-the north edge, the streams on the south edge, and the ring and scan
-ports on the west and east edges.
+The routed layout of run R34b (release 1.3's first build, commit
+9759431) has the eight SRAMs along the north edge, the streams on the
+south edge, the ring and scan ports on the west and east edges, and
+the 94 spare groups, marked in red, on a grid below the SRAMs and in
+the gaps between SRAM pairs.
 
 ## Targets and results
 
@@ -27,22 +29,26 @@ release run R24 (commit ef191fa), equal to those of its first build R23;
 their records are in commit 8f5f4fb. The release 1.2 figures are those
 of its release run R33 (commit 4c25f05), equal to those of its first
 build R32b, whose views and recorded figures the release commit holds.
+The release 1.3 figures are those of its first build R34b (commit
+9759431), whose views and recorded figures the release 1.3 commit
+holds.
 
-| Target | Limit | Release 1.1 (R24) | Release 1.2 (R33) |
-|---|---|---|---|
-| `clk` period, `func` | 1.0 ns; release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +29.6 ps at SS |
-| Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.4 ps at FF, +6.9 ps at SS |
-| Cycles a sub-block | at most 64 | 64 | 64 |
-| Filter and setup latency | 46 cycles, setup at most 96 | 46, 66 | 46, 65 |
-| Die area | 37,328 to 37,329 um², frozen | 37,329 um² | 37,329 um² |
-| Power over the workload, TT | at most 52.0 mW | 43.68 mW | 46.51 mW |
-| Cells after synthesis | at most 85,000 | 78,441 | 78,124 |
-| Static IR drop | at most 2% a rail | 0.63% VSS, 0.62% VDD | 0.75% VSS, 0.75% VDD |
-| Loads of a register | at most 24 | 24 at most | 24 at most |
-| Signal layers | M1 to M7 | none above M7 (R23) | 284 um on M7, none above |
+| Target | Limit | Release 1.1 (R24) | Release 1.2 (R33) | Release 1.3 (R34b) |
+|---|---|---|---|---|
+| `clk` period, `func` | 1.0 ns; from release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +29.6 ps at SS | 0.909 ns, setup slack +28.9 ps at SS |
+| Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.4 ps at FF, +6.9 ps at SS | +3.2 ps at FF, +20.2 ps at SS |
+| Cycles a sub-block | at most 64 | 64 | 64 | 64 |
+| Filter and setup latency | 46 cycles, setup at most 96 | 46, 66 | 46, 65 | 46, 65 |
+| Die area | 37,328 to 37,329 um², frozen | 37,329 um² | 37,329 um² | 37,329 um² |
+| Power over the workload, TT | at most 52.0 mW | 43.68 mW | 46.51 mW | 46.30 mW |
+| Cells after synthesis | at most 85,000 | 78,441 | 78,124 | 78,124 |
+| Static IR drop | at most 2% a rail | 0.63% VSS, 0.62% VDD | 0.75% VSS, 0.75% VDD | 0.76% VSS, 0.73% VDD |
+| Loads of a register | at most 24 | 24 at most | 24 at most | 24 at most |
+| Signal layers | M1 to M7 | none above M7 (R23) | 284 um on M7, none above | 193 um on M7, none above |
+| Spare cells | every spare in place, tied, open, in no chain | none | none | 94 groups, 1,974 cells; 17.2 um at most to a group |
 
-[Minotaur-WMP releases](doc/releases.rst), sections 1.1.5 and 1.2.5,
-gives every target of releases 1.2 and 1.1 with its measured figure.
+[Minotaur-WMP releases](doc/releases.rst), sections 1.1.5, 1.2.5 and 1.3.5,
+gives every target of releases 1.3, 1.2 and 1.1 with its measured figure.
 
 ## Releases
 
@@ -50,6 +56,7 @@ The releases are listed below.
 
 | Release | Commit | Tag | Release run | Verdict |
 |---|---|---|---|---|
+| 1.3 | the commit that adds R34b's views | v1.3 after its release run | R35 | open: the release run is the next step |
 | 1.2 | 4c25f05 | v1.2 | R33 | SIGNOFF PASS |
 | 1.1 | ef191fa | v1.1 | R24 | SIGNOFF PASS |
 | 1.0.1 | ae3f974 | v1.0.1 | R14 | SIGNOFF PASS |
@@ -63,14 +70,17 @@ detail.
 
 | Item | State | Run |
 |---|---|---|
+| Release 1.3, spare cells, first build | closed: R34 passed every check with the spares but hold at FF (-1.1 ps into the fill samples registers); R34b, with more hold margin for those registers at global routing (commit 9759431), passed every check, its views are committed and `--record` ended SIGNOFF PASS | R34, R34b |
+| Release 1.3 release run from a clean checkout, `--release`, `compare-builds`, tag v1.3 | open | R35 |
 | Release 1.2, `clk` at 909 ps, first build | closed: R32 missed hold at FF by 0.5 ps on `fill_data[83]`, mended by the routed ECO (commits ea8880e, 9516864); R32b passed every check, its views are committed and `--record` ended SIGNOFF PASS | R32, R32b |
 | Release 1.2 release run from a clean checkout, `--release`, `compare-builds`, tag v1.2 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage equal to R32b | R33 |
-| Clock tree aims of releases 1.1 and 1.2 (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 351 ps, 61 ps and 2,443 (R23: 355 ps, 68 ps and 2,440), a project row in `signoff/pending` | R32b, R23 |
+| Clock tree aims of releases 1.1 to 1.3 (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 332 ps, 68 ps and 2,626 (R32b: 351 ps, 61 ps and 2,443), a project row in `signoff/pending` | R34b, R32b |
 | Release 1.1 sign-off and `--release` | closed, every stage equal to R23 | R24 |
 | Release 1.0.1 | closed | R14 |
 
-The head of `main` builds release 1.2, with a `clk` period of 909 ps in
-`constraints/func.sdc`, so it no longer builds release 1.1. A release is
+The head of `main` builds release 1.3, release 1.2 with spare cells,
+with a `clk` period of 909 ps in `constraints/func.sdc`, so it no
+longer builds release 1.1 or 1.2. A release is
 built from a fresh clone checked out at its tag (`git checkout v1.2`,
 `v1.1` or `v1.0.1`) with the build commands below. In a clone without
 the tags the commit works the same (`git checkout 4c25f05`, `ef191fa`
@@ -111,15 +121,18 @@ latency bench on the RTL and the bad-input run of the path class table.
 | `make path-classes` | the setup endpoints under `PATHS_SLACK` ps at SS by path class, on the globally routed database or on `PATHS_ODB` |
 | `make spares` | the spare cell report on the final database or on `SPARES_ODB`: groups and cells by type, distances, ties, open outputs, chains (`spares-bad`, and `rules-bad` for the checks that leave spares out) |
 | `make check-pins` | the abstract's outline and every signal pin, with its direction, use and shapes, against release 1.1's LEF |
-| `make power-report` | the sign-off run's power by class and by unit, against release 1.1's (`runs/r23_power.json`) |
+| `make power-report` | the sign-off run's power by class and by unit, against release 1.2's (`runs/r32b_power.json`) |
 | `make compare-builds OTHER=<results folder>` | every stage database, the route guides and the views of this build against another build of the same commit (`-bad` twin: a changed stage must fail) |
 
 Each check target has a `-bad` twin that passes only if the check fails
 on a bad input. A stage is redone when the content of its inputs changes.
 Build output goes to `build/`. Builds repeat at a fixed thread count.
-Release 1.2, the head, builds at `NUM_CORES=12` (2 h 1 min in R32 and
-2 h 9 min in R33 from an empty build folder through the sign-off run and
-the project's checks, detailed routing about 1 h 5 min at up to 33.8 GB). Release 1.1 builds at `NUM_CORES=12` (2 h 15 min
+Release 1.3, the head, builds at `NUM_CORES=12` (detailed routing
+1 h 4 min at up to 33.5 GB in R34b; a whole build from an empty folder
+about 2 h 10 min, as release 1.2's R33). Release 1.2 builds at
+`NUM_CORES=12` (2 h 1 min in R32 and 2 h 9 min in R33 from an empty
+build folder through the sign-off run and the project's checks,
+detailed routing about 1 h 5 min at up to 33.8 GB). Release 1.1 builds at `NUM_CORES=12` (2 h 15 min
 in R23) and release 1.0.1 at `NUM_CORES=8` (2 h 28 min in R14). The
 machine needs about 40 GB of memory free, so detailed routing runs alone.
 
