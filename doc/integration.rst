@@ -22,7 +22,10 @@ figures are from run R34b, the first build of release 1.3 (``clk`` at
 909 ps, with spare cells, section 10): the flow of commit 9759431 on
 release 1.2's synthesis and run R34's placement and clock tree, with
 global routing and every later stage redone. Its views are committed,
-and ``--record`` on its build ended SIGNOFF PASS. Release 1.3 is a
+and ``--record`` on its build ended SIGNOFF PASS. The release run R35
+of release 1.3 (tag v1.3) rebuilt it from a clean checkout, byte for
+byte equal in every stage, signed it off (SIGNOFF PASS) and rebuilt
+views equal to these. Release 1.3 is a
 drop-in for release 1.2 (runs R32b and R33, tag v1.2), and release 1.2
 for release 1.1 (runs R23 and R24, tag v1.1): the outline and every pin
 with its position are the same (``make check-pins``), the port budgets

@@ -26,6 +26,12 @@ below.
      - Tag
      - Release run
      - Verdict
+   * - 1.3
+     - 9f19c22
+     - v1.3
+     - R35
+     - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
+       checks passed, none open. Every stage is equal to that of R34b.
    * - 1.2
      - 4c25f05
      - v1.2
@@ -52,9 +58,17 @@ below.
        checks passed, none open. It rebuilds only from a build cache
        (section 1.5).
 
-The records of release 1.2 and of its release run R33 are in the
-commit that follows its release commit 4c25f05, as those of release 1.1
-and of R24 are in commit 8f5f4fb.
+The records of release 1.3 and of its release run R35 are in the
+commit that follows its release commit 9f19c22, those of release 1.2
+and of R33 in the commit that follows 4c25f05, and those of release 1.1
+and of R24 in commit 8f5f4fb.
+
+Release 1.3 is release 1.2 with 94 groups of spare cells for
+metal-only changes (section 1.1), placed at the floorplan and held
+fixed through every later stage. Its first build R34 missed hold at FF
+by 1.1 ps into the fill samples registers; global routing now repairs
+those paths with a larger margin, and R34b and the release run R35
+passed.
 
 Release 1.2 is the 1.1 GHz grade of the block. The sign-off limits hold
 its goal, a period of at most 0.909 ns for ``clk``, and the head of the
@@ -77,11 +91,12 @@ stage redone, passed every check. The release run R33 rebuilt the
 release commit from a clean checkout and signed it off (section 1.2).
 
 A release is built from its commit. A fresh clone is checked out at
-the release's tag (``git checkout v1.2``, ``v1.1`` or ``v1.0.1``),
+the release's tag (``git checkout v1.3``, ``v1.2``, ``v1.1`` or
+``v1.0.1``),
 ``build/`` is linked to an empty folder, and ``make signoff`` is run at
 the release's thread count, given in the table below. In a clone
 without the tags, the commit hash is checked out instead
-(``git checkout 4c25f05``, ``ef191fa`` or ``ae3f974``).
+(``git checkout 9f19c22``, ``4c25f05``, ``ef191fa`` or ``ae3f974``).
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +106,11 @@ without the tags, the commit hash is checked out instead
      - Checkout
      - Build command
      - Run time of the build
+   * - 1.3
+     - v1.3 (9f19c22)
+     - ``NUM_CORES=12 make signoff``
+     - 2 h 0 min in R35, detailed routing 1 h 3 min of it at a peak of
+       33.4 GB.
    * - 1.2
      - v1.2 (4c25f05)
      - ``NUM_CORES=12 make signoff``
@@ -107,8 +127,8 @@ without the tags, the commit hash is checked out instead
      - 2 h 28 min in R14 at a peak of 38.4 GB.
 
 The machine needs about 40 GB of free memory. A build repeats only at
-the thread count of its release, since the views of release 1.2 and
-of release 1.1 come from 12 threads and those of release 1.0.1 from 8
+the thread count of its release, since the views of releases 1.3, 1.2
+and 1.1 come from 12 threads and those of release 1.0.1 from 8
 (section 5).
 
 1.1 Release 1.3
@@ -128,12 +148,18 @@ alone.
 1.1.1 Release run R35
 ~~~~~~~~~~~~~~~~~~~~~
 
-The release commit is the one that holds the views and the recorded
-figures of run R34b. Its release run R35 builds it from a clean
-checkout with an empty build folder (``NUM_CORES=12 make signoff``),
-then runs ``signoff run signoff/wmp.toml --release`` and ``make
-compare-builds`` against R34b's results; the run's record and the tag
-v1.3 follow in the commit after the release commit.
+Release 1.3 is commit 9f19c22, tagged v1.3. Run R35 cloned it afresh,
+linked ``build/`` to an empty folder and ran ``NUM_CORES=12 make
+signoff``, then ``signoff run signoff/wmp.toml --release``. Both ended
+SIGNOFF PASS with 30 checks passed and none open. The ``rebuilt`` check
+found the rebuilt LEF and the SS and FF Liberty models equal to the
+committed ones, and every one of the project's checks passed, ``make
+spares`` among them. ``make compare-builds`` against R34b, the build
+whose views the commit holds, found every stage database byte for byte
+equal, and every view equal. The build took 2 h 0 min, detailed
+routing 1 h 3 min of it at a peak of 33.4 GB. The record of run R35
+gives the detail, with the excerpt ``runs/r35_release_excerpt.txt`` and
+the comparison ``runs/r35_compare.txt``.
 
 1.1.2 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1031,8 +1057,7 @@ committed files do not rebuild.
 2 Status
 ========
 
-Release 1.3's first build R34b is signed off and its views committed;
-its release run R35 is the open step. Release 1.2 is signed off by its
+Release 1.3 is signed off by its release run R35, release 1.2 by its
 release run R33, release 1.1 by R24 and release 1.0.1 by R14; each
 stays buildable from its tag. The state of each item of the project is
 listed below.
@@ -1054,7 +1079,8 @@ listed below.
      - R34, R34b
    * - Release 1.3 release run from a clean checkout, ``--release``,
        ``compare-builds``, tag v1.3
-     - open: run R35 builds the release commit
+     - closed with commit 9f19c22 and tag v1.3, SIGNOFF PASS from
+       ``make signoff`` and ``--release``, every stage equal to R34b
      - R35
    * - Sign-off checks on the first routed database with spares (logic,
        structure, crossings, constraints, gate level, power)
@@ -1117,8 +1143,7 @@ listed below.
 3 Open items
 ============
 
-Releases 1.0.1, 1.1 and 1.2 have no open sign-off item, and release
-1.3's first build R34b has none; its release run R35 is open. Releases
+Releases 1.0.1, 1.1, 1.2 and 1.3 have no open sign-off item. Releases
 1.3 and 1.2 keep the clock tree aims of release 1.1 open, at 332 ps of
 insertion, 68 ps of skew at SS and 2,626 hold buffers in R34b (351 ps,
 61 ps and 2,443 in R32b). Design review item H3 (the top-level

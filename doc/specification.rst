@@ -870,7 +870,14 @@ and later ones were redone on the databases of R32. Its release run R33
 built the release commit from a clean checkout and an empty build
 folder at 12 threads: the databases up to the clock tree are byte for
 byte equal to R32's, the later ones of the same text as R32b's, and the
-route guides, final DEF, netlist, SPEF, GDS and views equal.
+route guides, final DEF, netlist, SPEF, GDS and views equal. Release
+1.3's views come from run R34b at 12 threads, whose stages came from
+three sessions (synthesis in R33, floorplan with the spares to the
+clock tree in R34, global routing and later in R34b). Its release run
+R35 built the release commit from a clean checkout and an empty build
+folder at 12 threads, and every stage database, from synthesis to the
+final one, is byte for byte equal to R34b's, with the route guides,
+final DEF, netlist, SPEF, GDS and views equal.
 
 9.6 Clock gates and power
 -------------------------

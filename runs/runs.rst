@@ -62,6 +62,7 @@ R32b  9516864  GDS, sign-off      +29.6     0      +3.4     0        0     12,24
 R33   4c25f05  GDS, release       +29.6     0      +3.4     0        0     12,246
 R34   840335f  GDS, sign-off      +32.0     0      -1.1     0        0     12,458
 R34b  9759431  GDS, sign-off      +28.9     0      +3.2     0        0     12,477
+R35   9f19c22  GDS, release       +28.9     0      +3.2     0        0     12,477
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -165,3 +166,4 @@ Records:
 - R32, R32a and R32b, first build of release 1.2, with its views committed (``r32_release_12_build.rst``)
 - R33, release 1.2 (``r33_release_12.rst``)
 - R34 and R34b, first build of release 1.3, with spare cells and its views committed (``r34_release_13_build.rst``)
+- R35, release 1.3 (``r35_release_13.rst``)

@@ -29,11 +29,11 @@ release run R24 (commit ef191fa), equal to those of its first build R23;
 their records are in commit 8f5f4fb. The release 1.2 figures are those
 of its release run R33 (commit 4c25f05), equal to those of its first
 build R32b, whose views and recorded figures the release commit holds.
-The release 1.3 figures are those of its first build R34b (commit
-9759431), whose views and recorded figures the release 1.3 commit
-holds.
+The release 1.3 figures are those of its release run R35 (commit
+9f19c22), equal to those of its first build R34b, whose views and
+recorded figures the release commit holds.
 
-| Target | Limit | Release 1.1 (R24) | Release 1.2 (R33) | Release 1.3 (R34b) |
+| Target | Limit | Release 1.1 (R24) | Release 1.2 (R33) | Release 1.3 (R35) |
 |---|---|---|---|---|
 | `clk` period, `func` | 1.0 ns; from release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +29.6 ps at SS | 0.909 ns, setup slack +28.9 ps at SS |
 | Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.4 ps at FF, +6.9 ps at SS | +3.2 ps at FF, +20.2 ps at SS |
@@ -56,7 +56,7 @@ The releases are listed below.
 
 | Release | Commit | Tag | Release run | Verdict |
 |---|---|---|---|---|
-| 1.3 | the commit that adds R34b's views | v1.3 after its release run | R35 | open: the release run is the next step |
+| 1.3 | 9f19c22 | v1.3 | R35 | SIGNOFF PASS |
 | 1.2 | 4c25f05 | v1.2 | R33 | SIGNOFF PASS |
 | 1.1 | ef191fa | v1.1 | R24 | SIGNOFF PASS |
 | 1.0.1 | ae3f974 | v1.0.1 | R14 | SIGNOFF PASS |
@@ -71,7 +71,7 @@ detail.
 | Item | State | Run |
 |---|---|---|
 | Release 1.3, spare cells, first build | closed: R34 passed every check with the spares but hold at FF (-1.1 ps into the fill samples registers); R34b, with more hold margin for those registers at global routing (commit 9759431), passed every check, its views are committed and `--record` ended SIGNOFF PASS | R34, R34b |
-| Release 1.3 release run from a clean checkout, `--release`, `compare-builds`, tag v1.3 | open | R35 |
+| Release 1.3 release run from a clean checkout, `--release`, `compare-builds`, tag v1.3 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage byte for byte equal to R34b | R35 |
 | Release 1.2, `clk` at 909 ps, first build | closed: R32 missed hold at FF by 0.5 ps on `fill_data[83]`, mended by the routed ECO (commits ea8880e, 9516864); R32b passed every check, its views are committed and `--record` ended SIGNOFF PASS | R32, R32b |
 | Release 1.2 release run from a clean checkout, `--release`, `compare-builds`, tag v1.2 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage equal to R32b | R33 |
 | Clock tree aims of releases 1.1 to 1.3 (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 332 ps, 68 ps and 2,626 (R32b: 351 ps, 61 ps and 2,443), a project row in `signoff/pending` | R34b, R32b |
@@ -81,10 +81,10 @@ detail.
 The head of `main` builds release 1.3, release 1.2 with spare cells,
 with a `clk` period of 909 ps in `constraints/func.sdc`, so it no
 longer builds release 1.1 or 1.2. A release is
-built from a fresh clone checked out at its tag (`git checkout v1.2`,
-`v1.1` or `v1.0.1`) with the build commands below. In a clone without
-the tags the commit works the same (`git checkout 4c25f05`, `ef191fa`
-or `ae3f974`).
+built from a fresh clone checked out at its tag (`git checkout v1.3`,
+`v1.2`, `v1.1` or `v1.0.1`) with the build commands below. In a clone
+without the tags the commit works the same (`git checkout 9f19c22`,
+`4c25f05`, `ef191fa` or `ae3f974`).
 
 ## Tools
 
@@ -127,9 +127,9 @@ latency bench on the RTL and the bad-input run of the path class table.
 Each check target has a `-bad` twin that passes only if the check fails
 on a bad input. A stage is redone when the content of its inputs changes.
 Build output goes to `build/`. Builds repeat at a fixed thread count.
-Release 1.3, the head, builds at `NUM_CORES=12` (detailed routing
-1 h 4 min at up to 33.5 GB in R34b; a whole build from an empty folder
-about 2 h 10 min, as release 1.2's R33). Release 1.2 builds at
+Release 1.3, the head, builds at `NUM_CORES=12` (2 h 0 min in R35
+from an empty build folder through the sign-off run and the project's
+checks, detailed routing 1 h 3 min at up to 33.4 GB). Release 1.2 builds at
 `NUM_CORES=12` (2 h 1 min in R32 and 2 h 9 min in R33 from an empty
 build folder through the sign-off run and the project's checks,
 detailed routing about 1 h 5 min at up to 33.8 GB). Release 1.1 builds at `NUM_CORES=12` (2 h 15 min
