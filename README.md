@@ -72,6 +72,7 @@ detail.
 |---|---|---|
 | Release 1.3, spare cells, first build | closed: R34 passed every check with the spares but hold at FF (-1.1 ps into the fill samples registers); R34b, with more hold margin for those registers at global routing (commit 9759431), passed every check, its views are committed and `--record` ended SIGNOFF PASS | R34, R34b |
 | Release 1.3 release run from a clean checkout, `--release`, `compare-builds`, tag v1.3 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage byte for byte equal to R34b | R35 |
+| Design review item H3: the locked top-level testbench cannot show CONTROL bit 2, the function planned for the spares | open, left to the test patch of the release 1.3.1 change | -- |
 | Release 1.2, `clk` at 909 ps, first build | closed: R32 missed hold at FF by 0.5 ps on `fill_data[83]`, mended by the routed ECO (commits ea8880e, 9516864); R32b passed every check, its views are committed and `--record` ended SIGNOFF PASS | R32, R32b |
 | Release 1.2 release run from a clean checkout, `--release`, `compare-builds`, tag v1.2 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage equal to R32b | R33 |
 | Clock tree aims of releases 1.1 to 1.3 (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 332 ps, 68 ps and 2,626 (R32b: 351 ps, 61 ps and 2,443), a project row in `signoff/pending` | R34b, R32b |
