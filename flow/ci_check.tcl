@@ -6,6 +6,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(WMP_ROOT)/flow/wmp_util.tcl
+source $::env(WMP_ROOT)/flow/spare_rules.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WMP_CHECK_ODB)
@@ -37,10 +38,11 @@ design = json.load(open(sys.argv[1]))
 print(" ".join(entry["port"] for entry in [design["reset"]] + design.get("more_resets", [])))
 } $::env(WMP_ROOT)/design.json]
 
-# The spare flip-flops' clocks are tied low on purpose (flow/spares.tcl):
-# they are registers without a clock, and their pins are unconstrained
-# endpoints, until a metal-only change uses them. Those two findings
-# leave out the spare cells by name; any other flip-flop still fails.
+# A free spare flip-flop has its clock tied low on purpose
+# (flow/spares.tcl), so it is a register without a clock and its pins
+# are unconstrained endpoints. Those two findings leave out the free
+# spares alone. A spare that a metal-only change has used drives a load
+# and is judged as any other flip-flop.
 check_setup -verbose
 set waiting 0
 set spare_findings 0
@@ -58,7 +60,7 @@ foreach {kind flags} {
         continue
       }
       if {$kind eq "input without delay" && $name in $resets} continue
-      if {$kind in {"register without clock" "unconstrained endpoint"} && [::wmp::is_spare $name]} {
+      if {$kind in {"register without clock" "unconstrained endpoint"} && [::wmp::free_spare_named $block $name]} {
         incr spare_findings
         continue
       }
@@ -67,7 +69,7 @@ foreach {kind flags} {
   }
 }
 puts "CI check: $waiting open scan inputs wait for the chains"
-puts "CI check: $spare_findings findings on spare cells left out (unclocked spare flip-flops)"
+puts "CI check: $spare_findings findings on free spare cells left out (unclocked spare flip-flops)"
 
 # ---------------------------------------------------------------------
 # Macros

@@ -5,16 +5,19 @@
 # openroad -threads 1 -no_init -exit flow/scan_count.tcl
 #   with WMP_ROOT and WMP_CHECK_ODB in the environment.
 #
-# Runs the count that stops the stitch (flow/scan_stitch.tcl) when a scan
-# flip-flop is not reached from clk or ring_clk, spares left out, so that
-# it can be seen to pass on a placed database and to fail on a bad one.
+# Counts the scan flip-flops reached from clk or ring_clk, as the count
+# that stops the stitch (flow/scan_stitch.tcl) does, so that it can be
+# seen to pass on a database and to fail on a bad one. A spare flip-flop
+# that a metal-only change has used counts as any other and must be
+# reached. A free one has its clock tied low and must not be.
 
 source $::env(WMP_ROOT)/flow/wmp_util.tcl
+source $::env(WMP_ROOT)/flow/spare_rules.tcl
 read_db $::env(WMP_CHECK_ODB)
 set block [ord::get_db_block]
-set unreached [::wmp::scan_unreached $block [::wmp::scan_by_clock $block]]
-if {$unreached ne ""} {
-  puts "scan-count: FAIL $unreached"
+set faults [::wmp::scan_reach $block [::wmp::scan_by_clock $block]]
+if {[llength $faults]} {
+  foreach fault $faults { puts "scan-count: FAIL $fault" }
   exit 1
 }
-puts "scan-count: PASS every scan flip-flop but the spares is reached from a clock"
+puts "scan-count: PASS every scan flip-flop but the free spares is reached from a clock"

@@ -256,15 +256,25 @@ def source_port(net):
     return None
 
 
-# Spare cells (flow/spares.tcl) by name: their flip-flops hold SE, SI
-# and CLK at the group's tie-low net until a metal-only change uses
-# them, so the scan rule leaves them out.
+# A free spare flip-flop (flow/spares.tcl) holds SE, SI and CLK at its
+# group's tie-low net, so the scan rule leaves it out. Once a metal-only
+# change has used it, its QN drives a load and the rule holds for it as
+# for any other flip-flop.
 SPARE = re.compile(r"spare_c\d+_r\d+_")
+
+
+def free_spare(inst):
+    """A spare flip-flop none of whose outputs drives another pin."""
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isOutputSignal() and net is not None and (net.getBTerms() or len(net.getITerms()) > 1):
+            return False
+    return True
 
 
 def check_scan(report, block, syncs):
     sources = {}
-    swapped = kept = spares = 0
+    swapped = kept = spares = used = 0
     wrong = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
@@ -272,8 +282,10 @@ def check_scan(report, block, syncs):
             continue
         name = plain(inst.getName())
         if SPARE.match(name):
-            spares += 1
-            continue
+            if free_spare(inst):
+                spares += 1
+                continue
+            used += 1
         synchronizer = any(name.startswith(path + "/") for path in syncs)
         scan = master.startswith("SDFH")
         if synchronizer:
@@ -291,7 +303,8 @@ def check_scan(report, block, syncs):
             if sources[key] != "scan_en":
                 wrong.append(f"{name} SE not driven from scan_en")
     report.expect(not wrong and swapped > 0, "every flip-flop but the synchronizers' is an SDFH on scan_en",
-                  f"{swapped} scan, {kept} synchronizer flip-flops, {spares} spare flip-flops left out"
+                  f"{swapped} scan (used spares among them: {used}), {kept} synchronizer flip-flops, "
+                  f"{spares} free spare flip-flops left out"
                   + ("; " + ", ".join(wrong[:4]) if wrong else ""))
 
 
