@@ -156,11 +156,12 @@ VIEWS := build/views
 
 # Each mode's SDC is read as sign-off reads it and written out again,
 # so that the port delays name their reference pins and need no helper.
+# $(call write_view_sdc,MODE,ORFS,LOGS,VIEWS)
 define write_view_sdc
-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=6_views_$(1) \
-  WMP_VIEW_MODE=$(1) WMP_VIEW_SDC=$(abspath $(VIEWS))/wmp_$(1).sdc
-@grep -q "^WMP write_sdc: " $(LOGS)/6_views_$(1).log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/6_views_$(1).log \
-  || { echo "views: the $(1) SDC was not written, see $(LOGS)/6_views_$(1).log"; exit 1; }
+$(2) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=6_views_$(1) \
+  WMP_VIEW_MODE=$(1) WMP_VIEW_SDC=$(abspath $(4))/wmp_$(1).sdc
+@grep -q "^WMP write_sdc: " $(3)/6_views_$(1).log && ! grep -Eq "^(\[ERROR|Error)" $(3)/6_views_$(1).log \
+  || { echo "views: the $(1) SDC was not written, see $(3)/6_views_$(1).log"; exit 1; }
 endef
 
 # $(call standalone_sdc,FOLDER): fails if an SDC in FOLDER reads another
@@ -177,20 +178,25 @@ standalone_sdc = status=0; grep -EnH '$(SDC_OUTSIDE)' $(1)/*.sdc || status=$$?; 
 # The timing models come from a copy of the final database whose SDC has
 # no set_driving_cell: write_timing_model would count the input driver
 # into every arc, and the top would then read hold 25 ps too good.
+# $(call write_views,ORFS,RESULTS,LOGS,VIEWS)
+define write_views
+rm -rf $(4) && mkdir -p $(4)
+cp $(2)/6_final.odb $(2)/6_views.odb
+cp $(2)/6_final.spef $(2)/6_views.spef
+grep -v '^set_driving_cell' $(2)/6_final.sdc > $(2)/6_views.sdc
+$(1) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+$(1) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
+cp $(2)/wmp_slow.lib $(2)/wmp_fast.lib $(2)/wmp.lef $(4)/
+cp $(2)/6_final.gds $(4)/wmp.gds
+cp $(2)/6_final.v $(4)/wmp.v
+cp $(2)/6_final.spef $(4)/wmp.spef
+$(call write_view_sdc,func,$(1),$(3),$(4))
+$(call write_view_sdc,shift,$(1),$(3),$(4))
+@$(call standalone_sdc,$(4))
+endef
+
 views: $(RESULTS)/6_final.gds
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
-	$(ORFS) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
-	$(ORFS) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
-	cp $(RESULTS)/wmp_slow.lib $(RESULTS)/wmp_fast.lib $(RESULTS)/wmp.lef $(VIEWS)/
-	cp $(RESULTS)/6_final.gds $(VIEWS)/wmp.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/wmp.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/wmp.spef
-	$(call write_view_sdc,func)
-	$(call write_view_sdc,shift)
-	@$(call standalone_sdc,$(VIEWS))
+	$(call write_views,$(ORFS),$(RESULTS),$(LOGS),$(VIEWS))
 
 # ---------------------------------------------------------------------
 # Sign-off

@@ -107,27 +107,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 # Views of release 1.3.1
 # ---------------------------------------------------------------------
 
-define write_eco_sdc
-$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=6_views_$(1) \
-  WMP_VIEW_MODE=$(1) WMP_VIEW_SDC=$(abspath $(ECO_VIEWS))/wmp_$(1).sdc
-@grep -q "^WMP write_sdc: " $(ECO_LOGS)/6_views_$(1).log && ! grep -Eq "^(\[ERROR|Error)" $(ECO_LOGS)/6_views_$(1).log \
-  || { echo "eco-views: the $(1) SDC was not written, see $(ECO_LOGS)/6_views_$(1).log"; exit 1; }
-endef
-
 eco-views: $(ECO_RESULTS)/6_final.gds
-	rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_views.odb
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_views.sdc
-	$(ORFS_ECO) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
-	$(ORFS_ECO) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
-	cp $(ECO_RESULTS)/wmp_slow.lib $(ECO_RESULTS)/wmp_fast.lib $(ECO_RESULTS)/wmp.lef $(ECO_VIEWS)/
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/wmp.gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/wmp.v
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/wmp.spef
-	$(call write_eco_sdc,func)
-	$(call write_eco_sdc,shift)
-	@$(call standalone_sdc,$(ECO_VIEWS))
+	$(call write_views,$(ORFS_ECO),$(ECO_RESULTS),$(ECO_LOGS),$(ECO_VIEWS))
 
 # ---------------------------------------------------------------------
 # Sign-off of release 1.3.1
