@@ -129,9 +129,11 @@ ECO_CHECKS := \
   "rules-used-bad SPARES_ODB=$(ECO_RESULTS)/6_final.odb SPARES_CHAINS=$(ECO_RESULTS)/scan_chains.txt SPARES_USED=$(ECO_RESULTS)/used_spares.tsv SPARES=build/spares_eco" \
   eco-slacks eco-rtl-standin eco-gds-layers gds-layers-bad
 
+ECO_SIGNOFF_ARGS ?=
+
 eco-signoff: eco-views $(ECO)/design.json $(ECO_NETLIST)
 	@failed=""; \
-	signoff run signoff/wmp_eco.toml || failed="$$failed signoff"; \
+	signoff run signoff/wmp_eco.toml $(ECO_SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
 	done; \

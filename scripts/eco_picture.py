@@ -3,8 +3,9 @@
 # =====================================================================
 # Run as: klayout -zz -r scripts/eco_picture.py -rd def_file=FILE
 #   -rd used_file=used_spares.tsv -rd nets_file=nets.txt -rd png_file=FILE
-# As scripts/spare_picture.py, with the used spares filled in blue and
-# the wires of the changed nets drawn in green over the lower layers.
+# As scripts/spare_picture.py, with the spare groups framed in red, the
+# used spares filled in blue and the wires of the changed nets drawn in
+# magenta over the lower layers.
 
 import glob
 import os
@@ -51,7 +52,7 @@ for inst in top.each_inst():
         key = match.group(1)
         groups[key] = groups[key] + inst.bbox() if key in groups else inst.bbox()
     if name.replace("\\", "") in used:
-        top.shapes(used_layer).insert(inst.bbox())
+        top.shapes(used_layer).insert(inst.bbox().enlarged(int(round(0.8 / layout.dbu)), int(round(0.8 / layout.dbu))))
         marked += 1
 if marked != len(used):
     raise RuntimeError(f"{marked} of {len(used)} used spares found in {def_file}")
@@ -79,7 +80,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
 hidden = ("M8", "M9", "V7", "V8", "Pad")
-colors = {"spares": 0xff0000, "used": 0x0000ff, "changed": 0x00a000}
+colors = {"spares": 0xff0000, "used": 0x0000ff, "changed": 0xff00ff}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
