@@ -428,9 +428,12 @@ below gives for each finding the test or run that covers it.
        mid-traffic and checks the status reason, tag and count,
        continuation jobs, read-back, a ring reset, a core reset and the
        12-cycle arrival.
-     - not covered in release 1.3, which changes no function: covered
-       by the test patch of the release 1.3.1 change, as recorded in
-       the block specification, section 9.7
+     - not covered in release 1.3, which changes no function. Release
+       1.3.1's test ``translate`` in ``test=ring,translate`` (block
+       specification, section 10.1) fails on the RTL of release 1.3
+       (CONTROL reads 0x0001 after a write of 0xFFFD), and passes on the
+       patched RTL and, at gate level, on the change's routed netlist
+       (run R36)
    * - H4
      - ASAP7 has no NOR2xp5, and the flow bars every xp cell, so six of
        the eleven combinational kinds could not be found or would never
@@ -457,3 +460,95 @@ below gives for each finding the test or run that covers it.
        distance in x plus y 17.2 um below the SRAM row and 16.4 um
        between SRAM pairs, no cell over 18 um; the layout picture of
        R34b with the groups marked (``runs/img/routed_r34b.png``)
+
+
+6 Release 1.3.1 review
+======================
+
+The plan for release 1.3.1, CONTROL bit 2 as a metal-only change on
+release 1.3, was reviewed once, by one reviewer who had the
+requirements, the plan, the released project and the sign-off command's
+documentation, hunting faults in ordinary operation, at limits and mode
+changes, and against the budgets. The plan was changed as stated, and
+the table below gives for each finding the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The plan rerouted only the touched nets and held
+       ``nets_rerouted`` at the edit list's count. A plain incremental
+       detailed route also rips up neighbouring nets and clock trunks,
+       and the workaround for DRT-1231 destroys more nets, so the
+       figure exceeds the goal and ``wmp_eco`` cannot pass. The same
+       reroute moves arrivals on untouched paths while hold at FF has
+       +3.2 ps, and the plan mended hold only on new paths.
+     - high
+     - Only the changed nets are routed: in a scratch session read from
+       DEF, every other net is a special net whose shapes are fixed,
+       and the new wiring of the changed nets is copied back into the
+       patched database (``eco/route_changed.tcl``), which then checks
+       that every other net's wiring is unchanged. Plain incremental
+       routing stays a fallback with the extra nets listed. Spare BUFx2
+       cells mend hold on any endpoint below 0, old or new, and the
+       endpoints that moved by more than 2 ps are listed against
+       release 1.3.
+     - Run R36: three rounds routed the 55 changed nets (11, 1 and 0
+       new corner spacing markers), with 81,430 held nets word for word
+       equal and every cell unmoved; ``frozen`` keeps ports, base layers,
+       pins and outline with no cell added, removed, moved or resized,
+       and ``nets_rerouted`` is 55; ``make eco-gds-layers``: only M1 to M6
+       and V1 to V5 differ; ``make eco-slacks``: no endpoint below 0
+       (hold at FF +3.1 ps), 368 moved endpoint checks listed, none
+       below +16.6 ps, so no spare BUFx2 was needed
+   * - J2
+     - A CONTROL write during a core reset: the ring side waits with its
+       request high and the old value held, so when ``rst_n`` rises the
+       core takes the stale bit 2 in its first cycle, and the written 0
+       arrives one transfer later. The first new-block job after the
+       reset is then translated, although the interface says that the
+       core uses the reset value until the ring's value arrives. At
+       power-up a short core reset can end before the ring logic enters
+       its reset, so the core can take a random held bit 2, and the
+       interface's claim that asserting both resets together avoids
+       this is false.
+     - medium
+     - The acknowledge resets high and stays high for the status
+       guard's 32 ``clk`` cycles after the reset, more than three
+       ``ring_clk`` cycles, so the ring side drops any value that it
+       loaded before or during the reset without the core taking it,
+       and the core copies keep their reset values until a value loaded
+       after the reset arrives (bits 0 and 2). The power-up rule
+       becomes ``cmd_valid`` low until 12 ``ring_clk`` cycles after both
+       resets have ended (interface, section 6.3).
+     - ``test=ring,translate``: bit 2 is written to 0 eight ring
+       cycles into a core reset of 32 ring cycles, at each ``clk``
+       phase of a ring period, and just before a core reset of the
+       minimum length at every quarter ring cycle; the block offered at
+       the first edge after the reset must be predicted. With
+       ``ctrl_ack`` reset to 0 the test fails (the core used bit 2 from
+       before its reset). Interface, sections 6.1 and 6.3
+   * - J3
+     - The combinational spares and every tie net are dont_touch, so the
+       database refuses to take a used spare's inputs off its tie net or
+       to connect its pins, and once the marks are cleared the spare
+       report fails on every used spare without its mark.
+     - low
+     - The change clears dont_touch on the used spares and the tie nets
+       of the groups that it edits, and marks every tie net again. The
+       spare report applies its dont_touch rule to free spares and to
+       every tie net, and checks the used spares against the change's
+       list.
+     - ``make spares`` with the used list on the final database of run
+       R36: 21 used spares named with their functions, every tie net
+       dont_touch, every free spare tied, open and in place; ``make
+       spares-used-bad``: a listed pin on another net, a used spare left
+       out of the list, a free spare listed as used, a tie net without
+       dont_touch, a free flip-flop in a chain and a used flip-flop out of
+       its place in the chain are each named

@@ -574,3 +574,42 @@ title. The script fails if a table is missing from the datasheet.
      --reference $SCRATCH/logs/asap7/wmp/base/reference_fast.log \
      --bumps signoff/wmp_bumps.toml \
      --chains build/flow/results/asap7/wmp/base/scan_chains.tsv
+
+
+12 Release 1.3.1
+================
+
+Release 1.3.1 is release 1.3 with CONTROL bit 2 (``translate``) added in
+the metal layers alone (Minotaur-WMP block specification, section 9.8):
+every cell keeps its master and its place, and the outline, the pins,
+the supply grid and the port budgets are those of release 1.3. Its
+views are ``views/eco/wmp.lef``, ``views/eco/wmp_slow.lib`` and
+``views/eco/wmp_fast.lib`` beside release 1.3's, with the macro name
+``wmp`` unchanged, so a chip can take either release without a change
+of floorplan. What differs for integration is listed below.
+
+.. table:: Release 1.3.1 against release 1.3 (run R36)
+
+   ================================  ==========================================================
+   Item                              Release 1.3.1
+   ================================  ==========================================================
+   CONTROL                           bit 2 ``translate`` read and write, reset 0 (interface,
+                                     section 5.2); release 1.3 ignores it and reads 0
+   Core reset and CONTROL            the core takes no CONTROL value loaded before its reset
+                                     ended (interface, section 6.1)
+   Power-up                          ``cmd_valid`` low until 12 ``ring_clk`` cycles after both
+                                     resets have ended (interface, section 6.3)
+   Scan                              14,004 scan flip-flops in the same 16 chains: chain 0 has
+                                     153 and chain 5 924, whose inversion changes
+   Used spare cells                  21 of 1,974 (3 flip-flops, 18 gates in 5 groups); the
+                                     other 1,953 stay free
+   Layers changed                    M1 to M6 and V1 to V5 (M1 only in the enclosures of new
+                                     V1 vias); no base layer, no cell
+   Timing models                     abstract equal to release 1.3's; Liberty values within
+                                     4.5 ps at SS and 11.4 ps (0.6%) at FF of
+                                     release 1.3's, ``clk`` pin 14.60 fF (14.58)
+   ================================  ==========================================================
+
+A chip that never writes CONTROL bit 2 sees release 1.3's function. A
+system that writes CONTROL bits above 1 with release 1.3 must write bit
+2 as 0 with release 1.3.1, or its blocks are translated.

@@ -268,7 +268,9 @@ are:
 
 - Reasons 1 and 2 are given for the new-block job of an invalid block and
   for every continuation job that names it. The core falls back to
-  translation for that block.
+  translation for that block. From release 1.3.1, a block whose solve
+  ends while CONTROL bit 2 (``translate``) is set in the core is invalid
+  too, with reason 2, or reason 1 if its determinant is 0.
 - Reason 3 is given when a corner footprint leaves the window. The needed
   window starts at (min ix4 - 7, min iy4 - 7) over the four corners, and
   ends at (max ix4 + 7, max iy4 + 7). With at most 8 x 5 sub-blocks, its
@@ -341,7 +343,9 @@ Address  Name         Type Reset   Function
 ======== ============ ==== ======= ===============================================
 0x00     ID           RO   0x5750  block identifier
 0x01     CONTROL      RW   0x0001  bit 0 accept: new jobs are accepted;
-                                   bit 1 clear: write 1 to clear the counts, reads 0
+                                   bit 1 clear: write 1 to clear the counts, reads 0;
+                                   bit 2 translate: blocks solved while set are
+                                   invalid (release 1.3.1 and later)
 0x02     STATUS       RO   0x0000  bit 0 core_ready: core out of reset;
                                    bit 1 busy: a job is in progress;
                                    bits 3:2 set_full: sets holding a complete window
@@ -353,6 +357,16 @@ Address  Name         Type Reset   Function
 
 When ``accept`` is 0, the block takes no further job header beat after
 the job in progress. Counts saturate at 65535 except JOBS, which wraps.
+Bits 15:3 of CONTROL ignore writes and read 0. Release 1.3 and earlier
+also ignore bit 2 and read it as 0.
+
+While ``translate`` is 1 in the core, each block whose solve ends gets
+reason 2 (reason 1 if its determinant is 0), so its new-block job and
+every continuation job that names it return one status beat, and
+INVALIDS counts them. The bit is sampled when the solve ends, so a block
+keeps its outcome when the bit changes later. A block whose solve ends
+within 12 ``ring_clk`` cycles after a write of the bit may take either
+value: that order is free.
 CONTROL is held in the ring domain and copied into the core domain by a
 repeating request and acknowledge handshake, so a write takes effect in
 the core within 12 ``ring_clk`` cycles. The STATUS and count registers
@@ -382,7 +396,14 @@ the reset, the first window goes into set 0, and a continuation job gets
 a stale status beat (reason 4). The core must restart both streams at a
 job and window boundary. The ring keeps running. CONTROL keeps its ring
 value, which reaches the core again within 12 ``ring_clk`` cycles of the
-reset ending, and the core uses the reset value until then.
+reset ending, and the core uses the reset value until then. From
+release 1.3.1 the core holds its CONTROL acknowledge high through the
+reset and for 32 ``clk`` cycles after it, so the ring side drops any
+transfer loaded before or during the reset without the core taking it.
+The first value that the core takes was loaded after the reset, so it
+holds every write made before or during the reset. In release 1.3 and earlier the core took the value held when
+the reset began, and a write made during the reset arrived one
+transfer later.
 
 6.2 Ring reset
 --------------
@@ -406,10 +427,10 @@ CONTROL at its reset value once both have ended.
 
 After power-up the ring holds no defined CONTROL until its first reset
 has ended, and the core may take that undefined value through the
-handshake. A system that releases ``rst_n`` before ``ring_rst_n`` has
-been asserted must therefore keep ``cmd_valid`` low until 12
-``ring_clk`` cycles after the ring reset ends. Asserting both resets
-together at power-up avoids this.
+handshake, even when both resets are asserted together, since a short
+core reset can end before the ring reset has acted. ``cmd_valid`` must
+therefore stay low until 12 ``ring_clk`` cycles after both resets have
+ended.
 
 7 South pin order
 =================
@@ -591,4 +612,13 @@ Ring reset in a transfer   The core keeps its last CONTROL copy until the reset 
                            once or not at all.
 Read during core reset     STATUS and the counts read 0. ID and CONTROL read as       test=ring,
                            usual.                                                     unit ring
+Translate write, solve end A block whose solve ends within 12 ``ring_clk`` cycles     test=ring,translate
+                           after a write of CONTROL bit 2 takes either value of the
+                           bit (release 1.3.1). Every block solved later takes the
+                           new value, and a block keeps its outcome when the bit
+                           changes after its solve.
+CONTROL write in a core    The core takes no value loaded before its reset ended. It  test=ring,translate
+reset                      uses the reset value (accept 1, translate 0) until a value
+                           loaded after the reset arrives, within 12 ``ring_clk``
+                           cycles (release 1.3.1).
 ========================== ========================================================== =====================

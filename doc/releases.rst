@@ -1059,8 +1059,10 @@ committed files do not rebuild.
 
 Release 1.3 is signed off by its release run R35, release 1.2 by its
 release run R33, release 1.1 by R24 and release 1.0.1 by R14; each
-stays buildable from its tag. The state of each item of the project is
-listed below.
+stays buildable from its tag. Release 1.3.1, CONTROL bit 2 as a
+metal-only change on release 1.3 (Minotaur-WMP block specification,
+section 9.8), has its first build R36 and no release run yet. The
+state of each item of the project is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1069,6 +1071,31 @@ listed below.
    * - Item
      - State
      - Run
+   * - Release 1.3.1, first build of the change on release 1.3's final
+       database (ECO script, changed-net routing, sign-off
+       configuration ``wmp_eco``, project checks)
+     - closed for a first build: 21 spares used, 55 nets routed in
+       three rounds with every other wire held; ``wmp_eco`` passed every
+       check but ``rtl`` (open, ``tool:`` row, its stand-in passes),
+       with no cell added, removed, moved or resized, only metal and via
+       layers changed, +28.9 ps setup at SS, +3.2 ps hold at FF, 46.30
+       mW; the patched and the locked testbench pass at gate level on
+       the change's netlist; every project check passed; views
+       committed
+     - R36
+   * - Release 1.3.1 release run from a clean checkout with an empty
+       build folder (``make signoff`` for both configurations,
+       ``--release`` on ``wmp`` and ``wmp_eco``, ``compare-builds``),
+       views committed, tag v1.3.1
+     - open, left to the next session: the release run takes about
+       4 hours (release 1.3's build, the change, both sign-off runs)
+     - --
+   * - Design review item H3 (the locked testbench cannot show
+       CONTROL bit 2)
+     - closed by the test ``translate`` of release 1.3.1's test patch,
+       which fails on release 1.3's RTL and passes on the change's RTL
+       and routed netlist
+     - R36
    * - Release 1.3, spare cells, first build
      - closed: R34 passed every check with the spares but hold at FF
        (-1.1 ps into the fill samples registers) and ``rebuilt``; R34b,
@@ -1146,9 +1173,18 @@ listed below.
 Releases 1.0.1, 1.1, 1.2 and 1.3 have no open sign-off item. Releases
 1.3 and 1.2 keep the clock tree aims of release 1.1 open, at 332 ps of
 insertion, 68 ps of skew at SS and 2,626 hold buffers in R34b (351 ps,
-61 ps and 2,443 in R32b). Design review item H3 (the top-level
-testbench cannot show CONTROL bit 2) is left to the test patch of the
-release 1.3.1 change.
+61 ps and 2,443 in R32b).
+
+Release 1.3.1 is not released. Its release run, its committed views
+under a release tag and the comparison of its build with R36 are the
+next steps. Its sign-off configuration ``wmp_eco`` keeps one open row,
+``wmp_eco:rtl:random``, whose reason starts with ``tool:``: with the
+three spare flip-flops under their spare names, the ``rtl`` check reads
+the RTL a second time, optimised, and its random runs then differ in
+cycle 0 on registers that the change does not touch. The same check
+passes on the resynthesized patched netlist against the same RTL
+(``make eco-rtl-standin``), and ``equiv`` proves the change's netlist
+equal to that netlist, so the two together stand in for it.
 
 The clock tree aims of release 1.1 (insertion under 300 ps, skew under
 50 ps, fewer than 1,000 hold buffers) are not met. R23 measured 355 ps,
@@ -1174,13 +1210,45 @@ to 2,440 in R23.
 4 Known weaknesses
 ==================
 
-The flow and tests of release 1.3 add the weaknesses listed first
-below; those of releases 1.2 and 1.1 follow.
+The change and tests of release 1.3.1 add the weaknesses listed first
+below; those of releases 1.3, 1.2 and 1.1 follow.
 
-- The three project checks that leave out the spare flip-flops do so by
-  name. After a metal-only change, a used spare flip-flop whose clock
-  was left tied would be left out in the same way, so the change's own
-  spare report must tell used spares from free ones.
+- The test ``translate`` accepts either outcome for a block solved
+  within 12 ``ring_clk`` cycles of a write, so a core copy loaded from
+  the live ring register instead of the held copy passes it (a scratch
+  mutant of the patched RTL showed this); only the crossing check sees
+  that fault. The block offered in the first cycle after a ring or core
+  reset is always solved inside that window, so it is never held to
+  one outcome, and the window is counted from the write's header edge
+  and from the fourth edge after a reset's release, the lenient reading.
+- The test's check of the core-reset handshake needs the block's status
+  to be written before the next CONTROL transfer, about 30 ``clk``
+  cycles of margin in the RTL; a slower setup unit could hide a stale
+  capture from it.
+- The scratch router does not see corner spacing to the held wires, so
+  the change is routed in rounds that block the places of earlier
+  markers (three rounds in R36); a marker that survives four rounds
+  stops the build.
+- The three clock leaf nets that gain a new flip-flop are rerouted in
+  the scratch session without the SDC, as signal nets; their sinks'
+  arrivals moved (368 endpoint checks moved by more than 2 ps in R36,
+  none below +16.6 ps).
+- The core copy's spare inverter stands near the setup unit, so the
+  spare flip-flop's QN drives 113 um of wire (259 ps of slew at SS in
+  R36); a spare BUFx2 near the flip-flop would have been the better
+  choice, which the nearest-spare rule cannot see.
+- ``make spares-used-bad`` reuses the seven broken groups of
+  ``make spares-bad`` (columns 2 to 8), one of which, c07_r1, holds a
+  used spare of the change.
+- The three project checks that leave out free spares take a spare as
+  free when no output drives another pin; a used spare whose output was
+  left open would count as free.
+- The ``rtl`` check of ``wmp_eco`` is open with a ``tool:`` row; the
+  change's netlist rests on ``equiv`` against the resynthesized netlist
+  and on the ``rtl`` check of that netlist.
+
+The flow and tests of release 1.3 have the weaknesses listed below.
+
 - ``make spares`` judges a spare's place against the floorplan
   database of the same build, so it shows that no later stage moved a
   spare, not that ``flow/spares.tcl`` put the groups where the block

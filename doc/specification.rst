@@ -1056,46 +1056,181 @@ touch them, since they are on no timed path and their nets are held.
 The routed ECO's swap step stops if it names a spare
 (``flow/eco_apply.tcl``). ``make spares`` checks the result: every spare
 of the floorplan present, of its master, in its place and orientation,
-FIRM, dont_touch as above, its supply pins on VDD and VSS, every input
-on its group's tie net of the right level, no output loaded, and no
-spare in a chain or on a clock net. It gives the counts by type and
+FIRM, its supply pins on VDD and VSS, every tie net dont_touch, and for
+each free spare dont_touch as above, every input on its group's tie net
+of the right level, no output loaded, and no chain or clock net. Given
+the list of used spares of a change (``SPARES_USED``), it also checks
+the list against the database and each used flip-flop's place in its
+chain (section 9.8). It gives the counts by type and
 the distances above, and fails on a bad input (``make spares-bad``).
 ``make signoff`` runs it on the final database, and CI on the globally
 placed one.
 
-Three of the project's own checks would fail on the spare flip-flops,
-and each leaves out the spares by the name pattern ``spare_cCC_rR_``
-with the reason written beside it: the CI check of registers without a
-clock and unconstrained endpoints (``flow/ci_check.tcl``), the floorplan
-check that every flip-flop but the synchronizers' is an SDFH on
-``scan_en`` (``scripts/check_floorplan.py``), and the scan stitch's
-count of scan flip-flops reached from the clocks
-(``::wmp::scan_unreached`` in ``flow/wmp_util.tcl``). ``make rules-bad``
-ties an ordinary scan flip-flop as a spare is, and each of the three
-fails on it. The sign-off command needs no entry for spare cells.
+Three of the project's own checks would fail on the free spare
+flip-flops, and each leaves out the free spares, those named
+``spare_cCC_rR_`` whose outputs drive no other pin, with the reason
+written beside it: the CI check of registers without a clock and
+unconstrained endpoints (``flow/ci_check.tcl``), the floorplan check
+that every flip-flop but the synchronizers' is an SDFH on ``scan_en``
+(``scripts/check_floorplan.py``), and the count of scan flip-flops
+reached from the clocks (``make scan-count``, ``flow/spare_rules.tcl``).
+A used spare is judged as any other cell. The scan stitch of the clock
+tree stage keeps its own count, which leaves out every spare by name,
+since no spare is used when it runs. ``make rules-bad`` ties an
+ordinary scan flip-flop as a spare is, and ``make rules-used-bad``
+leaves used spare flip-flops unclocked, off ``scan_en`` and outside
+every chain; each check fails on them. The sign-off command needs no
+entry for spare cells.
 
-**A metal-only change.** A change such as CONTROL bit 2 is a script
-on the routed database of this release: the patch RTL and its tests
-are applied to a copy, the changed registers' fan-in cones are
-synthesized, and each new gate is mapped onto a free spare of the same
-kind in the nearest group (a kind that is missing is built from NAND2,
-NOR2 and inverters). The script takes each used spare's inputs off the
-tie nets and joins them and its output to the patch nets, gives a
-spare flip-flop's CLK a leaf net of its clock tree (a new sink) and its
-SE and SI to ``scan_en`` and a chain, or leaves them tied with the
-reason written down, and reroutes only the touched nets. The release
-1.3.1 sign-off configuration keeps the limits and adds a ``[frozen]``
-table that keeps the base layers (every cell in its place, fill
-included), the pins and the outline; the clock tree is left out of it,
-since the change adds sinks. The name-based exclusions above would
-also hide a used spare flip-flop whose clock was left tied, so the
-change's spare report must tell used spares from free ones. The locked
-top-level testbench never writes CONTROL bit 2, so it can show only
-that the changed block behaves as before with the bit clear; the
-change's test patch adds a run that sets the bit in mid-traffic and
-checks the status reason, tag and count, continuation jobs, read-back,
-a ring reset, a core reset and the 12-cycle arrival (design review,
+The first change made with the spares is release 1.3.1 (section 9.8).
+The locked top-level testbench never writes CONTROL bit 2, so it can
+show only that the changed block behaves as before with the bit clear,
+and the change's test patch adds a test that sets it (design review,
 item H3).
+
+9.8 Release 1.3.1 change
+------------------------
+
+Release 1.3.1 adds CONTROL bit 2 (``translate``, interface section 5.2)
+as a change in the metal layers of release 1.3 alone: every cell of 1.3
+keeps its master and its place, fill included, and only wires and vias
+differ. The RTL, constraints and flow scripts that build 1.3's database
+are unchanged, so ``make`` still builds release 1.3, and the change is a
+script on its final database.
+
+**RTL.** ``eco/translate.patch`` holds the RTL and testbench change.
+``make eco-src`` applies it with ``patch -p1`` to a copy of the sources
+under ``build/eco/src``, and ``make eco-synth`` synthesizes the copy with
+the flow's synthesis script and settings. That netlist is the reference
+of the equivalence check. The patch adds three registers beside bit 0's
+in ``wmp_ring``: the ring register ``control_translate`` (written by a
+CONTROL write, reset 0), the held copy ``ctrl_translate_held`` (loaded by
+the handshake's load, no reset) and the core copy ``cfg_translate``
+(taken by the handshake's capture, reset 0). ``wmp_setup`` ORs the core
+copy into its warpValid test when it writes the slot status, and
+CONTROL reads bit 2 back.
+
+**Handshake after a core reset.** In release 1.3 the ring side of the
+CONTROL handshake waits through a core reset with its request high and
+the held value loaded, and the core takes that value in the first cycle
+after its reset. A write made during the reset then reaches the core
+one transfer (70 to 80 ns) later. For bit 0 that admits or holds a few
+headers, but for bit 2 it would translate blocks that the host asked to
+have predicted. In release 1.3.1 the acknowledge ``ctrl_ack`` therefore
+resets to 1 and stays 1 until the status guard (``guard_done``, 32
+``clk`` cycles after the reset) has ended, and follows the synchronized
+request after that. It is high through the reset and the 32 cycles,
+at least 36 ``clk`` cycles, more than three ``ring_clk`` cycles, so
+the ring side sees it, ends any
+transfer that it loaded before or during the reset without the core
+taking it, and loads no new one until the acknowledge falls. The core
+copies keep their reset values until the first value loaded after the
+reset arrives, within the 12 ``ring_clk`` cycles that the interface
+allows (test ``translate``). A clear carried by a dropped
+transfer is covered by the reset's own clearing of the counts.
+
+**Mapping.** ``eco/translate.py`` runs on 1.3's final database and finds
+every object by query: bit 0's registers by name, and the nets that the
+new logic taps by the structure of bit 0's logic (for example the write
+enable as the second input of the AND2 in ``control_accept``'s hold
+term), stopping with a message when a structure is not as expected. It
+builds each new gate from the free spare of its kind nearest in x plus
+y to the cells that it joins. The mapping is given below (run R36);
+``q`` and ``h`` are the ring register and the held copy, ``c`` the core
+copy, and a trailing ``_n`` marks an inverted net.
+
+.. table:: Release 1.3.1 logic on spare cells (run R36)
+
+   ==================================  ==================================================  ========================
+   Function                            Logic                                               Spare
+   ==================================  ==================================================  ========================
+   Ring register ``control_translate`` SDFHx1, clock and scan enable of ``control_accept``  ``spare_c20_r2_sdfh_0``
+   Write enable                        INV of the hold term's write enable, low active     ``spare_c20_r2_inv_2``
+   Ring register data select           AOI22 (write, data[2]_n, write_n, q_n) gives D      ``spare_c20_r2_aoi22_0``
+   Ring register reset                 AO22 (ring reset_n, select), other inputs tied low  ``spare_c20_r2_ao22_0``
+   Held copy ``ctrl_translate_held``   SDFHx1 beside ``ctrl_accept_held``                  ``spare_c19_r1_sdfh_1``
+   Held copy load                      INV of the load term, low active                    ``spare_c19_r1_inv_0``
+   Held copy data select               AOI22 (load, q_n, load_n, h_n)                      ``spare_c19_r1_aoi22_0``
+   Core copy ``cfg_translate``         SDFHx1 beside ``cfg_accept``                        ``spare_c19_r1_sdfh_0``
+   Capture                             NAND2 (ack_n, request) and INV                      ``spare_c19_r1_nand2_0``,
+                                                                                           ``spare_c19_r1_inv_2``
+   Core copy data select               AO22 (capture, h_n, capture_n, c_n) gives D_n       ``spare_c19_r1_ao22_0``
+   Core copy reset                     NOR2 (core reset, select_n)                         ``spare_c19_r1_nor2_1``
+   Acknowledge                         NOR2 (core reset, guard_done_n), then NAND2 with    ``spare_c18_r2_nor2_2``,
+                                       request_n, in place of 1.3's AND2                   ``spare_c18_r2_nand2_2``
+   Read of CONTROL bit 2               NOR2 (served read of 1 to 6 _n, q_n), NOR2          ``spare_c20_r2_nor2_2``,
+                                       (address[1], address[2]), NAND2 of both             ``spare_c20_r2_nor2_1``,
+                                                                                           ``spare_c20_r2_nand2_2``
+   Read data bit 2                     INV of 1.3's D, OAI22 (address term_n,              ``spare_c20_r2_inv_1``,
+                                       address[0]_n, 1.3's D_n, tied low)                  ``spare_c20_r2_oai22_0``
+   Translate to the setup unit         INV of c_n                                          ``spare_c07_r1_inv_0``
+   Slot status reason 2                AO22 (1.3's reason-2 term, tied high, translate,    ``spare_c09_r3_ao22_0``
+                                       det_zero_n) into both slots' bit 1
+   ==================================  ==================================================  ========================
+
+That is 3 flip-flops and 18 gates in five groups. The cells of 1.3 whose
+outputs lost their loads (the acknowledge's AND2 keeps one load) stay in
+place with their inputs connected, because no cell may be removed. Each
+new flip-flop joins the clock net and the scan enable net of the
+register that it mirrors, so its gating and skew follow bit 0's, and is
+put into that register's chain right after it: the chain table grows
+from 14,001 to 14,004 scan flip-flops, chain 0 from 151 to 153 and
+chain 5 from 923 to 924, whose inversion changes. The script clears
+dont_touch on the used spares and on the tie nets of the groups that it
+edits, takes the used inputs off the tie nets, and marks every tie net
+dont_touch again. It writes the list of used spares with their functions
+and pins (``used_spares.tsv``), the changed nets (55) and the new chain
+tables.
+
+**Routing.** A plain incremental detailed route rips up and reroutes
+neighbouring nets and clock trunks as well, and moves arrivals on paths
+that the change never touched, while hold at FF has +3.2 ps. Only the
+changed nets are therefore routed (``eco/route_changed.tcl``): the
+patched database is written as DEF, a scratch session reads it, makes
+every other net a special net whose shapes are its exact wires, and
+routes the changed nets globally and in detail around them. Their new
+wires are copied into the patched database, which is then compared with
+its input: every other net's wiring word for word, the supply wiring
+box by box and every cell's master, place and status. The router's
+checker runs over the changed nets' area on the result, and a marker
+that the input lacks fails the step. The scratch router does not see
+corner spacing to a special wire, so a round that leaves such markers
+is repeated with those places blocked, at most four rounds
+(``eco/avoid_markers.py``). The router runs on 4 threads in every
+build. In run R36 the first round left 11 corner spacing markers
+between new and held wires, the second 1 and the third none: 55 nets
+and 936.9 um of new wire, with 81,430 held nets equal to the input, in
+36 min at up to 6.2 GB. Against release 1.3's GDS, only M1 to M6 and
+V1 to V5 differ (M1 in the enclosures of new V1 vias alone).
+
+**Timing.** The change's paths are short: the ring paths run at
+100 MHz, and the core copy reaches the slot status through 113 um of
+wire with +370 ps of setup slack at SS. ``make eco-slacks`` times every
+endpoint of both final databases with the flow's extracted parasitics
+(run R36): setup at SS stays +28.9 ps and hold at FF +3.1 ps (+3.2 ps
+in release 1.3, the same endpoint, far from the change), hold at SS
++20.2 ps. 368 endpoint checks moved by more than 2 ps, all on paths
+through the changed nets or clocked from the three rerouted leaf nets,
+none below +16.6 ps, and the new flip-flops have at least +21.4 ps of
+hold at FF. No endpoint went below 0, so no spare BUFx2 was needed for
+hold.
+
+**Checks.** The sign-off configuration ``signoff/wmp_eco.toml`` includes
+the locked limits and the bump file, names the patched copy's design
+and bench, the resynthesized netlist as ``files.synth`` and the flow
+variant's database, GDS and views, and keeps ``ports``,
+``base_layers``, ``pins`` and ``outline`` of release 1.3's final
+database in its ``[frozen]`` table. Its goals hold ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and
+``nets_rerouted`` at the edit list's 55. The held copy's crossing is
+listed by its spare name. ``make eco-signoff`` runs it and the
+project's checks on the change's netlist and layout (latency, metrics,
+four-state reset and scan shift simulations, pins, power, spares with
+the used list, the scan count, the endpoint slacks and the GDS layers),
+each with its bad-input twin. The ``rtl`` check cannot match the spare
+flip-flops to their registers and stays open with a ``tool:`` row; the
+same check on the resynthesized netlist, which ``equiv`` proves equal to
+the change's, stands in for it (``make eco-rtl-standin``).
 
 10 Verification
 ===============
@@ -1137,6 +1272,20 @@ four tests          one run, ``test=reset_core_first,reset_ring_first,reset_swee
                     parameter clamps (``clamps``)
 =================== =================================================================
 
+Release 1.3.1's test patch (section 9.8) adds the test ``translate`` to
+the ring run, which becomes ``test=ring,translate``. It writes CONTROL
+bit 2 in mid-traffic and requires reason 2 with the job's tag for every
+later new-block and continuation job, INVALIDS and the read-back (bits
+15:3 read 0). It sweeps 66 blocks across the 12-cycle window and
+accepts either outcome only inside it. It offers a block at the first
+edge after a ring reset and after a core reset, clears the bit during
+a core reset at every ``clk`` phase of a ring period and just before a
+minimum-length core reset, and requires the block offered in the first
+cycle after the reset to be predicted. Clearing the bit restores
+bit-exact prediction of the ``basic`` case, and the ``invalid`` case
+keeps reasons 1, 4 and 5 ahead of reason 2. The test fails on release
+1.3's RTL and on the change with ``ctrl_ack`` reset to 0.
+
 10.2 Mutants
 ------------
 
@@ -1146,6 +1295,9 @@ the control draw. The case ``solver``
 catches two that the other cases let through, a clear of one bit of
 sum_yy and a low bit of the rounding constant for divShift 16 and 17.
 Release 1.1's draw was caught 29 of 30 and 20 of 20 (run R23).
+Release 1.3.1's patched RTL, with the test ``translate``, is caught 29
+of 30 and 19 of 20 (run R36), with the same two survivors as release
+1.2's draw; its coverage is 99.7% of lines and 99.5% of branches.
 
 The survivors of the current draw and control mutants of earlier draws
 change no output under any input. Each is listed below with the unit

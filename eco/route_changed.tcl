@@ -81,8 +81,8 @@ set ::env(WMP_ECO_THREADS) $threads
 set strict [expr {[info exists ::env(WMP_ECO_DRC_STRICT)] && $::env(WMP_ECO_DRC_STRICT) eq "1"}]
 
 set script [file normalize [info script]]
-set helper [file join [file dirname $script] route_changed.py]
-if {![file isfile $helper]} { fail "no helper $helper" }
+set step_script [file join [file dirname $script] route_changed.py]
+if {![file isfile $step_script]} { fail "no step script $step_script" }
 
 # ---------------------------------------------------------------------
 # Route, splice and compare
@@ -96,7 +96,7 @@ proc run_session {log arguments} {
 
 proc run_step {step {threads 1}} {
   set started [clock seconds]
-  run_session [file join $::work $step.log] [list -threads $threads -python $::helper $step]
+  run_session [file join $::work $step.log] [list -threads $threads -python $::step_script $step]
   puts "WMP eco route: step $step took [expr {[clock seconds] - $started}] s"
 }
 

@@ -127,7 +127,7 @@ ECO_CHECKS := \
   "scan-count SPARES_ODB=$(ECO_RESULTS)/6_final.odb SPARES=build/spares_eco" \
   "spares-used-bad SPARES_ODB=$(ECO_RESULTS)/6_final.odb SPARES_CHAINS=$(ECO_RESULTS)/scan_chains.txt SPARES_USED=$(ECO_RESULTS)/used_spares.tsv SPARES=build/spares_eco" \
   "rules-used-bad SPARES_ODB=$(ECO_RESULTS)/6_final.odb SPARES_CHAINS=$(ECO_RESULTS)/scan_chains.txt SPARES_USED=$(ECO_RESULTS)/used_spares.tsv SPARES=build/spares_eco" \
-  eco-slacks eco-rtl-standin eco-gds-layers gds-layers-bad
+  eco-ci-check eco-slacks eco-rtl-standin eco-locked-bench eco-gds-layers gds-layers-bad
 
 ECO_SIGNOFF_ARGS ?=
 
@@ -214,3 +214,17 @@ gds-layers-bad: $(RESULTS)/6_final.gds
 eco-picture: $(ECO_RESULTS)/6_final.odb
 	klayout -zz -r scripts/eco_picture.py -rd def_file=$(ECO_RESULTS)/6_final.def \
 	  -rd used_file=$(ECO_RESULTS)/used_spares.tsv -rd nets_file=$(ECO_RESULTS)/nets.txt -rd png_file=$(abspath $(ECO))/routed_eco.png
+
+# The locked testbench, unpatched, at gate level on the change.
+.PHONY: eco-locked-bench
+eco-locked-bench: $(ECO_NETLIST) $(ECO_RESULTS)/6_final.odb
+	signoff run signoff/wmp_eco_locked.toml --only gatesim --out build/signoff/wmp_eco_locked
+
+# The CI check of constraints, macros and supplies on the change's final
+# database, where the used spare flip-flops must be clocked and timed.
+.PHONY: eco-ci-check
+eco-ci-check: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_eco \
+	  WMP_CHECK_ODB=$(ECO_RESULTS)/6_final.odb
+	@if grep -E "^\[WARNING STA-[0-9]+\] [a-z_ ]+ '[^']*' not found" $(LOGS)/ci_check_eco.log; then \
+	  echo "eco-ci-check: the SDC names objects that do not exist"; exit 1; fi

@@ -63,6 +63,7 @@ R33   4c25f05  GDS, release       +29.6     0      +3.4     0        0     12,24
 R34   840335f  GDS, sign-off      +32.0     0      -1.1     0        0     12,458
 R34b  9759431  GDS, sign-off      +28.9     0      +3.2     0        0     12,477
 R35   9f19c22  GDS, release       +28.9     0      +3.2     0        0     12,477
+R36   3320c97  ECO, sign-off      +28.9     0      +3.2     0        0     12,477
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -138,7 +139,10 @@ R32b's views are those of release 1.2. R34 took R33's synthesis
 database, whose inputs are the same, and built every later stage at
 commit 840335f (flow of abf9a9f); its area includes the 228.9 um^2 of
 spare cells. R34b redid global routing and every later stage on R34's
-databases with the flow of commit 9759431.
+databases with the flow of commit 9759431. R36 made release 1.3.1's
+metal-only change on R35's final database (a copy of R35's build
+folder) in the flow variant ``eco``; its cells and their area are
+release 1.3's.
 
 Records:
 
@@ -167,3 +171,4 @@ Records:
 - R33, release 1.2 (``r33_release_12.rst``)
 - R34 and R34b, first build of release 1.3, with spare cells and its views committed (``r34_release_13_build.rst``)
 - R35, release 1.3 (``r35_release_13.rst``)
+- R36, first build of release 1.3.1, CONTROL bit 2 on spare cells (``r36_release_131_build.rst``)

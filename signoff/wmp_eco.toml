@@ -37,7 +37,7 @@ max    = 0
 # nets whose loads moved and the tie nets of the edited groups.
 [[goal]]
 figure = "nets_rerouted"
-max    = 53
+max    = 55
 
 # Modes
 

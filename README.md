@@ -11,7 +11,9 @@ returns the warped 8x8 sub-blocks, four 16-bit samples a beat, on a 64-bit
 output stream. Arithmetic, rounding and clipping follow the AV1 Bitstream
 and Decoding Process Specification, sections 7.10.4 and 7.11.3.5 to
 7.11.3.8, bit for bit. Configuration and status use a daisy-chained
-register ring on its own 100 MHz clock.
+register ring on its own 100 MHz clock. Release 1.3.1, not yet released,
+adds CONTROL bit 2 (`translate`) to release 1.3 in the metal layers
+alone, built from 21 of those spares (`runs/img/routed_r36.png`).
 
 <img src="runs/img/routed_r34b.png" alt="routed layout of run R34b with the spare groups in red" width="450">
 
@@ -31,21 +33,23 @@ of its release run R33 (commit 4c25f05), equal to those of its first
 build R32b, whose views and recorded figures the release commit holds.
 The release 1.3 figures are those of its release run R35 (commit
 9f19c22), equal to those of its first build R34b, whose views and
-recorded figures the release commit holds.
+recorded figures the release commit holds. The release 1.3.1 figures
+are those of its first build R36 (flow of commit 3320c97), which is
+not yet a release run.
 
-| Target | Limit | Release 1.1 (R24) | Release 1.2 (R33) | Release 1.3 (R35) |
-|---|---|---|---|---|
-| `clk` period, `func` | 1.0 ns; from release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +29.6 ps at SS | 0.909 ns, setup slack +28.9 ps at SS |
-| Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.4 ps at FF, +6.9 ps at SS | +3.2 ps at FF, +20.2 ps at SS |
-| Cycles a sub-block | at most 64 | 64 | 64 | 64 |
-| Filter and setup latency | 46 cycles, setup at most 96 | 46, 66 | 46, 65 | 46, 65 |
-| Die area | 37,328 to 37,329 um², frozen | 37,329 um² | 37,329 um² | 37,329 um² |
-| Power over the workload, TT | at most 52.0 mW | 43.68 mW | 46.51 mW | 46.30 mW |
-| Cells after synthesis | at most 85,000 | 78,441 | 78,124 | 78,124 |
-| Static IR drop | at most 2% a rail | 0.63% VSS, 0.62% VDD | 0.75% VSS, 0.75% VDD | 0.76% VSS, 0.73% VDD |
-| Loads of a register | at most 24 | 24 at most | 24 at most | 24 at most |
-| Signal layers | M1 to M7 | none above M7 (R23) | 284 um on M7, none above | 193 um on M7, none above |
-| Spare cells | every spare in place, tied, open, in no chain | none | none | 94 groups, 1,974 cells; 17.2 um at most to a group |
+| Target | Limit | Release 1.1 (R24) | Release 1.2 (R33) | Release 1.3 (R35) | Release 1.3.1 build (R36) |
+|---|---|---|---|---|---|
+| `clk` period, `func` | 1.0 ns; from release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +29.6 ps at SS | 0.909 ns, setup slack +28.9 ps at SS | 0.909 ns, setup slack +28.9 ps at SS |
+| Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.4 ps at FF, +6.9 ps at SS | +3.2 ps at FF, +20.2 ps at SS | +3.2 ps at FF, +20.2 ps at SS |
+| Cycles a sub-block | at most 64 | 64 | 64 | 64 | 64 |
+| Filter and setup latency | 46 cycles, setup at most 96 | 46, 66 | 46, 65 | 46, 65 | 46, 65 |
+| Die area | 37,328 to 37,329 um², frozen | 37,329 um² | 37,329 um² | 37,329 um² | 37,329 um², frozen with every base layer |
+| Power over the workload, TT | at most 52.0 mW | 43.68 mW | 46.51 mW | 46.30 mW | 46.30 mW |
+| Cells after synthesis | at most 85,000 | 78,441 | 78,124 | 78,124 | 77,899 (patched RTL) |
+| Static IR drop | at most 2% a rail | 0.63% VSS, 0.62% VDD | 0.75% VSS, 0.75% VDD | 0.76% VSS, 0.73% VDD | 0.76% VSS, 0.73% VDD |
+| Loads of a register | at most 24 | 24 at most | 24 at most | 24 at most | 24 at most |
+| Signal layers | M1 to M7 | none above M7 (R23) | 284 um on M7, none above | 193 um on M7, none above | 193 um on M7, none above |
+| Spare cells | every spare in place, tied, open, in no chain | none | none | 94 groups, 1,974 cells; 17.2 um at most to a group | 21 used (3 flip-flops, 18 gates), 1,953 free and in place |
 
 [Minotaur-WMP releases](doc/releases.rst), sections 1.1.5, 1.2.5 and 1.3.5,
 gives every target of releases 1.3, 1.2 and 1.1 with its measured figure.
@@ -56,6 +60,7 @@ The releases are listed below.
 
 | Release | Commit | Tag | Release run | Verdict |
 |---|---|---|---|---|
+| 1.3.1 | -- | -- | -- | not released: first build R36, `wmp_eco` SIGNOFF OPEN on its `tool:` row |
 | 1.3 | 9f19c22 | v1.3 | R35 | SIGNOFF PASS |
 | 1.2 | 4c25f05 | v1.2 | R33 | SIGNOFF PASS |
 | 1.1 | ef191fa | v1.1 | R24 | SIGNOFF PASS |
@@ -72,7 +77,9 @@ detail.
 |---|---|---|
 | Release 1.3, spare cells, first build | closed: R34 passed every check with the spares but hold at FF (-1.1 ps into the fill samples registers); R34b, with more hold margin for those registers at global routing (commit 9759431), passed every check, its views are committed and `--record` ended SIGNOFF PASS | R34, R34b |
 | Release 1.3 release run from a clean checkout, `--release`, `compare-builds`, tag v1.3 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage byte for byte equal to R34b | R35 |
-| Design review item H3: the locked top-level testbench cannot show CONTROL bit 2, the function planned for the spares | open, left to the test patch of the release 1.3.1 change | -- |
+| Release 1.3.1, CONTROL bit 2 as a metal-only change on release 1.3: first build (21 spares, 55 nets routed with every other wire held, sign-off of `wmp_eco`, project checks) | closed for a first build: `wmp_eco` SIGNOFF OPEN (every check passed but `rtl`, a `tool:` row whose stand-in passes), no cell changed, only metal and via layers differ, every project check passed | R36 |
+| Release 1.3.1 release run from a clean checkout (`make signoff` for both configurations, `--release`, `compare-builds`), tag v1.3.1 | open, the next step | -- |
+| Design review item H3: the locked top-level testbench cannot show CONTROL bit 2 | closed by release 1.3.1's test `translate` (run `test=ring,translate`), which fails on release 1.3's RTL | R36 |
 | Release 1.2, `clk` at 909 ps, first build | closed: R32 missed hold at FF by 0.5 ps on `fill_data[83]`, mended by the routed ECO (commits ea8880e, 9516864); R32b passed every check, its views are committed and `--record` ended SIGNOFF PASS | R32, R32b |
 | Release 1.2 release run from a clean checkout, `--release`, `compare-builds`, tag v1.2 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage equal to R32b | R33 |
 | Clock tree aims of releases 1.1 to 1.3 (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 332 ps, 68 ps and 2,626 (R32b: 351 ps, 61 ps and 2,443), a project row in `signoff/pending` | R34b, R32b |
@@ -99,7 +106,9 @@ signed off.
 
     signoff run signoff/wmp.toml --only lock,design,bench,mutants,coverage
 
-`.ci/run` runs this command, the flow through global placement with its
+`.ci/run` runs this command, the same command on release 1.3.1's
+configuration `signoff/wmp_eco.toml` (its patched RTL and testbench), the
+flow through global placement with its
 checks, the early constraint run on the placed database, the floorplan
 check, the spare report on the placed database with its bad-input run,
 the bad-input run of the checks that leave the spares out, the bad-input
@@ -124,10 +133,18 @@ latency bench on the RTL and the bad-input run of the path class table.
 | `make check-pins` | the abstract's outline and every signal pin, with its direction, use and shapes, against release 1.1's LEF |
 | `make power-report` | the sign-off run's power by class and by unit, against release 1.2's (`runs/r32b_power.json`) |
 | `make compare-builds OTHER=<results folder>` | every stage database, the route guides and the views of this build against another build of the same commit (`-bad` twin: a changed stage must fail) |
+| `make eco-src`, `make eco-synth` | release 1.3.1's patch (`eco/translate.patch`) applied to a copy under `build/eco/src`, and that copy synthesized with the flow's settings |
+| `make eco`, `make eco-gds`, `make eco-views` | release 1.3.1's change on release 1.3's final database (`eco/translate.py`, then `eco/route_changed.tcl` on the changed nets only), its final database and GDS in the flow variant `eco`, and its views in `build/views_eco/` |
+| `make eco-signoff` | the sign-off run of `signoff/wmp_eco.toml` and the project's checks on the change's netlist and layout, among them `eco-slacks` (every endpoint against release 1.3), `eco-gds-layers` (layers that differ from release 1.3's GDS) and `eco-rtl-standin`; `make signoff` runs it after release 1.3's |
 
 Each check target has a `-bad` twin that passes only if the check fails
 on a bad input. A stage is redone when the content of its inputs changes.
 Build output goes to `build/`. Builds repeat at a fixed thread count.
+Release 1.3.1's change on top of release 1.3's build took about
+1 h 35 min in R36 at `NUM_CORES=8` (its router pinned at 4 threads),
+besides about 10 min for the patched copy's synthesis: 36 min of
+routing in three rounds, the report, GDS and views, the sign-off run
+(15 min) and the project's checks.
 Release 1.3, the head, builds at `NUM_CORES=12` (2 h 0 min in R35
 from an empty build folder through the sign-off run and the project's
 checks, detailed routing 1 h 3 min at up to 33.4 GB). Release 1.2 builds at
