@@ -360,6 +360,12 @@ the job in progress. Counts saturate at 65535 except JOBS, which wraps.
 Bits 15:3 of CONTROL ignore writes and read 0. Release 1.3 and earlier
 also ignore bit 2 and read it as 0.
 
+CONTROL is held in the ring domain and copied into the core domain by a
+repeating request and acknowledge handshake, so a write takes effect in
+the core within 12 ``ring_clk`` cycles. The STATUS and count registers
+are copies of core-domain values taken by the same kind of handshake, and
+a read returns a value at most 12 ``ring_clk`` cycles old.
+
 While ``translate`` is 1 in the core, each block whose solve ends gets
 reason 2 (reason 1 if its determinant is 0), so its new-block job and
 every continuation job that names it return one status beat, and
@@ -367,11 +373,6 @@ INVALIDS counts them. The bit is sampled when the solve ends, so a block
 keeps its outcome when the bit changes later. A block whose solve ends
 within 12 ``ring_clk`` cycles after a write of the bit may take either
 value: that order is free.
-CONTROL is held in the ring domain and copied into the core domain by a
-repeating request and acknowledge handshake, so a write takes effect in
-the core within 12 ``ring_clk`` cycles. The STATUS and count registers
-are copies of core-domain values taken by the same kind of handshake, and
-a read returns a value at most 12 ``ring_clk`` cycles old.
 
 6 Resets
 ========
@@ -401,9 +402,9 @@ release 1.3.1 the core holds its CONTROL acknowledge high through the
 reset and for 32 ``clk`` cycles after it, so the ring side drops any
 transfer loaded before or during the reset without the core taking it.
 The first value that the core takes was loaded after the reset, so it
-holds every write made before or during the reset. In release 1.3 and earlier the core took the value held when
-the reset began, and a write made during the reset arrived one
-transfer later.
+holds every write made before or during the reset. In release 1.3 and
+earlier the core took the value held when the reset began, and a write
+made during the reset arrived one transfer later.
 
 6.2 Ring reset
 --------------

@@ -1168,9 +1168,11 @@ copy, and a trailing ``_n`` marks an inverted net.
                                        det_zero_n) into both slots' bit 1
    ==================================  ==================================================  ========================
 
-That is 3 flip-flops and 18 gates in five groups. The cells of 1.3 whose
-outputs lost their loads (the acknowledge's AND2 keeps one load) stay in
-place with their inputs connected, because no cell may be removed. Each
+That is 3 flip-flops and 18 gates in five groups. No cell of 1.3 loses
+all its loads: the acknowledge's old AND2 keeps its other load, and 1.3's
+read data and reason-2 gates now feed the new gates. A cell left without
+loads would stay in place with its inputs connected, since no cell may
+be removed. Each
 new flip-flop joins the clock net and the scan enable net of the
 register that it mirrors, so its gating and skew follow bit 0's, and is
 put into that register's chain right after it: the chain table grows
