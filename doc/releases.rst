@@ -1267,8 +1267,8 @@ The flow and tests of release 1.3 have the weaknesses listed below.
   (R34). Other registers behind gates with late clocks are repaired
   with the common 10 ps margin, and the routed ECO can mend only paths
   that have a cell left to swap. R34b's worst hold at FF is +3.2 ps, on
-a scan link into a horizontal lane's ``row_step`` register, under the
-ECO's 5 ps margin.
+  a scan link into a horizontal lane's ``row_step`` register, under the
+  ECO's 5 ps margin.
 - The samples registers' margin added 263 hold buffers at global routing
   (434 against R34's 171), so release 1.3 has 2,626 hold buffers
   against release 1.2's 2,443, further from the aim of 1,000.

@@ -1141,32 +1141,32 @@ copy, and a trailing ``_n`` marks an inverted net.
 
 .. table:: Release 1.3.1 logic on spare cells (run R36)
 
-   ==================================  ==================================================  ========================
-   Function                            Logic                                               Spare
-   ==================================  ==================================================  ========================
-   Ring register ``control_translate`` SDFHx1, clock and scan enable of ``control_accept``  ``spare_c20_r2_sdfh_0``
-   Write enable                        INV of the hold term's write enable, low active     ``spare_c20_r2_inv_2``
-   Ring register data select           AOI22 (write, data[2]_n, write_n, q_n) gives D      ``spare_c20_r2_aoi22_0``
-   Ring register reset                 AO22 (ring reset_n, select), other inputs tied low  ``spare_c20_r2_ao22_0``
-   Held copy ``ctrl_translate_held``   SDFHx1 beside ``ctrl_accept_held``                  ``spare_c19_r1_sdfh_1``
-   Held copy load                      INV of the load term, low active                    ``spare_c19_r1_inv_0``
-   Held copy data select               AOI22 (load, q_n, load_n, h_n)                      ``spare_c19_r1_aoi22_0``
-   Core copy ``cfg_translate``         SDFHx1 beside ``cfg_accept``                        ``spare_c19_r1_sdfh_0``
-   Capture                             NAND2 (ack_n, request) and INV                      ``spare_c19_r1_nand2_0``,
-                                                                                           ``spare_c19_r1_inv_2``
-   Core copy data select               AO22 (capture, h_n, capture_n, c_n) gives D_n       ``spare_c19_r1_ao22_0``
-   Core copy reset                     NOR2 (core reset, select_n)                         ``spare_c19_r1_nor2_1``
-   Acknowledge                         NOR2 (core reset, guard_done_n), then NAND2 with    ``spare_c18_r2_nor2_2``,
-                                       request_n, in place of 1.3's AND2                   ``spare_c18_r2_nand2_2``
-   Read of CONTROL bit 2               NOR2 (served read of 1 to 6 _n, q_n), NOR2          ``spare_c20_r2_nor2_2``,
-                                       (address[1], address[2]), NAND2 of both             ``spare_c20_r2_nor2_1``,
-                                                                                           ``spare_c20_r2_nand2_2``
-   Read data bit 2                     INV of 1.3's D, OAI22 (address term_n,              ``spare_c20_r2_inv_1``,
-                                       address[0]_n, 1.3's D_n, tied low)                  ``spare_c20_r2_oai22_0``
-   Translate to the setup unit         INV of c_n                                          ``spare_c07_r1_inv_0``
-   Slot status reason 2                AO22 (1.3's reason-2 term, tied high, translate,    ``spare_c09_r3_ao22_0``
-                                       det_zero_n) into both slots' bit 1
-   ==================================  ==================================================  ========================
+   ====================================  ====================================================  ========================
+   Function                              Logic                                                 Spare
+   ====================================  ====================================================  ========================
+   Ring register ``control_translate``   SDFHx1, clock and scan enable of ``control_accept``   ``spare_c20_r2_sdfh_0``
+   Write enable                          INV of the hold term's write enable, low active       ``spare_c20_r2_inv_2``
+   Ring register data select             AOI22 (write, data[2]_n, write_n, q_n) gives D        ``spare_c20_r2_aoi22_0``
+   Ring register reset                   AO22 (ring reset_n, select), other inputs tied low    ``spare_c20_r2_ao22_0``
+   Held copy ``ctrl_translate_held``     SDFHx1 beside ``ctrl_accept_held``                    ``spare_c19_r1_sdfh_1``
+   Held copy load                        INV of the load term, low active                      ``spare_c19_r1_inv_0``
+   Held copy data select                 AOI22 (load, q_n, load_n, h_n)                        ``spare_c19_r1_aoi22_0``
+   Core copy ``cfg_translate``           SDFHx1 beside ``cfg_accept``                          ``spare_c19_r1_sdfh_0``
+   Capture                               NAND2 (ack_n, request) and INV                        ``spare_c19_r1_nand2_0``,
+                                                                                               ``spare_c19_r1_inv_2``
+   Core copy data select                 AO22 (capture, h_n, capture_n, c_n) gives D_n         ``spare_c19_r1_ao22_0``
+   Core copy reset                       NOR2 (core reset, select_n)                           ``spare_c19_r1_nor2_1``
+   Acknowledge                           NOR2 (core reset, guard_done_n), then NAND2 with      ``spare_c18_r2_nor2_2``,
+                                         request_n, in place of 1.3's AND2                     ``spare_c18_r2_nand2_2``
+   Read of CONTROL bit 2                 NOR2 (served read of 1 to 6 _n, q_n), NOR2            ``spare_c20_r2_nor2_2``,
+                                         (address[1], address[2]), NAND2 of both               ``spare_c20_r2_nor2_1``,
+                                                                                               ``spare_c20_r2_nand2_2``
+   Read data bit 2                       INV of 1.3's D, OAI22 (address term_n,                ``spare_c20_r2_inv_1``,
+                                         address[0]_n, 1.3's D_n, tied low)                    ``spare_c20_r2_oai22_0``
+   Translate to the setup unit           INV of c_n                                            ``spare_c07_r1_inv_0``
+   Slot status reason 2                  AO22 (1.3's reason-2 term, tied high, translate,      ``spare_c09_r3_ao22_0``
+                                         det_zero_n) into both slots' bit 1
+   ====================================  ====================================================  ========================
 
 That is 3 flip-flops and 18 gates in five groups. No cell of 1.3 loses
 all its loads: the acknowledge's old AND2 keeps its other load, and 1.3's

@@ -228,3 +228,16 @@ eco-ci-check: $(ECO_RESULTS)/6_final.odb
 	  WMP_CHECK_ODB=$(ECO_RESULTS)/6_final.odb
 	@if grep -E "^\[WARNING STA-[0-9]+\] [a-z_ ]+ '[^']*' not found" $(LOGS)/ci_check_eco.log; then \
 	  echo "eco-ci-check: the SDC names objects that do not exist"; exit 1; fi
+
+# The change of this build against the change of another build of the
+# same commit (OTHER_ECO: that build's results folder of the variant
+# eco): the edited, routed and final databases byte for byte, and the
+# change's lists, DEF, netlist, SPEF and GDS as files.
+ECO_COMPARE_FILES := nets.txt used_spares.tsv scan_chains.txt scan_chains.tsv 6_final.def 6_final.v 6_final.spef 6_final.gds
+
+.PHONY: compare-eco
+compare-eco:
+	@test -n "$(OTHER_ECO)" && test -d "$(OTHER_ECO)" \
+	  || { echo "compare-eco: OTHER_ECO must name the eco results folder of another build"; exit 1; }
+	$(PYTHON) scripts/compare_builds.py --work $(COMPARE)/eco_dumps $(ECO_RESULTS) $(OTHER_ECO) \
+	  --stages 6_1_fill 6_final --files $(ECO_COMPARE_FILES)
