@@ -1081,8 +1081,8 @@ state of each item of the project is listed below.
        layers changed, +28.9 ps setup at SS, +3.2 ps hold at FF, 46.30
        mW; the patched and the locked testbench pass at gate level on
        the change's netlist; every project check passed; views
-       committed
-     - R36
+       committed; R37 repeated the change byte for byte
+     - R36, R37
    * - Release 1.3.1 release run from a clean checkout with an empty
        build folder (``make signoff`` for both configurations,
        ``--release`` on ``wmp`` and ``wmp_eco``, ``compare-builds``),

@@ -213,7 +213,18 @@ free NAND2 stays 16.6 um (``runs/r36_spares.txt``). The power report is
 spare groups in red, the used spares in blue and the changed wires in
 magenta.
 
-6 Not done or open
+6 Repeat, run R37
+=================
+
+R37 made the change again in a clean clone of commit b10d1d5, whose
+change scripts differ from R36's only in a variable name, on another
+copy of R35's build folder (``NUM_CORES=8 make eco-gds``). Its rounds
+found the same markers (11, 1, 0), and ``make compare-eco`` found the
+edited and final databases byte for byte equal to R36's, as are the net
+and spare lists, the chain tables, the DEF, netlist, SPEF and GDS
+(``runs/r37_compare_eco.txt``).
+
+7 Not done or open
 ==================
 
 - The release run from an empty build folder, its ``--release`` runs and

@@ -64,6 +64,7 @@ R34   840335f  GDS, sign-off      +32.0     0      -1.1     0        0     12,45
 R34b  9759431  GDS, sign-off      +28.9     0      +3.2     0        0     12,477
 R35   9f19c22  GDS, release       +28.9     0      +3.2     0        0     12,477
 R36   3320c97  ECO, sign-off      +28.9     0      +3.2     0        0     12,477
+R37   b10d1d5  ECO, compare       n/m       n/m    n/m      0        0     12,477
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -142,7 +143,9 @@ spare cells. R34b redid global routing and every later stage on R34's
 databases with the flow of commit 9759431. R36 made release 1.3.1's
 metal-only change on R35's final database (a copy of R35's build
 folder) in the flow variant ``eco``; its cells and their area are
-release 1.3's.
+release 1.3's. R37 repeated the change in a clean clone of commit
+b10d1d5 on another copy of R35's build folder, equal to R36 byte for
+byte.
 
 Records:
 
@@ -172,3 +175,4 @@ Records:
 - R34 and R34b, first build of release 1.3, with spare cells and its views committed (``r34_release_13_build.rst``)
 - R35, release 1.3 (``r35_release_13.rst``)
 - R36, first build of release 1.3.1, CONTROL bit 2 on spare cells (``r36_release_131_build.rst``)
+- R37, the change repeated and compared with R36 (``r36_release_131_build.rst``, section 6)

@@ -77,7 +77,7 @@ detail.
 |---|---|---|
 | Release 1.3, spare cells, first build | closed: R34 passed every check with the spares but hold at FF (-1.1 ps into the fill samples registers); R34b, with more hold margin for those registers at global routing (commit 9759431), passed every check, its views are committed and `--record` ended SIGNOFF PASS | R34, R34b |
 | Release 1.3 release run from a clean checkout, `--release`, `compare-builds`, tag v1.3 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage byte for byte equal to R34b | R35 |
-| Release 1.3.1, CONTROL bit 2 as a metal-only change on release 1.3: first build (21 spares, 55 nets routed with every other wire held, sign-off of `wmp_eco`, project checks) | closed for a first build: `wmp_eco` SIGNOFF OPEN (every check passed but `rtl`, a `tool:` row whose stand-in passes), no cell changed, only metal and via layers differ, every project check passed | R36 |
+| Release 1.3.1, CONTROL bit 2 as a metal-only change on release 1.3: first build (21 spares, 55 nets routed with every other wire held, sign-off of `wmp_eco`, project checks) | closed for a first build: `wmp_eco` SIGNOFF OPEN (every check passed but `rtl`, a `tool:` row whose stand-in passes), no cell changed, only metal and via layers differ, every project check passed; R37 repeated the change byte for byte | R36, R37 |
 | Release 1.3.1 release run from a clean checkout (`make signoff` for both configurations, `--release`, `compare-builds`), tag v1.3.1 | open, the next step | -- |
 | Design review item H3: the locked top-level testbench cannot show CONTROL bit 2 | closed by release 1.3.1's test `translate` (run `test=ring,translate`), which fails on release 1.3's RTL | R36 |
 | Release 1.2, `clk` at 909 ps, first build | closed: R32 missed hold at FF by 0.5 ps on `fill_data[83]`, mended by the routed ECO (commits ea8880e, 9516864); R32b passed every check, its views are committed and `--record` ended SIGNOFF PASS | R32, R32b |
