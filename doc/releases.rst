@@ -1087,8 +1087,8 @@ state of each item of the project is listed below.
        build folder (``make signoff`` for both configurations,
        ``--release`` on ``wmp`` and ``wmp_eco``, ``compare-builds``),
        views committed, tag v1.3.1
-     - open, left to the next session: the release run takes about
-       4 hours (release 1.3's build, the change, both sign-off runs)
+     - open, the next step: the release run takes about 4 hours
+       (release 1.3's build, the change, both sign-off runs)
      - --
    * - Design review item H3 (the locked testbench cannot show
        CONTROL bit 2)
