@@ -88,7 +88,8 @@ detail.
 
 The head of `main` builds release 1.3, release 1.2 with spare cells,
 with a `clk` period of 909 ps in `constraints/func.sdc`, so it no
-longer builds release 1.1 or 1.2. A release is
+longer builds release 1.1 or 1.2. On that build, `make eco` makes
+release 1.3.1's change in the flow variant `eco`. A release is
 built from a fresh clone checked out at its tag (`git checkout v1.3`,
 `v1.2`, `v1.1` or `v1.0.1`) with the build commands below. In a clone
 without the tags the commit works the same (`git checkout 9f19c22`,
