@@ -588,7 +588,7 @@ views are ``views/eco/wmp.lef``, ``views/eco/wmp_slow.lib`` and
 ``wmp`` unchanged, so a chip can take either release without a change
 of floorplan. What differs for integration is listed below.
 
-.. table:: Release 1.3.1 against release 1.3 (run R36)
+.. table:: Release 1.3.1 against release 1.3 (run R36, equal in the release run R38)
 
    ================================  ==========================================================
    Item                              Release 1.3.1

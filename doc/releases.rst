@@ -26,6 +26,17 @@ below.
      - Tag
      - Release run
      - Verdict
+   * - 1.3.1
+     - 13021b8
+     - v1.3.1
+     - R38
+     - ``wmp`` (release 1.3's database): SIGNOFF PASS from ``make
+       signoff`` and from ``--release``, 30 checks passed, none open.
+       ``wmp_eco`` (the change): SIGNOFF OPEN from ``make signoff``, 30
+       checks passed and ``rtl`` open on the ``tool:`` row
+       ``wmp_eco:rtl:random``, whose stand-ins pass; ``--release`` SIGNOFF FAIL on that row
+       alone, 30 checks passed. Every
+       stage is equal to that of R35, the change to that of R36.
    * - 1.3
      - 9f19c22
      - v1.3
@@ -56,15 +67,16 @@ below.
      - R10
      - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
        checks passed, none open. It rebuilds only from a build cache
-       (section 1.5).
+       (section 1.6).
 
-The records of release 1.3 and of its release run R35 are in the
-commit that follows its release commit 9f19c22, those of release 1.2
+The records of release 1.3.1 and of its release run R38 are in the
+commits that follow its release commit 13021b8, those of release 1.3
+and of R35 in the commit that follows 9f19c22, those of release 1.2
 and of R33 in the commit that follows 4c25f05, and those of release 1.1
 and of R24 in commit 8f5f4fb.
 
 Release 1.3 is release 1.2 with 94 groups of spare cells for
-metal-only changes (section 1.1), placed at the floorplan and held
+metal-only changes (section 1.2), placed at the floorplan and held
 fixed through every later stage. Its first build R34 missed hold at FF
 by 1.1 ps into the fill samples registers; global routing now repairs
 those paths with a larger margin, and R34b and the release run R35
@@ -88,15 +100,16 @@ global routing). The first build R32 of the candidate missed hold at
 FF by 0.5 ps on one fill input; the routed ECO now also swaps the
 capturing flip-flop (commits ea8880e and 9516864), and R32b, with that
 stage redone, passed every check. The release run R33 rebuilt the
-release commit from a clean checkout and signed it off (section 1.2).
+release commit from a clean checkout and signed it off (section 1.3).
 
 A release is built from its commit. A fresh clone is checked out at
-the release's tag (``git checkout v1.3``, ``v1.2``, ``v1.1`` or
-``v1.0.1``),
+the release's tag (``git checkout v1.3.1``, ``v1.3``, ``v1.2``,
+``v1.1`` or ``v1.0.1``),
 ``build/`` is linked to an empty folder, and ``make signoff`` is run at
 the release's thread count, given in the table below. In a clone
 without the tags, the commit hash is checked out instead
-(``git checkout 9f19c22``, ``4c25f05``, ``ef191fa`` or ``ae3f974``).
+(``git checkout 13021b8``, ``9f19c22``, ``4c25f05``, ``ef191fa`` or
+``ae3f974``).
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +119,12 @@ without the tags, the commit hash is checked out instead
      - Checkout
      - Build command
      - Run time of the build
+   * - 1.3.1
+     - v1.3.1 (13021b8)
+     - ``NUM_CORES=12 make signoff``
+     - 4 h 35 min in R38: release 1.3's build and sign-off 2 h 51 min
+       (detailed routing 1 h 24 min of it at a peak of 33.6 GB), the
+       change and its sign-off 1 h 44 min.
    * - 1.3
      - v1.3 (9f19c22)
      - ``NUM_CORES=12 make signoff``
@@ -127,11 +146,165 @@ without the tags, the commit hash is checked out instead
      - 2 h 28 min in R14 at a peak of 38.4 GB.
 
 The machine needs about 40 GB of free memory. A build repeats only at
-the thread count of its release, since the views of releases 1.3, 1.2
-and 1.1 come from 12 threads and those of release 1.0.1 from 8
+the thread count of its release, since the views of releases 1.3.1,
+1.3, 1.2 and 1.1 come from 12 threads (the change's router is pinned at
+4) and those of release 1.0.1 from 8
 (section 5).
 
-1.1 Release 1.3
+1.1 Release 1.3.1
+-----------------
+
+Release 1.3.1 is release 1.3 with CONTROL bit 2 (``translate``), made
+as a metal-only change: 21 of release 1.3's spare cells (3 SDFHx1, 18
+gates in 5 groups) carry the new logic, and only the metal and via
+layers M1 to M6 and V1 to V5 differ from release 1.3's GDS. Every cell
+of release 1.3 keeps its place and master, fill included, and the
+outline, every pin and its position, the clocks, the port budgets and
+every limit and goal are those of release 1.3 (Minotaur-WMP block
+specification, section 9.8). While the bit is 1, each block whose
+solve ends is given reason 2 (reason 1 if its determinant is 0), and
+the core side of the CONTROL handshake takes no value held from before
+its own reset ended (Minotaur-WMP interface, sections 5.2 and 6).
+Its sign-off configuration is ``signoff/wmp_eco.toml`` (``wmp_eco``),
+beside ``signoff/wmp.toml`` for release 1.3's database, which the same
+build makes first; its views are in ``views/eco/``.
+
+1.1.1 Release run R38
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 is commit 13021b8, tagged v1.3.1. Run R38 cloned it
+afresh, linked ``build/`` to an empty folder and ran ``NUM_CORES=12
+make signoff``, which built release 1.3's database, ran the sign-off of
+``wmp`` and the project's checks on it, then made the change and ran
+the sign-off of ``wmp_eco`` and the project's checks on the change.
+Then ``signoff run --release`` ran on ``signoff/wmp.toml`` and on
+``signoff/wmp_eco.toml``, each with its own output folder. The first
+``--release`` run of ``wmp_eco``, started beside ``make signoff``'s own
+run of it, was stopped by the kernel's out-of-memory killer before its
+verdict, and ran again alone after ``make signoff`` had ended.
+
+- ``wmp``: SIGNOFF PASS from ``make signoff`` and from ``--release``,
+  30 checks passed, none open.
+- ``wmp_eco``: SIGNOFF OPEN from ``make signoff``, 30 checks passed and
+  ``rtl`` open on its ``tool:`` row ``wmp_eco:rtl:random`` (section 3);
+  ``--release``, which allows nothing open, ended SIGNOFF FAIL on
+  ``rtl`` alone, 30 checks passed. The row's
+  stand-ins passed: ``make eco-rtl-standin`` (the ``rtl`` check on the
+  resynthesized patched netlist, 7 of 7) and ``equiv`` (the change's
+  netlist equal to that netlist).
+- Every project check passed on both layouts: latency, metrics, the
+  four-state reset simulation, scan shift, the pin check, the power
+  report and the spare report on each, and on the change also the scan
+  count, the CI check, the endpoint slacks against release 1.3, the GDS
+  layers, the ``rtl`` stand-in, the locked testbench at gate level and
+  the bad-input twins of the spare, slack and layer checks.
+- ``make compare-builds`` against R35 found every stage of release
+  1.3's build byte for byte equal, from synthesis to the final
+  database, and every view equal; ``make compare-eco`` against R36, the
+  first build of the change, found the edited and final databases, the
+  net and spare lists, the chain tables, the DEF, netlist, SPEF and GDS
+  equal. The patched copy's synthesized netlist equals R36's apart from
+  the build folder's name in its source attributes.
+
+The build took 4 h 35 min: release 1.3's build, sign-off and checks
+2 h 51 min, detailed routing 1 h 24 min of it at a peak of 33.6 GB, and
+the change with its sign-off and checks 1 h 44 min, its routing 41 min
+in three rounds (11, 1 and 0 new markers, as in R36). The record of
+run R38 gives the detail, with the excerpt
+``runs/r38_release_excerpt.txt`` and the comparisons
+``runs/r38_compare.txt`` and ``runs/r38_compare_eco.txt``.
+
+1.1.2 Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, constraints and flow scripts that build release 1.3's database
+are byte for byte those of release 1.3; the change is made by new files
+and new make targets on that database.
+
+- ``eco/translate.patch`` holds the RTL and test changes; ``make
+  eco-src`` applies it to a copy under ``build/eco/src`` and ``make
+  eco-synth`` synthesizes the copy with the flow's script and settings
+  (77,899 cells), the reference of ``equiv``.
+- ``eco/translate.py`` finds bit 0's registers and the tapped nets by
+  query, takes the nearest free spare of each kind, clears and marks
+  dont_touch again on the edited groups, splices the three new
+  flip-flops into their mirrors' scan chains (14,004 scan flip-flops)
+  and writes the changed nets and the used spares with their functions.
+- ``eco/route_changed.tcl`` routes the 55 changed nets alone in a
+  scratch session in which every other net is held as special wiring,
+  splices their wires back and checks every held net word for word; it
+  repeats with the places of new corner-spacing markers blocked
+  (``eco/avoid_markers.py``), at a pinned 4 threads.
+- The CI check of unclocked registers, the scan rule on ``scan_en``,
+  the scan count and the spare report judge a used spare as any other
+  cell (``make spares-used-bad``, ``make rules-used-bad``), and
+  ``make eco-slacks``, ``make eco-gds-layers``, ``make
+  eco-rtl-standin`` and ``make eco-locked-bench`` check the change.
+
+1.1.3 First build R36 and repeat R37
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R36 made the change on a copy of R35's build folder and signed it
+off with ``--record``: SIGNOFF OPEN with 29 checks passed and ``rtl``
+open, no cell added, removed, moved or resized, 55 nets rerouted in
+three rounds (11, 1 and 0 new corner-spacing markers), every endpoint
+at or above 0 with 368 moved by more than 2 ps, and every project check
+passed. Run R37 repeated the change from a clean clone on another copy
+of R35's build and found every result byte for byte equal to R36's
+(records of runs R36 and R37).
+
+1.1.4 Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of ``wmp_eco`` in run R38, equal to R36's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Target
+     - Limit
+     - Measured
+   * - Core clock, ``func``, SS
+     - setup slack of at least 0 at 909 ps
+     - +28.9 ps, as release 1.3
+   * - Hold, every mode and corner
+     - at least 0
+     - +3.2 ps at FF (the endpoint of release 1.3), +20.2 ps at SS
+   * - Frozen against release 1.3's final database
+     - ports, base layers, pins and outline kept; cells added, removed,
+       moved or resized at most 0; nets rerouted at most 55
+     - all kept, 0 cells changed, 55 nets rerouted
+   * - Power over the workload, TT
+     - at most 52.0 mW
+     - 46.30 mW (+0.003 mW against release 1.3)
+   * - Cells after synthesis of the patched RTL
+     - at most 85,000
+     - 77,899
+   * - Slew, clock-pin slew, port skew
+     - the limits of release 1.3
+     - 285 ps, 47.5 ps, 16.7 ps at ``clk``
+   * - Static IR drop
+     - at most 2% a rail
+     - 0.73% VDD, 0.76% VSS
+   * - Filter and setup latency, throughput
+     - 46 on every sub-block, setup at most 96, 64 cycles a sub-block
+     - 46, at most 65, 64, on the change's routed netlist
+   * - Scan
+     - every chain shifts
+     - 16 chains, 14,004 flip-flops (the three new ones in their
+       mirrors' chains)
+   * - Testbenches
+     - the patched bench on the RTL and the change's netlist; the
+       locked bench on the change's netlist
+     - 12 of 12 runs on the RTL, gatesim 24 of 24 for each bench;
+       mutants 29 of 30 and 19 of 20, coverage 99.7% of lines and 99.5%
+       of branches
+   * - GDS against release 1.3
+     - metal and via layers only
+     - M1 to M6 and V1 to V5
+
+1.2 Release 1.3
 ---------------
 
 Release 1.3 is a drop-in for release 1.2 that adds spare cells for
@@ -145,7 +318,7 @@ those of release 1.2. The next change, CONTROL bit 2 (``translate``)
 in release 1.3.1, is to be made with these spares in the metal layers
 alone.
 
-1.1.1 Release run R35
+1.2.1 Release run R35
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 is commit 9f19c22, tagged v1.3. Run R35 cloned it afresh,
@@ -161,7 +334,7 @@ routing 1 h 3 min of it at a peak of 33.4 GB. The record of run R35
 gives the detail, with the excerpt ``runs/r35_release_excerpt.txt`` and
 the comparison ``runs/r35_compare.txt``.
 
-1.1.2 Changes from release 1.2
+1.2.2 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 changes the flow and the project's checks only.
@@ -181,12 +354,12 @@ Release 1.3 changes the flow and the project's checks only.
 - The routed ECO stops if a swap names a spare or dont_touch cell.
 - Global routing repairs hold into the fill samples registers with
   15 ps more uncertainty at their clock pins (commit 9759431), since
-  R34 missed hold at FF there by 1.1 ps (section 1.1.3).
+  R34 missed hold at FF there by 1.1 ps (section 1.2.3).
 - ``make power-report`` compares with release 1.2's R32b
   (``runs/r32b_power.json``); ``make netsim-bad`` cuts a scan link
   among ordinary flip-flops only.
 
-1.1.3 First build, runs R34 and R34b
+1.2.3 First build, runs R34 and R34b
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R34 built the spares (commit 840335f) from release 1.2's synthesis
@@ -211,7 +384,7 @@ project check passed on its layout: setup +28.9 ps at SS, hold +3.2 ps
 at FF and +20.2 ps at SS, 46.30 mW, and ``make spares`` with every
 spare in place, tied and free (record of run R34).
 
-1.1.4 Figures against release 1.2
+1.2.4 Figures against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.3 are compared below with those of
@@ -285,7 +458,7 @@ release 1.2.
      - +247.1 ps
      - +238.8 ps
 
-1.1.5 Targets and measured figures
+1.2.5 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.3 from run R34b (its views
@@ -391,7 +564,7 @@ committed). The run table lists every run.
        placed cell to two free flip-flops, 16.6 um to a free NAND2
      - R34b, ``make spares``
 
-1.1.6 Clock tree aims
+1.2.6 Clock tree aims
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 keeps the clock tree aims of releases 1.1 and 1.2, an
@@ -401,7 +574,7 @@ buffers. They are not met, at 332 ps, 68 ps and 2,626 in R34b (the
 of which about 260 are the samples registers' extra margin). They stay in ``signoff/pending`` as a project
 row, which enters no sign-off verdict.
 
-1.2 Release 1.2
+1.3 Release 1.2
 ---------------
 
 Release 1.2 is the 1.1 GHz grade of release 1.1 and a drop-in for it:
@@ -413,7 +586,7 @@ release before. The sign-off limits add the goal ``period_ns`` of at most 0.909,
 and the goals of at most 52.0 mW and 85,000 synthesized cells hold at
 the new clock.
 
-1.2.1 Release run R33
+1.3.1 Release run R33
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 is commit 4c25f05, tagged v1.2. Run R33 cloned it afresh,
@@ -431,7 +604,7 @@ build took 2 h 9 min, detailed routing 1 h 6 min of it at a peak of
 the excerpt ``runs/r33_release_excerpt.txt`` and the comparison
 ``runs/r33_compare.txt``.
 
-1.2.2 Changes from release 1.1
+1.3.2 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 changes the RTL, the constraints and the flow as follows.
@@ -461,12 +634,12 @@ reason (record of runs R25 to R31).
   so that no register drives more than 24 loads.
 - The routed hold ECO takes the capturing flip-flop as the last
   candidate of a hold path, after every cell on it (commit ea8880e,
-  section 1.2.3), and reports its WNS from a path search (9516864).
+  section 1.3.3), and reports its WNS from a path search (9516864).
 - New tools: ``make path-classes``, the bank read path in
   ``make clock-report``, ``make check-pins`` against release 1.1's
   abstract and ``make power-report`` against R23.
 
-1.2.3 First build, runs R32 and R32b
+1.3.3 First build, runs R32 and R32b
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R32 built commit 298279b, whose RTL, constraints and flow are those
@@ -492,7 +665,7 @@ buffer with an incremental detailed route was also tried on R32's
 database and stopped, since the router worked over the whole block
 (record of run R32).
 
-1.2.4 Figures against release 1.1
+1.3.4 Figures against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.2 are compared below with those of
@@ -575,7 +748,7 @@ release 1.1 and of R30, the full pass at 909 ps before the fanout fix.
      - 13,906
      - 14,001
 
-1.2.5 Targets and measured figures
+1.3.5 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.2 from run R32b (commit 298279b
@@ -686,7 +859,7 @@ run table lists every run.
      - 335 signal pins and the supply pins equal
      - R32b, ``make check-pins``
 
-1.2.6 Clock tree aims
+1.3.6 Clock tree aims
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 keeps the clock tree aims of release 1.1, an insertion under
@@ -694,7 +867,7 @@ Release 1.2 keeps the clock tree aims of release 1.1, an insertion under
 not met, at 351 ps, 61 ps and 2,443 in R32b, and stay in
 ``signoff/pending`` as a project row, which enters no sign-off verdict.
 
-1.3 Release 1.1
+1.4 Release 1.1
 ---------------
 
 Release 1.1 is commit ef191fa, tagged v1.1. It replaces release 1.0.1
@@ -705,7 +878,7 @@ function are those of release 1.0.1. The specification adds two goals,
 at most 52.0 mW of power over the workload and at most 85,000 cells
 after synthesis.
 
-1.3.1 Release run R24
+1.4.1 Release run R24
 ~~~~~~~~~~~~~~~~~~~~~
 
 Run R24 cloned commit ef191fa afresh, linked ``build/`` to an empty
@@ -721,7 +894,7 @@ The record of run R24 gives the detail, with the excerpt
 ``runs/r24_release_excerpt.txt`` and the comparison
 ``runs/r24_compare.txt``.
 
-1.3.2 Changes from release 1.0.1
+1.4.2 Changes from release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 changes the RTL and the flow as follows:
@@ -749,7 +922,7 @@ Release 1.1 changes the RTL and the flow as follows:
   1.0.1's, and ``make check-pins`` checks that the abstract keeps the
   pins of release 1.0.1.
 
-1.3.3 First build, run R23
+1.4.3 First build, run R23
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R23 is the first build of release 1.1. It built commit a842ccb,
@@ -768,7 +941,7 @@ committed under ``views/``. With them committed,
 ``runs/signoff.csv`` and ended SIGNOFF PASS with 29 checks passed. The
 release run R24 repeated the build from the release commit.
 
-1.3.4 Figures against release 1.0.1
+1.4.4 Figures against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.1 are compared below with those of release
@@ -848,13 +1021,13 @@ level of the hierarchy. The figures given earlier for R20 (2,416) and
 R12 (1,960) counted only those at the top level (record of run R23,
 section 4).
 
-1.3.5 Targets and measured figures
+1.4.5 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.1 from run R23 (commit
 a842ccb, with its views committed). The release run R24 (commit
 ef191fa) rebuilt that layout and measured the same figures. Release
-1.0.1's figures are in section 1.4 and in the record of run R14, and
+1.0.1's figures are in section 1.5 and in the record of run R14, and
 the run table lists every run.
 
 .. list-table::
@@ -966,7 +1139,7 @@ the run table lists every run.
      - 335 signal pins and the supply pins equal
      - R23, ``make check-pins``
 
-1.3.6 Clock tree aims
+1.4.6 Clock tree aims
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 also aimed at a ``clk`` tree with an insertion under 300 ps,
@@ -978,7 +1151,7 @@ by region and span (R17, R17b), the balance of gated subtrees (R17b,
 R19, R20) and the scan order by clock arrival (R21a, R23). Section 3
 gives what limits them.
 
-1.4 Release 1.0.1
+1.5 Release 1.0.1
 -----------------
 
 Release 1.0.1 is commit ae3f974, tagged v1.0.1. Its release run R14
@@ -1035,7 +1208,7 @@ The figures of the release run R14 are listed below.
        24.5%, 1,430 reset checks in ``netsim-reset``, 16 chains of
        15,545 flip-flops in ``netsim-scan``, all passed
 
-1.5 Release 1.0
+1.6 Release 1.0
 ---------------
 
 Release 1.0 is commit 4dcab07. Its release run R10 ran ``make signoff``
@@ -1057,12 +1230,13 @@ committed files do not rebuild.
 2 Status
 ========
 
+Release 1.3.1, CONTROL bit 2 as a metal-only change on release 1.3
+(Minotaur-WMP block specification, section 9.8), is released by its
+release run R38 with one open row, ``wmp_eco:rtl:random`` (``tool:``).
 Release 1.3 is signed off by its release run R35, release 1.2 by its
 release run R33, release 1.1 by R24 and release 1.0.1 by R14; each
-stays buildable from its tag. Release 1.3.1, CONTROL bit 2 as a
-metal-only change on release 1.3 (Minotaur-WMP block specification,
-section 9.8), has its first build R36 and no release run yet. The
-state of each item of the project is listed below.
+stays buildable from its tag. The state of each item of the project is
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1087,9 +1261,20 @@ state of each item of the project is listed below.
        build folder (``make signoff`` for both configurations,
        ``--release`` on ``wmp`` and ``wmp_eco``, ``compare-builds``),
        views committed, tag v1.3.1
-     - open, the next step: the release run takes about 4 hours
-       (release 1.3's build, the change, both sign-off runs)
-     - --
+     - closed with commit 13021b8 and tag v1.3.1: ``wmp`` SIGNOFF PASS
+       from ``make signoff`` and ``--release``; ``wmp_eco`` SIGNOFF OPEN
+       from ``make signoff`` (30 passed, ``rtl`` open), ``--release``
+       SIGNOFF FAIL on ``rtl`` alone (30 passed);
+       every project check passed on both layouts; every stage equal to
+       R35's and the change equal to R36's
+     - R38
+   * - ``wmp_eco:rtl:random`` (``tool:``): the ``rtl`` check's random
+       runs differ in cycle 0 on registers that the change does not
+       touch
+     - open, tried again in R38 with the same result (540 differences
+       in 64 runs); its stand-ins, ``make eco-rtl-standin`` and
+       ``equiv``, pass
+     - R36, R38
    * - Design review item H3 (the locked testbench cannot show
        CONTROL bit 2)
      - closed by the test ``translate`` of release 1.3.1's test patch,
@@ -1171,20 +1356,19 @@ state of each item of the project is listed below.
 ============
 
 Releases 1.0.1, 1.1, 1.2 and 1.3 have no open sign-off item. Releases
-1.3 and 1.2 keep the clock tree aims of release 1.1 open, at 332 ps of
+1.3.1, 1.3 and 1.2 keep the clock tree aims of release 1.1 open, at 332 ps of
 insertion, 68 ps of skew at SS and 2,626 hold buffers in R34b (351 ps,
 61 ps and 2,443 in R32b).
 
-Release 1.3.1 is not released. Its release run, its committed views
-under a release tag and the comparison of its build with R36 are the
-next steps. Its sign-off configuration ``wmp_eco`` keeps one open row,
-``wmp_eco:rtl:random``, whose reason starts with ``tool:``: with the
+Release 1.3.1 is released by R38 with one open row in its sign-off
+configuration ``wmp_eco``, ``wmp_eco:rtl:random``, whose reason starts with ``tool:``: with the
 three spare flip-flops under their spare names, the ``rtl`` check reads
 the RTL a second time, optimised, and its random runs then differ in
 cycle 0 on registers that the change does not touch. The same check
 passes on the resynthesized patched netlist against the same RTL
 (``make eco-rtl-standin``), and ``equiv`` proves the change's netlist
 equal to that netlist, so the two together stand in for it.
+The row was tried again in R38, the release run, with the same result.
 
 The clock tree aims of release 1.1 (insertion under 300 ps, skew under
 50 ps, fewer than 1,000 hold buffers) are not met. R23 measured 355 ps,
@@ -1213,6 +1397,11 @@ to 2,440 in R23.
 The change and tests of release 1.3.1 add the weaknesses listed first
 below; those of releases 1.3, 1.2 and 1.1 follow.
 
+- Two sign-off runs of ``wmp_eco`` at once do not fit in the machine's
+  memory: in R38 the ``--release`` run, started beside ``make
+  signoff``'s own run of ``wmp_eco``, was stopped by the kernel's
+  out-of-memory killer before its verdict and was run again alone. The
+  release run of the change's configuration is to run alone.
 - The test ``translate`` accepts either outcome for a block solved
   within 12 ``ring_clk`` cycles of a write, so a core copy loaded from
   the live ring register instead of the held copy passes it (a scratch

@@ -1139,7 +1139,7 @@ y to the cells that it joins. The mapping is given below (run R36);
 ``q`` and ``h`` are the ring register and the held copy, ``c`` the core
 copy, and a trailing ``_n`` marks an inverted net.
 
-.. table:: Release 1.3.1 logic on spare cells (run R36)
+.. table:: Release 1.3.1 logic on spare cells (run R36, equal in the release run R38)
 
    ====================================  ====================================================  ========================
    Function                              Logic                                                 Spare

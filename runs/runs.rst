@@ -65,6 +65,7 @@ R34b  9759431  GDS, sign-off      +28.9     0      +3.2     0        0     12,47
 R35   9f19c22  GDS, release       +28.9     0      +3.2     0        0     12,477
 R36   3320c97  ECO, sign-off      +28.9     0      +3.2     0        0     12,477
 R37   b10d1d5  ECO, compare       n/m       n/m    n/m      0        0     12,477
+R38   13021b8  GDS, ECO, release  +28.9     0      +3.2     0        0     12,477
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -145,7 +146,9 @@ metal-only change on R35's final database (a copy of R35's build
 folder) in the flow variant ``eco``; its cells and their area are
 release 1.3's. R37 repeated the change in a clean clone of commit
 b10d1d5 on another copy of R35's build folder, equal to R36 byte for
-byte.
+byte. R38, the release run of release 1.3.1, built release 1.3's database
+and the change from an empty build folder; its figures are those of
+the change, and every stage equals R35's and the change R36's.
 
 Records:
 
@@ -176,3 +179,4 @@ Records:
 - R35, release 1.3 (``r35_release_13.rst``)
 - R36, first build of release 1.3.1, CONTROL bit 2 on spare cells (``r36_release_131_build.rst``)
 - R37, the change repeated and compared with R36 (``r36_release_131_build.rst``, section 6)
+- R38, release 1.3.1 (``r38_release_131.rst``)

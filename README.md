@@ -11,9 +11,9 @@ returns the warped 8x8 sub-blocks, four 16-bit samples a beat, on a 64-bit
 output stream. Arithmetic, rounding and clipping follow the AV1 Bitstream
 and Decoding Process Specification, sections 7.10.4 and 7.11.3.5 to
 7.11.3.8, bit for bit. Configuration and status use a daisy-chained
-register ring on its own 100 MHz clock. Release 1.3.1, not yet released,
-adds CONTROL bit 2 (`translate`) to release 1.3 in the metal layers
-alone, built from 21 of those spares (`runs/img/routed_r36.png`).
+register ring on its own 100 MHz clock. Release 1.3.1 adds CONTROL bit 2
+(`translate`) to release 1.3 in the metal layers alone, built from 21 of
+those spares (`runs/img/routed_r36.png`).
 
 <img src="runs/img/routed_r34b.png" alt="routed layout of run R34b with the spare groups in red" width="450">
 
@@ -34,10 +34,10 @@ build R32b, whose views and recorded figures the release commit holds.
 The release 1.3 figures are those of its release run R35 (commit
 9f19c22), equal to those of its first build R34b, whose views and
 recorded figures the release commit holds. The release 1.3.1 figures
-are those of its first build R36 (flow of commit 3320c97), which is
-not yet a release run.
+are those of `wmp_eco` in its release run R38 (commit 13021b8), equal
+to those of its first build R36, whose views the release commit holds.
 
-| Target | Limit | Release 1.1 (R24) | Release 1.2 (R33) | Release 1.3 (R35) | Release 1.3.1 build (R36) |
+| Target | Limit | Release 1.1 (R24) | Release 1.2 (R33) | Release 1.3 (R35) | Release 1.3.1 (R38) |
 |---|---|---|---|---|---|
 | `clk` period, `func` | 1.0 ns; from release 1.2 goal at most 0.909 ns | 1.0 ns, setup slack +19.4 ps at SS | 0.909 ns, setup slack +29.6 ps at SS | 0.909 ns, setup slack +28.9 ps at SS | 0.909 ns, setup slack +28.9 ps at SS |
 | Hold slack | at least 0 | +4.6 ps at FF, +7.4 ps at SS | +3.4 ps at FF, +6.9 ps at SS | +3.2 ps at FF, +20.2 ps at SS | +3.2 ps at FF, +20.2 ps at SS |
@@ -51,8 +51,9 @@ not yet a release run.
 | Signal layers | M1 to M7 | none above M7 (R23) | 284 um on M7, none above | 193 um on M7, none above | 193 um on M7, none above |
 | Spare cells | every spare in place, tied, open, in no chain | none | none | 94 groups, 1,974 cells; 17.2 um at most to a group | 21 used (3 flip-flops, 18 gates), 1,953 free and in place |
 
-[Minotaur-WMP releases](doc/releases.rst), sections 1.1.5, 1.2.5 and 1.3.5,
-gives every target of releases 1.3, 1.2 and 1.1 with its measured figure.
+[Minotaur-WMP releases](doc/releases.rst), sections 1.1.4, 1.2.5, 1.3.5 and
+1.4.5, gives every target of releases 1.3.1, 1.3, 1.2 and 1.1 with its
+measured figure.
 
 ## Releases
 
@@ -60,7 +61,7 @@ The releases are listed below.
 
 | Release | Commit | Tag | Release run | Verdict |
 |---|---|---|---|---|
-| 1.3.1 | -- | -- | -- | not released: first build R36, `wmp_eco` SIGNOFF OPEN on its `tool:` row |
+| 1.3.1 | 13021b8 | v1.3.1 | R38 | `wmp` (release 1.3's database) SIGNOFF PASS; `wmp_eco` (the change) SIGNOFF OPEN, one open row, `wmp_eco:rtl:random` (`tool:`), whose stand-ins pass; `--release` SIGNOFF FAIL on that row alone (30 passed) |
 | 1.3 | 9f19c22 | v1.3 | R35 | SIGNOFF PASS |
 | 1.2 | 4c25f05 | v1.2 | R33 | SIGNOFF PASS |
 | 1.1 | ef191fa | v1.1 | R24 | SIGNOFF PASS |
@@ -78,22 +79,23 @@ detail.
 | Release 1.3, spare cells, first build | closed: R34 passed every check with the spares but hold at FF (-1.1 ps into the fill samples registers); R34b, with more hold margin for those registers at global routing (commit 9759431), passed every check, its views are committed and `--record` ended SIGNOFF PASS | R34, R34b |
 | Release 1.3 release run from a clean checkout, `--release`, `compare-builds`, tag v1.3 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage byte for byte equal to R34b | R35 |
 | Release 1.3.1, CONTROL bit 2 as a metal-only change on release 1.3: first build (21 spares, 55 nets routed with every other wire held, sign-off of `wmp_eco`, project checks) | closed for a first build: `wmp_eco` SIGNOFF OPEN (every check passed but `rtl`, a `tool:` row whose stand-in passes), no cell changed, only metal and via layers differ, every project check passed; R37 repeated the change byte for byte | R36, R37 |
-| Release 1.3.1 release run from a clean checkout (`make signoff` for both configurations, `--release`, `compare-builds`), tag v1.3.1 | open, the next step | -- |
+| Release 1.3.1 release run from a clean checkout (`make signoff` for both configurations, `--release`, `compare-builds`), tag v1.3.1 | closed with commit 13021b8 and tag v1.3.1: `wmp` SIGNOFF PASS from `make signoff` and `--release`; `wmp_eco` SIGNOFF OPEN from `make signoff` (30 passed, `rtl` open) and `--release` SIGNOFF FAIL on `rtl` alone, the open `tool:` row (30 passed); every project check passed on both layouts; every stage equal to R35's, the change equal to R36's | R38 |
+| `wmp_eco:rtl:random`, a `tool:` row: the `rtl` check's random runs differ in cycle 0 on registers that the change does not touch | open, tried again in R38 with the same result; its stand-ins (`make eco-rtl-standin`, `equiv`) pass | R36, R38 |
 | Design review item H3: the locked top-level testbench cannot show CONTROL bit 2 | closed by release 1.3.1's test `translate` (run `test=ring,translate`), which fails on release 1.3's RTL | R36 |
 | Release 1.2, `clk` at 909 ps, first build | closed: R32 missed hold at FF by 0.5 ps on `fill_data[83]`, mended by the routed ECO (commits ea8880e, 9516864); R32b passed every check, its views are committed and `--record` ended SIGNOFF PASS | R32, R32b |
 | Release 1.2 release run from a clean checkout, `--release`, `compare-builds`, tag v1.2 | closed, SIGNOFF PASS from `make signoff` and `--release`, every stage equal to R32b | R33 |
-| Clock tree aims of releases 1.1 to 1.3 (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 332 ps, 68 ps and 2,626 (R32b: 351 ps, 61 ps and 2,443), a project row in `signoff/pending` | R34b, R32b |
+| Clock tree aims of releases 1.1 to 1.3.1 (insertion under 300 ps, skew under 50 ps, under 1,000 hold buffers) | open at 332 ps, 68 ps and 2,626 (R32b: 351 ps, 61 ps and 2,443), a project row in `signoff/pending` | R34b, R32b |
 | Release 1.1 sign-off and `--release` | closed, every stage equal to R23 | R24 |
 | Release 1.0.1 | closed | R14 |
 
-The head of `main` builds release 1.3, release 1.2 with spare cells,
-with a `clk` period of 909 ps in `constraints/func.sdc`, so it no
-longer builds release 1.1 or 1.2. On that build, `make eco` makes
-release 1.3.1's change in the flow variant `eco`. A release is
-built from a fresh clone checked out at its tag (`git checkout v1.3`,
-`v1.2`, `v1.1` or `v1.0.1`) with the build commands below. In a clone
-without the tags the commit works the same (`git checkout 9f19c22`,
-`4c25f05`, `ef191fa` or `ae3f974`).
+The head of `main` builds release 1.3.1: first release 1.3's
+database (release 1.2 with spare cells, `clk` at 909 ps in
+`constraints/func.sdc`), then on it the change of release 1.3.1 in the
+flow variant `eco`. It no longer builds release 1.1 or 1.2. A release
+is built from a fresh clone checked out at its tag (`git checkout
+v1.3.1`, `v1.3`, `v1.2`, `v1.1` or `v1.0.1`) with the build commands
+below. In a clone without the tags the commit works the same (`git
+checkout 13021b8`, `9f19c22`, `4c25f05`, `ef191fa` or `ae3f974`).
 
 ## Tools
 
@@ -141,12 +143,13 @@ latency bench on the RTL and the bad-input run of the path class table.
 Each check target has a `-bad` twin that passes only if the check fails
 on a bad input. A stage is redone when the content of its inputs changes.
 Build output goes to `build/`. Builds repeat at a fixed thread count.
-Release 1.3.1's change on top of release 1.3's build took about
-1 h 35 min in R36 at `NUM_CORES=8` (its router pinned at 4 threads),
-besides about 10 min for the patched copy's synthesis: 36 min of
-routing in three rounds, the report, GDS and views, the sign-off run
-(15 min) and the project's checks.
-Release 1.3, the head, builds at `NUM_CORES=12` (2 h 0 min in R35
+Release 1.3.1, the head, builds at `NUM_CORES=12` (4 h 35 min in R38
+from an empty build folder: release 1.3's build, sign-off and checks
+2 h 51 min, then the change, its sign-off and checks 1 h 44 min, its
+router pinned at 4 threads). Run the `--release` check of
+`signoff/wmp_eco.toml` alone: two sign-off runs of the change at once
+ran out of memory in R38.
+Release 1.3 builds at `NUM_CORES=12` (2 h 0 min in R35
 from an empty build folder through the sign-off run and the project's
 checks, detailed routing 1 h 3 min at up to 33.4 GB). Release 1.2 builds at
 `NUM_CORES=12` (2 h 1 min in R32 and 2 h 9 min in R33 from an empty
