@@ -120,10 +120,13 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Crossings between clk and ring_clk
 # ---------------------------------------------------------------------
 
-# The CONTROL and status handshakes cross through two-stage synchronizers,
-# with their data held for a ring_clk period before the request rises.
-# Each crossing path is bounded by that period less 1000 ps of settling
-# time, and has no hold check between the asynchronous clocks.
+# The CONTROL and status handshakes cross through two-stage synchronizers.
+# CONTROL's data is held for a ring_clk period before its request rises.
+# The status words are loaded at the clk edge that raises their request,
+# and the ring side captures them no earlier than two ring_clk periods
+# later. Each crossing path is bounded by a ring_clk period less 1000 ps
+# of settling time, and has no hold check between the asynchronous
+# clocks.
 set_max_delay -ignore_clock_latency 9000 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 9000 -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -119,6 +119,6 @@ puts "WMP clock: $clones clock gate clones added"
 # Clock wires
 # ---------------------------------------------------------------------
 
-# The platform's clock estimate is 51 ohm/um, while the tree is routed
-# on M5 and above at 19.
+# The platform's clock estimate is 51 ohm/um. The tree is routed on M4
+# to M7 and is estimated on M5, at 19 ohm/um, while it is built.
 set_wire_rc -clock -layer M5

@@ -85,6 +85,7 @@ module wmp #(
   // =====================================================================
 
   logic        cfg_accept;
+  logic        cfg_translate;
   logic        blk_start;
   logic        blk_slot;
   logic [3:0]  blk_pairs;
@@ -200,6 +201,7 @@ module wmp #(
     .datapath_clk    (setup_clk),
     .rst_n           (core_reset_copy[SETUP_FIRST +: SETUP_RESETS]),
     .datapath_enable (setup_enable),
+    .translate       (cfg_translate),
     .blk_start       (blk_start),
     .blk_slot        (blk_slot),
     .blk_pairs       (blk_pairs),
@@ -399,9 +401,22 @@ module wmp #(
   // Register ring
   // =====================================================================
 
-  logic core_busy;
+  // A slot counts from sb_start until its first sample reaches wmp_out,
+  // whose own busy holds from then on. Up to two slots are in the filter.
+  logic [1:0] filter_slots;
+  logic       filter_busy;
+  logic       core_busy;
 
-  assign core_busy = cmd_busy | setup_busy | seq_busy | out_busy;
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      filter_slots <= 2'd0;
+    end else begin
+      filter_slots <= filter_slots + 2'(sb_start) - 2'(px_valid && px_first);
+    end
+  end
+
+  assign filter_busy = sb_start || (filter_slots != 2'd0);
+  assign core_busy   = cmd_busy | setup_busy | seq_busy | filter_busy | out_busy;
 
   wmp_ring u_ring (
     .ring_clk       (ring_clk),
@@ -413,6 +428,7 @@ module wmp #(
     .clk            (clk),
     .rst_n          (core_reset_n),
     .cfg_accept     (cfg_accept),
+    .cfg_translate  (cfg_translate),
     .cfg_clear      (),
     .core_busy      (core_busy),
     .set_full       (set_full),

@@ -241,6 +241,8 @@ module wmp_cmd #(
   // use. It claims that slot once no queued or active job uses it and
   // setup can take its pairs. A new-block job with too many rows is still
   // fitted, and continuations that name its tag then use its parameters.
+  // In a 4:2:2 plane iy4 moves twice as far across a sub-block column, so
+  // its jobs hold one sub-block row less to need at most 64 window rows.
   logic       current_slot;
   logic [3:0] current_tag;
   logic       have_block;
@@ -248,15 +250,17 @@ module wmp_cmd #(
   logic       claim_slot;
   logic       queue_space;
   logic       dispatch;
+  logic [2:0] rows_limit;
   logic [2:0] reason;
   logic       uses_slot;
   logic       job_slot_next;
   logic [3:0] pairs_left;
 
   assign claim_slot = ~current_slot;
+  assign rows_limit = (sub_x && !sub_y) ? 3'd3 : 3'd4;
 
   always_comb begin
-    if (rows_m1 > 3'd4) begin
+    if (rows_m1 > rows_limit) begin
       reason = 3'd5;
     end else if (!new_block && (!have_block || tag != current_tag)) begin
       reason = 3'd4;

@@ -40,9 +40,9 @@ module wmp_out #(
   localparam int CYCLE_BITS   = $clog2(SLOT_CYCLES);
   localparam int PHASE_BITS   = (BEAT_CYCLES > 1) ? $clog2(BEAT_CYCLES) : 1;
   localparam int PACK_BITS    = 16 * (4 - LANES);
-  localparam int DEPTH        = 32;
+  localparam int DEPTH        = 16 * H_LANES;
   localparam int HALF         = DEPTH / 2;
-  localparam int PTR_BITS     = 5;
+  localparam int PTR_BITS     = $clog2(DEPTH);
   localparam int ENTRY_BITS   = 66;
   localparam int ST_DEPTH     = 4;
   localparam int ST_PARTS     = 16;

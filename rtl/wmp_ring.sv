@@ -13,6 +13,7 @@ module wmp_ring (
   input  logic        clk,
   input  logic        rst_n,
   output logic        cfg_accept,
+  output logic        cfg_translate,
   output logic        cfg_clear,
   input  logic        core_busy,
   input  logic [1:0]  set_full,
@@ -33,9 +34,13 @@ module wmp_ring (
   localparam logic [6:0]  HOPS_SERVED   = 7'd127;
 
   // A core reset can end while the ring still holds a request that rose
-  // before it in its synchronizer. The core waits this many clk cycles
-  // after reset before it loads new status data, which covers the two
-  // synchronizer stages and the capture edge at 100 MHz.
+  // before it in its synchronizer. For this many clk cycles after its
+  // reset the core raises no status request and holds the CONTROL
+  // acknowledge high. With the shortest reset the acknowledge is then
+  // high for at least 37 clk cycles, 33.6 ns at 909 ps, so the ring side
+  // samples it through both synchronizer stages, and the status receiver,
+  // held in reset until the second ring_clk edge after rst_n rises, runs
+  // before the first request.
   localparam int          GUARD_CYCLES  = 32;
 
   // ===================================================================
@@ -94,6 +99,7 @@ module wmp_ring (
 
   logic control_write;
   logic control_accept;
+  logic control_translate;
   logic clear_pending;
   logic ctrl_load;
 
@@ -101,11 +107,13 @@ module wmp_ring (
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      control_accept <= 1'b1;
-      clear_pending  <= 1'b0;
+      control_accept    <= 1'b1;
+      control_translate <= 1'b0;
+      clear_pending     <= 1'b0;
     end else begin
       if (control_write) begin
-        control_accept <= in_data[0];
+        control_accept    <= in_data[0];
+        control_translate <= in_data[2];
       end
       clear_pending <= (clear_pending && !ctrl_load) || (control_write && in_data[1]);
     end
@@ -119,6 +127,7 @@ module wmp_ring (
   logic ctrl_loaded;
   logic ctrl_ack_sync;
   logic ctrl_accept_held;
+  logic ctrl_translate_held;
   logic ctrl_clear_held;
 
   // The data is loaded one cycle before the request rises, so it has a
@@ -141,8 +150,9 @@ module wmp_ring (
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset_n && ctrl_load) begin
-      ctrl_accept_held <= control_accept;
-      ctrl_clear_held  <= clear_pending;
+      ctrl_accept_held    <= control_accept;
+      ctrl_translate_held <= control_translate;
+      ctrl_clear_held     <= clear_pending;
     end
   end
 
@@ -150,9 +160,11 @@ module wmp_ring (
   // CONTROL handshake, core side
   // ===================================================================
 
-  logic ctrl_req_sync;
-  logic ctrl_ack;
-  logic ctrl_capture;
+  logic       ctrl_req_sync;
+  logic       ctrl_ack;
+  logic       ctrl_capture;
+  logic [5:0] guard_count;
+  logic       guard_done;
 
   wmp_sync u_sync_ctrl_req (
     .clk      (clk),
@@ -162,16 +174,22 @@ module wmp_ring (
 
   assign ctrl_capture = ctrl_req_sync && !ctrl_ack;
 
+  // The acknowledge is high through a core reset and the guard time after
+  // it, so the ring side drops any value that it loaded before or during
+  // the reset without the core taking it. The first value taken is then
+  // one loaded after the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctrl_ack   <= 1'b0;
-      cfg_accept <= 1'b1;
-      cfg_clear  <= 1'b0;
+      ctrl_ack      <= 1'b1;
+      cfg_accept    <= 1'b1;
+      cfg_translate <= 1'b0;
+      cfg_clear     <= 1'b0;
     end else begin
-      ctrl_ack  <= ctrl_req_sync;
+      ctrl_ack  <= ctrl_req_sync || !guard_done;
       cfg_clear <= ctrl_capture && ctrl_clear_held;
       if (ctrl_capture) begin
-        cfg_accept <= ctrl_accept_held;
+        cfg_accept    <= ctrl_accept_held;
+        cfg_translate <= ctrl_translate_held;
       end
     end
   end
@@ -221,8 +239,6 @@ module wmp_ring (
   logic        stat_ack;
   logic        stat_ack_sync;
   logic        stat_load;
-  logic [5:0]  guard_count;
-  logic        guard_done;
   logic        busy_held;
   logic [1:0]  set_full_held;
   logic [15:0] jobs_held;
@@ -345,7 +361,7 @@ module wmp_ring (
   function automatic logic [15:0] register_value(input logic [7:0] address);
     case (address)
       ADDR_ID:       return BLOCK_ID;
-      ADDR_CONTROL:  return {15'd0, control_accept};
+      ADDR_CONTROL:  return {13'd0, control_translate, 1'b0, control_accept};
       ADDR_STATUS:   return {12'd0, set_full_copy, busy_copy, core_ready};
       ADDR_JOBS:     return jobs_copy;
       ADDR_MISSES:   return miss_copy;

@@ -71,6 +71,8 @@ module wmp_seq #(
 );
 
   localparam int SLOT_CYCLES = 128 / H_LANES;
+  localparam int CREDITS     = 16 * H_LANES;
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
   // Reset copy of each register group: credits and starts, sequence
   localparam int GROUPS      = 2;
@@ -586,6 +588,7 @@ module wmp_seq #(
     end
     if (calc && calc_copy[7] == 4'd10) begin
       hit_y        <= !rel_y_low[18] && rel_y_high <= 19'(win_rows_m1);
+      // span_y is at most 49 under the rectangle limits of wmp_cmd
       need_rows_m1 <= span_y[5:0] + 6'd14;
     end
   end
@@ -615,29 +618,29 @@ module wmp_seq #(
   // Slot issue
   // =====================================================================
 
-  logic [5:0] credits;
-  logic [6:0] gap;
-  logic       gap_done;
-  logic       fire_subblock;
-  logic       fire_status;
-  logic       fire;
-  logic [3:0] status_reason;
-  logic       set_select;
-  logic       retire;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [6:0]             gap;
+  logic                   gap_done;
+  logic                   fire_subblock;
+  logic                   fire_status;
+  logic                   fire;
+  logic [3:0]             status_reason;
+  logic                   set_select;
+  logic                   retire;
 
   assign gap_done      = gap >= 7'(SLOT_CYCLES - 1);
-  assign fire_subblock = (state == ST_ISSUE) & gap_done & (credits >= 6'd16) & set_full[set_select];
-  assign fire_status   = (state == ST_STATUS) & gap_done & (credits != 6'd0) & set_full[set_select];
+  assign fire_subblock = (state == ST_ISSUE) & gap_done & (credits >= CREDIT_BITS'(16)) & set_full[set_select];
+  assign fire_status   = (state == ST_STATUS) & gap_done & (credits != '0) & set_full[set_select];
   assign fire          = fire_subblock | fire_status;
   assign retire        = fire_status | (fire_subblock & last_subblock);
 
   always_ff @(posedge clk) begin
     if (!group_reset_n[0]) begin
-      credits <= 6'd32;
+      credits <= CREDIT_BITS'(CREDITS);
       gap     <= 7'(SLOT_CYCLES - 1);
     end else begin
-      credits <= credits + {5'd0, beat_taken} - (fire_subblock ? 6'd16 : 6'd0)
-               - {5'd0, fire_status};
+      credits <= credits + CREDIT_BITS'(beat_taken) - (fire_subblock ? CREDIT_BITS'(16) : '0)
+               - CREDIT_BITS'(fire_status);
       if (fire) begin
         gap <= 7'd0;
       end else if (!gap_done) begin

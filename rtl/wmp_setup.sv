@@ -10,6 +10,7 @@ module wmp_setup #(
   input  logic             datapath_clk,
   input  logic [RESETS-1:0] rst_n,
   output logic             datapath_enable,
+  input  logic             translate,
 
   // block start and neighbor pairs
   input  logic             blk_start,
@@ -1515,7 +1516,7 @@ module wmp_setup #(
       slot_wp1[slot_copy[26]][23:18] <= trans_clamped[23:18];
       if (det_zero) begin
         slot_status[slot] <= 2'd1;
-      end else if (shear_bad_ab || shear_bad_gd) begin
+      end else if (shear_bad_ab || shear_bad_gd || translate) begin
         slot_status[slot] <= 2'd2;
       end else begin
         slot_status[slot] <= 2'd0;
