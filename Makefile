@@ -208,18 +208,15 @@ bumps: $(RESULTS)/2_floorplan.odb
 	openroad -threads 1 -no_init -python -exit scripts/bump_sources.py $< signoff/wmp_bumps.toml
 
 # The sign-off command first, then the project's own checks on the same
-# layout, then release 1.3.1's change on that layout with its own
-# sign-off (mk/translate.mk). Every step runs, and the target fails at
-# the end if any did.
-OWN_CHECKS := latency metrics netsim-reset netsim-scan check-pins power-report spares
+# layout. Every step runs, and the target fails at the end if any did.
+OWN_CHECKS := latency metrics netsim-reset netsim-scan check-pins power-report spares scan-count bench-lanes4
 
-signoff: views bumps
+signoff: views bumps bench-src
 	@failed=""; \
 	signoff run signoff/wmp.toml || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

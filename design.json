@@ -51,7 +51,7 @@
   "bench": {
     "top": "wmp_tb",
     "files": [
-      "tb/wmp_tb.sv"
+      "build/bench/wmp_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -60,14 +60,14 @@
     "plusargs": [
       "+test=basic",
       "+test=compound",
-      "+test=review",
-      "+test=invalid",
+      "+test=review,window_422",
+      "+test=invalid,busy,rate",
       "+test=backpressure",
       "+test=late_fill",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=ring",
+      "+test=ring,translate",
       "+test=workload",
       "+test=reset_core_first,reset_ring_first,reset_sweep,clamps"
     ]

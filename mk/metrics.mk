@@ -13,7 +13,7 @@ LATENCY_CASE     ?= ring_jobs
 RUN_LATENCY      := $(PYTHON) tests/latency/run_latency.py --case $(LATENCY_CASE)
 CHECK_METRICS    := openroad -threads 1 -no_init -python -exit scripts/check_metrics.py
 
-.PHONY: latency metrics metrics-bad metrics-bad-database
+.PHONY: latency latency-lanes4 metrics metrics-bad metrics-bad-database
 
 # ---------------------------------------------------------------------
 # Targets
@@ -21,6 +21,10 @@ CHECK_METRICS    := openroad -threads 1 -no_init -python -exit scripts/check_met
 
 latency:
 	$(RUN_LATENCY) --netlist $(METRICS_NETLIST) --work $(METRICS)/latency/$(METRICS_TAG)
+
+# The RTL with four horizontal lanes, which no layout is built from
+latency-lanes4:
+	$(RUN_LATENCY) --netlist rtl --lanes 4 --work $(METRICS)/latency/rtl_lanes4
 
 # Every check runs, and the target fails after the last if any failed.
 metrics:

@@ -16,7 +16,12 @@ module latency_tb;
   localparam realtime PERIOD       = 1.0;
   localparam realtime RING_PERIOD  = 10.0;
   localparam int      ROWS         = 15;
-  localparam int      ROW_STEP     = 4;
+`ifdef WMP_H_LANES
+  localparam int      H_LANES      = `WMP_H_LANES;
+`else
+  localparam int      H_LANES      = 2;
+`endif
+  localparam int      ROW_STEP     = 8 / H_LANES;
   localparam int      BEATS        = 16;
   localparam int      FILL_SETTLE  = 32;
   localparam int      JOB_TIMEOUT  = 5000;
@@ -50,7 +55,11 @@ module latency_tb;
   logic [15:0]   scan_in;
   logic [15:0]   scan_out;
 
+`ifdef WMP_H_LANES
+  wmp #(.H_LANES(H_LANES)) dut (
+`else
   wmp dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .cmd_valid      (cmd_valid),

@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--filter-limit", type=int, default=48)
     parser.add_argument("--setup-limit", type=int, default=96)
+    parser.add_argument("--lanes", type=int, default=2, help="horizontal lanes of the RTL (2 or 4)")
     arguments = parser.parse_args()
 
     work = os.path.abspath(arguments.work)
@@ -87,6 +88,9 @@ def main():
             sys.exit(1)
         sources = [netlist]
         models = [cell_models(work), ICG_MODEL]
+        if arguments.lanes != 2:
+            print("run_latency: FAIL, a netlist has the lane count it was built with")
+            sys.exit(1)
 
     # SRAM probes and missing cells
     step("SRAM paths", [sys.executable, os.path.join(HERE, "sram_paths.py"),
@@ -102,7 +106,8 @@ def main():
         step("compile", ["verilator", "--binary", "--timing", "-j", "1", "-Wno-fatal",
                          "--x-initial", "unique", "--x-assign", "unique",
                          "-Wno-lint", "-Wno-style", "--top-module", "latency_tb",
-                         "-I" + work, "--Mdir", build, "-o", "latency_sim"] + files,
+                         "-I" + work, "--Mdir", build, "-o", "latency_sim"]
+                        + ([f"-DWMP_H_LANES={arguments.lanes}"] if arguments.lanes != 2 else []) + files,
              os.path.join(work, "compile.log"))
         run = [os.path.join(build, "latency_sim"), "+verilator+rand+reset+2", "+verilator+seed+1"]
     else:

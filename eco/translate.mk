@@ -4,6 +4,11 @@
 # The patch applies to a copy of the sources under build/eco, never to
 # the checkout, so release 1.3's database is built as before and the
 # change is a script on its final database.
+#
+# These rules run from a checkout of release 1.3.1 (commit 13021b8),
+# where this file is mk/translate.mk and the configurations wmp_eco*.toml
+# lie in signoff/. From release 1.4 the RTL holds the change, and no
+# build or CI step uses the files of eco/.
 
 ECO            := build/eco
 ECO_SRC        := $(ECO)/src

@@ -1,4 +1,5 @@
 # Minotaur-WMP sign-off configuration of release 1.3.1, the CONTROL bit 2 ECO
+# Runs from a checkout of release 1.3.1 (commit 13021b8), in signoff/
 
 include = ["signoff/wmp.limits.toml", "signoff/wmp_bumps.toml"]
 name    = "wmp_eco"

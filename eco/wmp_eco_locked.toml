@@ -1,15 +1,17 @@
-# Minotaur-WMP release 1.3.1: RTL check of the resynthesized patched netlist
+# Minotaur-WMP release 1.3.1: the locked testbench on the change
+# Runs from a checkout of release 1.3.1 (commit 13021b8), in signoff/
 
-# Stands in for the rtl check of wmp_eco (signoff/pending): the same
-# patched RTL against the netlist that equiv compares the change with.
+# The locked top-level testbench and its twelve runs, unpatched, at gate
+# level on the change's resynthesized and final netlists: with CONTROL
+# bit 2 never written, the change behaves as release 1.3.
 
 include = ["signoff/wmp.limits.toml", "signoff/wmp_bumps.toml"]
-name    = "wmp_eco_synth"
-design  = "build/eco/design.json"
+name    = "wmp_eco_locked"
+design  = "design.json"
 
 [files]
 synth = "build/eco/synth/results/asap7/wmp/base/1_2_yosys.v"
-odb   = "build/eco/synth/results/asap7/wmp/base/1_synth.odb"
+odb   = "build/flow/results/asap7/wmp/eco/6_final.odb"
 
 [[mode]]
 name = "func"

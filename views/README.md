@@ -5,10 +5,7 @@ hard block. This folder holds its abstract LEF and its timing models at
 the slow and fast corners. They are written by `make views` from the
 final database of the flow (`results/asap7/wmp/base/6_final.odb` with
 its SPEF) and copied here unchanged. The files are generated and must
-not be edited. `eco/` holds the same three views of release 1.3.1, written
-by `make eco-views` from the final database of the flow variant `eco`
-(`results/asap7/wmp/eco/6_final.odb`), with the macro name `wmp` and an
-abstract equal to release 1.3's.
+not be edited.
 
 ## 1 Views
 
