@@ -119,10 +119,15 @@ The findings of both reviews are listed below.
      - A 64 x 56 job with a vertical scale of 1.12 needs 68 reference
        rows, more than a set holds, so its window miss repeats for ever.
      - high
-     - A job holds at most 8 x 5 sub-blocks, which fits the set under
-       every valid warp (block specification, section 4). A larger
-       rectangle returns a status beat (reason 5).
-     - case ``invalid`` (reason 5); case ``s3_window`` in
+     - A job holds at most 8 x 5 sub-blocks, or 8 x 4 in a 4:2:2
+       plane, where iy4 moves twice as far across a sub-block column.
+       That fits the set under every valid warp (block specification,
+       section 4). A larger rectangle returns a status beat (reason 5).
+     - case ``invalid`` (reason 5); ``test=window_422``, whose 8 x 5
+       job of a valid 4:2:2 block needs 65 rows and gets reason 5, and
+       whose largest accepted job in each plane format (8 x 4 in 4:2:2,
+       8 x 5 otherwise) misses and then predicts with the needed
+       window; case ``s3_window`` in
        ``test=review``, whose 8 x 5 jobs at the parameter clamps need
        81 columns and 58 rows, the most that a valid warp reaches
        within the bound of 83 and 59 derived in the block

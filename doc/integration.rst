@@ -18,17 +18,13 @@ specification. This datasheet gives what the chip needs to place, feed,
 route around and time the block.
 
 Every measured figure names the run that produced it. The current
-figures are from run R34b, the first build of release 1.3 (``clk`` at
-909 ps, with spare cells, section 10): the flow of commit 9759431 on
-release 1.2's synthesis and run R34's placement and clock tree, with
-global routing and every later stage redone. Its views are committed,
-and ``--record`` on its build ended SIGNOFF PASS. The release run R35
-of release 1.3 (tag v1.3) rebuilt it from a clean checkout, byte for
-byte equal in every stage, signed it off (SIGNOFF PASS) and rebuilt
-views equal to these. Release 1.3 is a
-drop-in for release 1.2 (runs R32b and R33, tag v1.2), and release 1.2
-for release 1.1 (runs R23 and R24, tag v1.1): the outline and every pin
-with its position are the same (``make check-pins``), the port budgets
+figures are from run R39, the first build and release run of release
+1.4 (``clk`` at 909 ps, with spare cells, section 10), whose views are
+committed. Release 1.4 is a new layout of release 1.3.1's function
+with three faults of the RTL mended (section 12). It is a drop-in for
+releases 1.3.1, 1.3, 1.2 (runs R32b and R33, tag v1.2) and 1.1 (runs
+R23 and R24, tag v1.1): the outline and every pin with its position
+are the same (``make check-pins``), the port budgets
 are the same absolute times, and the port timing differs as the tables
 of section 8 show. The tables of pins, supply pins, feed points,
 obstructions, clock insertion, scan chains and port timing are generated
@@ -89,7 +85,7 @@ outline, which is taken from the abstract.
 
 The abstract gives the outline below.
 
-.. table:: Outline in the abstract (R34b)
+.. table:: Outline in the abstract (R39)
 
    =============  =======
    Figure         Value
@@ -99,7 +95,7 @@ The abstract gives the outline below.
    =============  =======
 
 The core is 230.256 x 153.360 um and starts at (3.240, 2.160) um in die
-coordinates (R23, R32b and R34b). The outline is frozen with the RTL.
+coordinates (R23, R32b, R34b and R39). The outline is frozen with the RTL.
 
 3.2 Pin edges and layers
 ------------------------
@@ -108,7 +104,7 @@ Signal pins lie on three edges, as the table below shows. The north
 edge holds the SRAM row and no pins. Each pin is a rectangle on its
 layer's track that reaches inward from the die edge.
 
-.. table:: Signal pins by edge (R34b)
+.. table:: Signal pins by edge (R39)
 
    =====  ====  =====  ========  ========  ========  =======
    Edge   Pins  Layer  Width um  Depth um  First um  Last um
@@ -128,7 +124,7 @@ tracks of the edge, so neighbouring pins of a bus stand either 17 or 18
 tracks apart. The pitch column gives the mean and the two steps. The
 positions are pin centres in die coordinates.
 
-.. table:: South edge, west to east, pin centres in x (R34b)
+.. table:: South edge, west to east, pin centres in x (R39)
 
    ===============  =============================  =====  ==========  =========  ======================
    Group            Pins                           Count  First x um  Last x um  Pitch um
@@ -155,7 +151,7 @@ The register ring and the scan ports leave the west and east edges,
 south to north, below the SRAM row. Their positions are given in the
 two tables below.
 
-.. table:: West edge, south to north, pin centres in y (R34b)
+.. table:: West edge, south to north, pin centres in y (R39)
 
    ====================  ===============================  =====  ==========  =========  ======================
    Group                 Pins                             Count  First y um  Last y um  Pitch um
@@ -168,7 +164,7 @@ two tables below.
    scan                  ``scan_in[0]`` to ``[15]``       16     64.38       109.5      3.008 (2.976 or 3.024)
    ====================  ===============================  =====  ==========  =========  ======================
 
-.. table:: East edge, south to north, pin centres in y (R34b)
+.. table:: East edge, south to north, pin centres in y (R39)
 
    =====  ================================  =====  ==========  =========  ======================
    Group  Pins                              Count  First y um  Last y um  Pitch um
@@ -187,7 +183,7 @@ two tables below.
 ``VDD`` and ``VSS`` are pins on the M9 straps of the block's grid, listed
 below. Each strap is one pin shape.
 
-.. table:: Supply pins, vertical straps (R34b)
+.. table:: Supply pins, vertical straps (R39)
 
    ===  ======  =====  ======  ========  ==========  =========  ========  ================
    Pin  Use     Layer  Straps  Width um  First x um  Last x um  Pitch um  y span um
@@ -207,7 +203,7 @@ by points 1.6 um apart along each strap. The feed points that the
 analysis used are summarized below, by strap column and by the rows of
 pads.
 
-.. table:: Supply feed points of the drop analysis (R34b)
+.. table:: Supply feed points of the drop analysis (R39)
 
    ===  =====  ======  ====  ======================================================  ===========================================================
    Net  Layer  Points  Pads  Strap x um                                              Feed y um
@@ -228,17 +224,18 @@ the workload's steady state, taken from the top-level testbench's
 ``test=workload`` run, and with each SRAM counted at 2 mW. The results
 are given below.
 
-.. table:: Static drop and power (R34b)
+.. table:: Static drop and power (R39)
 
    ===========================  ===============  ======
    Figure                       Value            Limit
    ===========================  ===============  ======
-   Power, workload, TT          46.3 mW          52.0
-   Worst static drop, VDD       0.73% (5.1 mV)   2%
-   Worst static drop, VSS       0.76% (5.3 mV)   2%
+   Power, workload, TT          46.5 mW          52.0
+   Worst static drop, VDD       0.95% (6.6 mV)   2%
+   Worst static drop, VSS       0.72% (5.0 mV)   2%
    ===========================  ===============  ======
 
-Release 1.2 drew 46.5 mW, with drops of 0.75% on each rail (R32b).
+Release 1.3 drew 46.3 mW, with drops of 0.73% on VDD and 0.76% on VSS
+(R34b). Release 1.2 drew 46.5 mW, with drops of 0.75% on each rail (R32b).
 Release 1.1 drew 43.7 mW at 1.0 GHz, with drops of 0.62% and 0.63%
 (R23), and release 1.0.1 65.9 mW, with drops of 0.65% and 0.68% (R12).
 
@@ -250,16 +247,16 @@ shown below. The chip must route no signal over the block and should
 keep its own routing clear of the whole outline, because the
 obstruction stops just short of the north die edge.
 
-.. table:: Obstructions in the abstract (R34b)
+.. table:: Obstructions in the abstract (R39)
 
    ==============================================  =====  =======  ============================
    Layers                                          Boxes  Share %  Extent um
    ==============================================  =====  =======  ============================
-   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.7     (0, 0) to (236.736, 157.271)
+   LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9  1      99.8     (0, 0) to (236.736, 157.343)
    ==============================================  =====  =======  ============================
 
 The block uses the layers below. Signal routing stays on M1 to M7
-(193 um of signal wire on M7 and none above in R34b), and the M8 and M9
+(none above M7 in R39), and the M8 and M9
 straps carry only the supply.
 
 .. table:: Layer use of the block
@@ -315,15 +312,15 @@ registers as below. The register mean and the two reference columns
 are measured in the models' conditions by
 ``scripts/clock_reference.tcl`` (section 8.2).
 
-.. table:: Clock insertion, ps from the clock pin (R34b)
+.. table:: Clock insertion, ps from the clock pin (R39)
 
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
    Corner  V     C    Clock     Pin fF  Earliest  Latest  Register mean  func reference  shift reference
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
-   SS      0.63  100  clk       14.6    264.7     363.6   285.2          285.2           283.0
-   SS      0.63  100  ring_clk  14.4    139.2     244.1   155.2          150.7           150.7
-   FF      0.77  0    clk       15.0    166.7     222.0   179.8          179.7           179.1
-   FF      0.77  0    ring_clk  14.6    93.5      159.0   104.9          102.9           102.9
+   SS      0.63  100  clk       15.9    281.2     394.5   306.5          305.4           302.5
+   SS      0.63  100  ring_clk  15.0    136.0     241.0   150.8          147.8           147.8
+   FF      0.77  0    clk       16.4    176.1     233.3   192.7          192.9           190.4
+   FF      0.77  0    ring_clk  15.2    91.3      157.9   102.3          101.1           101.1
    ======  ====  ===  ========  ======  ========  ======  =============  ==============  ===============
 
 6.2 Resets
@@ -366,16 +363,16 @@ shifts and every clock gate is held open by its test enable. Chain
 ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are given
 below.
 
-.. table:: Scan chains (R34b)
+.. table:: Scan chains (R39)
 
-   ================================  ========  ==========  =========
-   Chains                            Clock     Flip-flops  Inverting
-   ================================  ========  ==========  =========
-   0                                 ring_clk  151         yes
-   1, 2, 4, 5, 7, 8, 10, 11, 13, 14  clk       923         yes
-   3, 6, 9, 12, 15                   clk       924         no
-   all 16                                      14001
-   ================================  ========  ==========  =========
+   ==========================  ========  ==========  =========
+   Chains                      Clock     Flip-flops  Inverting
+   ==========================  ========  ==========  =========
+   0                           ring_clk  153         yes
+   1, 3, 5, 7, 9, 11, 13       clk       923         yes
+   2, 4, 6, 8, 10, 12, 14, 15  clk       924         no
+   all 16                                14006
+   ==========================  ========  ==========  =========
 
 Chain 0 holds the ``ring_clk`` flip-flops. The ``clk`` flip-flops fill
 chains 1 to 15 in bands of equal count from south to north, matching
@@ -398,38 +395,38 @@ The models' arcs are measured from the rising edge at the clock pin.
 The worst constraint of each input group is given below, at both
 corners.
 
-.. table:: Input constraints, worst of each group, ps from the clock pin (R34b)
+.. table:: Input constraints, worst of each group, ps from the clock pin (R39)
 
-   ===================  ====  ========  ========  ========  =======  =======  ================
+   ===================  ====  ========  ========  ========  =======  =======  ===============
    Group                Pins  Clock     Setup SS  Setup FF  Hold SS  Hold FF  Worst FF hold
-   ===================  ====  ========  ========  ========  =======  =======  ================
-   command in           65    clk       16.3      -14.8     212.5    147.2    cmd_data[31]
-   fill in              129   clk       -7.4      -2.0      207.5    140.8    fill_data[22]
-   output in            1     clk       79.6      50.1      177.9    127.4
-   ring in              17    ring_clk  71.9      21.6      93.2     67.0     ring_in_data[10]
-   scan chain 0 in      1     ring_clk  36.2      -27.6     8.6      50.6
-   scan chains 1-15 in  15    clk       -72.2     -81.5     175.1    126.5    scan_in[9]
-   scan enable          1     clk       3658.6    2221.8    245.6    156.0
-   scan enable          1     ring_clk  3004.7    1896.7    155.3    105.8
-   core reset           1     clk       -280.2    -178.4    --       --
-   ring reset           1     ring_clk  -217.3    -145.0    --       --
-   ===================  ====  ========  ========  ========  =======  =======  ================
+   ===================  ====  ========  ========  ========  =======  =======  ===============
+   command in           65    clk       -8.1      -35.0     218.5    152.1    cmd_valid
+   fill in              129   clk       -26.6     -19.5     222.4    148.8    fill_data[44]
+   output in            1     clk       49.8      22.3      233.4    153.3
+   ring in              17    ring_clk  84.2      25.3      46.0     62.9     ring_in_data[3]
+   scan chain 0 in      1     ring_clk  55.9      -17.4     -11.2    41.3
+   scan chains 1-15 in  15    clk       -97.7     -93.9     180.2    136.8    scan_in[4]
+   scan enable          1     clk       3682.6    2200.6    280.7    177.5
+   scan enable          1     ring_clk  2740.8    1657.6    167.3    120.5
+   core reset           1     clk       -307.2    -195.4    --       --
+   ring reset           1     ring_clk  -218.9    -146.6    --       --
+   ===================  ====  ========  ========  ========  =======  =======  ===============
 
 The clock-to-output delays of each output group are given below at the
 load that the block's constraints assume for it. The models' tables
 cover other loads.
 
-.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R34b)
+.. table:: Clock to output, each group at its SDC load, ps from the clock pin (R39)
 
    ====================  ====  ========  =======  =========  ===========  =========  ===========  =================
    Group                 Pins  Clock     Load fF  Latest SS  Earliest SS  Latest FF  Earliest FF  Earliest pin
    ====================  ====  ========  =======  =========  ===========  =========  ===========  =================
-   command out           1     clk       4        417.4      414.4        250.1      249.9
-   fill out              1     clk       10       505.6      497.6        305.5      303.2
-   output out            67    clk       4        483.4      409.9        277.8      244.1        pred_data[33]
-   ring out              17    ring_clk  4        357.5      291.4        201.0      173.3        ring_out_data[14]
-   scan chain 0 out      1     ring_clk  10       271.6      269.2        168.6      167.7
-   scan chains 1-15 out  15    clk       10       430.5      391.9        259.0      236.5        scan_out[2]
+   command out           1     clk       4        461.8      458.0        274.6      274.5
+   fill out              1     clk       10       567.6      555.0        334.3      330.9
+   output out            67    clk       4        502.3      430.1        290.1      256.3        pred_data[28]
+   ring out              17    ring_clk  4        383.9      284.3        215.3      169.6        ring_out_data[11]
+   scan chain 0 out      1     ring_clk  10       270.1      268.3        165.9      165.0
+   scan chains 1-15 out  15    clk       10       443.4      410.3        263.6      245.0        scan_out[11]
    ====================  ====  ========  =======  =========  ===========  =========  ===========  =================
 
 8.2 Margins against the port budgets
@@ -451,45 +448,45 @@ the reference arrival plus the minimum budget, less the hold constraint
 and the uncertainty (or, at an output, the clock-to-output delay less
 the reference arrival, the minimum budget and the uncertainty).
 
-.. table:: Margins of the models against the SDC budgets, ps (R34b)
+.. table:: Margins of the models against the SDC budgets, ps (R39)
 
    ====================  =====  ========  ======  =========  ============  ===========
    Group                 Mode   Clock     Period  Budget     Setup margin  Hold margin
    ====================  =====  ========  ======  =========  ============  ===========
-   command in            func   clk       909     0 to 400   177.5 (SS)    24.5 (FF)
-   command in            shift  clk       10000   0 to 400   9270.7 (SS)   23.9 (FF)
-   command out           func   clk       909     0 to 400   346.8 (SS)    62.2 (FF)
-   command out           shift  clk       10000   0 to 400   9435.6 (SS)   62.8 (FF)
-   fill in               func   clk       909     0 to 500   101.2 (SS)    30.9 (FF)
-   fill in               shift  clk       10000   0 to 500   9194.4 (SS)   30.3 (FF)
-   fill out              func   clk       909     0 to 500   158.6 (SS)    115.5 (FF)
-   fill out              shift  clk       10000   0 to 500   9247.4 (SS)   116.1 (FF)
-   output in             func   clk       909     0 to 400   114.2 (SS)    44.3 (FF)
-   output in             shift  clk       10000   0 to 400   9207.4 (SS)   43.7 (FF)
-   output out            func   clk       909     0 to 400   280.8 (SS)    56.4 (FF)
-   output out            shift  clk       10000   0 to 400   9369.6 (SS)   57.0 (FF)
-   ring in               func   ring_clk  10000   0 to 5000  4747.4 (SS)   27.9 (FF)
-   ring in               shift  ring_clk  10000   0 to 5000  4747.4 (SS)   27.9 (FF)
-   ring out              func   ring_clk  10000   0 to 5000  4763.2 (SS)   62.4 (FF)
-   ring out              shift  ring_clk  10000   0 to 5000  4763.2 (SS)   62.4 (FF)
-   scan chain 0 in       func   ring_clk  10000   0 to 2000  7783.1 (SS)   44.3 (FF)
-   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7783.1 (SS)   44.3 (FF)
-   scan chain 0 out      func   ring_clk  10000   0 to 2000  7849.1 (SS)   56.8 (FF)
-   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7849.1 (SS)   56.8 (FF)
-   scan chains 1-15 in   func   clk       909     0 to 400   266.0 (SS)    45.2 (FF)
-   scan chains 1-15 in   shift  clk       10000   0 to 2000  7759.2 (SS)   44.6 (FF)
-   scan chains 1-15 out  func   clk       909     0 to 400   333.7 (SS)    48.8 (FF)
-   scan chains 1-15 out  shift  clk       10000   0 to 2000  7822.5 (SS)   49.4 (FF)
+   command in            func   clk       909     0 to 400   181.7 (SS)    32.8 (FF)
+   command in            shift  clk       10000   0 to 400   9275.6 (SS)   30.3 (FF)
+   command out           func   clk       909     0 to 400   322.6 (SS)    73.6 (FF)
+   command out           shift  clk       10000   0 to 400   9410.7 (SS)   76.1 (FF)
+   fill in               func   clk       909     0 to 500   100.2 (SS)    36.1 (FF)
+   fill in               shift  clk       10000   0 to 500   9194.1 (SS)   33.6 (FF)
+   fill out              func   clk       909     0 to 500   116.8 (SS)    130.0 (FF)
+   fill out              shift  clk       10000   0 to 500   9204.9 (SS)   132.5 (FF)
+   output in             func   clk       909     0 to 400   123.8 (SS)    31.6 (FF)
+   output in             shift  clk       10000   0 to 400   9217.7 (SS)   29.1 (FF)
+   output out            func   clk       909     0 to 400   282.1 (SS)    55.4 (FF)
+   output out            shift  clk       10000   0 to 400   9370.2 (SS)   57.9 (FF)
+   ring in               func   ring_clk  10000   0 to 5000  4738.0 (SS)   30.2 (FF)
+   ring in               shift  ring_clk  10000   0 to 5000  4738.0 (SS)   30.2 (FF)
+   ring out              func   ring_clk  10000   0 to 5000  4733.9 (SS)   60.5 (FF)
+   ring out              shift  ring_clk  10000   0 to 5000  4733.9 (SS)   60.5 (FF)
+   scan chain 0 in       func   ring_clk  10000   0 to 2000  7766.3 (SS)   51.8 (FF)
+   scan chain 0 in       shift  ring_clk  10000   0 to 2000  7766.3 (SS)   51.8 (FF)
+   scan chain 0 out      func   ring_clk  10000   0 to 2000  7847.7 (SS)   55.9 (FF)
+   scan chain 0 out      shift  ring_clk  10000   0 to 2000  7847.7 (SS)   55.9 (FF)
+   scan chains 1-15 in   func   clk       909     0 to 400   271.3 (SS)    48.1 (FF)
+   scan chains 1-15 in   shift  clk       10000   0 to 2000  7765.2 (SS)   45.6 (FF)
+   scan chains 1-15 out  func   clk       909     0 to 400   341.0 (SS)    44.1 (FF)
+   scan chains 1-15 out  shift  clk       10000   0 to 2000  7829.1 (SS)   46.6 (FF)
    ====================  =====  ========  ======  =========  ============  ===========
 
 The margins contain no on-chip variation, so the chip's timer must
 apply its own derates to the block's ports. The block's own sign-off
 applies 5% derates and the assumed input drivers. There the least hold
-slack at the inputs lies on the command and fill data: +5.3 ps at
-``cmd_data[31]`` and +7.0 ps at ``fill_data[22]`` at FF in the routed
-ECO stage's timing (R34b), while sign-off's ten worst hold paths at FF
-hold no ``clk`` input. Release 1.2 had +4.1 ps at ``fill_data[83]``
-(R32b). A chip that gives the ports less minimum delay than the
+slack at the inputs lies on the command data: +12.2 ps at
+``cmd_data[1]`` at FF in the routed ECO stage's timing (R39), while
+sign-off's worst hold path at FF holds no ``clk`` input. Release 1.3
+had +5.3 ps at ``cmd_data[31]`` (R34b) and release 1.2 +4.1 ps at
+``fill_data[83]`` (R32b). A chip that gives the ports less minimum delay than the
 budgets, or larger derates, can therefore miss hold at the command and
 fill data inputs first.
 
@@ -528,7 +525,7 @@ pairs, and take up no pin, port or clock. A change that uses them
 changes wiring in the metal layers only, and keeps the outline, the
 pins and every base layer of this release.
 
-.. table:: Spare cells (run R34b)
+.. table:: Spare cells (runs R34b and R39)
 
    ================================  =====================================
    Item                              Figure
@@ -538,7 +535,7 @@ pins and every base layer of this release.
    Flip-flops                        188 SDFHx1
    Area                              228.9 um2, 0.65% of the core
    Leakage at TT                     2.24 uW (0.0022 mW) in the tied state
-   Cells and SRAMs in the core       51.2%, 49.7% at the floorplan
+   Cells and SRAMs in the core       51.3% (R39), 49.7% at the floorplan
    Largest distance (x plus y)       17.2 um to two free flip-flops
    ================================  =====================================
 
@@ -569,47 +566,38 @@ title. The script fails if a table is missing from the datasheet.
        WORK_HOME=$SCRATCH run RUN_SCRIPT=$PWD/scripts/clock_reference.tcl \
        RUN_LOG_NAME_STEM=reference_$corner WMP_VIEWS=$PWD/build/views WMP_CORNER=$corner
    done
-   python3 scripts/view_tables.py --run R34b --update doc/integration.rst \
+   python3 scripts/view_tables.py --run R39 --update doc/integration.rst \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_slow.log \
      --reference $SCRATCH/logs/asap7/wmp/base/reference_fast.log \
      --bumps signoff/wmp_bumps.toml \
      --chains build/flow/results/asap7/wmp/base/scan_chains.tsv
 
 
-12 Release 1.3.1
-================
+12 Release 1.4
+==============
 
-Release 1.3.1 is release 1.3 with CONTROL bit 2 (``translate``) added in
-the metal layers alone (Minotaur-WMP block specification, section 9.8):
-every cell keeps its master and its place, and the outline, the pins,
-the supply grid and the port budgets are those of release 1.3. Its
-views are ``views/eco/wmp.lef``, ``views/eco/wmp_slow.lib`` and
-``views/eco/wmp_fast.lib`` beside release 1.3's, with the macro name
-``wmp`` unchanged, so a chip can take either release without a change
-of floorplan. What differs for integration is listed below.
+Release 1.4 is a new layout of release 1.3.1's function on the same
+floorplan, with three faults of the RTL mended (Minotaur-WMP releases,
+section 1.1). The outline, every pin and its position, the supply grid
+and the port budgets are those of releases 1.1 to 1.3.1, so a chip can
+take it in place of any of them without a change of floorplan. What
+differs for integration is listed below.
 
-.. table:: Release 1.3.1 against release 1.3 (run R36, equal in the release run R38)
+.. table:: Release 1.4 against release 1.3.1 (run R39)
 
    ================================  ==========================================================
-   Item                              Release 1.3.1
+   Item                              Release 1.4
    ================================  ==========================================================
-   CONTROL                           bit 2 ``translate`` read and write, reset 0 (interface,
-                                     section 5.2); release 1.3 ignores it and reads 0
-   Core reset and CONTROL            the core takes no CONTROL value loaded before its reset
-                                     ended (interface, section 6.1)
-   Power-up                          ``cmd_valid`` low until 12 ``ring_clk`` cycles after both
-                                     resets have ended (interface, section 6.3)
-   Scan                              14,004 scan flip-flops in the same 16 chains: chain 0 has
-                                     153 and chain 5 924, whose inversion changes
-   Used spare cells                  21 of 1,974 (3 flip-flops, 18 gates in 5 groups); the
-                                     other 1,953 stay free
-   Layers changed                    M1 to M6 and V1 to V5 (M1 only in the enclosures of new
-                                     V1 vias); no base layer, no cell
-   Timing models                     abstract equal to release 1.3's; Liberty values within
-                                     4.5 ps at SS and 11.4 ps (0.6%) at FF of
-                                     release 1.3's, ``clk`` pin 14.60 fF (14.58)
+   CONTROL                           bit 2 ``translate`` as in release 1.3.1, now in the RTL
+   4:2:2 jobs                        at most 4 sub-block rows; 5 return reason 5, which
+                                     release 1.3.1 took and could not serve (interface,
+                                     sections 2.3 and 4.3)
+   STATUS busy                       1 from the transfer of a job's first header beat to the
+                                     transfer of its last output beat (interface, section 5.2)
+   Spare cells                       94 groups, every spare free
+   Scan                              14,006 scan flip-flops in 16 chains: chain 0 has 153, the
+                                     clk chains 923 or 924 (section 7)
+   Timing models                     those of a new layout (section 8); ``clk`` pin 15.9 fF at
+                                     SS (14.6 in release 1.3), register mean insertion at SS
+                                     21 ps later
    ================================  ==========================================================
-
-A chip that never writes CONTROL bit 2 sees release 1.3's function. A
-system that writes CONTROL bits above 1 with release 1.3 must write bit
-2 as 0 with release 1.3.1, or its blocks are translated.

@@ -71,7 +71,9 @@ one plane. A block whose rectangle is larger than one job allows is sent
 as a new-block job followed by continuation jobs. A new-block job carries
 the block's neighbor pairs, and the block fits the local warp model from
 them. A continuation job carries no pairs and uses the parameters of the
-most recent new-block job, which it names by its block tag.
+most recent new-block job, which it names by its block tag. It takes
+only the warp parameters from that job. Its other fields are its own,
+and it ignores mv_row, mv_col, w4_log2 and h4_log2.
 
 Each job is three header beats (H0, H1, H2) followed, for a new-block job
 only, by one pair beat for each neighbor pair. Reserved bits must be
@@ -91,7 +93,10 @@ Bits         Field      Meaning
 2            sub_x      plane is subsampled horizontally (chroma 4:2:0, 4:2:2)
 3            sub_y      plane is subsampled vertically (chroma 4:2:0)
 7:4          pairs      number of pair beats that follow (0 to 15, 0 for a continuation)
-11:8         tag        block tag; a continuation repeats its new-block job's tag
+11:8         tag        block tag; a new-block job does not take the tag of an
+                        earlier block while a continuation of that block may
+                        still be sent; a continuation repeats its new-block
+                        job's tag
 15:12        (reserved)
 18:16        w4_log2    log2 of Num_4x4_Blocks_Wide of the block (1 to 5)
 21:19        h4_log2    log2 of Num_4x4_Blocks_High of the block (1 to 5)
@@ -113,7 +118,8 @@ Bits         Field      Meaning
 35:32        col8       first sub-block column of the job within the block (j8)
 39:36        row8       first sub-block row of the job within the block (i8)
 42:40        cols_m1    sub-block columns in the job, less one (0 to 7)
-45:43        rows_m1    sub-block rows in the job, less one (0 to 4)
+45:43        rows_m1    sub-block rows in the job, less one (0 to 4, and 0 to 3
+                        in a 4:2:2 plane)
 63:46        (reserved)
 ============ ========== ======================================================
 
@@ -121,9 +127,10 @@ The block's top-left sample in the plane is at
 x = (4 mi_col) >> sub_x and y = (4 mi_row) >> sub_y. Sub-block (i8, j8)
 of the block has its top-left sample at (x + 8 j8, y + 8 i8), as in the
 block warp process. The job rectangle must lie within the block. A job
-holds at most 8 sub-block columns and 5 sub-block rows (64 x 40 samples).
-The block specification (section 4) shows that such a job fits a
-96 x 64 window under every valid warp, so a job sent again after a
+holds at most 8 sub-block columns and 5 sub-block rows (64 x 40 samples),
+or 4 sub-block rows (64 x 32 samples) in a 4:2:2 plane (sub_x 1,
+sub_y 0). The block specification (section 4) shows that such a job fits
+a 96 x 64 window under every valid warp, so a job sent again after a
 window miss always succeeds.
 
 2.4 Header beat H2
@@ -273,9 +280,11 @@ are:
   too, with reason 2, or reason 1 if its determinant is 0.
 - Reason 3 is given when a corner footprint leaves the window. The needed
   window starts at (min ix4 - 7, min iy4 - 7) over the four corners, and
-  ends at (max ix4 + 7, max iy4 + 7). With at most 8 x 5 sub-blocks, its
-  size is at most 83 columns (7 beats) and 59 rows. The core fetches it
-  and sends the job again with that window.
+  ends at (max ix4 + 7, max iy4 + 7). Within the rectangle limits of
+  section 2.3 it is at most 83 columns (7 beats) and 59 rows in a luma or
+  4:2:0 plane, 81 columns (7 beats) and 57 rows in a 4:2:2 plane, and
+  87 columns (8 beats) and 56 rows with sub_x 0 and sub_y 1. The core
+  fetches it and sends the job again with that window.
 - Reason 4 is given for a continuation job whose tag differs from the
   tag of the most recent new-block job accepted, or for one that arrives
   before any new-block job after a core reset. A continuation job sent
@@ -283,7 +292,9 @@ are:
   another block was accepted in between. The core must then send it
   again as a new-block job, with the block's H0 and all its pairs, and
   the rectangle of the missed job.
-- Reason 5 is given for a job with ``rows_m1`` above 4.
+- Reason 5 is given for a job with ``rows_m1`` above 4, or above 3 in a
+  4:2:2 plane. A new-block job with reason 5 still fits its block and is
+  the most recent new-block job for reason 4.
 
 Reasons are checked in the order 5, 4, then 1 or 2, then 3.
 
@@ -295,11 +306,13 @@ accepted, and output beats follow that order. The block accepts the next
 block's header and pairs, and fits its warp model, while the filter still
 works on earlier jobs.
 
-In steady state the filter completes one sub-block every 64 cycles. The
-filter latency is 46 cycles, the same for every sub-block: from the clock
-edge at which a reference memory captures the address of a sub-block's
-first row to the edge at which the second beat of that sub-block's first
-row is transferred, when ``pred_ready`` is high. Output backpressure never
+In steady state the filter completes one sub-block every 64 cycles, or
+every 32 with four horizontal lanes. The filter latency is 46 cycles
+with two horizontal lanes and 42 with four, the same for every
+sub-block: from the clock edge at which a reference memory captures the
+address of a sub-block's first row to the edge at which the second beat
+of that sub-block's first row is transferred, when ``pred_ready`` is
+high. Output backpressure never
 stalls the filter. A sub-block is started only when the output buffer
 has room for all its 16 beats, and a status beat only when it has room
 for one. For a new-block job whose window has arrived and whose filter is
@@ -316,7 +329,9 @@ The ring carries packets of two words, a header word and a data word, on
 ``ring_in_data`` with ``ring_in_valid`` high. Cycles with
 ``ring_in_valid`` low are idle and may fall between the two words. Each
 node passes every word on to ``ring_out_data`` two ``ring_clk`` cycles
-later, changing only the packets addressed to it.
+later, changing only the packets addressed to it. A word sampled from
+``ring_in_data`` at a rising edge of ``ring_clk`` is driven on
+``ring_out_data`` from the next rising edge.
 
 ============ ========== ======================================================
 Bits         Field      Meaning
@@ -347,7 +362,9 @@ Address  Name         Type Reset   Function
                                    bit 2 translate: blocks solved while set are
                                    invalid (release 1.3.1 and later)
 0x02     STATUS       RO   0x0000  bit 0 core_ready: core out of reset;
-                                   bit 1 busy: a job is in progress;
+                                   bit 1 busy: a job is in progress, from the
+                                   transfer of its first header beat to the
+                                   transfer of its last output beat;
                                    bits 3:2 set_full: sets holding a complete window
 0x03     JOBS         RO   0x0000  jobs completed, modulo 65536
 0x04     MISSES       RO   0x0000  window-miss status beats
@@ -362,7 +379,9 @@ also ignore bit 2 and read it as 0.
 
 CONTROL is held in the ring domain and copied into the core domain by a
 repeating request and acknowledge handshake, so a write takes effect in
-the core within 12 ``ring_clk`` cycles. The STATUS and count registers
+the core within 12 ``ring_clk`` cycles of the ``ring_clk`` edge that
+samples its data word, and after a write of accept = 0 no header beat is
+taken once they have passed. The STATUS and count registers
 are copies of core-domain values taken by the same kind of handshake, and
 a read returns a value at most 12 ``ring_clk`` cycles old.
 
@@ -549,8 +568,9 @@ Claim and release of slot  A new-block job waits until no queued or active job u
 8.4 Output FIFO and status queue
 --------------------------------
 
-The output path holds a 32-entry FIFO ahead of the ``pred_*`` registers
-and a four-entry status queue. Their cases are given below.
+The output path holds a FIFO of 16 entries for each horizontal lane (32
+with two lanes, 64 with four) ahead of the ``pred_*`` registers and a
+four-entry status queue. Their cases are given below.
 
 ========================== ========================================================== =====================
 Case                       Outcome                                                    Checked by
@@ -562,14 +582,14 @@ Write into empty FIFO      The beat reaches the port at the next edge. There is 
 ``pred_ready`` low         The port holds its beat and the FIFO keeps taking the      test=backpressure,
                            beats of started slots. It never overflows, because a      unit out, unit seq
                            sub-block starts only with 16 credits and a status slot
-                           with one, and the 32 credits match the 32 entries.
+                           with one, and there are as many credits as entries.
 Credit return and start    Both apply to the count. The start is decided on the       unit seq
                            count before the return, so a credit serves a start from
                            the second cycle after its transfer.
 Status push and pop        Both take place. A word is pushed at the start of its      unit out
                            slot and leaves about 40 cycles later, and slots start at
-                           least 64 cycles apart, so the queue holds at most one
-                           word.
+                           least 64 cycles apart (32 with four lanes), so the queue
+                           holds at most one word (two with four lanes).
 Status and sample beats    Written into the FIFO in slot order. Two slots never write test=invalid,
                            in the same cycle.                                         unit out
 ========================== ========================================================== =====================

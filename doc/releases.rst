@@ -67,16 +67,27 @@ below.
      - R10
      - SIGNOFF PASS from ``make signoff`` and from ``--release``, 30
        checks passed, none open. It rebuilds only from a build cache
-       (section 1.6).
+       (section 1.7).
 
 The records of release 1.3.1 and of its release run R38 are in the
-commits that follow its release commit 13021b8, those of release 1.3
+commits that follow 13021b8, those of release 1.3
 and of R35 in the commit that follows 9f19c22, those of release 1.2
 and of R33 in the commit that follows 4c25f05, and those of release 1.1
 and of R24 in commit 8f5f4fb.
 
+Release 1.4 is a new layout of release 1.3.1's function, with CONTROL
+bit 2 in the RTL and three faults of the RTL mended (section 1.1): the
+rectangle limit of 4:2:2 planes, the output credits and FIFO of the
+four-lane configuration, and STATUS busy while a job's last slot is in
+the filter. Its first build R39, from a clean clone with an empty build
+folder, passed every sign-off check but one routing rule, so release
+1.4 is not released yet.
+
+Release 1.3.1 is release 1.3 with CONTROL bit 2 made from 21 spare
+cells in the metal and via layers alone (section 1.2).
+
 Release 1.3 is release 1.2 with 94 groups of spare cells for
-metal-only changes (section 1.2), placed at the floorplan and held
+metal-only changes (section 1.3), placed at the floorplan and held
 fixed through every later stage. Its first build R34 missed hold at FF
 by 1.1 ps into the fill samples registers; global routing now repairs
 those paths with a larger margin, and R34b and the release run R35
@@ -100,7 +111,7 @@ global routing). The first build R32 of the candidate missed hold at
 FF by 0.5 ps on one fill input; the routed ECO now also swaps the
 capturing flip-flop (commits ea8880e and 9516864), and R32b, with that
 stage redone, passed every check. The release run R33 rebuilt the
-release commit from a clean checkout and signed it off (section 1.3).
+release commit from a clean checkout and signed it off (section 1.4).
 
 A release is built from its commit. A fresh clone is checked out at
 the release's tag (``git checkout v1.3.1``, ``v1.3``, ``v1.2``,
@@ -147,11 +158,147 @@ without the tags, the commit hash is checked out instead
 
 The machine needs about 40 GB of free memory. A build repeats only at
 the thread count of its release, since the views of releases 1.3.1,
-1.3, 1.2 and 1.1 come from 12 threads (the change's router is pinned at
+1.3, 1.2 and 1.1 and of the release 1.4 candidate come from 12 threads (the change's router is pinned at
 4) and those of release 1.0.1 from 8
 (section 5).
 
-1.1 Release 1.3.1
+1.1 Release 1.4, not yet released
+---------------------------------
+
+Release 1.4 is a new layout of release 1.3.1's function with three
+faults of the RTL mended. CONTROL bit 2 (``translate``) and the
+handshake guard after a core reset, which release 1.3.1 made on spare
+cells, are now in the RTL (Minotaur-WMP block specification, section
+3.5), so every spare of the new layout is free. The mends are these:
+
+- A job in a 4:2:2 plane (``sub_x`` 1, ``sub_y`` 0) holds at most 4
+  sub-block rows. There iy4 moves twice as far across a sub-block
+  column, so an 8 x 5 job of a valid block could need 65 window rows,
+  and its window-miss status named a wrapped row count, so the job
+  missed again at every resend. Such a job now returns reason 5
+  (Minotaur-WMP interface, sections 2.3 and 4.3, and block
+  specification, section 4).
+- The output credits and FIFO entries are 16 for each horizontal lane.
+  With four lanes, 32 of each let slots start 32 and 44 cycles apart in
+  turn, 1.68 samples a cycle. The two-lane layout keeps 32.
+- STATUS busy also covers a filter slot from its start until its first
+  sample reaches the output unit. It read 0 for about 41 cycles after
+  the start of a job's last slot.
+
+The outline, every pin and its position, the clocks, the port budgets
+and every limit and goal are those of release 1.3. The abstract keeps
+every pin of release 1.1 (``make check-pins``). A chip that takes
+release 1.4 in place of 1.3.1 sees reason 5 for a 4:2:2 job of 5
+sub-block rows, which release 1.3.1 took and could not serve.
+
+1.1.1 First build R39
+~~~~~~~~~~~~~~~~~~~~~
+
+Run R39 cloned commit e95e5e4, which holds the mended RTL, afresh,
+linked ``build/`` to an empty folder and ran ``NUM_CORES=12 make gds``.
+The clone then moved to commit b7af45a, whose stage inputs (RTL,
+constraints, flow scripts and settings) are byte for byte those of
+e95e5e4, so no stage was redone. ``make views`` wrote the views that
+the head holds, and ``signoff run --record`` wrote the figures of
+``runs/signoff.csv``.
+
+- Sign-off: SIGNOFF FAIL on ``routing`` alone, 28 checks passed. The
+  routing check found one corner spacing on M2 between two shapes of
+  net4983, a buffered scan enable net, at (137.475, 110.637) um. The
+  detailed router reported no violation, and its check
+  (``flow/check_route.tcl``) lists this corner among six same-net
+  corners on M2, which the routed ECO does not patch; it patches only
+  M3 corners between diagonal vias. The corner stands as a row of
+  ``signoff/pending`` (section 3).
+- Every project check passed: latency (46 cycles on every sub-block,
+  setup at most 65), metrics (no register over 24 loads, SLVT 2.3%),
+  the four-state reset simulation (1,430 checks), scan shift (16
+  chains, 14,006 flip-flops), the pin check against release 1.1's
+  abstract, the power report, the spare report (94 groups, every spare
+  free and in place), the scan count and the four-lane bench.
+
+The build to GDS took 3 h 57 min, detailed routing 2 h 42 min of it at
+a peak of 33.4 GB, 50 min of which beside a CI run; the views took 8 min
+and the sign-off run 31 min. The record of run R39 gives the detail,
+with the excerpt ``runs/r39_signoff_excerpt.txt`` and the test evidence
+``runs/r39_new_tests.txt``.
+
+1.1.2 Changes from release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rtl/wmp_cmd.sv``: reason 5 above ``rows_m1`` 3 in a 4:2:2 plane and
+  above 4 otherwise.
+- ``rtl/wmp_seq.sv`` and ``rtl/wmp_out.sv``: 16 credits and FIFO
+  entries for each horizontal lane.
+- ``rtl/wmp.sv``: a count of the filter slots between ``sb_start`` and
+  their first sample at ``wmp_out`` joins ``core_busy``.
+- ``rtl/wmp_ring.sv``, ``rtl/wmp_setup.sv`` and ``rtl/wmp.sv``: CONTROL
+  bit 2 and the acknowledge guard after a core reset, as release
+  1.3.1's patch made them.
+- Comments: the reason of the crossing bound for each handshake in
+  ``constraints/func.sdc`` and ``constraints/shift.sdc``, what the ring
+  guard covers, and the clock tree's routing layers in
+  ``flow/pre_cts.tcl``.
+- ``tests/wmp_tb.patch`` with the tests ``translate``, ``window_422``,
+  ``busy`` and ``rate``, applied by ``make bench-src``; ``make
+  bench-lanes4`` and ``make latency-lanes4`` run the four-lane RTL.
+- ``make signoff`` no longer makes release 1.3.1's change, whose files
+  stay in ``eco/`` (section 1.2.5).
+
+1.1.3 Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of run R39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Target
+     - Limit
+     - Measured
+   * - Core clock, ``func``, SS
+     - setup slack of at least 0 at 909 ps
+     - +24.2 ps
+   * - Hold, every mode and corner
+     - at least 0
+     - +4.5 ps at FF, +21.6 ps at SS
+   * - Power over the workload, TT
+     - at most 52.0 mW
+     - 46.52 mW
+   * - Cells after synthesis
+     - at most 85,000
+     - 78,067
+   * - Static IR drop
+     - at most 2% a rail
+     - 0.95% VDD, 0.72% VSS
+   * - Filter and setup latency, throughput
+     - at most 48 on every sub-block, setup at most 96, 64 cycles a
+       sub-block
+     - 46 on every sub-block, at most 65, 64, on the routed netlist
+   * - Four horizontal lanes, RTL
+     - 32 cycles a sub-block
+     - 32 (``rate``), filter latency 42 on every sub-block
+   * - Signal layers and routing rules
+     - M1 to M7, no rule broken
+     - none above M7; one corner spacing on M2 (open)
+   * - Scan
+     - every chain shifts
+     - 16 chains, 14,006 flip-flops
+   * - Spare cells
+     - every spare in place, tied, open, in no chain
+     - 94 groups, 1,974 cells, all free; 17.2 um at most to
+       a group
+   * - Testbenches
+     - the patched bench on the RTL and the routed netlist
+     - 12 of 12 runs on the RTL, gatesim 24 of 24; mutants 29 of
+       30 and 19 of 20, coverage 99.7% of lines and 99.5% of branches
+   * - Clock tree aims (insertion under 300 ps, skew under 50 ps, under
+       1,000 hold buffers)
+     - project aims, open
+     - 356 ps, 70 ps and 2,786
+
+1.2 Release 1.3.1
 -----------------
 
 Release 1.3.1 is release 1.3 with CONTROL bit 2 (``translate``), made
@@ -160,8 +307,7 @@ gates in 5 groups) carry the new logic, and only the metal and via
 layers M1 to M6 and V1 to V5 differ from release 1.3's GDS. Every cell
 of release 1.3 keeps its place and master, fill included, and the
 outline, every pin and its position, the clocks, the port budgets and
-every limit and goal are those of release 1.3 (Minotaur-WMP block
-specification, section 9.8). While the bit is 1, each block whose
+every limit and goal are those of release 1.3 (section 1.2.5). While the bit is 1, each block whose
 solve ends is given reason 2 (reason 1 if its determinant is 0), and
 the core side of the CONTROL handshake takes no value held from before
 its own reset ended (Minotaur-WMP interface, sections 5.2 and 6).
@@ -169,7 +315,7 @@ Its sign-off configuration is ``signoff/wmp_eco.toml`` (``wmp_eco``),
 beside ``signoff/wmp.toml`` for release 1.3's database, which the same
 build makes first; its views are in ``views/eco/``.
 
-1.1.1 Release run R38
+1.2.1 Release run R38
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3.1 is commit 13021b8, tagged v1.3.1. Run R38 cloned it
@@ -214,7 +360,7 @@ run R38 gives the detail, with the excerpt
 ``runs/r38_release_excerpt.txt`` and the comparisons
 ``runs/r38_compare.txt`` and ``runs/r38_compare_eco.txt``.
 
-1.1.2 Changes from release 1.3
+1.2.2 Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL, constraints and flow scripts that build release 1.3's database
@@ -241,7 +387,7 @@ and new make targets on that database.
   ``make eco-slacks``, ``make eco-gds-layers``, ``make
   eco-rtl-standin`` and ``make eco-locked-bench`` check the change.
 
-1.1.3 First build R36 and repeat R37
+1.2.3 First build R36 and repeat R37
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R36 made the change on a copy of R35's build folder and signed it
@@ -253,7 +399,7 @@ passed. Run R37 repeated the change from a clean clone on another copy
 of R35's build and found every result byte for byte equal to R36's
 (records of runs R36 and R37).
 
-1.1.4 Targets and measured figures
+1.2.4 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of ``wmp_eco`` in run R38, equal to R36's.
@@ -304,7 +450,160 @@ The figures below are those of ``wmp_eco`` in run R38, equal to R36's.
      - metal and via layers only
      - M1 to M6 and V1 to V5
 
-1.2 Release 1.3
+1.2.5 The change on spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The files named here stay in ``eco/`` and run from a checkout of
+release 1.3.1 (commit 13021b8), where ``eco/translate.mk`` lies in
+``mk/`` and the ``wmp_eco`` configurations in ``signoff/``. Release 1.4
+holds the same logic in its RTL (Minotaur-WMP block specification,
+section 3.5).
+
+
+Release 1.3.1 adds CONTROL bit 2 (``translate``, Minotaur-WMP interface, section 5.2)
+as a change in the metal layers of release 1.3 alone: every cell of 1.3
+keeps its master and its place, fill included, and only wires and vias
+differ. The RTL, constraints and flow scripts that build 1.3's database
+are unchanged, so ``make`` still builds release 1.3, and the change is a
+script on its final database.
+
+**RTL.** ``eco/translate.patch`` holds the RTL and testbench change.
+``make eco-src`` applies it with ``patch -p1`` to a copy of the sources
+under ``build/eco/src``, and ``make eco-synth`` synthesizes the copy with
+the flow's synthesis script and settings. That netlist is the reference
+of the equivalence check. The patch adds three registers beside bit 0's
+in ``wmp_ring``: the ring register ``control_translate`` (written by a
+CONTROL write, reset 0), the held copy ``ctrl_translate_held`` (loaded by
+the handshake's load, no reset) and the core copy ``cfg_translate``
+(taken by the handshake's capture, reset 0). ``wmp_setup`` ORs the core
+copy into its warpValid test when it writes the slot status, and
+CONTROL reads bit 2 back.
+
+**Handshake after a core reset.** In release 1.3 the ring side of the
+CONTROL handshake waits through a core reset with its request high and
+the held value loaded, and the core takes that value in the first cycle
+after its reset. A write made during the reset then reaches the core
+one transfer (70 to 80 ns) later. For bit 0 that admits or holds a few
+headers, but for bit 2 it would translate blocks that the host asked to
+have predicted. In release 1.3.1 the acknowledge ``ctrl_ack`` therefore
+resets to 1 and stays 1 until the status guard (``guard_done``, 32
+``clk`` cycles after the reset) has ended, and follows the synchronized
+request after that. It is high through the reset and the 32 cycles,
+at least 36 ``clk`` cycles, more than three ``ring_clk`` cycles, so
+the ring side sees it, ends any
+transfer that it loaded before or during the reset without the core
+taking it, and loads no new one until the acknowledge falls. The core
+copies keep their reset values until the first value loaded after the
+reset arrives, within the 12 ``ring_clk`` cycles that the interface
+allows (test ``translate``). A clear carried by a dropped
+transfer is covered by the reset's own clearing of the counts.
+
+**Mapping.** ``eco/translate.py`` runs on 1.3's final database and finds
+every object by query: bit 0's registers by name, and the nets that the
+new logic taps by the structure of bit 0's logic (for example the write
+enable as the second input of the AND2 in ``control_accept``'s hold
+term), stopping with a message when a structure is not as expected. It
+builds each new gate from the free spare of its kind nearest in x plus
+y to the cells that it joins. The mapping is given below (run R36);
+``q`` and ``h`` are the ring register and the held copy, ``c`` the core
+copy, and a trailing ``_n`` marks an inverted net.
+
+.. table:: Release 1.3.1 logic on spare cells (run R36, equal in the release run R38)
+
+   ====================================  ====================================================  ========================
+   Function                              Logic                                                 Spare
+   ====================================  ====================================================  ========================
+   Ring register ``control_translate``   SDFHx1, clock and scan enable of ``control_accept``   ``spare_c20_r2_sdfh_0``
+   Write enable                          INV of the hold term's write enable, low active       ``spare_c20_r2_inv_2``
+   Ring register data select             AOI22 (write, data[2]_n, write_n, q_n) gives D        ``spare_c20_r2_aoi22_0``
+   Ring register reset                   AO22 (ring reset_n, select), other inputs tied low    ``spare_c20_r2_ao22_0``
+   Held copy ``ctrl_translate_held``     SDFHx1 beside ``ctrl_accept_held``                    ``spare_c19_r1_sdfh_1``
+   Held copy load                        INV of the load term, low active                      ``spare_c19_r1_inv_0``
+   Held copy data select                 AOI22 (load, q_n, load_n, h_n)                        ``spare_c19_r1_aoi22_0``
+   Core copy ``cfg_translate``           SDFHx1 beside ``cfg_accept``                          ``spare_c19_r1_sdfh_0``
+   Capture                               NAND2 (ack_n, request) and INV                        ``spare_c19_r1_nand2_0``,
+                                                                                               ``spare_c19_r1_inv_2``
+   Core copy data select                 AO22 (capture, h_n, capture_n, c_n) gives D_n         ``spare_c19_r1_ao22_0``
+   Core copy reset                       NOR2 (core reset, select_n)                           ``spare_c19_r1_nor2_1``
+   Acknowledge                           NOR2 (core reset, guard_done_n), then NAND2 with      ``spare_c18_r2_nor2_2``,
+                                         request_n, in place of 1.3's AND2                     ``spare_c18_r2_nand2_2``
+   Read of CONTROL bit 2                 NOR2 (served read of 1 to 6 _n, q_n), NOR2            ``spare_c20_r2_nor2_2``,
+                                         (address[1], address[2]), NAND2 of both               ``spare_c20_r2_nor2_1``,
+                                                                                               ``spare_c20_r2_nand2_2``
+   Read data bit 2                       INV of 1.3's D, OAI22 (address term_n,                ``spare_c20_r2_inv_1``,
+                                         address[0]_n, 1.3's D_n, tied low)                    ``spare_c20_r2_oai22_0``
+   Translate to the setup unit           INV of c_n                                            ``spare_c07_r1_inv_0``
+   Slot status reason 2                  AO22 (1.3's reason-2 term, tied high, translate,      ``spare_c09_r3_ao22_0``
+                                         det_zero_n) into both slots' bit 1
+   ====================================  ====================================================  ========================
+
+That is 3 flip-flops and 18 gates in five groups. No cell of 1.3 loses
+all its loads: the acknowledge's old AND2 keeps its other load, and 1.3's
+read data and reason-2 gates now feed the new gates. A cell left without
+loads would stay in place with its inputs connected, since no cell may
+be removed. Each
+new flip-flop joins the clock net and the scan enable net of the
+register that it mirrors, so its gating and skew follow bit 0's, and is
+put into that register's chain right after it: the chain table grows
+from 14,001 to 14,004 scan flip-flops, chain 0 from 151 to 153 and
+chain 5 from 923 to 924, whose inversion changes. The script clears
+dont_touch on the used spares and on the tie nets of the groups that it
+edits, takes the used inputs off the tie nets, and marks every tie net
+dont_touch again. It writes the list of used spares with their functions
+and pins (``used_spares.tsv``), the changed nets (55) and the new chain
+tables.
+
+**Routing.** A plain incremental detailed route rips up and reroutes
+neighbouring nets and clock trunks as well, and moves arrivals on paths
+that the change never touched, while hold at FF has +3.2 ps. Only the
+changed nets are therefore routed (``eco/route_changed.tcl``): the
+patched database is written as DEF, a scratch session reads it, makes
+every other net a special net whose shapes are its exact wires, and
+routes the changed nets globally and in detail around them. Their new
+wires are copied into the patched database, which is then compared with
+its input: every other net's wiring word for word, the supply wiring
+box by box and every cell's master, place and status. The router's
+checker runs over the changed nets' area on the result, and a marker
+that the input lacks fails the step. The scratch router does not see
+corner spacing to a special wire, so a round that leaves such markers
+is repeated with those places blocked, at most four rounds
+(``eco/avoid_markers.py``). The router runs on 4 threads in every
+build. In run R36 the first round left 11 corner spacing markers
+between new and held wires, the second 1 and the third none: 55 nets
+and 936.9 um of new wire, with 81,430 held nets equal to the input, in
+36 min at up to 6.2 GB. Against release 1.3's GDS, only M1 to M6 and
+V1 to V5 differ (M1 in the enclosures of new V1 vias alone).
+
+**Timing.** The change's paths are short: the ring paths run at
+100 MHz, and the core copy reaches the slot status through 113 um of
+wire with +370 ps of setup slack at SS. ``make eco-slacks`` times every
+endpoint of both final databases with the flow's extracted parasitics
+(run R36): setup at SS stays +28.9 ps and hold at FF +3.1 ps (+3.2 ps
+in release 1.3, the same endpoint, far from the change), hold at SS
++20.2 ps. 368 endpoint checks moved by more than 2 ps, all on paths
+through the changed nets or clocked from the three rerouted leaf nets,
+none below +16.6 ps, and the new flip-flops have at least +21.4 ps of
+hold at FF. No endpoint went below 0, so no spare BUFx2 was needed for
+hold.
+
+**Checks.** The sign-off configuration ``signoff/wmp_eco.toml`` includes
+the locked limits and the bump file, names the patched copy's design
+and bench, the resynthesized netlist as ``files.synth`` and the flow
+variant's database, GDS and views, and keeps ``ports``,
+``base_layers``, ``pins`` and ``outline`` of release 1.3's final
+database in its ``[frozen]`` table. Its goals hold ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and
+``nets_rerouted`` at the edit list's 55. The held copy's crossing is
+listed by its spare name. ``make eco-signoff`` runs it and the
+project's checks on the change's netlist and layout (latency, metrics,
+four-state reset and scan shift simulations, pins, power, spares with
+the used list, the scan count, the endpoint slacks and the GDS layers),
+each with its bad-input twin. The ``rtl`` check cannot match the spare
+flip-flops to their registers and stays open with a ``tool:`` row; the
+same check on the resynthesized netlist, which ``equiv`` proves equal to
+the change's, stands in for it (``make eco-rtl-standin``).
+
+1.3 Release 1.3
 ---------------
 
 Release 1.3 is a drop-in for release 1.2 that adds spare cells for
@@ -318,7 +617,7 @@ those of release 1.2. The next change, CONTROL bit 2 (``translate``)
 in release 1.3.1, is to be made with these spares in the metal layers
 alone.
 
-1.2.1 Release run R35
+1.3.1 Release run R35
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 is commit 9f19c22, tagged v1.3. Run R35 cloned it afresh,
@@ -334,7 +633,7 @@ routing 1 h 3 min of it at a peak of 33.4 GB. The record of run R35
 gives the detail, with the excerpt ``runs/r35_release_excerpt.txt`` and
 the comparison ``runs/r35_compare.txt``.
 
-1.2.2 Changes from release 1.2
+1.3.2 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 changes the flow and the project's checks only.
@@ -354,12 +653,12 @@ Release 1.3 changes the flow and the project's checks only.
 - The routed ECO stops if a swap names a spare or dont_touch cell.
 - Global routing repairs hold into the fill samples registers with
   15 ps more uncertainty at their clock pins (commit 9759431), since
-  R34 missed hold at FF there by 1.1 ps (section 1.2.3).
+  R34 missed hold at FF there by 1.1 ps (section 1.3.3).
 - ``make power-report`` compares with release 1.2's R32b
   (``runs/r32b_power.json``); ``make netsim-bad`` cuts a scan link
   among ordinary flip-flops only.
 
-1.2.3 First build, runs R34 and R34b
+1.3.3 First build, runs R34 and R34b
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R34 built the spares (commit 840335f) from release 1.2's synthesis
@@ -384,7 +683,7 @@ project check passed on its layout: setup +28.9 ps at SS, hold +3.2 ps
 at FF and +20.2 ps at SS, 46.30 mW, and ``make spares`` with every
 spare in place, tied and free (record of run R34).
 
-1.2.4 Figures against release 1.2
+1.3.4 Figures against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.3 are compared below with those of
@@ -458,7 +757,7 @@ release 1.2.
      - +247.1 ps
      - +238.8 ps
 
-1.2.5 Targets and measured figures
+1.3.5 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.3 from run R34b (its views
@@ -564,7 +863,7 @@ committed). The run table lists every run.
        placed cell to two free flip-flops, 16.6 um to a free NAND2
      - R34b, ``make spares``
 
-1.2.6 Clock tree aims
+1.3.6 Clock tree aims
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 keeps the clock tree aims of releases 1.1 and 1.2, an
@@ -574,7 +873,7 @@ buffers. They are not met, at 332 ps, 68 ps and 2,626 in R34b (the
 of which about 260 are the samples registers' extra margin). They stay in ``signoff/pending`` as a project
 row, which enters no sign-off verdict.
 
-1.3 Release 1.2
+1.4 Release 1.2
 ---------------
 
 Release 1.2 is the 1.1 GHz grade of release 1.1 and a drop-in for it:
@@ -586,7 +885,7 @@ release before. The sign-off limits add the goal ``period_ns`` of at most 0.909,
 and the goals of at most 52.0 mW and 85,000 synthesized cells hold at
 the new clock.
 
-1.3.1 Release run R33
+1.4.1 Release run R33
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 is commit 4c25f05, tagged v1.2. Run R33 cloned it afresh,
@@ -604,7 +903,7 @@ build took 2 h 9 min, detailed routing 1 h 6 min of it at a peak of
 the excerpt ``runs/r33_release_excerpt.txt`` and the comparison
 ``runs/r33_compare.txt``.
 
-1.3.2 Changes from release 1.1
+1.4.2 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 changes the RTL, the constraints and the flow as follows.
@@ -634,12 +933,12 @@ reason (record of runs R25 to R31).
   so that no register drives more than 24 loads.
 - The routed hold ECO takes the capturing flip-flop as the last
   candidate of a hold path, after every cell on it (commit ea8880e,
-  section 1.3.3), and reports its WNS from a path search (9516864).
+  section 1.4.3), and reports its WNS from a path search (9516864).
 - New tools: ``make path-classes``, the bank read path in
   ``make clock-report``, ``make check-pins`` against release 1.1's
   abstract and ``make power-report`` against R23.
 
-1.3.3 First build, runs R32 and R32b
+1.4.3 First build, runs R32 and R32b
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R32 built commit 298279b, whose RTL, constraints and flow are those
@@ -665,7 +964,7 @@ buffer with an incremental detailed route was also tried on R32's
 database and stopped, since the router worked over the whole block
 (record of run R32).
 
-1.3.4 Figures against release 1.1
+1.4.4 Figures against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.2 are compared below with those of
@@ -748,7 +1047,7 @@ release 1.1 and of R30, the full pass at 909 ps before the fanout fix.
      - 13,906
      - 14,001
 
-1.3.5 Targets and measured figures
+1.4.5 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.2 from run R32b (commit 298279b
@@ -859,7 +1158,7 @@ run table lists every run.
      - 335 signal pins and the supply pins equal
      - R32b, ``make check-pins``
 
-1.3.6 Clock tree aims
+1.4.6 Clock tree aims
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 keeps the clock tree aims of release 1.1, an insertion under
@@ -867,7 +1166,7 @@ Release 1.2 keeps the clock tree aims of release 1.1, an insertion under
 not met, at 351 ps, 61 ps and 2,443 in R32b, and stay in
 ``signoff/pending`` as a project row, which enters no sign-off verdict.
 
-1.4 Release 1.1
+1.5 Release 1.1
 ---------------
 
 Release 1.1 is commit ef191fa, tagged v1.1. It replaces release 1.0.1
@@ -878,7 +1177,7 @@ function are those of release 1.0.1. The specification adds two goals,
 at most 52.0 mW of power over the workload and at most 85,000 cells
 after synthesis.
 
-1.4.1 Release run R24
+1.5.1 Release run R24
 ~~~~~~~~~~~~~~~~~~~~~
 
 Run R24 cloned commit ef191fa afresh, linked ``build/`` to an empty
@@ -894,7 +1193,7 @@ The record of run R24 gives the detail, with the excerpt
 ``runs/r24_release_excerpt.txt`` and the comparison
 ``runs/r24_compare.txt``.
 
-1.4.2 Changes from release 1.0.1
+1.5.2 Changes from release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 changes the RTL and the flow as follows:
@@ -922,7 +1221,7 @@ Release 1.1 changes the RTL and the flow as follows:
   1.0.1's, and ``make check-pins`` checks that the abstract keeps the
   pins of release 1.0.1.
 
-1.4.3 First build, run R23
+1.5.3 First build, run R23
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run R23 is the first build of release 1.1. It built commit a842ccb,
@@ -941,7 +1240,7 @@ committed under ``views/``. With them committed,
 ``runs/signoff.csv`` and ended SIGNOFF PASS with 29 checks passed. The
 release run R24 repeated the build from the release commit.
 
-1.4.4 Figures against release 1.0.1
+1.5.4 Figures against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.1 are compared below with those of release
@@ -1021,13 +1320,13 @@ level of the hierarchy. The figures given earlier for R20 (2,416) and
 R12 (1,960) counted only those at the top level (record of run R23,
 section 4).
 
-1.4.5 Targets and measured figures
+1.5.5 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.1 from run R23 (commit
 a842ccb, with its views committed). The release run R24 (commit
 ef191fa) rebuilt that layout and measured the same figures. Release
-1.0.1's figures are in section 1.5 and in the record of run R14, and
+1.0.1's figures are in section 1.6 and in the record of run R14, and
 the run table lists every run.
 
 .. list-table::
@@ -1139,7 +1438,7 @@ the run table lists every run.
      - 335 signal pins and the supply pins equal
      - R23, ``make check-pins``
 
-1.4.6 Clock tree aims
+1.5.6 Clock tree aims
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 also aimed at a ``clk`` tree with an insertion under 300 ps,
@@ -1151,7 +1450,7 @@ by region and span (R17, R17b), the balance of gated subtrees (R17b,
 R19, R20) and the scan order by clock arrival (R21a, R23). Section 3
 gives what limits them.
 
-1.5 Release 1.0.1
+1.6 Release 1.0.1
 -----------------
 
 Release 1.0.1 is commit ae3f974, tagged v1.0.1. Its release run R14
@@ -1208,7 +1507,7 @@ The figures of the release run R14 are listed below.
        24.5%, 1,430 reset checks in ``netsim-reset``, 16 chains of
        15,545 flip-flops in ``netsim-scan``, all passed
 
-1.6 Release 1.0
+1.7 Release 1.0
 ---------------
 
 Release 1.0 is commit 4dcab07. Its release run R10 ran ``make signoff``
@@ -1230,10 +1529,12 @@ committed files do not rebuild.
 2 Status
 ========
 
-Release 1.3.1, CONTROL bit 2 as a metal-only change on release 1.3
-(Minotaur-WMP block specification, section 9.8), is released by its
-release run R38 with one open row, ``wmp_eco:rtl:random`` (``tool:``).
-Release 1.3 is signed off by its release run R35, release 1.2 by its
+The head builds the release 1.4 candidate, whose first build R39
+passed every sign-off check but one routing rule. Release 1.3.1,
+CONTROL bit 2 as a metal-only change on release 1.3 (section 1.2.5), is
+released by its release run R38 with one open row,
+``wmp_eco:rtl:random`` (``tool:``), which stays with its configuration
+in ``eco/``. Release 1.3 is signed off by its release run R35, release 1.2 by its
 release run R33, release 1.1 by R24 and release 1.0.1 by R14; each
 stays buildable from its tag. The state of each item of the project is
 listed below.
@@ -1245,6 +1546,25 @@ listed below.
    * - Item
      - State
      - Run
+   * - Release 1.4 RTL: the rectangle limit of 4:2:2 planes, the output
+       credits and FIFO by lane count, STATUS busy through the filter,
+       CONTROL bit 2 in the RTL
+     - closed: the tests ``window_422``, ``busy``, ``rate`` (four lanes)
+       and ``translate`` fail on release 1.3.1's RTL and pass on release
+       1.4's; mutants 29 of 30 and 19 of 20, coverage 99.7% of lines and
+       99.5% of branches; gatesim 24 of 24 on the routed netlists
+     - R39
+   * - Release 1.4, first build from a clean clone with an empty build
+       folder
+     - open: SIGNOFF FAIL on ``routing`` alone (one corner spacing on M2
+       between two shapes of net4983), 28 checks passed, +24.2 ps setup
+       at SS, +4.5 ps hold at FF, 46.52 mW, 0.95% drop; every project
+       check passed; views and recorded figures committed
+     - R39
+   * - Release 1.4 release run from a clean clone of its commit,
+       ``--release``, tag v1.4
+     - open, after the routing rule is met
+     -
    * - Release 1.3.1, first build of the change on release 1.3's final
        database (ECO script, changed-net routing, sign-off
        configuration ``wmp_eco``, project checks)
@@ -1356,9 +1676,22 @@ listed below.
 ============
 
 Releases 1.0.1, 1.1, 1.2 and 1.3 have no open sign-off item. Releases
-1.3.1, 1.3 and 1.2 keep the clock tree aims of release 1.1 open, at 332 ps of
-insertion, 68 ps of skew at SS and 2,626 hold buffers in R34b (351 ps,
-61 ps and 2,443 in R32b).
+1.4, 1.3.1, 1.3 and 1.2 keep the clock tree aims of release 1.1 open, at
+356 ps of insertion, 70 ps of skew at SS and 2,786 hold buffers in R39
+(332 ps, 68 ps and 2,626 in R34b, 351 ps, 61 ps and 2,443 in R32b).
+
+The release 1.4 candidate is open on one routing rule,
+``wmp:routing:rules/Corner_Spacing/M2`` in ``signoff/pending``: in R39's
+final database two M2 shapes of net4983, a buffered scan enable net,
+meet at a corner closer than the rule allows, at (137.475, 110.637) um.
+The detailed router reported no violation. Its check in the routed ECO
+stage (``flow/check_route.tcl``) reports this corner among six corners
+on M2 between shapes of one net, and the ECO patches only the M3
+corners between diagonal vias that R07 showed. The mend is a patch of
+same-net M2 corners in the routed ECO, with that stage and the sign-off
+run again; no earlier release had such a corner. Release 1.4 is
+released after that, with a release run from a clean clone of its
+commit.
 
 Release 1.3.1 is released by R38 with one open row in its sign-off
 configuration ``wmp_eco``, ``wmp_eco:rtl:random``, whose reason starts with ``tool:``: with the
@@ -1394,8 +1727,28 @@ to 2,440 in R23.
 4 Known weaknesses
 ==================
 
-The change and tests of release 1.3.1 add the weaknesses listed first
-below; those of releases 1.3, 1.2 and 1.1 follow.
+Release 1.4 has the weaknesses listed first below. Those of release
+1.3.1's change on spare cells, of releases 1.3, 1.2 and 1.1 follow.
+
+- The four-lane configuration is checked on the RTL alone: ``make
+  bench-lanes4`` runs ``rate`` and ``basic``, and ``make
+  latency-lanes4`` the latency bench. No layout or sign-off run is
+  made of it, and its figures in the interface (32 cycles a sub-block,
+  a filter latency of 42 cycles, 64 FIFO entries and credits) rest on
+  those runs.
+- The test ``busy`` judges a STATUS read only when the ring edge that
+  served it lies more than 12 ``ring_clk`` cycles after the job's first
+  header beat and before its first output beat, so it sees a gap in
+  busy only where a status copy falls into it. On release 1.3.1's RTL
+  it found the 41-cycle gap after a slot's start at about half of the
+  window offsets, and the one-cycle gap at a status slot's start only
+  at one or two of its 80 offsets.
+- R39 built the layout stages at commit e95e5e4 and ran ``make
+  signoff`` at the release commit in the same clone. The stage inputs
+  of the two commits are byte for byte the same, so no stage was
+  redone, but no build started from the release commit itself.
+
+Release 1.3.1's change on spare cells has the weaknesses listed below.
 
 - Two sign-off runs of ``wmp_eco`` at once do not fit in the machine's
   memory: in R38 the ``--release`` run, started beside ``make
@@ -1597,8 +1950,11 @@ The folders of the repository are listed below.
    * - ``rtl/``
      - SystemVerilog RTL, one module per file, top module ``wmp``
    * - ``tb/``
-     - top-level testbench (``wmp_tb``) and simulation models for the
-       project's runs
+     - top-level testbench (``wmp_tb``), locked, and simulation models
+       for the project's runs
+   * - ``tests/wmp_tb.patch``
+     - later top-level tests, applied to a copy of the testbench by
+       ``make bench-src``
    * - ``model/``
      - bit-exact Python reference model and the case generator
    * - ``tests/cases/``
@@ -1625,3 +1981,7 @@ The folders of the repository are listed below.
        releases
    * - ``runs/``
      - run table, run records, layout pictures and report excerpts
+   * - ``eco/``
+     - release 1.3.1's change on spare cells (patch, scripts, make rules
+       and ``wmp_eco`` configurations), run from a checkout of commit
+       13021b8

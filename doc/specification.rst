@@ -142,9 +142,12 @@ the job.
 3.4 Output credits
 ------------------
 
-``wmp_seq`` holds a credit count, 32 after reset. A sub-block slot needs
-16 credits to start and a status slot needs one, and the start takes
-them. ``wmp_out`` returns one credit with ``beat_taken`` in the cycle
+``wmp_seq`` holds a credit count, 16 for each horizontal lane after
+reset (32 with two lanes, 64 with four), as many as ``wmp_out`` has FIFO
+entries. A sub-block slot needs 16 credits to start and a status slot
+needs one, and the start takes them. With four lanes a sub-block's beats
+hold their credits until about 76 cycles after its start, so 64 credits
+let a slot start every 32 cycles. ``wmp_out`` returns one credit with ``beat_taken`` in the cycle
 after each transfer on the ``pred_*`` port, so a returned credit can
 serve a start from the second cycle after its transfer. The FIFO
 therefore never overflows, and ``pred_ready`` reaches only the FIFO.
@@ -152,13 +155,38 @@ therefore never overflows, and ``pred_ready`` reaches only the FIFO.
 3.5 Ring to core
 ----------------
 
-``wmp_ring`` delivers ``cfg_accept`` and a one-cycle ``cfg_clear`` in the
-``clk`` domain. It takes ``core_busy`` and ``set_full[1:0]`` from the
-core, and counts the beats that ``wmp_out`` reports with
+``wmp_ring`` delivers ``cfg_accept``, ``cfg_translate`` and a one-cycle
+``cfg_clear`` in the ``clk`` domain. It takes ``core_busy`` and
+``set_full[1:0]`` from the core. ``core_busy`` is high while any unit
+holds a job and while a filter slot is between its ``sb_start`` and the
+arrival of its first sample at ``wmp_out``, so it covers every job from
+the transfer of its first header beat to the transfer of its last output
+beat. ``wmp_ring`` counts the beats that ``wmp_out`` reports with
 ``ev_job_done``, ``ev_miss``, ``ev_invalid`` and ``ev_reject``, each a
 one-cycle pulse in the cycle after the transfer of the corresponding last
 beat. A clear that meets a pulse in the same cycle wins, and the event
 is not counted.
+
+CONTROL bits 0 (``accept``) and 2 (``translate``) each have three
+registers in ``wmp_ring``: the ring register (``control_accept``,
+``control_translate``), written by a CONTROL write, the held copy
+(``ctrl_accept_held``, ``ctrl_translate_held``), loaded by the
+handshake's load, and the core copy (``cfg_accept``,
+``cfg_translate``), taken by the handshake's capture. ``wmp_setup`` ORs
+``cfg_translate`` into its warpValid test when it writes the slot
+status.
+
+The core resets its acknowledge ``ctrl_ack`` to 1 and holds it at 1
+until the status guard (``guard_done``, 32 ``clk`` cycles after the
+reset) has ended, and it follows the synchronized request after that.
+It is high through the reset and the 32 cycles, at least 36 ``clk``
+cycles, more than three ``ring_clk`` cycles, so the ring side sees it,
+ends any transfer that it loaded before or during the reset without the
+core taking it, and loads no new one until the acknowledge falls. The
+core copies keep their reset values until the first value loaded after
+the reset arrives, within the 12 ``ring_clk`` cycles that the interface
+allows (test ``translate``). A clear carried by a dropped transfer is
+covered by the reset's own clearing of the counts.
 
 4 Reference window
 ==================
@@ -176,16 +204,34 @@ Bank k reads word column c0 + ((k - c0) mod 4) with c0 = x / 6. One read
 cycle of the active set therefore gives the whole segment, which the
 alignment unit rotates by c0 mod 4 and shifts by x mod 6 fields.
 
-The job rectangle is limited to 8 x 5 sub-blocks. Under every valid warp
-the diagonal parameters lie within 65536 +- 8191 and the others within
-+- 8191 (the clamps of the warp estimation process). Across the job's
-corner sub-blocks, ix4 then changes by at most
-(73727 x 56 + 8191 x 32) / 65536 + 1 = 68 and iy4 by at most
-(8191 x 56 + 73727 x 32) / 65536 + 1 = 44, so the job needs at most
-83 columns and 59 rows. With 6 sub-block rows it could need 68 rows,
-more than a set holds. The bound is safe rather than tight, because
-warpValid fails with all four parameters at their clamps. The largest
-valid window is 81 columns by 58 rows, which case s3_window reaches.
+The job rectangle is limited to 8 sub-block columns and 5 sub-block
+rows, or 4 rows in a 4:2:2 plane. Under every valid warp the diagonal
+parameters lie within 65536 +- 8191 and the others within +- 8191 (the
+clamps of the warp estimation process). In the block warp process a
+sub-block column moves the source position by 8 << sub_x samples and a
+row by 8 << sub_y, and x4 and y4 are shifted right by sub_x and sub_y.
+Across the corner sub-blocks of a job with C columns and R rows, ix4
+then changes by at most
+(73727 x 8 (C - 1) + 8191 x 8 (R - 1) x 2^(sub_y - sub_x)) / 65536 and
+iy4 by at most (8191 x 8 (C - 1) x 2^(sub_x - sub_y) + 73727 x 8 (R - 1))
+/ 65536, each rounded up, with 1 added for rounding. The table below
+gives these changes and the window with the 15 x 15 footprint added.
+
+================== ====== ============= ============= ======= ====
+Plane              Limit  ix4 change    iy4 change    Columns Rows
+================== ====== ============= ============= ======= ====
+luma, 4:2:0        8 x 5  68            44            83      59
+4:2:2              8 x 4  66            42            81      57
+sub_x 0, sub_y 1   8 x 5  72            41            87      56
+================== ====== ============= ============= ======= ====
+
+Every window fits a set. One more sub-block row would need 68 rows in a
+luma or 4:2:0 plane, 66 in a 4:2:2 plane and 65 with sub_x 0 and
+sub_y 1, more than a set holds, and in a 4:2:2 plane a valid block with
+an 8 x 5 job does need 65 rows (test window_422). The bound is safe
+rather than tight, because warpValid fails with all four parameters at
+their clamps. The largest valid luma window is 81 columns by 58 rows,
+which case s3_window reaches.
 
 5 Filter pipeline and latency
 =============================
@@ -239,7 +285,8 @@ clock gate of its own, so an entry has no hold multiplexer and only the
 group being written is clocked. The filter unit bench checks that slots
 start at least 64 edges apart and that no entry is written between its
 write and its last read. With four horizontal lanes, slots start 32
-cycles apart and the buffer keeps two halves used in turn.
+cycles apart, the buffer keeps two halves used in turn, and the second
+beat of row 0 is transferred at edge 42 (``make latency-lanes4``).
 
 The path from SRAM data through set select, rotate and field select ends
 in the segment register, and the multiply and sum trees start from it.
@@ -1061,7 +1108,7 @@ each free spare dont_touch as above, every input on its group's tie net
 of the right level, no output loaded, and no chain or clock net. Given
 the list of used spares of a change (``SPARES_USED``), it also checks
 the list against the database and each used flip-flop's place in its
-chain (section 9.8). It gives the counts by type and
+chain. It gives the counts by type and
 the distances above, and fails on a bad input (``make spares-bad``).
 ``make signoff`` runs it on the final database, and CI on the globally
 placed one.
@@ -1082,157 +1129,10 @@ leaves used spare flip-flops unclocked, off ``scan_en`` and outside
 every chain; each check fails on them. The sign-off command needs no
 entry for spare cells.
 
-The first change made with the spares is release 1.3.1 (section 9.8).
-The locked top-level testbench never writes CONTROL bit 2, so it can
-show only that the changed block behaves as before with the bit clear,
-and the change's test patch adds a test that sets it (design review,
-item H3).
-
-9.8 Release 1.3.1 change
-------------------------
-
-Release 1.3.1 adds CONTROL bit 2 (``translate``, interface section 5.2)
-as a change in the metal layers of release 1.3 alone: every cell of 1.3
-keeps its master and its place, fill included, and only wires and vias
-differ. The RTL, constraints and flow scripts that build 1.3's database
-are unchanged, so ``make`` still builds release 1.3, and the change is a
-script on its final database.
-
-**RTL.** ``eco/translate.patch`` holds the RTL and testbench change.
-``make eco-src`` applies it with ``patch -p1`` to a copy of the sources
-under ``build/eco/src``, and ``make eco-synth`` synthesizes the copy with
-the flow's synthesis script and settings. That netlist is the reference
-of the equivalence check. The patch adds three registers beside bit 0's
-in ``wmp_ring``: the ring register ``control_translate`` (written by a
-CONTROL write, reset 0), the held copy ``ctrl_translate_held`` (loaded by
-the handshake's load, no reset) and the core copy ``cfg_translate``
-(taken by the handshake's capture, reset 0). ``wmp_setup`` ORs the core
-copy into its warpValid test when it writes the slot status, and
-CONTROL reads bit 2 back.
-
-**Handshake after a core reset.** In release 1.3 the ring side of the
-CONTROL handshake waits through a core reset with its request high and
-the held value loaded, and the core takes that value in the first cycle
-after its reset. A write made during the reset then reaches the core
-one transfer (70 to 80 ns) later. For bit 0 that admits or holds a few
-headers, but for bit 2 it would translate blocks that the host asked to
-have predicted. In release 1.3.1 the acknowledge ``ctrl_ack`` therefore
-resets to 1 and stays 1 until the status guard (``guard_done``, 32
-``clk`` cycles after the reset) has ended, and follows the synchronized
-request after that. It is high through the reset and the 32 cycles,
-at least 36 ``clk`` cycles, more than three ``ring_clk`` cycles, so
-the ring side sees it, ends any
-transfer that it loaded before or during the reset without the core
-taking it, and loads no new one until the acknowledge falls. The core
-copies keep their reset values until the first value loaded after the
-reset arrives, within the 12 ``ring_clk`` cycles that the interface
-allows (test ``translate``). A clear carried by a dropped
-transfer is covered by the reset's own clearing of the counts.
-
-**Mapping.** ``eco/translate.py`` runs on 1.3's final database and finds
-every object by query: bit 0's registers by name, and the nets that the
-new logic taps by the structure of bit 0's logic (for example the write
-enable as the second input of the AND2 in ``control_accept``'s hold
-term), stopping with a message when a structure is not as expected. It
-builds each new gate from the free spare of its kind nearest in x plus
-y to the cells that it joins. The mapping is given below (run R36);
-``q`` and ``h`` are the ring register and the held copy, ``c`` the core
-copy, and a trailing ``_n`` marks an inverted net.
-
-.. table:: Release 1.3.1 logic on spare cells (run R36, equal in the release run R38)
-
-   ====================================  ====================================================  ========================
-   Function                              Logic                                                 Spare
-   ====================================  ====================================================  ========================
-   Ring register ``control_translate``   SDFHx1, clock and scan enable of ``control_accept``   ``spare_c20_r2_sdfh_0``
-   Write enable                          INV of the hold term's write enable, low active       ``spare_c20_r2_inv_2``
-   Ring register data select             AOI22 (write, data[2]_n, write_n, q_n) gives D        ``spare_c20_r2_aoi22_0``
-   Ring register reset                   AO22 (ring reset_n, select), other inputs tied low    ``spare_c20_r2_ao22_0``
-   Held copy ``ctrl_translate_held``     SDFHx1 beside ``ctrl_accept_held``                    ``spare_c19_r1_sdfh_1``
-   Held copy load                        INV of the load term, low active                      ``spare_c19_r1_inv_0``
-   Held copy data select                 AOI22 (load, q_n, load_n, h_n)                        ``spare_c19_r1_aoi22_0``
-   Core copy ``cfg_translate``           SDFHx1 beside ``cfg_accept``                          ``spare_c19_r1_sdfh_0``
-   Capture                               NAND2 (ack_n, request) and INV                        ``spare_c19_r1_nand2_0``,
-                                                                                               ``spare_c19_r1_inv_2``
-   Core copy data select                 AO22 (capture, h_n, capture_n, c_n) gives D_n         ``spare_c19_r1_ao22_0``
-   Core copy reset                       NOR2 (core reset, select_n)                           ``spare_c19_r1_nor2_1``
-   Acknowledge                           NOR2 (core reset, guard_done_n), then NAND2 with      ``spare_c18_r2_nor2_2``,
-                                         request_n, in place of 1.3's AND2                     ``spare_c18_r2_nand2_2``
-   Read of CONTROL bit 2                 NOR2 (served read of 1 to 6 _n, q_n), NOR2            ``spare_c20_r2_nor2_2``,
-                                         (address[1], address[2]), NAND2 of both               ``spare_c20_r2_nor2_1``,
-                                                                                               ``spare_c20_r2_nand2_2``
-   Read data bit 2                       INV of 1.3's D, OAI22 (address term_n,                ``spare_c20_r2_inv_1``,
-                                         address[0]_n, 1.3's D_n, tied low)                    ``spare_c20_r2_oai22_0``
-   Translate to the setup unit           INV of c_n                                            ``spare_c07_r1_inv_0``
-   Slot status reason 2                  AO22 (1.3's reason-2 term, tied high, translate,      ``spare_c09_r3_ao22_0``
-                                         det_zero_n) into both slots' bit 1
-   ====================================  ====================================================  ========================
-
-That is 3 flip-flops and 18 gates in five groups. No cell of 1.3 loses
-all its loads: the acknowledge's old AND2 keeps its other load, and 1.3's
-read data and reason-2 gates now feed the new gates. A cell left without
-loads would stay in place with its inputs connected, since no cell may
-be removed. Each
-new flip-flop joins the clock net and the scan enable net of the
-register that it mirrors, so its gating and skew follow bit 0's, and is
-put into that register's chain right after it: the chain table grows
-from 14,001 to 14,004 scan flip-flops, chain 0 from 151 to 153 and
-chain 5 from 923 to 924, whose inversion changes. The script clears
-dont_touch on the used spares and on the tie nets of the groups that it
-edits, takes the used inputs off the tie nets, and marks every tie net
-dont_touch again. It writes the list of used spares with their functions
-and pins (``used_spares.tsv``), the changed nets (55) and the new chain
-tables.
-
-**Routing.** A plain incremental detailed route rips up and reroutes
-neighbouring nets and clock trunks as well, and moves arrivals on paths
-that the change never touched, while hold at FF has +3.2 ps. Only the
-changed nets are therefore routed (``eco/route_changed.tcl``): the
-patched database is written as DEF, a scratch session reads it, makes
-every other net a special net whose shapes are its exact wires, and
-routes the changed nets globally and in detail around them. Their new
-wires are copied into the patched database, which is then compared with
-its input: every other net's wiring word for word, the supply wiring
-box by box and every cell's master, place and status. The router's
-checker runs over the changed nets' area on the result, and a marker
-that the input lacks fails the step. The scratch router does not see
-corner spacing to a special wire, so a round that leaves such markers
-is repeated with those places blocked, at most four rounds
-(``eco/avoid_markers.py``). The router runs on 4 threads in every
-build. In run R36 the first round left 11 corner spacing markers
-between new and held wires, the second 1 and the third none: 55 nets
-and 936.9 um of new wire, with 81,430 held nets equal to the input, in
-36 min at up to 6.2 GB. Against release 1.3's GDS, only M1 to M6 and
-V1 to V5 differ (M1 in the enclosures of new V1 vias alone).
-
-**Timing.** The change's paths are short: the ring paths run at
-100 MHz, and the core copy reaches the slot status through 113 um of
-wire with +370 ps of setup slack at SS. ``make eco-slacks`` times every
-endpoint of both final databases with the flow's extracted parasitics
-(run R36): setup at SS stays +28.9 ps and hold at FF +3.1 ps (+3.2 ps
-in release 1.3, the same endpoint, far from the change), hold at SS
-+20.2 ps. 368 endpoint checks moved by more than 2 ps, all on paths
-through the changed nets or clocked from the three rerouted leaf nets,
-none below +16.6 ps, and the new flip-flops have at least +21.4 ps of
-hold at FF. No endpoint went below 0, so no spare BUFx2 was needed for
-hold.
-
-**Checks.** The sign-off configuration ``signoff/wmp_eco.toml`` includes
-the locked limits and the bump file, names the patched copy's design
-and bench, the resynthesized netlist as ``files.synth`` and the flow
-variant's database, GDS and views, and keeps ``ports``,
-``base_layers``, ``pins`` and ``outline`` of release 1.3's final
-database in its ``[frozen]`` table. Its goals hold ``cells_added``,
-``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and
-``nets_rerouted`` at the edit list's 55. The held copy's crossing is
-listed by its spare name. ``make eco-signoff`` runs it and the
-project's checks on the change's netlist and layout (latency, metrics,
-four-state reset and scan shift simulations, pins, power, spares with
-the used list, the scan count, the endpoint slacks and the GDS layers),
-each with its bad-input twin. The ``rtl`` check cannot match the spare
-flip-flops to their registers and stays open with a ``tool:`` row; the
-same check on the resynthesized netlist, which ``equiv`` proves equal to
-the change's, stands in for it (``make eco-rtl-standin``).
+Release 1.3.1 made CONTROL bit 2 (``translate``) on release 1.3's
+layout from 21 spares in five groups (Minotaur-WMP releases, section
+1.2.5). From release 1.4 that logic is in the RTL, and every spare of
+the layout is free.
 
 10 Verification
 ===============
@@ -1242,8 +1142,10 @@ the change's, stands in for it (``make eco-rtl-standin``).
 
 The top-level testbench ``wmp_tb`` is written from this specification and
 the interface specification, and checks every output beat against the
-reference model's expected beats in tests/cases. Its runs are listed
-below.
+reference model's expected beats in tests/cases. It is locked, so its
+later tests are carried in ``tests/wmp_tb.patch``, which ``make
+bench-src`` applies to a copy under ``build/bench``. That copy is the
+bench that sign-off runs. Its runs are listed below.
 
 =================== =================================================================
 Run                 Covers
@@ -1252,8 +1154,12 @@ test=basic          luma and 4:2:0 chroma jobs, random gaps and output stalls
 test=compound       compound-precision output mixed with final output
 test=review         review cases R2, R3 (miss, then resend), R4, R6, S1 and S3,
                     directed Div_Lut, position and needed-window cases, det of
-                    every bit length and pairs up to 255 samples from the centre
-test=invalid        det equal to 0, warpValid equal to 0, reasons 4 and 5
+                    every bit length and pairs up to 255 samples from the centre,
+                    and in the same run (``test=review,window_422``) the rectangle
+                    limit of each plane format
+test=invalid        det equal to 0, warpValid equal to 0, reasons 4 and 5, and
+                    in the same run (``test=invalid,busy,rate``) STATUS busy across
+                    the filter latency and the sub-block spacing at full rate
 test=backpressure   ``pred_ready`` low at each beat of a sub-block, stalls of 1 to
                     100 cycles, then random
 test=late_fill      commands far ahead of their windows, fill with long pauses
@@ -1262,7 +1168,8 @@ test=reset_core     core reset alone at the minimum length in mid-traffic, an
 test=reset_ring     ring reset alone in mid-packet and mid-traffic
 test=reset_both     both resets together and overlapping, from random states and
                     at each phase of a CONTROL transfer
-test=ring           ring protocol, registers, accept, clear and counts
+test=ring           ring protocol, registers, accept, clear and counts, and in the
+                    same run (``test=ring,translate``) CONTROL bit 2
 test=workload       full-rate stream, ``subblock_cycles`` and the setup latency at
                     the ports, activity for power
 four tests          one run, ``test=reset_core_first,reset_ring_first,reset_sweep,``
@@ -1274,19 +1181,45 @@ four tests          one run, ``test=reset_core_first,reset_ring_first,reset_swee
                     parameter clamps (``clamps``)
 =================== =================================================================
 
-Release 1.3.1's test patch (section 9.8) adds the test ``translate`` to
-the ring run, which becomes ``test=ring,translate``. It writes CONTROL
-bit 2 in mid-traffic and requires reason 2 with the job's tag for every
-later new-block and continuation job, INVALIDS and the read-back (bits
-15:3 read 0). It sweeps 66 blocks across the 12-cycle window and
-accepts either outcome only inside it. It offers a block at the first
-edge after a ring reset and after a core reset, clears the bit during
-a core reset at every ``clk`` phase of a ring period and just before a
-minimum-length core reset, and requires the block offered in the first
-cycle after the reset to be predicted. Clearing the bit restores
-bit-exact prediction of the ``basic`` case, and the ``invalid`` case
-keeps reasons 1, 4 and 5 ahead of reason 2. The test fails on release
-1.3's RTL and on the change with ``ctrl_ack`` reset to 0.
+The tests of the patch are these. ``translate`` writes CONTROL bit 2 in
+mid-traffic and requires reason 2 with the job's tag for every later
+new-block and continuation job, INVALIDS and the read-back (bits 15:3
+read 0). It sweeps 66 blocks across the 12-cycle window and accepts
+either outcome only inside it. It offers a block at the first edge after
+a ring reset and after a core reset, clears the bit during a core reset
+at every ``clk`` phase of a ring period and just before a minimum-length
+core reset, and requires the block offered in the first cycle after the
+reset to be predicted. Clearing the bit restores bit-exact prediction of
+the ``basic`` case, and the ``invalid`` case keeps reasons 1, 4 and 5
+ahead of reason 2.
+
+``window_422`` sends a 128 x 128 block with warpParams 748302, -1547906,
+73727, -625, 8191 and 73727, close to the widest valid spread, in each
+plane format. Its 8 x 5 new-block job in a 4:2:2 plane needs 65 rows
+and must return reason 5 with its tag, and must still fit the block for
+a later continuation. In each format the largest accepted rectangle
+misses a one-beat window, the miss must name the reference model's
+window within the bounds of section 4, and the job sent again with that
+window must be predicted. One sub-block row more must give reason 5 in
+every format, also ahead of reason 4.
+
+``busy`` sends a one-sub-block job and a job that misses, 80 times each,
+with the window released one cycle later each time and ``pred_ready``
+low, while STATUS is read back to back. Every read whose copy was taken
+inside the job must show busy 1, and a read after the last beat and the
+copy delay must show 0.
+
+``rate`` sends 320 sub-blocks of one 128 x 128 luma block as eight 8 x 5
+jobs with their windows ready and ``pred_ready`` high, and requires every
+sub-block's first beat to follow the previous one's by exactly
+``128 / H_LANES`` cycles. ``make bench-lanes4`` builds the bench with
+four horizontal lanes and runs ``rate`` and ``basic``.
+
+Each of the four fails on the RTL of release 1.3.1 or earlier: ``rate``
+with four lanes (32 and 44 cycles in turn), ``busy`` (busy 0 for about
+41 cycles after the last slot's start), ``window_422`` (a reason 3 that
+names one row) and ``translate`` (bit 2 reads 0). Each passes on
+release 1.4's RTL.
 
 10.2 Mutants
 ------------
@@ -1298,8 +1231,10 @@ catches two that the other cases let through, a clear of one bit of
 sum_yy and a low bit of the rounding constant for divShift 16 and 17.
 Release 1.1's draw was caught 29 of 30 and 20 of 20 (run R23).
 Release 1.3.1's patched RTL, with the test ``translate``, is caught 29
-of 30 and 19 of 20 (run R36), with the same two survivors as release
-1.2's draw; its coverage is 99.7% of lines and 99.5% of branches.
+of 30 and 19 of 20 (run R36), and release 1.4's RTL with the tests of
+``tests/wmp_tb.patch`` 29 of 30 and 19 of 20 (run R39), each with the
+same two survivors as release 1.2's draw. Release 1.4's coverage is
+99.7% of lines and 99.5% of branches.
 
 The survivors of the current draw and control mutants of earlier draws
 change no output under any input. Each is listed below with the unit

@@ -66,6 +66,7 @@ R35   9f19c22  GDS, release       +28.9     0      +3.2     0        0     12,47
 R36   3320c97  ECO, sign-off      +28.9     0      +3.2     0        0     12,477
 R37   b10d1d5  ECO, compare       n/m       n/m    n/m      0        0     12,477
 R38   13021b8  GDS, ECO, release  +28.9     0      +3.2     0        0     12,477
+R39   e95e5e4  GDS, sign-off      +24.2     0      +4.5     0        1     12,501
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -148,7 +149,11 @@ release 1.3's. R37 repeated the change in a clean clone of commit
 b10d1d5 on another copy of R35's build folder, equal to R36 byte for
 byte. R38, the release run of release 1.3.1, built release 1.3's database
 and the change from an empty build folder; its figures are those of
-the change, and every stage equals R35's and the change R36's.
+the change, and every stage equals R35's and the change R36's. R39
+built the layout of commit e95e5e4 from an empty build folder and ran
+the sign-off at commit b7af45a, whose stage inputs are the same; its
+DRC figure is the sign-off routing check's one corner spacing, and its
+detailed router ended with 0 markers.
 
 Records:
 
@@ -180,3 +185,4 @@ Records:
 - R36, first build of release 1.3.1, CONTROL bit 2 on spare cells (``r36_release_131_build.rst``)
 - R37, the change repeated and compared with R36 (``r36_release_131_build.rst``, section 6)
 - R38, release 1.3.1 (``r38_release_131.rst``)
+- R39, first build of release 1.4, the RTL mends, with its views committed; routing open on one corner spacing (``r39_release_14_build.rst``)
