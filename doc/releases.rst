@@ -209,7 +209,10 @@ the head holds, and ``signoff run --record`` wrote the figures of
   (``flow/check_route.tcl``) lists this corner among six same-net
   corners on M2, which the routed ECO does not patch; it patches only
   M3 corners between diagonal vias. The corner stands as a row of
-  ``signoff/pending`` (section 3).
+  ``signoff/pending`` (section 3). ``make signoff`` at commit 6b6a54f,
+  which holds R39's views and figures, then ended SIGNOFF OPEN with 29
+  checks passed and ``routing`` open, and printed ``make signoff: every
+  step passed``.
 - Every project check passed: latency (46 cycles on every sub-block,
   setup at most 65), metrics (no register over 24 loads, SLVT 2.3%),
   the four-state reset simulation (1,430 checks), scan shift (16
@@ -1556,8 +1559,10 @@ listed below.
      - R39
    * - Release 1.4, first build from a clean clone with an empty build
        folder
-     - open: SIGNOFF FAIL on ``routing`` alone (one corner spacing on M2
-       between two shapes of net4983), 28 checks passed, +24.2 ps setup
+     - open: the run with ``--record`` ended SIGNOFF FAIL on ``routing``
+       alone (one corner spacing on M2 between two shapes of net4983),
+       28 checks passed, and ``make signoff`` at 6b6a54f SIGNOFF OPEN on
+       its pending row, 29 checks passed; +24.2 ps setup
        at SS, +4.5 ps hold at FF, 46.52 mW, 0.95% drop; every project
        check passed; views and recorded figures committed
      - R39

@@ -159,10 +159,13 @@ and release 1.3 (R35) are given below.
 5 Not checked
 =============
 
-``make signoff`` and ``signoff run --release`` were not run on this
-layout, since the routing rule fails; the sign-off run above is the
-one with ``--record``. ``make power-report`` was not run, because it
-reads the sign-off run's output from the default folder, and
-``make compare-builds`` has no second build of this commit to compare
-with. The four-lane configuration was checked on the RTL only
+``NUM_CORES=12 make signoff`` ran afterwards at commit 6b6a54f, which
+holds R39's views, recorded figures and the pending row, in the same
+build folder, and redid no stage. Its sign-off run ended SIGNOFF OPEN,
+29 checks passed and ``routing`` open on that row (``rebuilt`` and
+``record`` passed), and every project check passed, the power report
+among them (46.517 mW); the target printed ``make signoff: every step
+passed``. ``signoff run --release`` was not run, since it fails on an
+open row, and ``make compare-builds`` has no second build of this
+commit to compare with. The four-lane configuration was checked on the RTL only
 (``make bench-lanes4``, ``make latency-lanes4``).

@@ -79,7 +79,7 @@ detail.
 | Item | State | Run |
 |---|---|---|
 | Release 1.4: the rectangle limit of 4:2:2 planes, output credits and FIFO by lane count, STATUS busy through the filter, CONTROL bit 2 in the RTL | closed: each of the tests `window_422`, `busy`, `rate` (four lanes) and `translate` fails on release 1.3.1's RTL and passes on release 1.4's; mutants 29 of 30 and 19 of 20, coverage 99.7% of lines | R39 |
-| Release 1.4 first build from a clean clone with an empty build folder | open: 28 checks passed and `routing` failed on one corner spacing on M2 between two shapes of net4983 (a row of `signoff/pending`); +24.2 ps setup at SS, +4.5 ps hold at FF, 46.52 mW; every project check passed (latency 46 and 65, four-state reset, scan shift of 14,006 flip-flops, pins, spares, scan count, four-lane bench); views and recorded figures committed | R39 |
+| Release 1.4 first build from a clean clone with an empty build folder | open: `make signoff` at commit 6b6a54f ended SIGNOFF OPEN, 29 checks passed and `routing` open on one corner spacing on M2 between two shapes of net4983 (a row of `signoff/pending`); +24.2 ps setup at SS, +4.5 ps hold at FF, 46.52 mW; every project check passed (latency 46 and 65, four-state reset, scan shift of 14,006 flip-flops, pins, spares, scan count, four-lane bench); views and recorded figures committed | R39 |
 | Release 1.4 release run from a clean clone of its commit, `--release`, tag v1.4 | open, after the routing rule is met | |
 | Release 1.3.1, CONTROL bit 2 as a metal-only change on release 1.3 | closed with commit 13021b8 and tag v1.3.1: `wmp` SIGNOFF PASS, `wmp_eco` SIGNOFF OPEN on its `tool:` row `wmp_eco:rtl:random`; its scripts stay in `eco/` and run from that commit | R36, R38 |
 | Design review item S3 in a 4:2:2 plane: an 8 x 5 job of a valid block needs 65 rows | closed by the 4:2:2 limit of release 1.4 and the test `window_422` | R39 |
