@@ -1692,9 +1692,13 @@ meet at a corner closer than the rule allows, at (137.475, 110.637) um.
 The detailed router reported no violation. Its check in the routed ECO
 stage (``flow/check_route.tcl``) reports this corner among six corners
 on M2 between shapes of one net, and the ECO patches only the M3
-corners between diagonal vias that R07 showed. The mend is a patch of
-same-net M2 corners in the routed ECO, with that stage and the sign-off
-run again; no earlier release had such a corner. Release 1.4 is
+corners between diagonal vias that R07 showed. The corner lies between
+the M2 enclosure of a VIA23 and the M2 bar of the SE pin of
+``u_filter/u_align/segment[6]``. A scratch M2 patch that joined the two
+shapes left four markers of M2's rect-only rule, so the mend is a
+reroute of that net near the pin in the routed ECO stage, with that
+stage and the sign-off run again; no earlier release had such a
+corner. Release 1.4 is
 released after that, with a release run from a clean clone of its
 commit.
 
