@@ -45,7 +45,7 @@ CTS_INPUTS       := flow/cts.mk flow/wmp_util.tcl flow/scan_stitch.tcl flow/pre_
                     flow/post_cts.tcl constraints/func.sdc
 ROUTE_INPUTS     := flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl
 DRT_INPUTS       := flow/pre_drt.tcl flow/eco_route.tcl
-ECO_INPUTS       := flow/eco.mk flow/check_route.tcl flow/eco_hold.tcl flow/eco_apply.tcl constraints/func.sdc
+ECO_INPUTS       := flow/eco.mk flow/check_route.tcl flow/eco_corner.tcl flow/eco_corner_patch.txt flow/eco_hold.tcl flow/eco_apply.tcl constraints/func.sdc
 FINAL_INPUTS     := flow/final.mk flow/layer_rc.tcl
 SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 
@@ -54,7 +54,7 @@ SETTINGS         := $(DONT_USE) $(WMP_RTL_FILES)
 # benches and the rest of the document can change freely.
 PIN_ORDER        = awk '/^7 South pin order$$/ {on = 1; print; next} on && /^[0-9]+ [A-Z]/ {exit} on' doc/interface.rst
 
-.PHONY: FORCE synth floorplan place cts grt drt route final gds views bumps signoff ci-flow early check-floorplan report clean
+.PHONY: FORCE corner-patched-bad synth floorplan place cts grt drt route final gds views bumps signoff ci-flow early check-floorplan report clean
 
 # A stamp is rewritten only when its hash differs, so make sees a change
 # of content and not of time.
@@ -123,12 +123,35 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	  || { echo "route: the ECO of the router markers failed, see $(LOGS)/5_2_eco.log"; exit 1; }
 	cp $(RESULTS)/5_2_route.odb $@
 
+# $(call corner_patched,LIST,REPORT): fails if a marker that the corner
+# patches mended (one line of LIST each) is still in the router check's
+# REPORT, or if either file is missing.
+corner_patched = test -f $(1) && test -f $(2) || { echo "route: no list of patched corners or no router check report"; exit 1; }; \
+  if sed 's/^[[:space:]]*//' $(2) | grep -Fxq -f $(1); then \
+    echo "route: a patched corner is still in the router check: $$(sed 's/^[[:space:]]*//' $(2) | grep -Fx -f $(1))"; exit 1; \
+  else echo "route: the $$(wc -l < $(1)) patched corners are gone from the router check"; fi
+
+# The same check on the report from before the patches must fail.
+corner-patched-bad:
+	@out=$$( ( $(call corner_patched,$(RESULTS)/5_2_eco_corner_patched.txt,$(REPORTS)/5_2_check_drc_routed.rpt) ) 2>&1 ) \
+	  && { echo "$$out"; echo "corner-patched-bad: passed a report that holds the patched corners"; exit 1; }; \
+	  case "$$out" in *"is still in the router check"*) echo "corner-patched-bad: failed as it should: $$out" ;; \
+	    *) echo "$$out"; echo "corner-patched-bad: failed for another reason"; exit 1 ;; esac
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco_* $(REPORTS)/5_2_check_drc.rpt $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco_* $(REPORTS)/5_2_check_drc*.rpt $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
 	cp $(RESULTS)/5_2_drt.odb $(RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl RUN_LOG_NAME_STEM=5_2_check_route
 	@grep -q "^WMP check route: " $(LOGS)/5_2_check_route.log \
 	  || { echo "route: the router check failed, see $(LOGS)/5_2_check_route.log"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_corner.tcl RUN_LOG_NAME_STEM=5_2_eco_corner
+	@grep -q "^WMP eco corner: .* corners patched" $(LOGS)/5_2_eco_corner.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco_corner.log \
+	  || { echo "route: the corner patches failed, see $(LOGS)/5_2_eco_corner.log"; exit 1; }
+	cp $(REPORTS)/5_2_check_drc.rpt $(REPORTS)/5_2_check_drc_routed.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl RUN_LOG_NAME_STEM=5_2_check_route_patched
+	@grep -q "^WMP check route: " $(LOGS)/5_2_check_route_patched.log \
+	  || { echo "route: the router check after the corner patches failed, see $(LOGS)/5_2_check_route_patched.log"; exit 1; }
+	@$(call corner_patched,$(RESULTS)/5_2_eco_corner_patched.txt,$(REPORTS)/5_2_check_drc.rpt)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold
 	@grep -q "^WMP eco hold: " $(LOGS)/5_2_eco_hold.log && ! grep -Eq "^(\[ERROR|Error)" $(LOGS)/5_2_eco_hold.log \
 	  || { echo "route: the hold ECO failed, see $(LOGS)/5_2_eco_hold.log"; exit 1; }
