@@ -18,9 +18,10 @@ specification. This datasheet gives what the chip needs to place, feed,
 route around and time the block.
 
 Every measured figure names the run that produced it. The current
-figures are from run R39, the first build and release run of release
-1.4 (``clk`` at 909 ps, with spare cells, section 10), whose views are
-committed. Release 1.4 is a new layout of release 1.3.1's function
+figures are from run R39, the first build of release 1.4 (``clk`` at
+909 ps, with spare cells, section 10). Run R40, which patched the
+wiring of one net of R39's layout in the routed ECO stage, wrote the
+same views byte for byte, and they are committed. Release 1.4 is a new layout of release 1.3.1's function
 with three faults of the RTL mended (section 12). It is a drop-in for
 releases 1.3.1, 1.3, 1.2 (runs R32b and R33, tag v1.2) and 1.1 (runs
 R23 and R24, tag v1.1): the outline and every pin with its position

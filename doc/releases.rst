@@ -80,8 +80,11 @@ bit 2 in the RTL and three faults of the RTL mended (section 1.1): the
 rectangle limit of 4:2:2 planes, the output credits and FIFO of the
 four-lane configuration, and STATUS busy while a job's last slot is in
 the filter. Its first build R39, from a clean clone with an empty build
-folder, passed every sign-off check but one routing rule, so release
-1.4 is not released yet.
+folder, passed every sign-off check but one routing rule, a corner
+spacing between two shapes of one net. R40 patched that net's wiring in
+the routed ECO stage and passed every check, with no row pending.
+Release 1.4 has no release run from an empty build folder yet, so it is
+not released.
 
 Release 1.3.1 is release 1.3 with CONTROL bit 2 made from 21 spare
 cells in the metal and via layers alone (section 1.2).
@@ -191,6 +194,13 @@ every pin of release 1.1 (``make check-pins``). A chip that takes
 release 1.4 in place of 1.3.1 sees reason 5 for a 4:2:2 job of 5
 sub-block rows, which release 1.3.1 took and could not serve.
 
+The layout of the release 1.4 candidate is that of R40: R39's build
+with the routed ECO stage of commit a851e28, which patches the wiring
+of the one net whose corner failed R39's sign-off (section 1.1.2). Its
+release run, a build of the release commit from a fresh clone with an
+empty build folder, ``make signoff`` and ``--release``, is still to be
+made, and release 1.4 has no tag.
+
 1.1.1 First build R39
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -207,12 +217,12 @@ the head holds, and ``signoff run --record`` wrote the figures of
   net4983, a buffered scan enable net, at (137.475, 110.637) um. The
   detailed router reported no violation, and its check
   (``flow/check_route.tcl``) lists this corner among six same-net
-  corners on M2, which the routed ECO does not patch; it patches only
-  M3 corners between diagonal vias. The corner stands as a row of
-  ``signoff/pending`` (section 3). ``make signoff`` at commit 6b6a54f,
-  which holds R39's views and figures, then ended SIGNOFF OPEN with 29
-  checks passed and ``routing`` open, and printed ``make signoff: every
-  step passed``.
+  corners on M2, which the routed ECO of that commit did not patch; it
+  patched only M3 corners between diagonal vias. The corner stood as a
+  row of ``signoff/pending``, and R40 mended it (section 1.1.2).
+  ``make signoff`` at commit 6b6a54f, which holds R39's views and
+  figures, ended SIGNOFF OPEN with 29 checks passed and ``routing``
+  open, and printed ``make signoff: every step passed``.
 - Every project check passed: latency (46 cycles on every sub-block,
   setup at most 65), metrics (no register over 24 loads, SLVT 2.3%),
   the four-state reset simulation (1,430 checks), scan shift (16
@@ -226,7 +236,46 @@ and the sign-off run 31 min. The record of run R39 gives the detail,
 with the excerpt ``runs/r39_signoff_excerpt.txt`` and the test evidence
 ``runs/r39_new_tests.txt``.
 
-1.1.2 Changes from release 1.3.1
+1.1.2 Corner patch R40
+~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router does not judge spacing between two shapes of one
+net. Rerouting net4983 with it, every other wire kept, stopped after
+22 min at 31.6 GB on a pin of another net without an access point
+(DRT-1231), and the flip-flop's own M2 shapes fill the free M2 tracks
+below the corner. Commit a851e28 therefore gives the routed ECO stage
+wiring patches (``flow/eco_corner.tcl``, ``flow/eco_corner_patch.txt``;
+Minotaur-WMP block specification, section 9.3). The one patch moves
+net4983's link between two M3 columns from an M2 wire, whose VIA23
+ended 8 nm beside the M2 bar of the SE pin of
+``u_filter/u_align/segment[6]``, to the M4 wire beside it, with a
+VIA34 at (137.241, 110.604) um. The router check, run again after the
+patches, listed 936 markers, R39's 937 less that corner, and make
+checks that no patched marker is left (``make corner-patched-bad``
+shows that check failing on the report from before the patch).
+
+Run R40 cloned commit a851e28 afresh, linked ``build/`` to a copy of
+R39's build folder and ran ``NUM_CORES=12 make gds``, which redid the
+routed ECO stage and the stages after it (31 min), then ``make views``
+(8 min). The views are byte for byte those of R39, and the hold,
+setup and leakage steps of the ECO made the same swaps.
+
+- ``signoff run --record``, with the corner's row still in
+  ``signoff/pending``: every check passed but ``routing``, whose only
+  failed item was that row, since nothing failed under it any more
+  (28 passed). The 17 recorded figures equal R39's, and
+  ``runs/signoff.csv`` was written unchanged.
+- The row was removed, and ``NUM_CORES=12 make signoff`` in the same
+  folder ended SIGNOFF PASS with 30 checks passed and none open, and
+  every project check passed (latency 46 and 65, metrics, four-state
+  reset, scan shift of 14,006 flip-flops, pins, power report at 46.517
+  mW, spares, scan count, four-lane bench): ``make signoff: every step
+  passed``.
+
+The record of run R40 gives the detail, with the excerpt
+``runs/r40_signoff_excerpt.txt``.
+
+1.1.3 Changes from release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``rtl/wmp_cmd.sv``: reason 5 above ``rows_m1`` 3 in a 4:2:2 plane and
@@ -247,11 +296,16 @@ with the excerpt ``runs/r39_signoff_excerpt.txt`` and the test evidence
   bench-lanes4`` and ``make latency-lanes4`` run the four-lane RTL.
 - ``make signoff`` no longer makes release 1.3.1's change, whose files
   stay in ``eco/`` (section 1.2.5).
+- The routed ECO stage applies the wiring patches of
+  ``flow/eco_corner_patch.txt`` (``flow/eco_corner.tcl``), runs the
+  router check again and fails if a patched marker is left; ``make
+  corner-patched-bad`` is that check's bad-input run.
 
-1.1.3 Targets and measured figures
+1.1.4 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of run R39.
+The figures below are those of run R40, equal to those of R39 but for
+the routing rule.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +338,8 @@ The figures below are those of run R39.
      - 32 (``rate``), filter latency 42 on every sub-block
    * - Signal layers and routing rules
      - M1 to M7, no rule broken
-     - none above M7; one corner spacing on M2 (open)
+     - none above M7, no rule broken (R39: one corner spacing on M2,
+       patched in R40)
    * - Scan
      - every chain shifts
      - 16 chains, 14,006 flip-flops
@@ -1566,9 +1621,18 @@ listed below.
        at SS, +4.5 ps hold at FF, 46.52 mW, 0.95% drop; every project
        check passed; views and recorded figures committed
      - R39
-   * - Release 1.4 release run from a clean clone of its commit,
-       ``--release``, tag v1.4
-     - open, after the routing rule is met
+   * - Release 1.4 routing rule: one corner spacing on M2 between two
+       shapes of net4983 (``wmp:routing:rules/Corner_Spacing/M2``)
+     - closed: the routed ECO stage patches the net's wiring (commit
+       a851e28), the router check lists the corner no more, and R40's
+       sign-off passed ``routing``; the pending row is removed. ``make
+       signoff`` ended SIGNOFF PASS, 30 checks passed, none open, and
+       every project check passed
+     - R40
+   * - Release 1.4 release run from a fresh clone of its commit with an
+       empty build folder, ``make signoff``, ``--release``, tag v1.4
+     - open: not run yet (a build from an empty folder takes about
+       4 h 40 min with its sign-off)
      -
    * - Release 1.3.1, first build of the change on release 1.3's final
        database (ECO script, changed-net routing, sign-off
@@ -1685,22 +1749,11 @@ Releases 1.0.1, 1.1, 1.2 and 1.3 have no open sign-off item. Releases
 356 ps of insertion, 70 ps of skew at SS and 2,786 hold buffers in R39
 (332 ps, 68 ps and 2,626 in R34b, 351 ps, 61 ps and 2,443 in R32b).
 
-The release 1.4 candidate is open on one routing rule,
-``wmp:routing:rules/Corner_Spacing/M2`` in ``signoff/pending``: in R39's
-final database two M2 shapes of net4983, a buffered scan enable net,
-meet at a corner closer than the rule allows, at (137.475, 110.637) um.
-The detailed router reported no violation. Its check in the routed ECO
-stage (``flow/check_route.tcl``) reports this corner among six corners
-on M2 between shapes of one net, and the ECO patches only the M3
-corners between diagonal vias that R07 showed. The corner lies between
-the M2 enclosure of a VIA23 and the M2 bar of the SE pin of
-``u_filter/u_align/segment[6]``. A scratch M2 patch that joined the two
-shapes left four markers of M2's rect-only rule, so the mend is a
-reroute of that net near the pin in the routed ECO stage, with that
-stage and the sign-off run again; no earlier release had such a
-corner. Release 1.4 is
-released after that, with a release run from a clean clone of its
-commit.
+The release 1.4 candidate has no open sign-off item: R39's corner
+spacing on M2 is patched in the routed ECO stage (section 1.1.2), and
+R40 passed every check. Its release run, from a fresh clone of the
+release commit with an empty build folder, is still to be made, and
+release 1.4 has no tag until that run passes.
 
 Release 1.3.1 is released by R38 with one open row in its sign-off
 configuration ``wmp_eco``, ``wmp_eco:rtl:random``, whose reason starts with ``tool:``: with the
@@ -1752,10 +1805,19 @@ Release 1.4 has the weaknesses listed first below. Those of release
   it found the 41-cycle gap after a slot's start at about half of the
   window offsets, and the one-cycle gap at a status slot's start only
   at one or two of its 80 offsets.
-- R39 built the layout stages at commit e95e5e4 and ran ``make
-  signoff`` at the release commit in the same clone. The stage inputs
-  of the two commits are byte for byte the same, so no stage was
-  redone, but no build started from the release commit itself.
+- R39 built the layout stages at commit e95e5e4, and R40 redid the
+  routed ECO stage and the later ones at commit a851e28 on a copy of
+  R39's build folder. Their stage inputs up to detailed routing are
+  byte for byte the same, so no earlier stage was redone, but no build
+  of release 1.4 has yet started from an empty folder at the commit
+  that holds its views.
+- The corner patches are written for one layout: a patch names its
+  marker and the routing statements it replaces, and is applied only
+  where that marker is in the router check. A new layout with a
+  same-net corner that the sign-off routing check reports needs a new
+  patch, written by hand; five same-net corners of the router check in
+  R39 and R40, which the sign-off check does not report, stay as
+  routed.
 
 Release 1.3.1's change on spare cells has the weaknesses listed below.
 

@@ -782,13 +782,27 @@ slack, and the port skew stays far inside its 500 ps limit.
 9.3 Routing ECO
 ---------------
 
-A scripted ECO stage runs between detailed routing and fill. It changes
-no wire that the router drew, so that the router's own patches are
-kept.
+A scripted ECO stage runs between detailed routing and fill. Apart from
+the nets of the wiring patches below, it changes no wire that the
+router drew, so that the router's own patches are kept.
 
-- The router check is run again in strips of 40 um, and each M3 corner
-  spacing of the pattern that the router leaves unreported gets the
-  router's own 9 nm patch.
+- The router check is run again in strips of 40 um.
+- A corner spacing between two shapes of one net, which the router
+  does not see, is mended by a wiring patch of that net
+  (``flow/eco_corner_patch.txt``): a patch names the check's marker and
+  the routing statements of the net that it replaces, adds or removes.
+  It is applied only where its marker is in the check's report, and
+  stops the stage unless each statement that it replaces is there
+  exactly once. The net's wiring is then written anew from its
+  statements. The check runs once more, and the stage stops if a
+  patched marker is still listed (``make corner-patched-bad`` shows
+  this check failing). The layout of release 1.4 has one patch: net4983
+  links two M3 columns on M4 in place of an M2 wire whose VIA23 ended
+  8 nm beside the M2 bar of a scan enable pin. Five more same-net
+  corners of the check, which the sign-off routing check does not
+  report, stay as routed.
+- Each M3 corner spacing of the pattern that the router leaves
+  unreported gets the router's own 9 nm patch.
 - Parasitics are extracted, and cells on paths with less than 15 ps of
   setup slack at SS move to a faster threshold voltage (RVT to LVT,
   LVT to SLVT). A swap stands only if the endpoint's setup slack rises

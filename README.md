@@ -17,12 +17,13 @@ changes. Release 1.4, the head, is a new layout with CONTROL bit 2
 and three faults of the RTL mended: the rectangle limit of 4:2:2
 planes, the output credits of the four-lane configuration and STATUS
 busy. Its first build R39 passed every sign-off check but one routing
-rule, a corner spacing on M2 between two shapes of one net, so release
-1.4 is not signed off yet and has no tag.
+rule, a corner spacing on M2 between two shapes of one net; run R40
+patched that net's wiring in the routed ECO stage, and its layout
+passed every check. Release 1.4 has no release run and no tag yet.
 
-<img src="runs/img/routed_r39.png" alt="routed layout of run R39 with the spare groups in red" width="450">
+<img src="runs/img/routed_r40.png" alt="routed layout of run R40 with the spare groups in red" width="450">
 
-The routed layout of run R39 (release 1.4) has the eight SRAMs along
+The routed layout of run R40 (release 1.4) has the eight SRAMs along
 the north edge, the streams on the south edge, the ring and scan ports
 on the west and east edges, and the 94 spare groups, marked in red, on
 a grid below the SRAMs and in the gaps between SRAM pairs.
@@ -30,16 +31,16 @@ a grid below the SRAMs and in the gaps between SRAM pairs.
 ## Targets and results
 
 The targets below are those of the sign-off limits
-(`signoff/wmp.limits.toml`). The release 1.4 figures are those of its
-first build R39 (layout of commit e95e5e4, sign-off run with `--record`
-at commit b7af45a), whose views and recorded figures the head holds;
-that run ended SIGNOFF FAIL on the routing rule alone. The release 1.3.1 figures are those of
+(`signoff/wmp.limits.toml`). The release 1.4 figures are those of run
+R40 (R39's layout of commit e95e5e4 with the routed ECO stage of commit
+a851e28, sign-off run with `--record`), equal to those of R39; the head
+holds its views and recorded figures. The release 1.3.1 figures are those of
 `wmp_eco` in its release run R38 (commit 13021b8), the release 1.3
 figures those of its release run R35 (commit 9f19c22) and the release
 1.2 figures those of its release run R33 (commit 4c25f05), each equal
 to its first build.
 
-| Target | Limit | Release 1.4 (R39) | Release 1.3.1 (R38) | Release 1.3 (R35) | Release 1.2 (R33) |
+| Target | Limit | Release 1.4 (R40) | Release 1.3.1 (R38) | Release 1.3 (R35) | Release 1.2 (R33) |
 |---|---|---|---|---|---|
 | `clk` period, `func` | 1.0 ns; from release 1.2 goal at most 0.909 ns | 0.909 ns, setup slack +24.2 ps at SS | 0.909 ns, setup slack +28.9 ps at SS | 0.909 ns, setup slack +28.9 ps at SS | 0.909 ns, setup slack +29.6 ps at SS |
 | Hold slack | at least 0 | +4.5 ps at FF, +21.6 ps at SS | +3.2 ps at FF, +20.2 ps at SS | +3.2 ps at FF, +20.2 ps at SS | +3.4 ps at FF, +6.9 ps at SS |
@@ -53,7 +54,7 @@ to its first build.
 | Signal layers | M1 to M7 | none above M7 | 193 um on M7, none above | 193 um on M7, none above | 284 um on M7, none above |
 | Spare cells | every spare in place, tied, open, in no chain | 94 groups, 1,974 cells, all free; 17.2 um at most to a group | 21 used (3 flip-flops, 18 gates), 1,953 free and in place | 94 groups, 1,974 cells; 17.2 um at most to a group | none |
 
-[Minotaur-WMP releases](doc/releases.rst), sections 1.1.3, 1.2.4, 1.3.5,
+[Minotaur-WMP releases](doc/releases.rst), sections 1.1.4, 1.2.4, 1.3.5,
 1.4.5 and 1.5.5, gives every target of releases 1.4, 1.3.1, 1.3, 1.2
 and 1.1 with its measured figure.
 
@@ -79,8 +80,9 @@ detail.
 | Item | State | Run |
 |---|---|---|
 | Release 1.4: the rectangle limit of 4:2:2 planes, output credits and FIFO by lane count, STATUS busy through the filter, CONTROL bit 2 in the RTL | closed: each of the tests `window_422`, `busy`, `rate` (four lanes) and `translate` fails on release 1.3.1's RTL and passes on release 1.4's; mutants 29 of 30 and 19 of 20, coverage 99.7% of lines | R39 |
-| Release 1.4 first build from a clean clone with an empty build folder | open: `make signoff` at commit 6b6a54f ended SIGNOFF OPEN, 29 checks passed and `routing` open on one corner spacing on M2 between two shapes of net4983 (a row of `signoff/pending`); +24.2 ps setup at SS, +4.5 ps hold at FF, 46.52 mW; every project check passed (latency 46 and 65, four-state reset, scan shift of 14,006 flip-flops, pins, spares, scan count, four-lane bench); views and recorded figures committed | R39 |
-| Release 1.4 release run from a clean clone of its commit, `--release`, tag v1.4 | open, after the routing rule is met | |
+| Release 1.4 first build from a clean clone with an empty build folder | closed for a first build: `--record` ended SIGNOFF FAIL on `routing` alone, one corner spacing on M2 between two shapes of net4983; +24.2 ps setup at SS, +4.5 ps hold at FF, 46.52 mW; every project check passed | R39 |
+| Release 1.4 routing rule: the corner spacing on M2 of R39 | closed: the routed ECO stage patches the net's wiring (`flow/eco_corner.tcl`, `flow/eco_corner_patch.txt`), the router check lists the corner no more, and the row is gone from `signoff/pending`; `make signoff` SIGNOFF PASS, 30 checks passed, none open, every project check passed; figures and views equal to R39's | R40 |
+| Release 1.4 release run from a fresh clone of its commit with an empty build folder, `make signoff`, `--release`, tag v1.4 | open: not run yet | |
 | Release 1.3.1, CONTROL bit 2 as a metal-only change on release 1.3 | closed with commit 13021b8 and tag v1.3.1: `wmp` SIGNOFF PASS, `wmp_eco` SIGNOFF OPEN on its `tool:` row `wmp_eco:rtl:random`; its scripts stay in `eco/` and run from that commit | R36, R38 |
 | Design review item S3 in a 4:2:2 plane: an 8 x 5 job of a valid block needs 65 rows | closed by the 4:2:2 limit of release 1.4 and the test `window_422` | R39 |
 | Design review item H3: the locked top-level testbench cannot show CONTROL bit 2 | closed by the test `translate` of `tests/wmp_tb.patch` | R36, R39 |
@@ -141,6 +143,7 @@ table.
 | `make clock-report` | clock arrivals and skew of each clock at both corners, and the bank read path's worst slacks, on the final database or on `CLOCK_ODB` |
 | `make path-classes` | the setup endpoints under `PATHS_SLACK` ps at SS by path class, on the globally routed database or on `PATHS_ODB` |
 | `make spares`, `make scan-count` | the spare cell report on the final database or on `SPARES_ODB`: groups and cells by type, distances, ties, open outputs, chains (`spares-bad`, and `rules-bad` for the checks that leave spares out), and the count of scan flip-flops reached from the clocks |
+| `make corner-patched-bad` | the routed ECO stage's check that no patched corner is left in the router check, run on the report from before the patches, where it must fail |
 | `make check-pins` | the abstract's outline and every signal pin, with its direction, use and shapes, against release 1.1's LEF |
 | `make power-report` | the sign-off run's power by class and by unit, against release 1.2's (`runs/r32b_power.json`) |
 | `make compare-builds OTHER=<results folder>` | every stage database, the route guides and the views of this build against another build of the same commit (`-bad` twin: a changed stage must fail) |
@@ -151,7 +154,9 @@ Build output goes to `build/`. Builds repeat at a fixed thread count.
 The release 1.4 candidate, the head, builds at `NUM_CORES=12` (3 h 57 min
 to GDS in R39 from an empty build folder, detailed routing 2 h 42 min of
 it at up to 33.4 GB beside a CI run; the views 8 min and the sign-off
-run 31 min more). Release 1.3.1
+run 31 min more; the routed ECO stage to GDS 31 min in R40). Detailed
+routing and a sign-off run do not fit in memory at once: in R41 the
+kernel stopped the router beside R40's sign-off run. Release 1.3.1
 builds at `NUM_CORES=12` from its tag (4 h 35 min in R38, the change's
 router pinned at 4 threads); run the `--release` check of its
 `wmp_eco` configuration alone, since two sign-off runs of the change at
