@@ -1632,8 +1632,10 @@ listed below.
    * - Release 1.4 release run from a fresh clone of its commit with an
        empty build folder, ``make signoff``, ``--release``, tag v1.4
      - open: not run yet (a build from an empty folder takes about
-       4 h 40 min with its sign-off)
-     -
+       4 h 40 min with its sign-off); R41 built commit a851e28, whose
+       stage inputs are the candidate's, from an empty build folder,
+       equal to R40 at every stage and view
+     - R41
    * - Release 1.3.1, first build of the change on release 1.3's final
        database (ECO script, changed-net routing, sign-off
        configuration ``wmp_eco``, project checks)
@@ -1751,9 +1753,10 @@ Releases 1.0.1, 1.1, 1.2 and 1.3 have no open sign-off item. Releases
 
 The release 1.4 candidate has no open sign-off item: R39's corner
 spacing on M2 is patched in the routed ECO stage (section 1.1.2), and
-R40 passed every check. Its release run, from a fresh clone of the
-release commit with an empty build folder, is still to be made, and
-release 1.4 has no tag until that run passes.
+R40 passed every check. R41 built the same layout from an empty build
+folder at commit a851e28, equal to R40 at every stage. Its release run,
+from a fresh clone of the release commit with an empty build folder, is
+still to be made, and release 1.4 has no tag until that run passes.
 
 Release 1.3.1 is released by R38 with one open row in its sign-off
 configuration ``wmp_eco``, ``wmp_eco:rtl:random``, whose reason starts with ``tool:``: with the
@@ -1805,12 +1808,11 @@ Release 1.4 has the weaknesses listed first below. Those of release
   it found the 41-cycle gap after a slot's start at about half of the
   window offsets, and the one-cycle gap at a status slot's start only
   at one or two of its 80 offsets.
-- R39 built the layout stages at commit e95e5e4, and R40 redid the
-  routed ECO stage and the later ones at commit a851e28 on a copy of
-  R39's build folder. Their stage inputs up to detailed routing are
-  byte for byte the same, so no earlier stage was redone, but no build
-  of release 1.4 has yet started from an empty folder at the commit
-  that holds its views.
+- R40 redid the routed ECO stage and the later ones at commit a851e28
+  on a copy of R39's build folder (commit e95e5e4). R41 built commit
+  a851e28 from an empty folder, and every stage and view equals R40's;
+  but no build has yet started from an empty folder at the commit that
+  holds release 1.4's views, and no sign-off ran on R41's files.
 - The corner patches are written for one layout: a patch names its
   marker and the routing statements it replaces, and is applied only
   where that marker is in the router check. A new layout with a

@@ -68,6 +68,7 @@ R37   b10d1d5  ECO, compare       n/m       n/m    n/m      0        0     12,47
 R38   13021b8  GDS, ECO, release  +28.9     0      +3.2     0        0     12,477
 R39   e95e5e4  GDS, sign-off      +24.2     0      +4.5     0        1     12,501
 R40   a851e28  ECO, sign-off      +24.2     0      +4.5     0        0     12,501
+R41   a851e28  GDS, compare       +24.2     0      +4.5     0        0     12,501
 ===== ======== ================== ========= ====== ======== ======== ===== ===========
 
 n/r marks a stage that the run did not reach and n/m a figure that was
@@ -156,7 +157,9 @@ the sign-off at commit b7af45a, whose stage inputs are the same; its
 DRC figure is the sign-off routing check's one corner spacing, and its
 detailed router ended with 0 markers. R40 redid the routed ECO
 stage of commit a851e28 and the stages after it on a copy of R39's
-build folder; a wiring patch of one net removed that corner.
+build folder; a wiring patch of one net removed that corner. R41
+built commit a851e28 from an empty build folder, and every stage and
+view equals R40's.
 
 Records:
 
@@ -190,3 +193,4 @@ Records:
 - R38, release 1.3.1 (``r38_release_131.rst``)
 - R39, first build of release 1.4, the RTL mends, with its views committed; routing open on one corner spacing (``r39_release_14_build.rst``)
 - R40, the routed ECO stage with the corner patch on R39's build (``r40_corner_patch.rst``)
+- R41, release 1.4's layout from an empty build folder, equal to R40 (``r41_empty_build.rst``)

@@ -82,7 +82,7 @@ detail.
 | Release 1.4: the rectangle limit of 4:2:2 planes, output credits and FIFO by lane count, STATUS busy through the filter, CONTROL bit 2 in the RTL | closed: each of the tests `window_422`, `busy`, `rate` (four lanes) and `translate` fails on release 1.3.1's RTL and passes on release 1.4's; mutants 29 of 30 and 19 of 20, coverage 99.7% of lines | R39 |
 | Release 1.4 first build from a clean clone with an empty build folder | closed for a first build: `--record` ended SIGNOFF FAIL on `routing` alone, one corner spacing on M2 between two shapes of net4983; +24.2 ps setup at SS, +4.5 ps hold at FF, 46.52 mW; every project check passed | R39 |
 | Release 1.4 routing rule: the corner spacing on M2 of R39 | closed: the routed ECO stage patches the net's wiring (`flow/eco_corner.tcl`, `flow/eco_corner_patch.txt`), the router check lists the corner no more, and the row is gone from `signoff/pending`; `make signoff` SIGNOFF PASS, 30 checks passed, none open, every project check passed; figures and views equal to R39's | R40 |
-| Release 1.4 release run from a fresh clone of its commit with an empty build folder, `make signoff`, `--release`, tag v1.4 | open: not run yet | |
+| Release 1.4 release run from a fresh clone of its commit with an empty build folder, `make signoff`, `--release`, tag v1.4 | open: not run yet; R41 built commit a851e28 (the candidate's stage inputs) from an empty build folder, and `make compare-builds` found every stage and view equal to R40's | R41 |
 | Release 1.3.1, CONTROL bit 2 as a metal-only change on release 1.3 | closed with commit 13021b8 and tag v1.3.1: `wmp` SIGNOFF PASS, `wmp_eco` SIGNOFF OPEN on its `tool:` row `wmp_eco:rtl:random`; its scripts stay in `eco/` and run from that commit | R36, R38 |
 | Design review item S3 in a 4:2:2 plane: an 8 x 5 job of a valid block needs 65 rows | closed by the 4:2:2 limit of release 1.4 and the test `window_422` | R39 |
 | Design review item H3: the locked top-level testbench cannot show CONTROL bit 2 | closed by the test `translate` of `tests/wmp_tb.patch` | R36, R39 |
